@@ -1,0 +1,313 @@
+======================
+Mandolin-SUE interface
+======================
+
+This document gives every port of ``mandolin_top`` and of the two partitions,
+and the outcome wherever two requests can meet. Formats and the reasons behind
+them are in the specification. All partition ports are sampled or driven by
+registers inside the partition, on ``core_clk``.
+
+Top level
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``pix_clk``
+     - in
+     - 1
+     -
+     - pixel clock from the receiver, 200 MHz
+   * - ``pix_rst_n``
+     - in
+     - 1
+     - async
+     - pixel domain reset, active low, at least 20 ns
+   * - ``s_axis_tdata``
+     - in
+     - 96
+     - ``pix_clk``
+     - eight 12-bit pixels, pixel ``i`` of the beat at ``[12i+11:12i]``, or
+       a packet beat
+   * - ``s_axis_tuser``
+     - in
+     - 2
+     - ``pix_clk``
+     - ``[1]`` packet beat, ``[0]`` start of frame (pixels) or packet header
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - ``pix_clk``
+     - last beat of a line or of a packet
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - ``pix_clk``
+     - beat valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ``pix_clk``
+     - beat accepted when ``tvalid`` and ``tready`` are both 1
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.125 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low, at least 20 ns
+   * - ``m_axis_tdata``
+     - out
+     - 128
+     - ``core_clk``
+     - eight 16-bit bands, band ``8k+i`` of beat ``k`` at ``[16i+15:16i]``
+   * - ``m_axis_tuser``
+     - out
+     - 3
+     - ``core_clk``
+     - ``[0]`` first beat of a frame, ``[1]`` last beat of a frame, ``[2]``
+       reserved, 0
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - ``core_clk``
+     - last beat of a superpixel row
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - ``core_clk``
+     - beat valid
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``core_clk``
+     - beat taken when ``tvalid`` and ``tready`` are both 1
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, also the clock gates' test enable
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - ``TOP_CHAINS``
+     - per chain
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - ``TOP_CHAINS``
+     - per chain
+     - scan chain outputs
+
+Input beats
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``tuser``
+     - meaning
+   * - 2'b00
+     - pixels of a line
+   * - 2'b01
+     - pixels, first beat of a frame
+   * - 2'b11
+     - first beat (header) of a packet
+   * - 2'b10
+     - further beat of a packet
+
+Lane partition
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1
+     - clock, synchronous reset from the top's reset pipeline
+   * - ``sp_load``
+     - in
+     - 1
+     - a token is offered and is taken into the input slot
+   * - ``sp_data``
+     - in
+     - 300
+     - superpixel, pixel ``p`` at ``[12p+11:12p]``
+   * - ``sp_first``
+     - in
+     - 1
+     - first token of a tile for this lane
+   * - ``sp_frame``
+     - in
+     - 1
+     - first token of a frame for this lane
+   * - ``sp_empty``
+     - in
+     - 1
+     - empty token, no superpixel, swap only
+   * - ``sp_taken``
+     - out
+     - 1
+     - the input slot has been emptied, one credit returned
+   * - ``cfg_mosaic``
+     - in
+     - 1
+     - 1 for 5x5, 0 for 4x4, sampled with ``sp_load`` and ``sp_frame``
+   * - ``cfg_round``
+     - in
+     - 4
+     - rounding position F, sampled with ``sp_load`` and ``sp_frame``
+   * - ``cw_en``
+     - in
+     - 1
+     - matrix word write
+   * - ``cw_addr``
+     - in
+     - 7
+     - ``[6]`` buffer half, ``[5:0]`` word
+   * - ``cw_data``
+     - in
+     - 120
+     - ten coefficients, entry ``10t+m`` at ``[12m+11:12m]``
+   * - ``cw_done``
+     - in
+     - 1
+     - the matrix in the half last written is complete
+   * - ``cw_first``
+     - in
+     - 1
+     - with ``cw_done``: that matrix is a frame's tile 0
+   * - ``cw_swap``
+     - out
+     - 1
+     - the lane has swapped to the half last completed
+   * - ``band_data``
+     - out
+     - 16
+     - band value
+   * - ``band_valid``
+     - out
+     - 1
+     - a band is transferred
+   * - ``band_last``
+     - out
+     - 1
+     - last band of a superpixel
+   * - ``band_ready``
+     - in
+     - 1
+     - the merge can take a band in the next cycle
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - scan controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - ``LANE_CHAINS``
+     - scan chains
+
+Engine partition
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1
+     - clock, synchronous reset from the top's reset pipeline
+   * - ``ld_en``
+     - in
+     - 1
+     - bank word write
+   * - ``ld_class``
+     - in
+     - 2
+     - parity class
+   * - ``ld_addr``
+     - in
+     - 8
+     - word address in the class, ``slot * 40 + w``
+   * - ``ld_data``
+     - in
+     - 192
+     - sixteen coefficients, entry ``16w+i`` at ``[12i+11:12i]``
+   * - ``ld_idle``
+     - out
+     - 1
+     - the banks are free for loading
+   * - ``cfg_start``
+     - in
+     - 1
+     - a frame starts, its geometry is valid in this cycle
+   * - ``cfg_end``
+     - in
+     - 1
+     - the frame's last token has been dispatched
+   * - ``cfg_mosaic``
+     - in
+     - 1
+     - 1 for 5x5, 0 for 4x4
+   * - ``cfg_row_length``
+     - in
+     - 10
+     - S, superpixels per row
+   * - ``cfg_rows``
+     - in
+     - 10
+     - superpixel rows per frame
+   * - ``cfg_step_x``, ``cfg_step_y``
+     - in
+     - 16
+     - grid steps, u4.12
+   * - ``cw_en``, ``cw_addr``, ``cw_data``, ``cw_done``, ``cw_first``
+     - out
+     - as the lane
+     - coefficient broadcast to all four lanes
+   * - ``cw_swap``
+     - in
+     - 4
+     - one pulse from each lane
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - scan controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - ``ENGINE_CHAINS``
+     - scan chains
+
+Handshakes
+==========
+
+- ``sp_``: credit based. The top holds one credit per lane, spends it on
+  ``sp_load`` and gets it back with ``sp_taken``. The lane never refuses a
+  token for which it gave a credit.
+- ``band_``: a band moves in every cycle in which ``band_valid`` is 1. The
+  lane drives ``band_valid`` in cycle ``t`` only if ``band_ready`` was 1 in
+  cycle ``t-1``, so the merge must take a band in the cycle after each cycle
+  in which it raised ``band_ready``.
+- ``ld_``: no back-pressure. The decoder writes only while ``ld_idle`` is 1.
+- ``cw_``: no back-pressure. The engine writes only the half that no lane
+  reads.

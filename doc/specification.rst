@@ -1,0 +1,507 @@
+==========================
+Mandolin-SUE specification
+==========================
+
+Mandolin-SUE removes spectral crosstalk from the pixels of a snapshot-mosaic
+hyperspectral sensor. The sensor tiles its focal plane with 4x4 or 5x5 blocks
+of narrow-band filters. We call one such block a superpixel. Each filter leaks
+into its neighbours, so every superpixel of P pixels (P = 16 or 25) is
+multiplied by a P x P correction matrix, and P unsigned 16-bit bands leave for
+each superpixel. The matrix varies slowly over the field of view. It is
+interpolated bilinearly, once per tile of eight superpixels, from a 6 x 4 grid
+of calibrated matrices.
+
+The block is built in ASAP7 at 1.125 GHz. The top level ``mandolin_top``
+contains the pixel ingress, the packet decoder, the superpixel gatherer, the
+output merge, one coefficient engine partition ``mandolin_engine`` and four
+unmixing lane partitions ``mandolin_lane``. Port tables are in the interface
+document (``doc/interface.rst``). The findings of the design reviews and the
+tests that cover them are in the design review table.
+
+Levels and sizes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - macros
+     - own cells (plan)
+     - cells limit
+   * - top
+     - ``mandolin_top``
+     - 1
+     - 8 x ``fakeram_256x64`` (line buffer)
+     - 11,000
+     - 22,000
+   * - engine
+     - ``mandolin_engine``
+     - ``u_engine``
+     - 12 x ``fakeram_256x64`` (coefficient banks)
+     - 19,000
+     - 38,000
+   * - lane
+     - ``mandolin_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 2 x ``fakeregfile_128x64`` (matrix buffer)
+     - 23,000
+     - 46,000
+
+The macros have a typical timing view only, so every figure that rests on them
+is an estimate. Memories, clock gates and synchronizers sit behind wrappers
+(``sram_256x64``, ``regfile_128x64``, ``clock_gate``, ``cdc_sync``,
+``reset_sync``). The platform's model of ``fakeregfile_128x64`` has the wrong
+ports, so we keep our own model of it beside the RTL, with the ports of its
+LEF and Liberty view (``rclk``, ``ren_in``, ``raddr_in``, ``rdata_out``,
+``wclk``, ``wen_in``, ``waddr_in``, ``wdata_in``, ``wmask_in``).
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode ``func``
+     - mode ``shift``
+     - source
+   * - ``core_clk``
+     - 888.89 ps (1.125 GHz)
+     - 10 ns
+     - left edge of the outline
+   * - ``pix_clk``
+     - 5 ns (200 MHz)
+     - 10 ns
+     - receiver, notch edge
+
+The two clocks are asynchronous in both modes. ``pix_clk`` is used only by the
+pixel ingress and the write side of the asynchronous FIFO. In ``shift`` mode
+``scan_en`` and ``test_mode`` are 1. Scan chains stay inside one clock domain
+and hold at most 1,000 flops each. Every clock gate is an
+``ICGx1_ASAP7_75t_R`` whose test enable is ``scan_en``.
+
+Resets
+======
+
+``pix_rst_n`` and ``core_rst_n`` are active low. ASAP7 scan flops have no
+asynchronous clear, so all logic uses a synchronous reset. Each raw reset is
+caught by a ``reset_sync`` in its own domain and in the other domain. The
+first two flops of a ``reset_sync`` clear asynchronously and release through
+the two-flop chain. Their output then passes two plain flops before any use,
+so the reset reaches the logic synchronously on both edges. ``test_mode``
+bypasses the asynchronous part so that scan controls the reset from its port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it clears
+     - what it keeps
+   * - ``pix_rst_n`` alone
+     - ingress register, both FIFO pointers and their synchronizers, the
+       decoder's parser state
+     - gatherer, engine, lanes, merge, configuration, coefficient banks
+   * - ``core_rst_n`` alone
+     - everything in ``core_clk``, both FIFO pointers, the partitions through
+       the reset pipeline, the configuration (back to its defaults)
+     - SRAM contents (undefined for use, they must be loaded again)
+   * - both
+     - the union of the above
+     - SRAM contents
+
+``s_axis_tready`` stays low while either domain is in reset and until the
+write and read pointers agree again. ``m_axis_tvalid`` is low while the core
+is in reset. After a reset of either domain the decoder drops beats until a
+packet header (``s_axis_tuser`` = 2'b11) or a start of frame
+(``s_axis_tuser`` = 2'b01). A reset of ``pix_clk`` alone therefore acts on the
+core like a frame cut: the frame in progress ends at the next header or start
+of frame. A coefficient packet cut by a reset leaves the words it had already
+written in its node, so that node must be loaded again.
+
+Minimum reset length
+--------------------
+
+The asynchronous flops catch any pulse that meets their minimum clear width.
+The longest chain that a reset must clear is the ``core_rst_n`` path into the
+``pix_clk`` domain: two synchronizer flops and two plain flops at 5 ns, which
+must all see the reset while the write pointer is cleared. In the ``core_clk``
+domain the chain is two synchronizer flops, two plain flops and two stages of
+the reset pipeline to the partitions, which is shorter than one ``pix_clk``
+cycle. We therefore require each reset to be held low for at least 4
+``pix_clk`` cycles (20 ns) in ``func`` mode. The testbench applies exactly
+that length.
+
+Data formats
+============
+
+Pixels are 12-bit unsigned. Pixel ``p`` of a superpixel is the one in mosaic
+row ``r`` and column ``c`` of the superpixel, ``p = r * R + c``, where R is 4
+or 5 and P = R * R. A superpixel occupies bits ``[12p+11:12p]`` of the 300-bit
+superpixel word, and bits above ``12P`` are zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - note
+   * - pixel
+     - u12
+     -
+   * - matrix coefficient
+     - s12 (two's complement)
+     - the scale is chosen by the user through F
+   * - grid step ``step_x``, ``step_y``
+     - u4.12
+     - node intervals per tile (x) or per superpixel row (y)
+   * - interpolation weight ``wx``, ``wy``
+     - 0 to 256, in 1/256
+     - 9 bits
+   * - product, pixel times coefficient
+     - s24
+     -
+   * - band sum
+     - s29
+     - 25 products
+   * - rounding position F
+     - 0 to 15
+     - output = sum / 2^F, rounded half up
+   * - band
+     - u16
+     - saturated to 0 to 65535
+
+Band arithmetic
+---------------
+
+Entry ``e = b * P + p`` of the matrix multiplies pixel ``p`` into band ``b``.
+The band sum is ``sum_b = sum over p of coef[b*P+p] * pixel[p]``, exact in 29
+bits. With ``trunc = sum_b >> F`` (arithmetic shift), ``guard = sum_b[F-1]``
+and ``sticky`` the OR of ``sum_b[F-2:0]`` (both 0 when F = 0), the rounded
+result is ``trunc + guard``, which is round half up. It is then saturated to
+0 to 65535. The rounding is a module of its own (``lane_round``) whose input
+flops hold ``trunc``, ``guard`` and ``sticky``, so that round half to even,
+``trunc + (guard & (sticky | trunc[0]))``, can be made later in place.
+
+Interpolation
+-------------
+
+For tile ``n`` of superpixel row ``r`` the grid position is
+``X = n * step_x`` and ``Y = r * step_y`` in u.12, computed exactly. The
+column is ``col = X >> 12`` and ``wx = X[11:4]``, except that a position at or
+beyond 5.0 gives ``col = 4`` and ``wx = 256``. Likewise ``row = Y >> 12`` and
+``wy = Y[11:4]``, with ``row = 2`` and ``wy = 256`` at or beyond 3.0. The four
+neighbours are node ``(row, col)`` as ``c00``, ``(row, col+1)`` as ``c10``,
+``(row+1, col)`` as ``c01`` and ``(row+1, col+1)`` as ``c11``, and each entry
+is
+
+``acc = c00*(256-wx)*(256-wy) + c10*wx*(256-wy) + c01*(256-wx)*wy + c11*wx*wy``
+
+``coef = (acc + 32768) >> 16`` (arithmetic shift).
+
+``acc`` fits in 30 bits and ``coef`` needs no saturation, because it is a
+weighted mean of s12 values.
+
+Configuration
+=============
+
+Configuration arrives in-band. A beat with ``s_axis_tuser[1]`` set belongs to
+a packet. ``s_axis_tuser[0]`` marks the packet's first beat (its header), and
+``s_axis_tlast`` its last. Bits ``[3:0]`` of the header give the packet type.
+A packet of another type is dropped whole.
+
+Configuration packet (type 0)
+-----------------------------
+
+One beat. Extra beats up to ``tlast`` are dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - range
+     - value after reset
+   * - ``[3:0]``
+     - type, 0
+     -
+     -
+   * - ``[4]``
+     - mosaic: 0 for 4x4, 1 for 5x5
+     -
+     - 1
+   * - ``[11:8]``
+     - rounding position F
+     - 0 to 15
+     - 10
+   * - ``[21:12]``
+     - row length S, in superpixels
+     - 1 to 409 (5x5), 1 to 512 (4x4)
+     - 409
+   * - ``[31:22]``
+     - superpixel rows per frame
+     - 1 to 1023
+     - 217
+   * - ``[47:32]``
+     - ``step_x``
+     - u4.12
+     - 0
+   * - ``[63:48]``
+     - ``step_y``
+     - u4.12
+     - 0
+
+A row length or row count of 0 is taken as 1, and a row length above the
+mosaic's maximum is taken as that maximum.
+
+Coefficient packet (type 1)
+---------------------------
+
+The header carries the node number in bits ``[12:8]``, ``node = row * 6 +
+col`` with ``row`` 0 to 3 and ``col`` 0 to 5. A node number of 24 or more
+drops the packet. Each following beat carries eight coefficients, entry
+``8k + i`` of data beat ``k`` in ``tdata[12i+11:12i]``, in band-major order.
+A 5x5 matrix takes 79 beats (625 entries) and a 4x4 matrix 32. Up to 80 data
+beats are stored, and further beats are dropped.
+
+Storage
+-------
+
+The twelve banks form four parity classes of three banks. Node ``(row, col)``
+belongs to class ``(col & 1) | (row & 1) << 1`` and sits in slot ``(row >> 1)
+* 3 + (col >> 1)`` of it. Class word ``w`` (0 to 39) of a node holds entries
+``16w`` to ``16w+15`` at address ``slot * 40 + w``. Its three banks hold bits
+``[63:0]``, ``[127:64]`` and ``[191:128]`` of the 192-bit word, entry
+``16w+i`` at ``[12i+11:12i]``. The decoder writes word ``w`` when data beat
+``2w+1`` arrives, or at ``tlast`` after an even beat count, with the upper
+eight entries zero.
+
+When configuration applies
+--------------------------
+
+The last configuration packet before a start of frame applies to that frame
+and to every later frame until another one arrives. The gatherer captures the
+pending configuration at the start of frame. It then travels with the data:
+the engine takes it with the frame's ``cfg_start``, each lane with the
+frame's first superpixel (``sp_frame``), and the merge with the frame's first
+superpixel in its order queue. The previous frame's last superpixel row
+therefore finishes with its own settings.
+
+Any packet also ends an open frame, exactly as a start of frame does. A
+coefficient packet then waits, with ``s_axis_tready`` falling once the FIFO is
+full, until the gatherer holds no data of an earlier frame and the engine
+reports ``ld_idle``, because the banks have no second copy.
+
+Data flow
+=========
+
+Pixel ingress and FIFO
+----------------------
+
+The ingress registers ``s_axis_`` on ``pix_clk`` and writes a 16-entry
+asynchronous FIFO of 99 bits (``tdata``, ``tuser``, ``tlast``). Gray pointers
+cross through ``cdc_sync``. At 8 pixels per ``pix_clk`` cycle the input
+carries 1.6 Gpixel/s, and the core side reads one beat per ``core_clk`` cycle,
+so the FIFO is nearly always empty.
+
+Packet decoder
+--------------
+
+The decoder reads the FIFO, passes pixel beats to the gatherer, writes
+configuration packets to the pending configuration and coefficient packets to
+the engine's banks over ``ld_``. Before it handles any packet it sends the
+gatherer a frame break, which closes an open frame as a start of frame would.
+
+Superpixel gatherer
+-------------------
+
+The gatherer cuts each line into slices of one superpixel row (R pixels,
+``12R`` bits) and stores them in the eight line-buffer macros, used as one
+memory of 2,048 slots of 64 bits (slot bits ``[10:8]`` select the macro). A
+group is the R mosaic lines of one superpixel row. With S superpixels per row
+a group has ``N = R * S`` slices, at most 2,045 (5x5) or 2,048 (4x4).
+
+Groups are stored in place. The slice with write index ``x = line * S + s``
+of group ``k`` sits in slot ``x * S^k mod (N-1)``, and slice ``N-1`` always
+sits in slot ``N-1``. Read position ``j = s * R + line`` of group ``k`` is then
+slot ``j * S^(k+1) mod (N-1)``, which is the slot that write index ``j`` of
+group ``k+1`` takes. Both streams step through slots by one modular add of
+their stride. The stride is multiplied by S once per group by a serial modular
+multiplier, and it carries on across frames of the same geometry. A write of
+group ``k+1`` waits for the read at the same index of group ``k``, and the
+read of superpixel ``s`` waits until line ``R-1`` of its group has written
+slice ``s``. A frame whose mosaic or row length differs from the previous one
+waits until the previous frame's last group has been read, and then starts
+with stride 1.
+
+Line and frame rules:
+
+- A line ends at ``tlast``. A short line is padded with zero pixels to S
+  slices, and pixels beyond ``R * S`` are dropped.
+- After ``rows`` superpixel rows the frame is complete, and further lines are
+  dropped until the next start of frame.
+- A start of frame, a packet or a reset of ``pix_clk`` that arrives inside a
+  group closes that group with zero lines, and that group is the frame's last.
+  One that arrives at a group boundary ends the frame after the group before.
+  A frame with no line produces nothing.
+
+Dispatch
+--------
+
+Five (or four) slice reads assemble a superpixel in a 300-bit register, which
+drives the shared bus ``sp_data`` with a load strobe per lane. A tile is
+eight consecutive superpixels of one superpixel row, so a row has
+``T = ceil(S / 8)`` tiles. Lane ``l`` takes superpixels ``8n + l`` and
+``8n + l + 4`` of tile ``n``. A lane that has nothing in a short last tile
+gets an empty token instead, so every lane sees every tile. The first token
+of a tile for a lane carries ``sp_first``, and the first token of a frame for
+a lane carries ``sp_frame``, with the frame's ``cfg_mosaic`` and
+``cfg_round``. Each lane has one input slot, and the dispatcher holds a
+credit for it that ``sp_taken`` returns.
+
+Before the first token of a frame the dispatcher pulses ``cfg_start`` to the
+engine with the frame's geometry, and after the frame's last token it pulses
+``cfg_end``. For every superpixel it dispatches, it also pushes an entry into
+the merge's order queue (lane, mosaic, last of row, first of frame, last of
+frame).
+
+Coefficient engine
+------------------
+
+The engine sequences tiles itself from the geometry that ``cfg_start``
+brings. For each tile it reads the four neighbours' class words in one cycle
+per word (40 words for 5x5, 16 for 4x4), interpolates 16 entries per cycle
+and passes them through a 16-to-10 gearbox into 120-bit lane words. Lane word
+``t`` holds entries ``10t`` to ``10t+9``, entry ``10t+m`` at
+``[12m+11:12m]``, and entries at or above ``P * P`` are zero. The engine
+writes the 63 words (26 for 4x4) on ``cw_en``, ``cw_addr``, ``cw_data``,
+which all four lanes take in the same cycle. ``cw_addr[6]`` selects the half
+of the lanes' matrix buffer and ``cw_addr[5:0]`` the word.
+
+Tile handover is local to each lane:
+
+- The engine writes tile ``n+1`` into the half that no lane reads and then
+  pulses ``cw_done``, which sets a ready flag in every lane. ``cw_first``
+  comes with ``cw_done`` when the matrix is a frame's tile 0.
+- A lane swaps halves in the cycle it accepts the first token of a tile, and
+  it may accept that token only with its ready flag set. A token with
+  ``sp_frame`` also needs the matrix to be tagged first of frame. The lane
+  then pulses ``cw_swap``.
+- The engine starts the matrix of tile ``n+2`` only when all four lanes have
+  swapped to tile ``n+1``. A slow lane holds the engine back, never the
+  reverse.
+- After ``cfg_end`` the engine starts no further matrix. When the matrix in
+  progress is written it raises ``ld_idle``.
+- At ``cfg_start`` the engine writes tile 0 into the half that the lanes do
+  not read. A matrix that was written after a frame's last tile but never
+  swapped in is overwritten this way, and the lanes wait for ``cw_first``
+  before they accept the new frame's first token.
+
+From the fourth ``cw_swap`` to ``cw_done`` a 5x5 matrix must take at most 125
+cycles, so that the engine keeps pace with a tile of eight superpixels, which
+four lanes finish in 126 cycles.
+
+Unmixing lane
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycle after accept
+     - work
+   * - read and select
+     - t
+     - coefficient word t read from both macros (60 bits each), ten pixels
+       selected into an operand register
+   * - operands
+     - t+1
+     - coefficient word at the macro outputs
+   * - multiply
+     - t+2 to t+3
+     - ten s12 by u12 products, two stages
+   * - reduce
+     - t+4
+     - segmented sum of the ten products and accumulate
+   * - round
+     - t+5 to t+6
+     - shift by F, guard and sticky, round, saturate, band buffer
+
+A superpixel moves from the input slot into the working register in the cycle
+that reads its word 0 (t = 0). Word ``t`` feeds multiplier ``m`` with entry
+``10t + m``, so multiplier ``m`` needs pixel ``(10t + m) mod P``, a 5-way
+select for 5x5 and an 8-way select for 4x4. A band spans 2.5 words, so each
+word's ten products split at one band boundary into a closing sum and an
+opening sum. The last word is read in cycle 62 (25 for 4x4), so the next
+superpixel can be accepted in cycle 63 (26). The lane keeps the parameter
+``NUM_MACS`` at ten, and an elaboration check holds ``NUM_MACS * 12`` within
+the 128 bits that the two macros read per cycle.
+
+A 32-band buffer holds a superpixel's bands while the merge serves the lanes
+ahead of it. The lane accepts a superpixel only when the buffer can take all
+of its bands, so the pipeline never stalls once a superpixel has started.
+
+Latency is counted from the cycle in which ``sp_load`` offers a superpixel to
+an idle lane whose matrix is ready, to the cycle in which its last band is
+valid at ``band_data``. It must be at most 71 cycles for 5x5.
+
+Output merge
+------------
+
+The merge reads all four ``band_`` ports in every cycle into a two-beat
+(16-band) assembler per lane and sends whole beats in dealing order, as the
+order queue gives it. It packs eight bands per 128-bit beat, band ``8k+i`` of
+beat ``k`` at ``[16i+15:16i]``. A 5x5 superpixel takes four beats, the last
+one holding band 24 and seven zero bands, and a 4x4 superpixel two.
+``m_axis_tlast`` marks the last beat of each superpixel row,
+``m_axis_tuser[0]`` a frame's first beat and ``m_axis_tuser[1]`` its last
+beat. ``m_axis_tuser[2]`` is reserved and driven 0.
+
+Throughput
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - mosaic
+     - cycles per superpixel
+     - four lanes at 1.125 GHz
+     - engine matrix
+     - tile
+   * - 5x5
+     - 63
+     - 1.786 Gpixel/s
+     - about 74 cycles
+     - 126 cycles
+   * - 4x4
+     - 26
+     - 2.77 Gpixel/s
+     - about 37 cycles
+     - 52 cycles
+
+The sensor peaks at 1.6 Gpixel/s. A 5x5 group of 2,048-pixel lines arrives in
+7,200 ``core_clk`` cycles and the lanes need about 6,500 for it, short last
+tile included, so the in-place line buffer needs only that the lanes keep up
+on average. Every pixel becomes one band, so the output carries 1.42 bands per
+cycle on average, and the merge can take up to four.
+
+Timing budgets
+==============
+
+Setup is signed off at SS (0.63 V, 100 C) with 5% OCV on cells and nets, 10%
+on the typical-only macros, and uncertainties of 27 ps on ``core_clk`` and 150
+ps on ``pix_clk``. Hold is signed off at SS and FF with 8 ps.
+
+The ``s_axis_`` ports count their 1.75 ns from the ``pix_clk`` pin, because the
+receiver forwards that clock with the data. The ``m_axis_`` ports count their
+400 ps from the mean clock arrival at our registers, because the ISP is
+clocked by the SoC's balanced tree. Each ready signal takes the budget of its
+stream.
+
+Every partition port is registered inside the partition. A partition path
+from a port to its first register, or from its last register to a port, gets
+40% of the period (355 ps), and the partition's constraints give the other
+60% (533 ps) to the outside. The top's path between two partitions is then a
+register-to-register path through the channel, and the flat timing run across
+all levels confirms the split.
