@@ -391,6 +391,8 @@ Tile handover is local to each lane:
 - The engine starts the matrix of tile ``n+2`` only when all four lanes have
   swapped to tile ``n+1``. A slow lane holds the engine back, never the
   reverse.
+- After reset the lanes read half 1 and the engine writes its first matrix
+  into half 0.
 - After ``cfg_end`` the engine starts no further matrix. When the matrix in
   progress is written it raises ``ld_idle``.
 - At ``cfg_start`` the engine writes tile 0 into the half that the lanes do
