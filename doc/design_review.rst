@@ -1,0 +1,173 @@
+=================================
+Mandolin-SUE design review table
+=================================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who saw only the requirements and the plan. They worked concrete cases
+through it and reported faults they could show. A second round read the
+plan and the requirements again and added cases C1 to C5. The table keeps
+each finding, its severity, the fix and the test or run that covers it.
+Where the test is still to be written or run, the last column says so.
+
+First round
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - The merge drained one band port at a time. Every pixel becomes one
+       band, so 1.6 Gpixel/s needs 1.42 bands per core cycle, and one band
+       per cycle caps the block at 1.125 Gpixel/s. The lanes' buffers fill
+       and ``s_axis_tready`` falls for about 30% of each frame.
+     - serious
+     - The merge reads all four band ports every cycle into a two-beat
+       assembler per lane and sends whole beats in dealing order.
+     - Top runs ``workload5`` and ``workload4``: 2,048-pixel lines at the
+       sensor peak with no blanking, ``stall_beats`` 0 and
+       ``pixel_rate_mpix`` at least 1600.
+   * - R2
+     - A common tile swap fired while lanes still read the old matrix, or
+       deadlocked on a one-superpixel last tile.
+     - serious
+     - Each lane swaps when it accepts the first token of a tile, only with
+       its ready flag set, and pulses ``cw_swap``. The engine starts the next
+       matrix after all four swaps. Lanes with nothing in a short tile get an
+       empty token.
+     - Top run ``tiles``: neighbouring matrices differ in every entry,
+       409-superpixel rows, random output holds at every beat of a tile's
+       second superpixel. Engine run ``workload``: ``matrix_cycles`` at most
+       125 with the round trip in.
+   * - R3
+     - Configuration took effect at the decoder's start of frame, while the
+       lanes still worked on the previous frame's last row.
+     - serious
+     - The configuration is captured at the start of frame and travels with
+       the data to the engine, the lanes and the merge.
+     - Top run ``config``: back-to-back frames that change rounding
+       position, grid steps, row length and mosaic.
+   * - R4
+     - The working register turned over one cycle before the last pixel
+       select, so band 24 (5x5) or band 15 (4x4) of every back-to-back
+       superpixel used the next superpixel's pixels.
+     - serious
+     - Pixels are selected in the read cycle into an operand register, and
+       the next superpixel is accepted in the cycle that reads its word 0.
+     - Lane run ``workload``: back-to-back superpixels with distinct pixels,
+       bands 24 and 15 against the model, ``superpixel_cycles`` at most 63
+       and ``latency_cycles`` at most 71.
+   * - R5
+     - A reset of one domain alone broke the asynchronous FIFO: stale beats
+       were read or entries overwritten, and the port accepted beats while
+       the decoder was in reset.
+     - serious
+     - Each reset reaches both domains and clears both pointers.
+       ``s_axis_tready`` is low until both domains are out of reset and the
+       pointers agree. The minimum reset length is 20 ns.
+     - Top reset runs: each reset alone and both together at 20 ns, in
+       mid-traffic, from a random start, across a pointer transfer, with an
+       access in the first cycle after release.
+   * - R6
+     - A cut frame or a line of the wrong length hung the in-place line
+       buffer or shifted every later row.
+     - serious
+     - The gatherer pads a short line, drops the excess of a long one and
+       closes a cut group with zero lines.
+     - Top runs ``lines`` and ``cut``: lines 8 pixels short and long in each
+       line position, frames cut after each line of their last group, each
+       followed by a good frame.
+   * - R7
+     - Eleven or twelve multiply-accumulates could not be fed from the two
+       64-bit matrix macros.
+     - minor
+     - ``NUM_MACS`` stays at ten, held by an elaboration check.
+     - Trial synthesis at ten, lane ``superpixel_cycles`` of 63.
+
+Second round
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - C1
+     - A cut frame leaves a prefetched matrix in the lanes. The next frame's
+       first tile finds the ready flag set and uses it, and every later tile
+       is one matrix off until a core reset.
+     - serious
+     - ``cw_done`` carries ``cw_first`` for a frame's tile 0. At
+       ``cfg_start`` the engine rewrites the half that no lane reads, and a
+       lane accepts a token with ``sp_frame`` only once its ready matrix is
+       tagged first.
+     - Top run ``cut``, engine cut-frame run, lane stale-matrix run.
+   * - C2
+     - A coefficient packet after an incomplete superpixel row waited for a
+       matrix that could only come after the group was closed, which needed
+       the start of frame queued behind the packet. The input hung.
+     - serious
+     - Any packet ends an open frame as a start of frame does. The decoder
+       then waits only until the gatherer holds no data and the engine is
+       idle.
+     - Top run ``cut`` (packet after an incomplete row, then a good frame).
+   * - C3
+     - Nothing marked a frame's end, so the merge could not set
+       ``m_axis_tuser[1]`` on the last beat of a capture's last frame, and
+       the decoder could not tell which matrix was a frame's last.
+     - serious
+     - The configuration carries the superpixel rows per frame. The gatherer
+       drops surplus lines and flags the frame's last superpixel, and it
+       sends ``cfg_end`` to the engine.
+     - Top runs ``workload5`` and ``cut`` check ``m_axis_tuser[1]``.
+   * - C4
+     - A reset synchronizer's output fell asynchronously into flops with a
+       synchronous reset, so a FIFO pointer could clear in part.
+     - serious
+     - Each synchronizer output passes two plain flops before any use, so
+       both edges of the reset are synchronous.
+     - Top reset runs, and the reset crossing in sign-off.
+   * - C5
+     - After a reset the decoder dropped everything until a start of frame,
+       losing configuration and coefficients, or took the rest of a cut
+       packet as a new header.
+     - serious
+     - A packet's first beat carries ``s_axis_tuser`` = 2'b11. After a reset
+       the decoder accepts packets from such a beat and pixels from the next
+       start of frame.
+     - Top reset runs: configuration and coefficients resent after the
+       reset, and a packet cut by a ``pix_rst_n`` reset.
+
+Changes found while writing the specification
+=============================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S1
+     - The plan held a further configuration packet until the pending one
+       was taken. Two configuration packets in a row, followed by a frame,
+       then hang: the second waits for a start of frame that is queued
+       behind it.
+     - serious
+     - The gatherer captures the pending configuration at each start of
+       frame and keeps one copy per frame in flight (at most two, because a
+       group's writes wait for the previous group's reads). A later
+       configuration packet simply replaces the pending one.
+     - Top run ``config`` sends two configuration packets in a row. This
+       change has not yet had an independent review.
