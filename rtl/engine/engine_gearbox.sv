@@ -1,0 +1,156 @@
+// Sixteen-to-ten gearbox from interpolated class words to broadcast lane words.
+module engine_gearbox
+  import mandolin_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic                                 scan_en,
+  input  logic                                 start,
+  input  logic                                 mosaic,
+  input  logic                                 half,
+  input  logic                                 first,
+  input  logic                                 word_valid,
+  input  logic                                 word_last,
+  input  logic [CLASS_COEFS-1:0][COEF_BITS-1:0] words,
+  output logic                                 stall,
+  output logic                                 cw_en,
+  output logic [CW_ADDR_BITS-1:0]              cw_addr,
+  output logic [CW_BITS-1:0]                   cw_data,
+  output logic                                 cw_done,
+  output logic                                 cw_first
+);
+
+  localparam int ENTRIES = 2 * CLASS_COEFS;
+  localparam logic [5:0] LAST_5X5 = 6'(CW_WORDS_5X5 - 1);
+  localparam logic [5:0] LAST_4X4 = 6'(CW_WORDS_4X4 - 1);
+
+  logic [CLASS_COEFS-1:0][COEF_BITS-1:0] lower;
+  logic [CLASS_COEFS-1:0][COEF_BITS-1:0] upper;
+  logic [ENTRIES-1:0][COEF_BITS-1:0]     buffer;
+  logic [5:0] occupancy;
+  logic [3:0] read_pair;    // read position in entry pairs
+  logic       write_upper;
+  logic       input_done;
+  logic       active;
+  logic [5:0] word;
+  logic       last_sent;
+
+  logic       last_word;
+  logic       send;
+  logic       room;
+  logic       accept;
+  logic       lower_clk;
+  logic       upper_clk;
+  logic       output_clk;
+
+  logic [NUM_MACS-1:0][COEF_BITS-1:0] window;
+  logic [NUM_MACS-1:0]                blank;
+
+  // FLOW
+  // A 4x4 matrix ends with six entries in the buffer, so the last word goes out on input_done.
+  assign last_word = word == (mosaic ? LAST_5X5 : LAST_4X4);
+  assign send = active && (occupancy >= 6'd10 || input_done);
+  assign room = send ? occupancy <= 6'd26 : occupancy <= 6'd16;
+  assign accept = word_valid && room;
+  assign stall = word_valid && !room;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      occupancy <= 6'd0;
+      read_pair <= 4'd0;
+      write_upper <= 1'b0;
+      input_done <= 1'b0;
+      word <= 6'd0;
+    end else if (start) begin
+      active <= 1'b1;
+      occupancy <= 6'd0;
+      read_pair <= 4'd0;
+      write_upper <= 1'b0;
+      input_done <= 1'b0;
+      word <= 6'd0;
+    end else begin
+      occupancy <= occupancy + (accept ? 6'd16 : 6'd0) - (send ? 6'd10 : 6'd0);
+      if (accept) begin
+        write_upper <= !write_upper;
+        input_done <= word_last;
+      end
+      if (send) begin
+        read_pair <= read_pair + 4'd5;
+        word <= word + 6'd1;
+        active <= !last_word;
+      end
+    end
+  end
+
+  // BUFFER
+  clock_gate u_lower_gate (
+    .clk       (clk),
+    .enable    (accept && !write_upper),
+    .scan_en   (scan_en),
+    .gated_clk (lower_clk)
+  );
+
+  clock_gate u_upper_gate (
+    .clk       (clk),
+    .enable    (accept && write_upper),
+    .scan_en   (scan_en),
+    .gated_clk (upper_clk)
+  );
+
+  always_ff @(posedge lower_clk) begin
+    lower <= words;
+  end
+
+  always_ff @(posedge upper_clk) begin
+    upper <= words;
+  end
+
+  assign buffer = {upper, lower};
+
+  // LANE WORD
+  // Entries at or above P * P are forced to zero in the last word.
+  for (genvar m = 0; m < NUM_MACS; m++) begin : g_window
+    logic [15:0][COEF_BITS-1:0] candidates;
+
+    for (genvar pair = 0; pair < 16; pair++) begin : g_candidate
+      assign candidates[pair] = buffer[(2 * pair + m) % ENTRIES];
+    end
+
+    assign window[m] = candidates[read_pair];
+    assign blank[m] = last_word && (m >= (mosaic ? 5 : 6));
+  end
+
+  clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (send),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    for (int m = 0; m < NUM_MACS; m++) begin
+      cw_data[COEF_BITS*m +: COEF_BITS] <= blank[m] ? '0 : window[m];
+    end
+  end
+
+  // BROADCAST CONTROL
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cw_en <= 1'b0;
+      cw_addr <= '0;
+      last_sent <= 1'b0;
+      cw_done <= 1'b0;
+      cw_first <= 1'b0;
+    end else begin
+      cw_en <= send;
+      if (send) begin
+        cw_addr <= {half, word};
+      end
+      last_sent <= send && last_word;
+      cw_done <= last_sent;
+      cw_first <= last_sent && first;
+    end
+  end
+
+endmodule
