@@ -311,3 +311,65 @@ Handshakes
 - ``ld_``: no back-pressure. The decoder writes only while ``ld_idle`` is 1.
 - ``cw_``: no back-pressure. The engine writes only the half that no lane
   reads.
+
+Outcomes where requests meet
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - configuration packet inside a frame
+     - The packet ends the frame as a start of frame would (see cut frame
+       below). The configuration applies from the next start of frame.
+   * - configuration packet right after a frame
+     - It applies to the next frame. The previous frame finishes with its own
+       settings, however far behind the lanes are.
+   * - two configuration packets before a frame
+     - The later one applies. Neither waits.
+   * - coefficient packet during or right after a frame
+     - It ends an open frame, then waits (``s_axis_tready`` falls once the
+       FIFO is full) until every superpixel of earlier frames has been
+       dispatched and the engine has written its last matrix. Then its words
+       are written, and the next frame uses them.
+   * - packet of an unknown type, node 24 or above
+     - Dropped whole, after it has ended an open frame.
+   * - more than 80 data beats in a coefficient packet
+     - The first 80 are stored, the rest dropped.
+   * - extra beats in a configuration packet
+     - Dropped.
+   * - ``m_axis_tready`` low
+     - Beats wait in the merge, then in the lanes' band buffers. The lanes
+       stop taking superpixels, the line buffer stops freeing slots and
+       finally ``s_axis_tready`` falls. No data is lost.
+   * - short line
+     - Padded with zero pixels to S superpixels.
+   * - long line
+     - Pixels beyond ``R * S`` are dropped.
+   * - lines beyond the frame's row count
+     - Dropped until the next start of frame.
+   * - cut frame, inside a group
+     - The group is closed with zero lines and is the frame's last superpixel
+       row. Its last beat carries ``m_axis_tuser[1]``.
+   * - cut frame, at a group boundary
+     - The frame ends after the previous row, which has already left without
+       ``m_axis_tuser[1]``. No beat carries that flag for this frame.
+   * - frame with no line
+     - Produces nothing.
+   * - ``pix_rst_n`` in mid-transfer
+     - The FIFO is emptied and the beats in it are lost. The decoder drops
+       beats until a packet header or a start of frame. The core acts as on a
+       cut frame. A coefficient packet cut by the reset leaves its node
+       partly written.
+   * - ``core_rst_n`` in mid-transfer
+     - Every core unit and the partitions return to reset. Beats in flight
+       and bands not yet sent are lost, ``m_axis_tvalid`` falls at once, and
+       the configuration returns to its defaults. The coefficient banks keep
+       their contents, but the user must load them again before relying on
+       them.
+   * - transfer in the first cycle after a reset
+     - ``s_axis_tready`` is low until both domains are out of reset and the
+       FIFO pointers agree, so no beat is taken early. ``m_axis_tvalid`` rises
+       only with a new beat.
