@@ -141,7 +141,7 @@ def node_slot(node):
 
 
 class Banks:
-    """Node storage in class words; a word never written reads as None."""
+    # A word never written reads as None, because the macros hold no defined value after reset
 
     def __init__(self):
         self.words = [[None] * NODE_WORDS for _ in range(NODES)]
@@ -212,7 +212,7 @@ def interpolate(banks, mosaic, tile, row, step_x, step_y):
 
 
 def lane_words(matrix, mosaic):
-    """Lane words of a matrix: ten s12 entries per word, zero beyond P*P."""
+    """Ten s12 entries per lane word, zero beyond P*P."""
     count = pixels_per_superpixel(mosaic) ** 2
     if len(matrix) != count:
         raise ValueError("matrix size does not match the mosaic")
@@ -254,7 +254,7 @@ def unmix(pixels, matrix, round_pos, rounding="half_up"):
 # GATHERER
 
 def superpixel_row(lines, mosaic, row_length):
-    """Superpixels of one group; missing lines and pixels read as zero."""
+    """Superpixels of one group, with missing lines and pixels read as zero."""
     size = side(mosaic)
     result = []
     for index in range(row_length):

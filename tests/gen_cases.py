@@ -21,6 +21,9 @@ FRAME_BITS = 57
 CW_BITS = 120
 MAT_LINES = 64
 
+# Round half to even is the later rounding change, selected with --rounding
+rounding = "half_up"
+
 
 # FILES
 
@@ -38,7 +41,7 @@ def write_hex(path, records, bits):
 
 
 def write_top(out_dir, name, beats, model=None):
-    model = model or mm.run_top(beats)
+    model = model or mm.run_top(beats, rounding)
     inputs = [(tuser << 97) | (tlast << 96) | tdata for tuser, tlast, tdata in beats]
     outputs = [(tuser << 129) | (tlast << 128) | tdata for tuser, tlast, tdata in model.output]
     write_hex(os.path.join(out_dir, f"top_{name}.in.hex"), inputs, IN_BITS)
@@ -80,6 +83,10 @@ def mixed_matrix(rng, pixels):
 
 def full_matrix(rng, count):
     return [uniform(rng, -2048, 2047) for _ in range(count)]
+
+
+def biased_matrix(rng, count):
+    return [uniform(rng, -1024, 2047) for _ in range(count)]
 
 
 def distinct_grid(rng, pixels):
@@ -251,6 +258,20 @@ def case_cut_midline(out_dir):
     return write_top(out_dir, "cut_midline", beats)
 
 
+def case_config_default(out_dir):
+    rng = random.Random(625)
+    beats = load_grid([mixed_matrix(rng, 25) for _ in range(mm.NODES)])
+
+    # Reset values apply to the first frame, which a packet cuts after two lines of its second group
+    beats += mm.frame_beats([random_pixels(rng, 16) for _ in range(7)])
+    beats += [(mm.TUSER_HEADER, 1, 0x9)]
+    config = mm.Config(0, 8, 10, 1, 0x0400, 0x0400)
+    beats += mm.config_packet(config)
+    beats += mm.frame_beats(frame_lines(rng, config, 40))
+
+    return write_top(out_dir, "config_default", beats)
+
+
 def case_packets(out_dir):
     rng = random.Random(650)
     grid = [mixed_matrix(rng, 25) for _ in range(mm.NODES)]
@@ -269,7 +290,7 @@ def case_packets(out_dir):
         beats += mm.coef_packet(node, full_matrix(rng, 625))
     beats += mm.frame_beats(frame_lines(rng, config, width))
 
-    # Oversized coefficient packet; the dropped beats would land on node 9 otherwise
+    # Oversized coefficient packet. Its dropped beats would land on node 9 if they were written.
     packet = mm.coef_packet(7, mixed_matrix(rng, 25))
     packet[-1] = (mm.TUSER_DATA, 0, packet[-1][2])
     packet += [(mm.TUSER_DATA, 0, rng.getrandbits(96)) for _ in range(4)]
@@ -382,7 +403,7 @@ def lane_case(out_dir, name, frames, lane_matrices):
                 raise ValueError(f"lane_{name}: matrix {token['matrix']} does not fit the mosaic")
             if token["pixels"] is None:
                 continue
-            values = mm.unmix(token["pixels"], lane_matrices[token["matrix"]], config.round_pos)
+            values = mm.unmix(token["pixels"], lane_matrices[token["matrix"]], config.round_pos, rounding)
             for band, value in enumerate(values):
                 bands.append(((band == config.pixels - 1) << 16) | value)
 
@@ -426,7 +447,7 @@ def case_lane_basic(out_dir):
     rows[0][3] = edge_pixels(16)
     frames.append((config, 3, rows, lambda r, n, ids=ids: ids[n % 2]))
 
-    # 5x5 at F = 1, every band sum odd or even by chance, with ties
+    # 5x5 at F = 1 with rounding ties
     config = mm.Config(1, 1, 24, 1)
     rows = random_rows(rng, config)
     ids = [add(edge_matrix(25, 1)), add([uniform(rng, -40, 40) for _ in range(625)]),
@@ -469,7 +490,8 @@ def case_lane_basic(out_dir):
 
 def case_lane_b2b(out_dir):
     rng = random.Random(710)
-    matrices = [full_matrix(rng, 625) for _ in range(3)] + [full_matrix(rng, 256) for _ in range(3)]
+    matrices = [biased_matrix(rng, 625), biased_matrix(rng, 625), full_matrix(rng, 625),
+                biased_matrix(rng, 256), biased_matrix(rng, 256), full_matrix(rng, 256)]
     matrices.append(dominant_matrix(rng, 25))
     frames = []
 
@@ -532,6 +554,7 @@ CASES = {
     "workload4": lambda out: case_workload(out, 0),
     "tiles": case_tiles,
     "config": case_config,
+    "config_default": case_config_default,
     "lines": case_lines,
     "cut": case_cut,
     "cut_midline": case_cut_midline,
@@ -546,8 +569,12 @@ CASES = {
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--rounding", choices=("half_up", "half_even"), default="half_up")
     parser.add_argument("cases", nargs="*", choices=[[]] + sorted(CASES), default=[])
     args = parser.parse_args()
+
+    global rounding
+    rounding = args.rounding
 
     os.makedirs(args.out, exist_ok=True)
     for name in args.cases or sorted(CASES):
