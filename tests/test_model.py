@@ -330,6 +330,70 @@ def test_engine_vectors_recomputed():
         assert words == read_hex(path.replace(".coef.hex", ".cw.hex")), path
 
 
+def workload_parts(path):
+    config = None
+    nodes = {}
+    frames = []
+    node = None
+    for word in read_hex(path):
+        tuser, tlast, data = field(word, 97, 2), field(word, 96, 1), field(word, 0, 96)
+        if tuser == 3:
+            node = field(data, 8, 5) if field(data, 0, 4) == 1 else None
+            if field(data, 0, 4) == 0:
+                config = data
+            else:
+                nodes[node] = []
+        elif tuser == 2:
+            nodes[node] += [signed12(field(data, 12 * slot, 12)) for slot in range(8)]
+        else:
+            if tuser == 1:
+                frames.append([[]])
+            frames[-1][-1] += [field(data, 12 * slot, 12) for slot in range(8)]
+            if tlast:
+                frames[-1].append([])
+    return config, nodes, [lines[:-1] for lines in frames]
+
+
+def test_workload_spot_check():
+    # Sampled superpixels recomputed from the input file alone, without the model's decoder
+    for name in ("top_workload5", "top_workload4"):
+        config, nodes, frames = workload_parts(os.path.join(CASES, f"{name}.in.hex"))
+        output = read_hex(os.path.join(CASES, f"{name}.out.hex"))
+        side = 5 if field(config, 4, 1) else 4
+        pixels_count = side * side
+        round_pos, row_length, rows = field(config, 8, 4), field(config, 12, 10), field(config, 22, 10)
+        step_x, step_y = field(config, 32, 16), field(config, 48, 16)
+        beats = -(-pixels_count // 8)
+        assert len(output) == len(frames) * rows * row_length * beats
+
+        for frame_index, lines in enumerate(frames):
+            for row in range(rows):
+                for superpixel in (0, 7, 8, 9, 100, row_length // 2, row_length - 2, row_length - 1):
+                    pixels = [lines[row * side + line][superpixel * side + col]
+                              for line in range(side) for col in range(side)]
+                    position_x = (superpixel // 8) * step_x
+                    position_y = row * step_y
+                    col, weight_x = min(position_x >> 12, 4), (position_x >> 4) & 255
+                    grid_row, weight_y = min(position_y >> 12, 2), (position_y >> 4) & 255
+                    if position_x >= 5 << 12:
+                        weight_x = 256
+                    if position_y >= 3 << 12:
+                        weight_y = 256
+                    corners = [nodes[(grid_row + dy) * 6 + col + dx] for dy in (0, 1) for dx in (0, 1)]
+                    weights = [(256 - weight_x) * (256 - weight_y), weight_x * (256 - weight_y),
+                               (256 - weight_x) * weight_y, weight_x * weight_y]
+                    matrix = [(sum(weight * corner[entry] for weight, corner in zip(weights, corners))
+                               + 32768) >> 16 for entry in range(pixels_count * pixels_count)]
+                    index = ((frame_index * rows + row) * row_length + superpixel) * beats
+                    for band in range(pixels_count):
+                        total = sum(matrix[band * pixels_count + pixel] * pixels[pixel]
+                                    for pixel in range(pixels_count))
+                        value = min(max((total + (1 << round_pos >> 1)) >> round_pos, 0), 65535)
+                        word = output[index + band // 8]
+                        assert field(word, 16 * (band % 8), 16) == value, (name, frame_index, row,
+                                                                           superpixel, band)
+
+
 def main():
     failed = 0
     tests = [(name, value) for name, value in sorted(globals().items())
