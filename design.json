@@ -1,0 +1,49 @@
+{
+  "top": "mandolin_top",
+  "files": [
+    "rtl/common/mandolin_pkg.sv",
+    "rtl/common/cdc_sync.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/regfile_128x64.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/sram_256x64.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.88889, "target_ns": 0.88889},
+    {"port": "pix_clk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "pix_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "top_tb",
+    "files": ["tb/top_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload5",
+      "+test=workload4",
+      "+test=tiles +seed=3",
+      "+test=config +seed=4",
+      "+test=lines +seed=5",
+      "+test=cut +seed=6",
+      "+test=packets +seed=7",
+      "+test=reset_core +case=top_reset4 +seed=11",
+      "+test=reset_pix +case=top_reset4 +seed=12",
+      "+test=reset_both +case=top_reset4 +seed=13",
+      "+test=reset_core +case=top_reset5 +seed=14",
+      "+test=reset_pix +case=top_reset5 +seed=15"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/mandolin_model.py",
+  "macros": ["fakeram_256x64", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": null},
+  "goal": {"figure": "bench_pixel_rate_mpix", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
