@@ -167,6 +167,7 @@ def test_coefficient_packets():
 
     model.run(mm.coef_packet(24, [1] * 625) + mm.coef_packet(31, [1] * 625))
     assert len(model.banks.writes) == 80
+    assert [event for event in model.events if event[0] == "bad node"] == [("bad node", 24), ("bad node", 31)]
     model.run([(mm.TUSER_HEADER, 1, mm.PACKET_COEF | (5 << 8))])
     assert model.banks.words[5][0] is None
 
@@ -182,6 +183,8 @@ def test_unknown_and_extra_beats():
     assert model.pending == mm.Config(1, 11, 24, 2)
     model.run([(mm.TUSER_HEADER, 0, 0x5), (mm.TUSER_DATA, 1, other)])
     assert model.pending == mm.Config(1, 11, 24, 2)
+    model.run([(mm.TUSER_DATA, 1, other)])
+    assert model.events == [("unknown packet", 5), ("stray packet beat",)]
 
 
 # FRAMES
