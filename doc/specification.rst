@@ -253,7 +253,19 @@ One beat. Extra beats up to ``tlast`` are dropped.
      - 0
 
 A row length or row count of 0 is taken as 1, and a row length above the
-mosaic's maximum is taken as that maximum.
+mosaic's maximum is taken as that maximum. The limit follows the mosaic bit of
+the same packet, and header bits not listed are ignored.
+
+Packet boundaries
+-----------------
+
+A packet ends at its ``tlast`` beat. A beat with ``tuser[0]`` set or
+``tuser[1]`` clear before that also ends it, and is then handled as the new
+header or as a pixel beat. A coefficient packet cut that way keeps the words
+already written and drops a half-filled word. A beat with ``tuser`` = 2'b10
+outside a packet is dropped, and it neither ends a frame nor adds pixels to a
+line. A packet of an unknown type, or with a node number of 24 or more, still
+ends an open frame.
 
 Coefficient packet (type 1)
 ---------------------------
@@ -274,8 +286,9 @@ belongs to class ``(col & 1) | (row & 1) << 1`` and sits in slot ``(row >> 1)
 ``16w`` to ``16w+15`` at address ``slot * 40 + w``. Its three banks hold bits
 ``[63:0]``, ``[127:64]`` and ``[191:128]`` of the 192-bit word, entry
 ``16w+i`` at ``[12i+11:12i]``. The decoder writes word ``w`` when data beat
-``2w+1`` arrives, or at ``tlast`` after an even beat count, with the upper
-eight entries zero.
+``2w+1`` arrives (counting data beats from 0), or at ``tlast`` after an odd
+number of data beats, with the upper eight entries zero.
+A header-only coefficient packet writes nothing.
 
 When configuration applies
 --------------------------
@@ -341,10 +354,13 @@ Line and frame rules:
   slices, and pixels beyond ``R * S`` are dropped.
 - After ``rows`` superpixel rows the frame is complete, and further lines are
   dropped until the next start of frame.
+- A line in progress when a start of frame or a packet header arrives ends
+  there as a short line.
 - A start of frame, a packet or a reset of ``pix_clk`` that arrives inside a
   group closes that group with zero lines, and that group is the frame's last.
   One that arrives at a group boundary ends the frame after the group before.
-  A frame with no line produces nothing.
+  A frame with no line produces nothing. A group still open when the input
+  stops waits for the next start of frame or packet.
 
 Dispatch
 --------
