@@ -1,0 +1,73 @@
+// Reset synchronizers for both clock domains and the core reset pipeline.
+module reset_control (
+  input  logic       pix_clk,
+  input  logic       core_clk,
+  input  logic       pix_rst_n,
+  input  logic       core_rst_n,
+  input  logic       test_mode,
+  output logic       pix_write_rst_n,   // ingress and FIFO write side
+  output logic       read_rst_n,        // FIFO read side and decoder parser
+  output logic       decoder_rst_n,
+  output logic       gatherer_rst_n,
+  output logic       merge_rst_n,
+  output logic       engine_rst_n,
+  output logic [3:0] lane_rst_n
+);
+
+  logic pix_in_pix_n;
+  logic core_in_pix_n;
+  logic pix_in_core_n;
+  logic core_in_core_n;
+  logic core_stage_n;
+  logic pix_stage_n;
+
+  // SYNCHRONIZERS
+  reset_sync u_pix_in_pix (
+    .clk         (pix_clk),
+    .rst_n_async (pix_rst_n),
+    .test_mode   (test_mode),
+    .rst_n_sync  (pix_in_pix_n)
+  );
+
+  reset_sync u_core_in_pix (
+    .clk         (pix_clk),
+    .rst_n_async (core_rst_n),
+    .test_mode   (test_mode),
+    .rst_n_sync  (core_in_pix_n)
+  );
+
+  reset_sync u_pix_in_core (
+    .clk         (core_clk),
+    .rst_n_async (pix_rst_n),
+    .test_mode   (test_mode),
+    .rst_n_sync  (pix_in_core_n)
+  );
+
+  reset_sync u_core_in_core (
+    .clk         (core_clk),
+    .rst_n_async (core_rst_n),
+    .test_mode   (test_mode),
+    .rst_n_sync  (core_in_core_n)
+  );
+
+  // PIXEL DOMAIN
+  // The write side takes no extra stage, because every pix_clk edge of
+  // assertion delay lengthens the minimum reset.
+  assign pix_write_rst_n = pix_in_pix_n & core_in_pix_n;
+
+  // CORE PIPELINE
+  always_ff @(posedge core_clk) begin
+    core_stage_n <= core_in_core_n;
+    pix_stage_n <= pix_in_core_n;
+  end
+
+  always_ff @(posedge core_clk) begin
+    read_rst_n <= core_stage_n & pix_stage_n;
+    decoder_rst_n <= core_stage_n;
+    gatherer_rst_n <= core_stage_n;
+    merge_rst_n <= core_stage_n;
+    engine_rst_n <= core_stage_n;
+    lane_rst_n <= {4{core_stage_n}};
+  end
+
+endmodule
