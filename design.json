@@ -10,28 +10,48 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.88889, "target_ns": 0.88889},
-    {"port": "pix_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.88889,
+      "target_ns": 0.88889
+    },
+    {
+      "port": "pix_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "pix_rst_n", "active": "low", "sync": false}
+    {
+      "port": "pix_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "top_tb",
-    "files": ["tb/top_tb.sv"],
+    "files": [
+      "tb/top_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
       "+test=workload5",
       "+test=workload4",
       "+test=tiles +seed=3",
-      "+test=config +seed=4",
+      "+test=config +case=top_config,top_config_default +seed=4",
       "+test=lines +seed=5",
-      "+test=cut +seed=6",
-      "+test=packets +seed=7",
+      "+test=cut +case=top_cut,top_cut_midline +seed=6",
+      "+test=packets +case=top_packets,top_packets_edge +seed=7",
       "+test=reset_core +case=top_reset4 +seed=11",
       "+test=reset_pix +case=top_reset4 +seed=12",
       "+test=reset_both +case=top_reset4 +seed=13",
@@ -41,9 +61,21 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/mandolin_model.py",
-  "macros": ["fakeram_256x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": null},
-  "goal": {"figure": "bench_pixel_rate_mpix", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": null
+  },
+  "goal": {
+    "figure": "bench_pixel_rate_mpix",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -685,7 +685,54 @@ module top_tb;
     join_none
   endtask
 
+  task automatic run_case();
+    load_inputs({"tests/cases/", case_name, ".in.hex"});
+    load_outputs({"tests/cases/", case_name, ".out.hex"});
+    if (test_name == "tiles")
+      find_tiles();
+    if (test_name.substr(0, 5) == "reset_") begin
+      load_cuts({"tests/cases/", case_name, ".cutout.hex"}, {"tests/cases/", case_name, ".cutindex.hex"});
+      find_frames();
+    end
+
+    case (test_name)
+      "workload5", "workload4": begin
+        run_stream(GAP_NONE, READY_ALWAYS);
+        close_frame();
+        $display("FIGURE pixel_rate_mpix %0d", lowest_rate);
+        $display("FIGURE stall_beats %0d", stall_beats);
+        if (frames_measured < 2)
+          fail($sformatf("only %0d frames measured", frames_measured));
+        if (lowest_rate < 1600)
+          fail($sformatf("pixel rate %0d Mpixel/s is below 1600", lowest_rate));
+        if (stall_beats != 0)
+          fail($sformatf("%0d stalled beats inside lines", stall_beats));
+      end
+      "tiles": begin
+        run_stream(GAP_NONE, READY_TILES);
+        $display("tiles: %0d output beats held", holds);
+      end
+      "config":
+        run_stream(GAP_BLANK, READY_ALWAYS);
+      "lines", "cut", "packets":
+        run_stream(GAP_RANDOM, READY_RANDOM);
+      "reset_core":
+        run_resets(1'b0, 1'b1);
+      "reset_pix":
+        run_resets(1'b1, 1'b0);
+      "reset_both":
+        run_resets(1'b1, 1'b1);
+      default:
+        fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    $display("%s: %0d input beats, %0d output beats checked", case_name, in_count, out_count);
+  endtask
+
   // MAIN
+  string case_list;
+  int    comma;
+  int    cases_run;
+
   initial begin
     failed = 1'b0;
     core_clk = 1'b0;
@@ -745,22 +792,12 @@ module top_tb;
       iterations = SWEEP_POINTS;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 0.88889;
-    if (!$value$plusargs("case=%s", case_name))
-      case_name = {"top_", test_name};
+    if (!$value$plusargs("case=%s", case_list))
+      case_list = {"top_", test_name};
     control_random = 64'h9e37_79b9_7f4a_7c15 ^ 64'(seed);
     source_random = 64'hc2b2_ae3d_27d4_eb4f ^ (64'(seed) << 20);
     sink_random = 64'h1656_67b1_9e37_79f9 ^ (64'(seed) << 40);
     pix_phase = 0.05 + 0.001 * below(control_random, 4900);
-
-    // Vectors
-    load_inputs({"tests/cases/", case_name, ".in.hex"});
-    load_outputs({"tests/cases/", case_name, ".out.hex"});
-    if (test_name == "tiles")
-      find_tiles();
-    if (test_name.substr(0, 5) == "reset_") begin
-      load_cuts({"tests/cases/", case_name, ".cutout.hex"}, {"tests/cases/", case_name, ".cutindex.hex"});
-      find_frames();
-    end
 
     // Reset of both domains at start
     run_clocks();
@@ -772,38 +809,23 @@ module top_tb;
     ready_next = 1'b1;
     m_axis_tready = 1'b1;
 
-    case (test_name)
-      "workload5", "workload4": begin
-        run_stream(GAP_NONE, READY_ALWAYS);
-        close_frame();
-        $display("FIGURE pixel_rate_mpix %0d", lowest_rate);
-        $display("FIGURE stall_beats %0d", stall_beats);
-        if (frames_measured < 2)
-          fail($sformatf("only %0d frames measured", frames_measured));
-        if (lowest_rate < 1600)
-          fail($sformatf("pixel rate %0d Mpixel/s is below 1600", lowest_rate));
-        if (stall_beats != 0)
-          fail($sformatf("%0d stalled beats inside lines", stall_beats));
+    // Cases in turn, with a reset of both domains between them
+    cases_run = 0;
+    while (case_list.len() > 0) begin
+      comma = 0;
+      while (comma < case_list.len() && case_list[comma] != ",")
+        comma++;
+      case_name = case_list.substr(0, comma - 1);
+      case_list = (comma < case_list.len()) ? case_list.substr(comma + 1, case_list.len() - 1) : "";
+      if (cases_run > 0) begin
+        reset_pulse(1'b1, 1'b1);
+        source_abort = 1'b0;
+        source_finish = 1'b0;
       end
-      "tiles": begin
-        run_stream(GAP_NONE, READY_TILES);
-        $display("tiles: %0d output beats held", holds);
-      end
-      "config":
-        run_stream(GAP_BLANK, READY_ALWAYS);
-      "lines", "cut", "packets":
-        run_stream(GAP_RANDOM, READY_RANDOM);
-      "reset_core":
-        run_resets(1'b0, 1'b1);
-      "reset_pix":
-        run_resets(1'b1, 1'b0);
-      "reset_both":
-        run_resets(1'b1, 1'b1);
-      default:
-        fail($sformatf("unknown test '%s'", test_name));
-    endcase
+      run_case();
+      cases_run++;
+    end
 
-    $display("%s: %0d input beats, %0d output beats checked", test_name, in_count, out_count);
     if (!failed)
       $display("BENCH PASS");
     $finish;
