@@ -83,8 +83,21 @@ module lane_accumulate
     .carry    (close_carry)
   );
 
-  assign band_total = close_sum + close_carry;
-  assign opening_total = opening_sum + opening_carry;
+  lane_prefix_adder #(
+    .WIDTH (SUM_BITS)
+  ) u_band_adder (
+    .first  (close_sum),
+    .second (close_carry),
+    .sum    (band_total)
+  );
+
+  lane_prefix_adder #(
+    .WIDTH (SUM_BITS)
+  ) u_opening_adder (
+    .first  (opening_sum),
+    .second (opening_carry),
+    .sum    (opening_total)
+  );
 
   always_ff @(posedge core_clk) begin
     accumulator <= boundary ? opening_total : band_total;

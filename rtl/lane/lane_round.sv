@@ -33,7 +33,13 @@ module lane_round
   // ROUND HALF UP AND SATURATE
   logic [BAND_BITS:0] rounded;
 
-  assign rounded = {1'b0, trunc} + {{BAND_BITS{1'b0}}, guard};
+  lane_prefix_adder #(
+    .WIDTH (BAND_BITS + 1)
+  ) u_increment (
+    .first  ({1'b0, trunc}),
+    .second ({{BAND_BITS{1'b0}}, guard}),
+    .sum    (rounded)
+  );
 
   always_comb begin
     if (below_zero) begin
