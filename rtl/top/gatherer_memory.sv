@@ -14,7 +14,7 @@ module gatherer_memory (
   localparam int BANKS = 8;
 
   logic [63:0] bank_data [BANKS];
-  logic [2:0]  read_bank;
+  logic [BANKS-1:0] read_bank;             // one-hot
   logic        conflict;
 
   // ARBITRATION
@@ -44,10 +44,17 @@ module gatherer_memory (
   // READ DATA
   always_ff @(posedge clk) begin
     if (read_grant) begin
-      read_bank <= read_slot[10:8];
+      for (int bank = 0; bank < BANKS; bank++) begin
+        read_bank[bank] <= read_slot[10:8] == 3'(bank);
+      end
     end
   end
 
-  assign read_data = bank_data[read_bank][59:0];
+  always_comb begin
+    read_data = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      read_data = read_data | (bank_data[bank][59:0] & {60{read_bank[bank]}});
+    end
+  end
 
 endmodule

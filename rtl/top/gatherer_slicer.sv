@@ -1,6 +1,6 @@
 // Cuts pixel beats into superpixel-row slices and keeps the line, group and frame counts.
 module gatherer_slicer
-  import mandolin_pkg::PIXEL_BITS, mandolin_pkg::BEAT_BITS, mandolin_pkg::MAX_ROW_5X5, mandolin_pkg::MAX_ROW_4X4;
+  import mandolin_pkg::PIXEL_BITS, mandolin_pkg::BEAT_BITS;
 (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -73,6 +73,7 @@ module gatherer_slicer
   logic [3:0]             count;
   logic [3:0]             count_next;
   logic [4:0]             place;                 // count decoded, 0 to 4
+  logic                   slice_full;            // count >= R
   logic                   buffer_clk;
   logic                   slice_clk;
 
@@ -81,6 +82,8 @@ module gatherer_slicer
   logic        line_open;
   logic        closing;
   logic [9:0]  slices_left;
+  logic        slices_done;                // slices_left == 0
+  logic        slices_one;                 // slices_left == 1
   logic [11:0] pixels_wanted;
   logic [2:0]  group_line;
   logic [9:0]  groups_left;
@@ -106,9 +109,6 @@ module gatherer_slicer
   logic        drop_break;
   logic        line_done;
   logic        start_frame;
-  logic [9:0]  length_limit;
-  logic [9:0]  pend_length;
-  logic [9:0]  pend_rows_used;
   logic        same_geometry;
 
   assign slice_pixels = frame_mosaic ? 3'd5 : 3'd4;
@@ -156,12 +156,9 @@ module gatherer_slicer
   // A start of frame or break inside a group first closes the group with zero lines. The frame then ends
   // with that group, or, at a group boundary, after the group before, which the dispatcher learns from frame_cut.
   assign group_open = (group_line != '0) || line_open;
-  assign boundary = !group_open && !slice_valid && (setup_step == '0);
+  assign boundary = !group_open && !slice_valid && !setup_busy;
 
-  assign length_limit = pend_mosaic ? 10'(MAX_ROW_5X5) : 10'(MAX_ROW_4X4);
-  assign pend_length = (pend_row_length == '0) ? 10'd1 : (pend_row_length > length_limit) ? length_limit : pend_row_length;
-  assign pend_rows_used = (pend_rows == '0) ? 10'd1 : pend_rows;
-  assign same_geometry = (pend_mosaic == frame_mosaic) && (pend_length == frame_row_length);
+  assign same_geometry = (pend_mosaic == frame_mosaic) && (pend_row_length == frame_row_length);
 
   assign frame_cut = token && boundary && frame_active;
   assign drop_break = in_break && in_valid && boundary && !frame_active;
@@ -169,13 +166,13 @@ module gatherer_slicer
 
   // LINE CONTROL
   // The last slice of a group waits for its line's end, so that a cut arriving before tlast can still mark it.
-  assign hold_last = last_line && (slices_left == 10'd1) && !eol_seen && !closing;
-  assign emit = (slices_left != '0) && ((count >= 4'(slice_pixels)) || eol_seen || closing) && !hold_last && (!slice_valid || slice_taken);
-  assign enter_line = pixel_beat && frame_active && !eol_seen && !closing && (setup_step == '0);
-  assign load = enter_line && (pixels_wanted != '0) && (count < 4'(slice_pixels));
+  assign hold_last = last_line && slices_one && !eol_seen && !closing;
+  assign emit = !slices_done && (slice_full || eol_seen || closing) && !hold_last && (!slice_valid || slice_taken);
+  assign enter_line = pixel_beat && frame_active && !eol_seen && !closing && !setup_busy;
+  assign load = enter_line && (pixels_wanted != '0) && !slice_full;
   assign discard = enter_line && (pixels_wanted == '0);
   assign drop = pixel_beat && !frame_active;
-  assign line_done = (slices_left == '0) && (eol_seen || closing);
+  assign line_done = slices_done && (eol_seen || closing);
   assign consume = load || discard || drop || drop_break;
 
   always_comb begin
@@ -195,8 +192,10 @@ module gatherer_slicer
     if (!rst_n) begin
       count <= '0;
       place <= 5'b00001;
+      slice_full <= 1'b0;
     end else begin
       count <= count_next;
+      slice_full <= count_next >= 4'(slice_pixels);
       for (int position = 0; position < 5; position++) begin
         place[position] <= count_next == 4'(position);
       end
@@ -209,6 +208,8 @@ module gatherer_slicer
       line_open <= 1'b0;
       closing <= 1'b0;
       slices_left <= '0;
+      slices_done <= 1'b1;
+      slices_one <= 1'b0;
       pixels_wanted <= '0;
       group_line <= '0;
       groups_left <= '0;
@@ -228,13 +229,15 @@ module gatherer_slicer
         frame_active <= 1'b1;
         frame_first <= 1'b1;
         frame_busy <= 1'b1;
-        groups_left <= pend_rows_used;
+        groups_left <= pend_rows;
       end else if (frame_taken) begin
         frame_busy <= 1'b0;
       end
 
       if (setup_step == 2'd3) begin
         slices_left <= frame_row_length;
+        slices_done <= 1'b0;
+        slices_one <= frame_row_length == 10'd1;
         pixels_wanted <= group_slices;
       end
 
@@ -250,12 +253,16 @@ module gatherer_slicer
 
       if (emit) begin
         slices_left <= slices_left - 10'd1;
+        slices_done <= slices_one;
+        slices_one <= slices_left == 10'd2;
       end
 
       if (line_done) begin
         eol_seen <= 1'b0;
         line_open <= 1'b0;
         slices_left <= frame_row_length;
+        slices_done <= 1'b0;
+        slices_one <= frame_row_length == 10'd1;
         pixels_wanted <= group_slices;
         if (last_line) begin
           group_line <= '0;
@@ -324,7 +331,7 @@ module gatherer_slicer
     slice_data <= {frame_mosaic ? pixels[59:48] : 12'b0, pixels[47:0]};
     slice_last_line <= last_line;
     slice_group_first <= (group_line == '0) && (slices_left == frame_row_length);
-    slice_group_last <= last_line && (slices_left == 10'd1);
+    slice_group_last <= last_line && slices_one;
     slice_frame_first <= frame_first;
     slice_frame_last <= (groups_left == 10'd1) || closing;
   end
@@ -334,6 +341,7 @@ module gatherer_slicer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       setup_step <= '0;
+      setup_busy <= 1'b0;
       group_slices <= '0;
       last_slot <= '0;
       restart_minus <= '0;
@@ -342,6 +350,7 @@ module gatherer_slicer
         2'd0: begin
           if (start_frame && drained) begin
             setup_step <= 2'd1;
+            setup_busy <= 1'b1;
           end
         end
 
@@ -358,13 +367,13 @@ module gatherer_slicer
 
         default: begin
           setup_step <= '0;
+          setup_busy <= 1'b0;
         end
       endcase
     end
   end
 
   assign restart = setup_step == 2'd3;
-  assign setup_busy = setup_step != '0;
 
   // FRAME CONFIGURATION
   clock_gate u_frame_gate (
@@ -385,13 +394,13 @@ module gatherer_slicer
     end else begin
       frame_mosaic <= pend_mosaic;
       frame_round <= pend_round;
-      frame_row_length <= pend_length;
-      frame_rows <= pend_rows_used;
+      frame_row_length <= pend_row_length;
+      frame_rows <= pend_rows;
       frame_step_x <= pend_step_x;
       frame_step_y <= pend_step_y;
     end
   end
 
-  assign idle = !in_valid && !group_open && !slice_valid && (setup_step == '0);
+  assign idle = !in_valid && !group_open && !slice_valid && !setup_busy;
 
 endmodule

@@ -2,7 +2,7 @@
 module superpixel_gatherer
   import mandolin_pkg::BEAT_BITS, mandolin_pkg::LANES, mandolin_pkg::SP_BITS;
 (
-  input  logic                 core_clk,
+  input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 scan_en,
 
@@ -96,6 +96,11 @@ module superpixel_gatherer
   logic [11:0] free_slots;                 // write index may run this far ahead of the read index
   logic        free_nonzero;
   logic [9:0]  superpixels_ready;          // superpixels with all slices written, not yet read
+  logic        superpixels_nonzero;
+  logic        write_release;
+  logic        write_claim;
+  logic        superpixel_written;
+  logic        superpixel_started;
   logic        write_parity;
   logic [1:0]  group_first;
   logic [1:0]  group_last;
@@ -104,7 +109,7 @@ module superpixel_gatherer
   logic        dispatch_idle;
 
   gatherer_slicer u_slicer (
-    .clk               (core_clk),
+    .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
     .px_valid          (px_valid),
@@ -153,7 +158,7 @@ module superpixel_gatherer
   assign write_stride_minus = restart ? restart_minus : stride_next_minus;
 
   gatherer_stream u_write_stream (
-    .clk             (core_clk),
+    .clk             (clk),
     .rst_n           (rst_n),
     .restart         (restart),
     .last_slot       (last_slot),
@@ -166,7 +171,7 @@ module superpixel_gatherer
 
   // READ ADDRESSES
   gatherer_stream u_read_stream (
-    .clk             (core_clk),
+    .clk             (clk),
     .rst_n           (rst_n),
     .restart         (restart),
     .last_slot       (last_slot),
@@ -178,7 +183,7 @@ module superpixel_gatherer
   );
 
   gatherer_stride u_stride (
-    .clk               (core_clk),
+    .clk               (clk),
     .rst_n             (rst_n),
     .restart           (restart),
     .restart_minus     (restart_minus),
@@ -193,7 +198,7 @@ module superpixel_gatherer
   );
 
   gatherer_memory u_memory (
-    .clk           (core_clk),
+    .clk           (clk),
     .write_request (write_request),
     .write_slot    (write_slot),
     .write_data    (slice_data),
@@ -207,28 +212,37 @@ module superpixel_gatherer
   // ORDERING BETWEEN THE STREAMS
   // A write of group k+1 reuses the slot of the read at the same index of group k, so writes may lead
   // reads by at most N slices. A superpixel becomes readable when its slice of the group's last line is written.
-  always_ff @(posedge core_clk) begin
+  assign write_release = read_grant && !write_grant;
+  assign write_claim = write_grant && !read_grant;
+  assign superpixel_written = write_grant && slice_last_line;
+  assign superpixel_started = read_grant && read_first;
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_slots <= '0;
       free_nonzero <= 1'b0;
-      superpixels_ready <= '0;
-    end else begin
-      if (restart) begin
-        free_slots <= group_slices;
-        free_nonzero <= 1'b1;
-      end else if (read_grant && !write_grant) begin
-        free_slots <= free_slots + 12'd1;
-        free_nonzero <= 1'b1;
-      end else if (write_grant && !read_grant) begin
-        free_slots <= free_slots - 12'd1;
-        free_nonzero <= free_slots != 12'd1;
-      end
+    end else if (restart) begin
+      free_slots <= group_slices;
+      free_nonzero <= 1'b1;
+    end else if (write_release) begin
+      free_slots <= free_slots + 12'd1;
+      free_nonzero <= 1'b1;
+    end else if (write_claim) begin
+      free_slots <= free_slots - 12'd1;
+      free_nonzero <= free_slots != 12'd1;
+    end
+  end
 
-      if ((write_grant && slice_last_line) && !(read_grant && read_first)) begin
-        superpixels_ready <= superpixels_ready + 10'd1;
-      end else if (!(write_grant && slice_last_line) && (read_grant && read_first)) begin
-        superpixels_ready <= superpixels_ready - 10'd1;
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      superpixels_ready <= '0;
+      superpixels_nonzero <= 1'b0;
+    end else if (superpixel_written && !superpixel_started) begin
+      superpixels_ready <= superpixels_ready + 10'd1;
+      superpixels_nonzero <= 1'b1;
+    end else if (superpixel_started && !superpixel_written) begin
+      superpixels_ready <= superpixels_ready - 10'd1;
+      superpixels_nonzero <= superpixels_ready != 10'd1;
     end
   end
 
@@ -236,7 +250,7 @@ module superpixel_gatherer
 
   // GROUP FLAGS
   // Kept per group parity, because the write side can be one group ahead of the dispatcher.
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_parity <= 1'b0;
       group_first <= '0;
@@ -259,10 +273,10 @@ module superpixel_gatherer
   end
 
   dispatch u_dispatch (
-    .clk              (core_clk),
+    .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
-    .superpixel_ready (superpixels_ready != '0),
+    .superpixel_ready (superpixels_nonzero),
     .stride_ready     (stride_read_ready),
     .group_start      (group_start),
     .group_first      (group_first),
@@ -305,11 +319,11 @@ module superpixel_gatherer
   );
 
   // IDLE
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       gth_idle <= 1'b0;
     end else begin
-      gth_idle <= slicer_idle && drained && (superpixels_ready == '0) && dispatch_idle;
+      gth_idle <= slicer_idle && drained && !superpixels_nonzero && dispatch_idle;
     end
   end
 
