@@ -10,6 +10,7 @@ module reset_control (
   output logic       decoder_rst_n,
   output logic       gatherer_rst_n,
   output logic       merge_rst_n,
+  output logic       broadcast_rst_n,   // top registers between engine and lanes
   output logic       engine_rst_n,
   output logic [3:0] lane_rst_n
 );
@@ -66,6 +67,7 @@ module reset_control (
     decoder_rst_n <= core_stage_n;
     gatherer_rst_n <= core_stage_n;
     merge_rst_n <= core_stage_n;
+    broadcast_rst_n <= core_stage_n;
     engine_rst_n <= core_stage_n;
     lane_rst_n <= {4{core_stage_n}};
   end
