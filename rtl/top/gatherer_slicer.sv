@@ -160,6 +160,8 @@ module gatherer_slicer
 
   assign same_geometry = (pend_mosaic == frame_mosaic) && (pend_row_length == frame_row_length);
 
+  // The pending configuration is taken when the start of frame is handled rather than when it is accepted.
+  // The decoder changes it only after a later break token, which cannot enter while this beat waits here.
   assign frame_cut = token && boundary && frame_active;
   assign drop_break = in_break && in_valid && boundary && !frame_active;
   assign start_frame = in_sof && in_valid && boundary && !frame_active && !frame_busy && (same_geometry || drained);

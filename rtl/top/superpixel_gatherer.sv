@@ -1,4 +1,4 @@
-// Superpixel gatherer: in-place line buffer between the packet decoder and the lanes.
+// In-place line buffer and dispatcher between the packet decoder and the lanes.
 module superpixel_gatherer
   import mandolin_pkg::BEAT_BITS, mandolin_pkg::LANES, mandolin_pkg::SP_BITS;
 (
