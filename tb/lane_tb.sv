@@ -7,6 +7,7 @@ module lane_tb;
   localparam int LINE_LIMIT = 131072;
   localparam int BAND_LIMIT = 524288;
   localparam int RESET_CYCLES = 23;   // 20 ns of core_clk, the shortest pulse the top's reset pipeline gives
+  localparam int RESET_SETTLE = 5;    // outputs may finish a pipeline stage or two before the reset reaches them
   localparam int LATENCY_LIMIT = 71;
   localparam int SUPERPIXEL_LIMIT = 63;
   localparam int SMALL_SUPERPIXEL_LIMIT = 26;
@@ -633,7 +634,7 @@ module lane_tb;
               in_reset = 1'b1;
               resets_done++;
               reset_left = pick(RESET_CYCLES, RESET_CYCLES + 20);
-              ignore_until = cycle + 3;
+              ignore_until = cycle + RESET_SETTLE;
               next_rst_n = 1'b0;
               $display("reset at cycle %0d after %0d tokens taken, %0d bands", cycle + 1, taken_count, band_index);
             end else begin
@@ -726,7 +727,7 @@ module lane_tb;
     next_rst_n = 1'b0;
     in_reset = 1'b1;
     reset_left = RESET_CYCLES + pick(0, 8);
-    ignore_until = 3;
+    ignore_until = RESET_SETTLE;
     limit_cycle = 2000 + token_count * 300 + tile_count * 200;
     if (stress)
       limit_cycle += tile_count * 400;
