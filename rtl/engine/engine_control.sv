@@ -14,7 +14,6 @@ module engine_control
   input  logic [7:0]      tile_weight_x,
   input  logic [7:0]      tile_weight_y,
   input  logic [3:0][7:0] tile_base,
-  input  logic            stall,
   input  logic            matrix_done,
   output logic            start,
   output logic            mosaic,
@@ -24,6 +23,7 @@ module engine_control
   output logic [7:0]      weight_x,
   output logic [7:0]      weight_y,
   output logic            read,
+  output logic            upper,
   output logic [3:0][7:0] read_address,
   output logic            stage1_load,
   output logic            stage2_load,
@@ -42,7 +42,8 @@ module engine_control
   logic [LANES-1:0] swap_seen;
   logic             lanes_half;      // half that the lanes read
   logic [5:0]       reads_left;
-  logic             read_valid;
+  logic             lower_valid;
+  logic             upper_valid;
   logic             read_last;
   logic             stage1_valid;
   logic             stage1_last;
@@ -119,7 +120,9 @@ module engine_control
   end
 
   // BANK READS
-  assign read = (reads_left != 6'd0) && !stall;
+  // A class word is read every other cycle and the banks hold it at their outputs
+  // while its two halves pass to the interpolators.
+  assign read = (reads_left != 6'd0) && !lower_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -142,26 +145,28 @@ module engine_control
   end
 
   // PIPELINE VALIDS
-  // The whole pipeline holds on a stall, and the banks keep their last word at the outputs.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_valid <= 1'b0;
+      lower_valid <= 1'b0;
+      upper_valid <= 1'b0;
       read_last <= 1'b0;
       stage1_valid <= 1'b0;
       stage1_last <= 1'b0;
       word_valid <= 1'b0;
       word_last <= 1'b0;
-    end else if (!stall) begin
-      read_valid <= read;
-      read_last <= read && reads_left == 6'd1;
-      stage1_valid <= read_valid;
-      stage1_last <= read_last;
+    end else begin
+      lower_valid <= read;
+      upper_valid <= lower_valid;
+      read_last <= (read && reads_left == 6'd1) || (read_last && !start);
+      stage1_valid <= lower_valid || upper_valid;
+      stage1_last <= read_last && upper_valid;
       word_valid <= stage1_valid;
       word_last <= stage1_last;
     end
   end
 
-  assign stage1_load = read_valid && !stall;
-  assign stage2_load = stage1_valid && !stall;
+  assign upper = upper_valid;
+  assign stage1_load = lower_valid || upper_valid;
+  assign stage2_load = stage1_valid;
 
 endmodule

@@ -1,4 +1,4 @@
-// Sixteen-to-ten gearbox from interpolated class words to broadcast lane words.
+// Eight-to-ten gearbox from interpolated half words to broadcast lane words.
 module engine_gearbox
   import mandolin_pkg::*;
 (
@@ -11,8 +11,7 @@ module engine_gearbox
   input  logic                                 first,
   input  logic                                 word_valid,
   input  logic                                 word_last,
-  input  logic [CLASS_COEFS-1:0][COEF_BITS-1:0] words,
-  output logic                                 stall,
+  input  logic [CLASS_COEFS/2-1:0][COEF_BITS-1:0] words,
   output logic                                 cw_en,
   output logic [CW_ADDR_BITS-1:0]              cw_addr,
   output logic [CW_BITS-1:0]                   cw_data,
@@ -20,16 +19,18 @@ module engine_gearbox
   output logic                                 cw_first
 );
 
-  localparam int ENTRIES = 2 * CLASS_COEFS;
+  localparam int LERPS = CLASS_COEFS / 2;
+  localparam int SLOTS = 3;
+  localparam int ENTRIES = SLOTS * LERPS;
+  localparam int PAIRS = ENTRIES / 2;
   localparam logic [5:0] LAST_5X5 = 6'(CW_WORDS_5X5 - 1);
   localparam logic [5:0] LAST_4X4 = 6'(CW_WORDS_4X4 - 1);
 
-  logic [CLASS_COEFS-1:0][COEF_BITS-1:0] lower;
-  logic [CLASS_COEFS-1:0][COEF_BITS-1:0] upper;
-  logic [ENTRIES-1:0][COEF_BITS-1:0]     buffer;
-  logic [5:0] occupancy;
+  logic [SLOTS-1:0][LERPS-1:0][COEF_BITS-1:0] slot;
+  logic [ENTRIES-1:0][COEF_BITS-1:0]          buffer;
+  logic [4:0] occupancy;
   logic [3:0] read_pair;    // read position in entry pairs
-  logic       write_upper;
+  logic [1:0] write_slot;
   logic       input_done;
   logic       active;
   logic [5:0] word;
@@ -37,46 +38,41 @@ module engine_gearbox
 
   logic       last_word;
   logic       send;
-  logic       room;
-  logic       accept;
-  logic       lower_clk;
-  logic       upper_clk;
   logic       output_clk;
 
   logic [NUM_MACS-1:0][COEF_BITS-1:0] window;
   logic [NUM_MACS-1:0]                blank;
 
   // FLOW
-  // A 4x4 matrix ends with six entries in the buffer, so the last word goes out on input_done.
+  // Eight entries come in and ten go out per cycle, so the buffer never holds more
+  // than 16 and needs no back-pressure. A 4x4 matrix ends with six entries in the
+  // buffer, so its last word goes out on input_done.
   assign last_word = word == (mosaic ? LAST_5X5 : LAST_4X4);
-  assign send = active && (occupancy >= 6'd10 || input_done);
-  assign room = send ? occupancy <= 6'd26 : occupancy <= 6'd16;
-  assign accept = word_valid && room;
-  assign stall = word_valid && !room;
+  assign send = active && (occupancy >= 5'd10 || input_done);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
-      occupancy <= 6'd0;
+      occupancy <= 5'd0;
       read_pair <= 4'd0;
-      write_upper <= 1'b0;
+      write_slot <= 2'd0;
       input_done <= 1'b0;
       word <= 6'd0;
     end else if (start) begin
       active <= 1'b1;
-      occupancy <= 6'd0;
+      occupancy <= 5'd0;
       read_pair <= 4'd0;
-      write_upper <= 1'b0;
+      write_slot <= 2'd0;
       input_done <= 1'b0;
       word <= 6'd0;
     end else begin
-      occupancy <= occupancy + (accept ? 6'd16 : 6'd0) - (send ? 6'd10 : 6'd0);
-      if (accept) begin
-        write_upper <= !write_upper;
+      occupancy <= occupancy + (word_valid ? 5'd8 : 5'd0) - (send ? 5'd10 : 5'd0);
+      if (word_valid) begin
+        write_slot <= (write_slot == 2'(SLOTS - 1)) ? 2'd0 : write_slot + 2'd1;
         input_done <= word_last;
       end
       if (send) begin
-        read_pair <= read_pair + 4'd5;
+        read_pair <= (read_pair >= 4'(PAIRS - 5)) ? read_pair - 4'(PAIRS - 5) : read_pair + 4'd5;
         word <= word + 6'd1;
         active <= !last_word;
       end
@@ -84,36 +80,29 @@ module engine_gearbox
   end
 
   // BUFFER
-  clock_gate u_lower_gate (
-    .clk       (clk),
-    .enable    (accept && !write_upper),
-    .scan_en   (scan_en),
-    .gated_clk (lower_clk)
-  );
+  for (genvar j = 0; j < SLOTS; j++) begin : g_slot
+    logic slot_clk;
 
-  clock_gate u_upper_gate (
-    .clk       (clk),
-    .enable    (accept && write_upper),
-    .scan_en   (scan_en),
-    .gated_clk (upper_clk)
-  );
+    clock_gate u_slot_gate (
+      .clk       (clk),
+      .enable    (word_valid && write_slot == 2'(j)),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
 
-  always_ff @(posedge lower_clk) begin
-    lower <= words;
+    always_ff @(posedge slot_clk) begin
+      slot[j] <= words;
+    end
   end
 
-  always_ff @(posedge upper_clk) begin
-    upper <= words;
-  end
-
-  assign buffer = {upper, lower};
+  assign buffer = slot;
 
   // LANE WORD
   // Entries at or above P * P are forced to zero in the last word.
   for (genvar m = 0; m < NUM_MACS; m++) begin : g_window
-    logic [15:0][COEF_BITS-1:0] candidates;
+    logic [PAIRS-1:0][COEF_BITS-1:0] candidates;
 
-    for (genvar pair = 0; pair < 16; pair++) begin : g_candidate
+    for (genvar pair = 0; pair < PAIRS; pair++) begin : g_candidate
       assign candidates[pair] = buffer[(2 * pair + m) % ENTRIES];
     end
 

@@ -31,6 +31,7 @@ module mandolin_engine
 );
 
   localparam int BANKS = CLASS_BITS / 64;
+  localparam int LERPS = CLASS_COEFS / 2;
 
   logic                  rst_n;
   logic                  load_en;
@@ -63,6 +64,7 @@ module mandolin_engine
   logic [7:0]      weight_x;
   logic [7:0]      weight_y;
   logic            read;
+  logic            upper;
   logic [3:0][7:0] read_address;
   logic            stage1_load;
   logic            stage2_load;
@@ -70,10 +72,9 @@ module mandolin_engine
   logic            stage2_clk;
   logic            word_valid;
   logic            word_last;
-  logic            stall;
 
   logic [3:0][CLASS_BITS-1:0]            class_word;
-  logic [CLASS_COEFS-1:0][COEF_BITS-1:0] interpolated;
+  logic [LERPS-1:0][COEF_BITS-1:0]       interpolated;
 
   assign scan_out = '0;
 
@@ -152,7 +153,6 @@ module mandolin_engine
     .tile_weight_x (tile_weight_x),
     .tile_weight_y (tile_weight_y),
     .tile_base     (tile_base),
-    .stall         (stall),
     .matrix_done   (cw_done),
     .start         (start),
     .mosaic        (mosaic),
@@ -162,6 +162,7 @@ module mandolin_engine
     .weight_x      (weight_x),
     .weight_y      (weight_y),
     .read          (read),
+    .upper         (upper),
     .read_address  (read_address),
     .stage1_load   (stage1_load),
     .stage2_load   (stage2_load),
@@ -205,17 +206,21 @@ module mandolin_engine
     .gated_clk (stage2_clk)
   );
 
-  for (genvar i = 0; i < CLASS_COEFS; i++) begin : g_lerp
+  for (genvar i = 0; i < LERPS; i++) begin : g_lerp
+    logic [3:0][COEF_BITS-1:0] neighbours;
+
+    for (genvar k = 0; k < 4; k++) begin : g_neighbour
+      assign neighbours[k] = upper ? class_word[k][COEF_BITS*(i+LERPS) +: COEF_BITS]
+                                   : class_word[k][COEF_BITS*i +: COEF_BITS];
+    end
+
     engine_lerp u_lerp (
       .stage1_clk (stage1_clk),
       .stage2_clk (stage2_clk),
       .order      (order),
       .weight_x   (weight_x),
       .weight_y   (weight_y),
-      .neighbours ({class_word[3][COEF_BITS*i +: COEF_BITS],
-                    class_word[2][COEF_BITS*i +: COEF_BITS],
-                    class_word[1][COEF_BITS*i +: COEF_BITS],
-                    class_word[0][COEF_BITS*i +: COEF_BITS]}),
+      .neighbours (neighbours),
       .coef       (interpolated[i])
     );
   end
@@ -232,7 +237,6 @@ module mandolin_engine
     .word_valid (word_valid),
     .word_last  (word_last),
     .words      (interpolated),
-    .stall      (stall),
     .cw_en      (cw_en),
     .cw_addr    (cw_addr),
     .cw_data    (cw_data),
