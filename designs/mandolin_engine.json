@@ -29,7 +29,8 @@
       "+test=cut +seed=5",
       "+test=cut +seed=6",
       "+test=reset +seed=7",
-      "+test=reset +seed=8"
+      "+test=reset +seed=8",
+      "+test=reload +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

@@ -91,6 +91,7 @@ module engine_tb;
   bit back_to_back;
   bit cut_run;
   bit reset_run;
+  bit reload_run;
 
   // BENCH STATE
   int cycle = 0;
@@ -264,7 +265,7 @@ module engine_tb;
   // RESTART OF THE BENCH MODELS
   task automatic restart_models(bit load_again);
     coef_next = load_again ? 0 : coef_count;
-    coef_gap = 0;
+    coef_gap = resets_done == 0 ? pick(1, 4) : 0;
     gather_state = load_again ? GATHER_LOAD : GATHER_FRAME;
     frame_now = 0;
     gather_gap = 0;
@@ -323,6 +324,9 @@ module engine_tb;
         end else if (last_idle) begin
           next_ld_en = 1'b1;
           {next_ld_class, next_ld_addr, next_ld_data} = coefs[coef_next + 1][201:0];
+          // before its reset the reload run fills the banks with other data, so that a lost write shows
+          if (reload_run && resets_done == 0)
+            next_ld_data = ~next_ld_data;
           coef_next++;
           if (stress && next_random() % 4 == 0)
             coef_gap = pick(1, 6);
@@ -462,7 +466,7 @@ module engine_tb;
 
     // load idle
     if (start_cycle >= 0 && cycle >= start_cycle + 2 && (end_cycle < 0 || cycle <= end_cycle) && ld_idle)
-      fail("ld_idle high during a frame");
+      fail($sformatf("ld_idle high during the frame started in cycle %0d", start_cycle));
     if (ld_idle && matrix_open && matrix_words_seen < frame_words[matrix_frame[matrix_count - 1]])
       fail("ld_idle high while a matrix is being written");
     if (!ld_idle && !matrix_open && (start_cycle < 0 || (end_cycle >= 0 && cycle >= end_cycle))) begin
@@ -535,7 +539,7 @@ module engine_tb;
       matrix_written[word] = 1'b1;
       matrix_words_seen++;
       expected = words[1 + frame_base[frame] + tile * frame_words[frame] + word][119:0];
-      if (cw_data != expected)
+      if (cw_data != expected && !(reload_run && resets_done == 0))
         fail($sformatf("frame %0d tile %0d word %0d: got %030h, expected %030h", frame, tile, word, cw_data, expected));
     end
 
@@ -641,8 +645,8 @@ module engine_tb;
           in_reset = 1'b0;
           next_rst_n = 1'b1;
           idle_inputs();
-          // the first reset loads the banks, a later one starts a frame in the first cycle after release
-          restart_models(resets_done == 0);
+          // after the reset in mid-matrix, the first cycle brings a bank write or a frame start
+          restart_models(resets_done == 0 || reload_run);
           ignore_until = cycle + 1;
         end
       end
@@ -699,7 +703,8 @@ module engine_tb;
     stress = !workload;
     back_to_back = test_name == "b2b";
     cut_run = test_name == "cut";
-    reset_run = test_name == "reset";
+    reload_run = test_name == "reload";
+    reset_run = test_name == "reset" || reload_run;
     if (!(workload || test_name == "swaps" || back_to_back || cut_run || reset_run))
       fail({"unknown test ", test_name});
     $display("engine test %s, case %s, seed %0d, period %0.5f ns", test_name, case_name, seed, period_ns);
