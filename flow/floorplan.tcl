@@ -1,0 +1,86 @@
+set level $::env(LEVEL)
+set out $::env(OUT)
+set platform $::env(FLOW_HOME)/platforms/asap7
+source flow/levels/$level.tcl
+
+# LIBRARIES
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macros {
+  read_lef $platform/lef/$macro.lef
+}
+source flow/libraries.tcl
+
+# NETLIST
+read_verilog $out/synth.v
+link_design $level
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# SCAN FLOPS
+# Synthesis maps to DFFHQN because DFFHQx4 has no scan twin, and scan_replace crashes on this kit.
+# Each flop is rebuilt here as the SDFH of the same drive, with its enable on scan_en.
+set scan_enable [$block findNet scan_en]
+set swapped 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^DFF([HL])QNx([1-3])_ASAP7_75t_(L|R|SL)$} $master_name -> edge drive vt]} {
+    continue
+  }
+  set scan_master [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
+  set name [$inst getName]
+  set nets [lmap pin {D CLK QN} { [$inst findITerm $pin] getNet }]
+  odb::dbInst_destroy $inst
+  set scan_inst [odb::dbInst_create $block $scan_master $name]
+  foreach pin {D CLK QN} net $nets {
+    if {$net ne "NULL"} {
+      [$scan_inst findITerm $pin] connect $net
+    }
+  }
+  [$scan_inst findITerm SE] connect $scan_enable
+  incr swapped
+}
+puts "scan flops: $swapped"
+
+# OUTLINE
+# The core height follows from the cell and macro area at the planned utilization.
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {ceil($cell_area / $utilization / $core_width / 0.27) * 0.27}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "cell area %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+  $cell_area $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+# MACROS AND PINS
+source flow/levels/${level}_floorplan.tcl
+
+# TAPS
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $macro_halo \
+  -halo_width_y $macro_halo
+
+# POWER GRID
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+source $grid_script
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $out/2_floorplan.odb
