@@ -346,7 +346,16 @@ group ``k+1`` waits for the read at the same index of group ``k``, and the
 read of superpixel ``s`` waits until line ``R-1`` of its group has written
 slice ``s``. A frame whose mosaic or row length differs from the previous one
 waits until the previous frame's last group has been read, and then starts
-with stride 1.
+with stride 1. The input stalls meanwhile, for up to one group's lane time
+(about 6,500 cycles), so ``s_axis_tready`` falls when the sensor sends such a
+frame without vertical blanking. A start of frame that finds the line buffer
+empty also restarts at stride 1.
+
+At most one write and one read are offered to the macros per cycle. A write
+always wins, and a read that meets a write in the same macro retries in the
+next cycle. The gatherer takes at most one beat every two cycles, which is
+still 2.8 times the sensor's peak. A cut group is closed by writing zero
+slices, up to ``(R-1) * S`` of them, while the input waits.
 
 Line and frame rules:
 
@@ -375,6 +384,9 @@ of a tile for a lane carries ``sp_first``, and the first token of a frame for
 a lane carries ``sp_frame``, with the frame's ``cfg_mosaic`` and
 ``cfg_round``. Each lane has one input slot, and the dispatcher holds a
 credit for it that ``sp_taken`` returns.
+
+Empty tokens follow the row's last superpixel, to lanes ``S mod 8`` up to 3
+when the last tile holds fewer than four superpixels.
 
 Before the first token of a frame the dispatcher pulses ``cfg_start`` to the
 engine with the frame's geometry, and after the frame's last token it pulses
