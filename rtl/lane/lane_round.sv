@@ -41,14 +41,6 @@ module lane_round
     .sum    (rounded)
   );
 
-  always_comb begin
-    if (below_zero) begin
-      band = '0;
-    end else if (above_range || rounded[BAND_BITS]) begin
-      band = '1;
-    end else begin
-      band = rounded[BAND_BITS-1:0];
-    end
-  end
+  assign band = below_zero ? '0 : (above_range || rounded[BAND_BITS]) ? '1 : rounded[BAND_BITS-1:0];
 
 endmodule

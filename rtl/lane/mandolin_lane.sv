@@ -42,8 +42,16 @@ module mandolin_lane
 
   // Products are summed in six groups. No band boundary falls inside a group for either mosaic.
   localparam int GROUPS = 6;
-  localparam int GROUP_FIRST [GROUPS] = '{0, 2, 4, 5, 6, 8};
-  localparam int GROUP_SIZE [GROUPS] = '{2, 2, 1, 1, 2, 2};
+  localparam logic [4*GROUPS-1:0] GROUP_FIRSTS = {4'd8, 4'd6, 4'd5, 4'd4, 4'd2, 4'd0};
+  localparam logic [4*GROUPS-1:0] GROUP_SIZES = {4'd2, 4'd2, 4'd1, 4'd1, 4'd2, 4'd2};
+
+  function automatic int group_first(int group);
+    return int'(GROUP_FIRSTS[4*group +: 4]);
+  endfunction
+
+  function automatic int group_size(int group);
+    return int'(GROUP_SIZES[4*group +: 4]);
+  endfunction
 
   // WORD PHASES
   function automatic int phase_offset(int pixels, int phase);
@@ -76,14 +84,14 @@ module mandolin_lane
     $error("NUM_MACS coefficients do not fit the 128 bits that the two matrix macros read per cycle");
   end
 
-  if (GROUP_FIRST[GROUPS-1] + GROUP_SIZE[GROUPS-1] != NUM_MACS) begin : g_group_check
+  if (group_first(GROUPS - 1) + group_size(GROUPS - 1) != NUM_MACS) begin : g_group_check
     $error("the product groups do not cover NUM_MACS multipliers");
   end
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_split_check
     for (genvar phase = 0; phase < PHASES_4X4; phase++) begin : g_phase
-      localparam int FIRST = GROUP_FIRST[group];
-      localparam int SIZE = GROUP_SIZE[group];
+      localparam int FIRST = group_first(group);
+      localparam int SIZE = group_size(group);
 
       if (group_straddles(PIXELS_4X4, phase, FIRST, SIZE) || group_straddles(PIXELS_5X5, phase % PHASES_5X5, FIRST, SIZE)) begin : g_fail
         $error("a band boundary falls inside a product group");
@@ -348,13 +356,13 @@ module mandolin_lane
     for (int phase = 0; phase < PHASES_5X5; phase++) begin
       boundary_next = boundary_next || (phase_5x5[phase] && split_position(PIXELS_5X5, phase) < NUM_MACS);
       for (int group = 0; group < GROUPS; group++) begin
-        closing_next[group] = closing_next[group] || (phase_5x5[phase] && group_closes(PIXELS_5X5, phase, GROUP_FIRST[group], GROUP_SIZE[group]));
+        closing_next[group] = closing_next[group] || (phase_5x5[phase] && group_closes(PIXELS_5X5, phase, group_first(group), group_size(group)));
       end
     end
     for (int phase = 0; phase < PHASES_4X4; phase++) begin
       boundary_next = boundary_next || (phase_4x4[phase] && split_position(PIXELS_4X4, phase) < NUM_MACS);
       for (int group = 0; group < GROUPS; group++) begin
-        closing_next[group] = closing_next[group] || (phase_4x4[phase] && group_closes(PIXELS_4X4, phase, GROUP_FIRST[group], GROUP_SIZE[group]));
+        closing_next[group] = closing_next[group] || (phase_4x4[phase] && group_closes(PIXELS_4X4, phase, group_first(group), group_size(group)));
       end
     end
   end
@@ -401,8 +409,8 @@ module mandolin_lane
   logic [GROUPS-1:0][SUM_BITS-1:0] group_carry;
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
-    localparam int FIRST = GROUP_FIRST[group];
-    localparam int SIZE = GROUP_SIZE[group];
+    localparam int FIRST = group_first(group);
+    localparam int SIZE = group_size(group);
 
     lane_multiply #(
       .PRODUCTS (SIZE)
