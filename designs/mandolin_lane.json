@@ -26,14 +26,15 @@
       "+test=workload",
       "+test=basic +seed=1",
       "+test=basic +seed=2",
-      "+test=basic +seed=3",
+      "+test=basic +case=b2b +seed=3",
       "+test=holds +seed=4",
-      "+test=holds +seed=5",
-      "+test=stale +seed=6",
+      "+test=fill +seed=5",
+      "+test=fill +case=b2b +seed=6",
       "+test=stale +seed=7",
-      "+test=reset +seed=8",
+      "+test=stale +seed=8",
       "+test=reset +seed=9",
-      "+test=basic +case=b2b +seed=10"
+      "+test=reset +seed=10",
+      "+test=reset +case=b2b +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -11,6 +11,7 @@ module lane_tb;
   localparam int LATENCY_LIMIT = 71;
   localparam int SUPERPIXEL_LIMIT = 63;
   localparam int SMALL_SUPERPIXEL_LIMIT = 26;
+  localparam int BUFFER_BANDS = 32;
 
   // DUT PORTS
   logic         core_clk = 1'b0;
@@ -92,6 +93,7 @@ module lane_tb;
   bit workload;
   bit stress;
   bit holds;
+  bit fill;
   bit stale;
   bit reset_run;
 
@@ -142,6 +144,8 @@ module lane_tb;
   bit last_ready;
   int hold_left;
   bit hold_level;
+  bit fill_started;
+  int fill_target;
 
   // figures
   int latency_max;
@@ -312,6 +316,8 @@ module lane_tb;
     previous_accept_token = -1;
     hold_left = 0;
     hold_level = 1'b1;
+    fill_started = 1'b0;
+    fill_target = 7;
   endtask
 
   // IDLE INPUTS
@@ -384,7 +390,7 @@ module lane_tb;
     end
 
     if (engine_state == ENG_WRITE) begin
-      if (!stress || next_random() % 5 != 0) begin
+      if (!stress || write_index == 0 || next_random() % 5 != 0) begin
         word = write_order[write_index];
         next_cw_en = 1'b1;
         next_cw_addr = {write_half, 6'(word)};
@@ -472,9 +478,31 @@ module lane_tb;
   endtask
 
   // MERGE
+  function automatic int outstanding();
+    int total;
+    total = 0;
+    for (int t = 0; t < next_token; t++) begin
+      if (take_cycle[t] >= 0)
+        total += token_size[t];
+    end
+    return total - band_index;
+  endfunction
+
   task automatic run_merge();
     if (workload) begin
       next_ready = 1'b1;
+    end else if (fill) begin
+      // drain to the last band that still lets the next superpixel start, then hold until all its bands are in
+      if (fill_started) begin
+        hold_left = pick(75, 95);
+        fill_started = 1'b0;
+      end
+      if (hold_left > 0) begin
+        hold_left--;
+        next_ready = 1'b0;
+      end else begin
+        next_ready = taken_count == token_count || outstanding() - int'(last_ready) > fill_target;
+      end
     end else if (holds) begin
       if (hold_left == 0) begin
         hold_level = ~hold_level;
@@ -550,6 +578,16 @@ module lane_tb;
       end
       previous_accept = cycle;
       previous_accept_token = token;
+      if (fill && token_size[token] > 0) begin
+        int following;
+        following = token + 1;
+        while (following < token_count - 1 && token_size[following] == 0)
+          following++;
+        fill_started = 1'b1;
+        fill_target = BUFFER_BANDS - (following < token_count ? token_size[following] : 25);
+        if (next_random() % 4 == 0)
+          fill_target = pick(0, fill_target);
+      end
       slot_token = -1;
       credit = 1'b1;
       taken_count++;
@@ -699,11 +737,12 @@ module lane_tb;
     workload = test_name == "workload";
     stress = test_name != "workload";
     holds = test_name == "holds";
+    fill = test_name == "fill";
     stale = test_name == "stale";
     reset_run = test_name == "reset";
     if (!$value$plusargs("case=%s", case_name))
       case_name = workload ? "b2b" : "basic";
-    if (!(workload || test_name == "basic" || holds || stale || reset_run))
+    if (!(workload || test_name == "basic" || holds || fill || stale || reset_run))
       fail({"unknown test ", test_name});
     $display("lane test %s, case %s, seed %0d, period %0.5f ns", test_name, case_name, seed, period_ns);
     load_vectors();
