@@ -275,6 +275,16 @@ module lane_tb;
       token_size[t] = record[300] ? 0 : (mosaic ? 25 : 16);
       bands_so_far += token_size[t];
     end
+    for (int tile = 0; tile < tile_count; tile++) begin
+      logic [119:0] last_word;
+      for (int word = tile_words[tile]; word < 64; word++) begin
+        if (matrix_word(tile_matrix[tile], word) != 0)
+          fail($sformatf("matrix %0d has word %0d set beyond its mosaic", tile_matrix[tile], word));
+      end
+      last_word = matrix_word(tile_matrix[tile], tile_words[tile] - 1);
+      if ((tile_words[tile] == 63 && last_word[119:60] != 0) || (tile_words[tile] == 26 && last_word[119:72] != 0))
+        fail($sformatf("matrix %0d has entries set beyond its last one", tile_matrix[tile]));
+    end
     if (bands_so_far != band_count)
       fail($sformatf("tokens need %0d bands but the band file holds %0d", bands_so_far, band_count));
     for (int b = 0; b < band_count; b++) begin
@@ -380,7 +390,7 @@ module lane_tb;
       end
     end
 
-    // the stale matrix stays ready while the frame's first token waits in the slot
+    // The stale matrix stays ready while the frame's first token waits in the slot.
     if (engine_state == ENG_STALE_HOLD) begin
       if (load_cycle[tile_token[engine_tile]] >= 0 && cycle >= load_cycle[tile_token[engine_tile]] + stale_wait) begin
         engine_stale_pass = 1'b0;
@@ -441,7 +451,7 @@ module lane_tb;
     tile = token_tile[next_token];
     allowed = 1'b1;
     if (workload && (next_token == 0 || next_token == drain_token)) begin
-      // offered to an idle lane whose matrix is ready, so that the latency is measured
+      // These tokens wait for an idle lane with its matrix ready, which is where latency is measured.
       if (record[301] && (done_cycle[tile] < 0 || done_cycle[tile] + 3 > cycle + 1))
         allowed = 1'b0;
       if (band_index != token_band_start[next_token])
@@ -459,7 +469,7 @@ module lane_tb;
     next_round = record[307:304];
     if (record[300] && stress)
       next_data = random_pixels();
-    // the lane samples the configuration only with a frame's first token
+    // Other tokens carry a random configuration because the lane samples it only with a frame's first token.
     if (!record[302] && stress) begin
       next_mosaic = next_random() % 2 == 0;
       next_round = 4'(next_random());
@@ -468,7 +478,7 @@ module lane_tb;
     slot_token = next_token;
     credit = 1'b0;
 
-    // latency candidate: 5x5 superpixel, lane idle, matrix ready
+    // latency candidate
     if (latency_token < 0 && token_size[next_token] == 25 && band_index == token_band_start[next_token]
         && (!record[301] || (done_cycle[tile] >= 0 && done_cycle[tile] + 3 <= cycle + 1))) begin
       latency_token = next_token;
@@ -492,7 +502,7 @@ module lane_tb;
     if (workload) begin
       next_ready = 1'b1;
     end else if (fill) begin
-      // drain to the last band that still lets the next superpixel start, then hold until all its bands are in
+      // Drain to the last band that still lets the next superpixel start, then hold until all its bands are in.
       if (fill_started) begin
         hold_left = pick(75, 95);
         fill_started = 1'b0;
