@@ -132,7 +132,7 @@ module engine_tb;
   int swapped_all;
   int fourth_swap_cycle;
 
-  // matrices seen on the broadcast, in order
+  // broadcast matrices
   int matrix_frame [0:WORD_LIMIT/16];
   int matrix_tile [0:WORD_LIMIT/16];
   bit matrix_half [0:WORD_LIMIT/16];
@@ -324,7 +324,7 @@ module engine_tb;
         end else if (last_idle) begin
           next_ld_en = 1'b1;
           {next_ld_class, next_ld_addr, next_ld_data} = coefs[coef_next + 1][201:0];
-          // before its reset the reload run fills the banks with other data, so that a lost write shows
+          // Before its reset the reload run fills the banks with inverted data, so that a lost write shows.
           if (reload_run && resets_done == 0)
             next_ld_data = ~next_ld_data;
           coef_next++;
@@ -342,7 +342,7 @@ module engine_tb;
     endcase
 
     if (gather_state == GATHER_FRAME && start_cycle >= 0) begin
-      // next frame once every dispatched tile is swapped in
+      // next frame
       if (end_sent && cycle >= end_cycle && all_swapped(frame_now) && (!idle_wait || last_idle)) begin
         if (gather_gap > 0) begin
           gather_gap--;
@@ -371,7 +371,7 @@ module engine_tb;
     end
 
     if (gather_state == GATHER_FRAME && start_cycle >= 0) begin
-      // frame end once the last needed matrix is on its way
+      // frame end
       if (!end_sent && end_at < 0 && matrix_count > 0 && matrix_frame[matrix_count - 1] == frame_now
           && matrix_tile[matrix_count - 1] == (frame_sent[frame_now] < frame_tiles[frame_now]
                                               ? frame_sent[frame_now] : frame_sent[frame_now] - 1)) begin
@@ -475,7 +475,7 @@ module engine_tb;
         fail("ld_idle low after the frame ended and its last matrix was written");
     end
 
-    // completion, checked before the word of the same cycle so that cw_done must follow the last word
+    // Completion is checked before a word of the same cycle because cw_done must follow the last word.
     if (cw_done) begin
       if (!matrix_open)
         fail("cw_done with no matrix written");
@@ -543,7 +543,7 @@ module engine_tb;
         fail($sformatf("frame %0d tile %0d word %0d: got %030h, expected %030h", frame, tile, word, cw_data, expected));
     end
 
-    // the next matrix of the sequence
+    // next matrix due
     if (cw_done) begin
       frame = matrix_frame[matrix_count - 1];
       tile = matrix_tile[matrix_count - 1];
@@ -567,7 +567,7 @@ module engine_tb;
     return next_random() % 8 == 0 ? pick(20, 300) : pick(0, 12);
   endfunction
 
-  // swaps driven in this cycle
+  // swaps of this cycle
   task automatic apply_swaps();
     bit all_done;
     for (int l = 0; l < LANES; l++) begin
@@ -584,7 +584,7 @@ module engine_tb;
         if (lane_next[l] != lane_next[0])
           all_done = 1'b0;
       end
-      // the fourth swap lets the next matrix of the frame start
+      // fourth swap
       if (all_done && due_frame >= 0 && due_after == 1 << 30) begin
         due_after = cycle;
         fourth_swap_cycle = cycle;
@@ -645,7 +645,7 @@ module engine_tb;
           in_reset = 1'b0;
           next_rst_n = 1'b1;
           idle_inputs();
-          // after the reset in mid-matrix, the first cycle brings a bank write or a frame start
+          // The first cycle after the mid-matrix reset brings a bank write or a frame start.
           restart_models(resets_done == 0 || reload_run);
           ignore_until = cycle + 1;
         end
