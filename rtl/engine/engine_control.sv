@@ -1,7 +1,9 @@
 // Matrix handover with the lanes and the bank read pipeline.
 module engine_control
   import mandolin_pkg::*;
-(
+#(
+  parameter int STAGES = 5
+) (
   input  logic            clk,
   input  logic            rst_n,
   input  logic            frame_start,
@@ -25,8 +27,7 @@ module engine_control
   output logic            read,
   output logic            upper,
   output logic [3:0][7:0] read_address,
-  output logic            stage1_load,
-  output logic            stage2_load,
+  output logic [STAGES-1:0] stage_load,
   output logic            word_valid,
   output logic            word_last,
   output logic            ld_idle
@@ -45,8 +46,8 @@ module engine_control
   logic             lower_valid;
   logic             upper_valid;
   logic             read_last;
-  logic             stage1_valid;
-  logic             stage1_last;
+  logic [STAGES-1:0] stage_valid;
+  logic [STAGES-1:0] stage_last;
 
   logic swap_all;
   logic swap_none;
@@ -150,23 +151,20 @@ module engine_control
       lower_valid <= 1'b0;
       upper_valid <= 1'b0;
       read_last <= 1'b0;
-      stage1_valid <= 1'b0;
-      stage1_last <= 1'b0;
-      word_valid <= 1'b0;
-      word_last <= 1'b0;
+      stage_valid <= '0;
+      stage_last <= '0;
     end else begin
       lower_valid <= read;
       upper_valid <= lower_valid;
       read_last <= (read && reads_left == 6'd1) || (read_last && !start);
-      stage1_valid <= lower_valid || upper_valid;
-      stage1_last <= read_last && upper_valid;
-      word_valid <= stage1_valid;
-      word_last <= stage1_last;
+      stage_valid <= {stage_valid[STAGES-2:0], lower_valid || upper_valid};
+      stage_last <= {stage_last[STAGES-2:0], read_last && upper_valid};
     end
   end
 
   assign upper = upper_valid;
-  assign stage1_load = lower_valid || upper_valid;
-  assign stage2_load = stage1_valid;
+  assign stage_load = {stage_valid[STAGES-2:0], lower_valid || upper_valid};
+  assign word_valid = stage_valid[STAGES-1];
+  assign word_last = stage_last[STAGES-1];
 
 endmodule

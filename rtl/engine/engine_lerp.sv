@@ -4,70 +4,131 @@ module engine_lerp
 (
   input  logic                      stage1_clk,
   input  logic                      stage2_clk,
+  input  logic                      stage3_clk,
+  input  logic                      stage4_clk,
+  input  logic                      stage5_clk,
   input  logic [1:0]                order,       // {y, x} swap of the neighbour classes
   input  logic [7:0]                weight_x,
   input  logic [7:0]                weight_y,
-  input  logic [3:0][COEF_BITS-1:0] neighbours,  // indexed by parity class
+  input  logic                      upper,
+  input  logic [3:0][2*COEF_BITS-1:0] class_pairs, // both halves, indexed by parity class
   output logic [COEF_BITS-1:0]      coef
 );
+
+  localparam int ROW_BITS = 20;
+  localparam int SPAN_BITS = 21;
+  localparam int ACC_BITS = 28;
+  localparam int XY_BITS = COEF_BITS + 2;
+
+  logic [3:0][COEF_BITS-1:0]   neighbours;
 
   logic signed [COEF_BITS-1:0] corner00;
   logic signed [COEF_BITS-1:0] corner10;
   logic signed [COEF_BITS-1:0] corner01;
   logic signed [COEF_BITS-1:0] corner11;
 
-  logic signed [COEF_BITS:0]   lower_delta;
-  logic signed [COEF_BITS:0]   upper_delta;
-
   logic signed [COEF_BITS-1:0] base;
   logic signed [COEF_BITS:0]   delta_x;
   logic signed [COEF_BITS:0]   delta_y;
-  logic signed [COEF_BITS+1:0] delta_xy;
+  logic signed [XY_BITS-1:0]   delta_xy;
 
-  logic signed [8:0]  weight_x_signed;
-  logic signed [8:0]  weight_y_signed;
-  logic signed [19:0] row0_offset;
-  logic signed [20:0] span_offset;
-  logic signed [19:0] row0;
-  logic signed [20:0] span;
-  logic signed [27:0] row0_scaled;
+  logic [8:0][ROW_BITS-1:0]  row0_rows;
+  logic [8:0][SPAN_BITS-1:0] span_rows;
+  logic [8:0][ACC_BITS-1:0]  final_rows;
+  logic [ROW_BITS-1:0]       row0_sum;
+  logic [ROW_BITS-1:0]       row0_carry;
+  logic [SPAN_BITS-1:0]      span_sum;
+  logic [SPAN_BITS-1:0]      span_carry;
+  logic [ACC_BITS-1:0]       final_sum;
+  logic [ACC_BITS-1:0]       final_carry;
+
+  logic [ROW_BITS-1:0]       row0_sum_q;
+  logic [ROW_BITS-1:0]       row0_carry_q;
+  logic [SPAN_BITS-1:0]      span_sum_q;
+  logic [SPAN_BITS-1:0]      span_carry_q;
+  logic [ROW_BITS-1:0]       row0;
+  logic signed [SPAN_BITS-1:0] span;
+  logic [ACC_BITS-1:0]       final_sum_q;
+  logic [ACC_BITS-1:0]       final_carry_q;
+
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [27:0] rounded;       // low half only carries into the result
+  logic [ACC_BITS-1:0]       rounded;    // low half only carries into the result
   /* verilator lint_on UNUSEDSIGNAL */
 
   // NEIGHBOUR ORDER
   // A flipped axis swaps the two classes on it so that both weights stay below 256.
-  assign corner00 = neighbours[order ^ 2'd0];
-  assign corner10 = neighbours[order ^ 2'd1];
-  assign corner01 = neighbours[order ^ 2'd2];
-  assign corner11 = neighbours[order ^ 2'd3];
-
-  // DIFFERENCES
-  assign lower_delta = corner10 - corner00;
-  assign upper_delta = corner11 - corner01;
+  for (genvar k = 0; k < 4; k++) begin : g_half
+    assign neighbours[k] = upper ? class_pairs[k][2*COEF_BITS-1:COEF_BITS] : class_pairs[k][COEF_BITS-1:0];
+  end
 
   always_ff @(posedge stage1_clk) begin
+    corner00 <= neighbours[order ^ 2'd0];
+    corner10 <= neighbours[order ^ 2'd1];
+    corner01 <= neighbours[order ^ 2'd2];
+    corner11 <= neighbours[order ^ 2'd3];
+  end
+
+  // DIFFERENCES
+  always_ff @(posedge stage2_clk) begin
     base <= corner00;
-    delta_x <= lower_delta;
+    delta_x <= corner10 - corner00;
     delta_y <= corner01 - corner00;
-    delta_xy <= upper_delta - lower_delta;
+    delta_xy <= XY_BITS'(corner11) - XY_BITS'(corner01) - XY_BITS'(corner10) + XY_BITS'(corner00);
   end
 
   // LERP IN X
-  // The 0x80 below bit 8 of the offset is the rounding half of the final shift by 16.
-  assign weight_x_signed = {1'b0, weight_x};
-  assign row0_offset = {base, 8'h80};
-  assign span_offset = {delta_y, 8'h00};
+  // The 0x80 below bit 8 of the row offset is the rounding half of the final shift by 16.
+  for (genvar j = 0; j < 8; j++) begin : g_x_rows
+    assign row0_rows[j] = weight_x[j] ? ROW_BITS'(delta_x) << j : '0;
+    assign span_rows[j] = weight_x[j] ? SPAN_BITS'(delta_xy) << j : '0;
+  end
 
-  always_ff @(posedge stage2_clk) begin
-    row0 <= row0_offset + delta_x * weight_x_signed;
-    span <= span_offset + delta_xy * weight_x_signed;
+  assign row0_rows[8] = {base, 8'h80};
+  assign span_rows[8] = {delta_y, 8'h00};
+
+  engine_reduce #(.WIDTH(ROW_BITS)) u_row0_reduce (
+    .rows  (row0_rows),
+    .sum   (row0_sum),
+    .carry (row0_carry)
+  );
+
+  engine_reduce #(.WIDTH(SPAN_BITS)) u_span_reduce (
+    .rows  (span_rows),
+    .sum   (span_sum),
+    .carry (span_carry)
+  );
+
+  always_ff @(posedge stage3_clk) begin
+    row0_sum_q <= row0_sum;
+    row0_carry_q <= row0_carry;
+    span_sum_q <= span_sum;
+    span_carry_q <= span_carry;
+  end
+
+  always_ff @(posedge stage4_clk) begin
+    row0 <= row0_sum_q + row0_carry_q;
+    span <= span_sum_q + span_carry_q;
   end
 
   // LERP IN Y AND ROUND
-  assign weight_y_signed = {1'b0, weight_y};
-  assign row0_scaled = {row0, 8'h00};
-  assign rounded = row0_scaled + span * weight_y_signed;
-  assign coef = rounded[27:16];
+  for (genvar j = 0; j < 8; j++) begin : g_y_rows
+    assign final_rows[j] = weight_y[j] ? ACC_BITS'(span) << j : '0;
+  end
+
+  assign final_rows[8] = {row0, 8'h00};
+
+  engine_reduce #(.WIDTH(ACC_BITS)) u_final_reduce (
+    .rows  (final_rows),
+    .sum   (final_sum),
+    .carry (final_carry)
+  );
+
+  always_ff @(posedge stage5_clk) begin
+    final_sum_q <= final_sum;
+    final_carry_q <= final_carry;
+  end
+
+  assign rounded = final_sum_q + final_carry_q;
+  assign coef = rounded[ACC_BITS-1:ACC_BITS-COEF_BITS];
 
 endmodule

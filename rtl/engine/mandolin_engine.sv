@@ -32,8 +32,8 @@ module mandolin_engine
 
   localparam int BANKS = CLASS_BITS / 64;
   localparam int LERPS = CLASS_COEFS / 2;
+  localparam int STAGES = 5;
 
-  logic                  rst_n;
   logic                  load_en;
   logic [1:0]            load_class;
   logic [7:0]            load_addr;
@@ -60,16 +60,14 @@ module mandolin_engine
   logic            mosaic;
   logic            first;
   logic            half;
+  logic            read;
+  logic            upper;
   logic [1:0]      order;
   logic [7:0]      weight_x;
   logic [7:0]      weight_y;
-  logic            read;
-  logic            upper;
   logic [3:0][7:0] read_address;
-  logic            stage1_load;
-  logic            stage2_load;
-  logic            stage1_clk;
-  logic            stage2_clk;
+  logic [STAGES-1:0] stage_load;
+  logic [STAGES-1:0] stage_clk;
   logic            word_valid;
   logic            word_last;
 
@@ -80,11 +78,7 @@ module mandolin_engine
 
   // PORT REGISTERS
   always_ff @(posedge core_clk) begin
-    rst_n <= core_rst_n;
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       load_en <= 1'b0;
       frame_start <= 1'b0;
       frame_end <= 1'b0;
@@ -122,7 +116,7 @@ module mandolin_engine
   // TILE SEQUENCE AND HANDOVER
   engine_tile u_tile (
     .clk              (core_clk),
-    .rst_n            (rst_n),
+    .rst_n            (core_rst_n),
     .frame_start      (frame_start),
     .frame_end        (frame_end),
     .frame_mosaic     (frame_mosaic),
@@ -140,9 +134,9 @@ module mandolin_engine
     .base             (tile_base)
   );
 
-  engine_control u_control (
+  engine_control #(.STAGES(STAGES)) u_control (
     .clk           (core_clk),
-    .rst_n         (rst_n),
+    .rst_n         (core_rst_n),
     .frame_start   (frame_start),
     .frame_end     (frame_end),
     .swap          (swap),
@@ -164,8 +158,7 @@ module mandolin_engine
     .read          (read),
     .upper         (upper),
     .read_address  (read_address),
-    .stage1_load   (stage1_load),
-    .stage2_load   (stage2_load),
+    .stage_load    (stage_load),
     .word_valid    (word_valid),
     .word_last     (word_last),
     .ld_idle       (ld_idle)
@@ -192,43 +185,41 @@ module mandolin_engine
   end
 
   // INTERPOLATION
-  clock_gate u_stage1_gate (
-    .clk       (core_clk),
-    .enable    (stage1_load),
-    .scan_en   (scan_en),
-    .gated_clk (stage1_clk)
-  );
-
-  clock_gate u_stage2_gate (
-    .clk       (core_clk),
-    .enable    (stage2_load),
-    .scan_en   (scan_en),
-    .gated_clk (stage2_clk)
-  );
+  for (genvar j = 0; j < STAGES; j++) begin : g_stage_gate
+    clock_gate u_gate (
+      .clk       (core_clk),
+      .enable    (stage_load[j]),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clk[j])
+    );
+  end
 
   for (genvar i = 0; i < LERPS; i++) begin : g_lerp
-    logic [3:0][COEF_BITS-1:0] neighbours;
+    logic [3:0][2*COEF_BITS-1:0] class_pairs;
 
-    for (genvar k = 0; k < 4; k++) begin : g_neighbour
-      assign neighbours[k] = upper ? class_word[k][COEF_BITS*(i+LERPS) +: COEF_BITS]
-                                   : class_word[k][COEF_BITS*i +: COEF_BITS];
+    for (genvar k = 0; k < 4; k++) begin : g_pair
+      assign class_pairs[k] = {class_word[k][COEF_BITS*(i+LERPS) +: COEF_BITS], class_word[k][COEF_BITS*i +: COEF_BITS]};
     end
 
     engine_lerp u_lerp (
-      .stage1_clk (stage1_clk),
-      .stage2_clk (stage2_clk),
-      .order      (order),
-      .weight_x   (weight_x),
-      .weight_y   (weight_y),
-      .neighbours (neighbours),
-      .coef       (interpolated[i])
+      .stage1_clk    (stage_clk[0]),
+      .stage2_clk    (stage_clk[1]),
+      .stage3_clk    (stage_clk[2]),
+      .stage4_clk    (stage_clk[3]),
+      .stage5_clk    (stage_clk[4]),
+      .order         (order),
+      .weight_x      (weight_x),
+      .weight_y      (weight_y),
+      .upper         (upper),
+      .class_pairs   (class_pairs),
+      .coef          (interpolated[i])
     );
   end
 
   // BROADCAST
   engine_gearbox u_gearbox (
     .clk        (core_clk),
-    .rst_n      (rst_n),
+    .rst_n      (core_rst_n),
     .scan_en    (scan_en),
     .start      (start),
     .mosaic     (mosaic),
