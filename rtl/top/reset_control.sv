@@ -62,6 +62,9 @@ module reset_control (
     pix_stage_n <= pix_in_core_n;
   end
 
+  // One flop for each consumer, placed near it. The keep attribute stops
+  // synthesis from merging the copies into one.
+  (* keep *)
   always_ff @(posedge core_clk) begin
     read_rst_n <= core_stage_n & pix_stage_n;
     decoder_rst_n <= core_stage_n;
@@ -69,7 +72,17 @@ module reset_control (
     merge_rst_n <= core_stage_n;
     broadcast_rst_n <= core_stage_n;
     engine_rst_n <= core_stage_n;
-    lane_rst_n <= {4{core_stage_n}};
+  end
+
+  for (genvar l = 0; l < 4; l++) begin : g_lane
+    logic rst_n_q;
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      rst_n_q <= core_stage_n;
+    end
+
+    assign lane_rst_n[l] = rst_n_q;
   end
 
 endmodule
