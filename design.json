@@ -6,7 +6,32 @@
     "rtl/common/clock_gate.sv",
     "rtl/common/regfile_128x64.sv",
     "rtl/common/reset_sync.sv",
-    "rtl/common/sram_256x64.sv"
+    "rtl/common/sram_256x64.sv",
+    "rtl/lane/lane_accumulate.sv",
+    "rtl/lane/lane_adder_tree.sv",
+    "rtl/lane/lane_band_buffer.sv",
+    "rtl/lane/lane_multiply.sv",
+    "rtl/lane/lane_prefix_adder.sv",
+    "rtl/lane/lane_round.sv",
+    "rtl/lane/mandolin_lane.sv",
+    "rtl/engine/engine_control.sv",
+    "rtl/engine/engine_gearbox.sv",
+    "rtl/engine/engine_lerp.sv",
+    "rtl/engine/engine_tile.sv",
+    "rtl/engine/mandolin_engine.sv",
+    "rtl/top/async_fifo.sv",
+    "rtl/top/dispatch.sv",
+    "rtl/top/gatherer_memory.sv",
+    "rtl/top/gatherer_slicer.sv",
+    "rtl/top/gatherer_stream.sv",
+    "rtl/top/gatherer_stride.sv",
+    "rtl/top/mandolin_top.sv",
+    "rtl/top/merge_lane.sv",
+    "rtl/top/output_merge.sv",
+    "rtl/top/packet_decoder.sv",
+    "rtl/top/pixel_ingress.sv",
+    "rtl/top/reset_control.sv",
+    "rtl/top/superpixel_gatherer.sv"
   ],
   "inc": [],
   "clocks": [
