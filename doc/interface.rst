@@ -5,7 +5,9 @@ Mandolin-SUE interface
 This document gives every port of ``mandolin_top`` and of the two partitions,
 and the outcome wherever two requests can meet. Formats and the reasons behind
 them are in the specification. All partition ports are sampled or driven by
-registers inside the partition, on ``core_clk``.
+registers inside the partition, on ``core_clk``. The one exception is the
+lane's ``band_ready``, which passes one gate before the ``band_valid`` flop,
+because the handshake below allows only one cycle between them.
 
 Top level
 =========
