@@ -102,7 +102,7 @@ build/%/3_place_detail.check: build/%/3_place_detail.odb flow/check_floorplan.tc
 runs/%_placed.png: build/%/3_place_detail.odb flow/picture.tcl
 	ODB=$< PNG=build/$*/placed.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads 1 flow/picture.tcl \
 	  > build/$*/picture.log 2>&1 || { cat build/$*/picture.log; exit 1; }
-	convert build/$*/placed.png -colors 16 PNG8:$@
+	convert build/$*/placed.png -resize "640x640>" -colors 16 PNG8:$@
 
 # LEVEL TARGETS
 lane-synth: build/mandolin_lane/synth.v

@@ -69,9 +69,9 @@ set supply_limit [[$tech findLayer $top_supply_layer] getRoutingLevel]
 # OUTLINE AND UTILIZATION
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set die_width_um [expr {double([$die dx]) / $dbu}]
-verdict outline [expr {abs($die_width_um - $die_width) < 0.001}] [format "die %.2f x %.2f um, planned width %.2f" \
-  $die_width_um [expr {double([$die dy]) / $dbu}] $die_width]
+set die_height_um [expr {double([$die dy]) / $dbu}]
+verdict outline [expr {abs($die_height_um - $die_height) < 0.001}] [format "die %.2f x %.2f um, planned height %.2f" \
+  [expr {double([$die dx]) / $dbu}] $die_height_um $die_height]
 
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set cell_area 0.0
@@ -103,28 +103,41 @@ verdict slvt [expr {$slvt <= 0.32 * $cells}] [format "%d of %d cells (%.1f%%), a
 set grid [$tech getManufacturingGrid]
 set halo [expr {round($macro_halo * $dbu)}]
 set placed_macros {}
+set outside {}
+set off_grid {}
+set turned {}
+set overlaps {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set box [$inst getBBox]
   set name [$inst getName]
-  set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] \
-    && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
-  verdict "macro $name inside" [expr {$inside && [$inst isFixed]}] "[$inst getPlacementStatus] at [$inst getLocation]"
+  if {!([$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] \
+    && [$box yMax] <= [$core yMax] && [$inst isFixed])} {
+    lappend outside $name
+  }
   lassign [$inst getLocation] x y
-  verdict "macro $name grid" [expr {$x % $grid == 0 && $y % $grid == 0}] "manufacturing grid $grid"
-  set orient [$inst getOrient]
-  verdict "macro $name orientation" [expr {$orient in $macro_orients}] "$orient, planned $macro_orients"
+  if {$x % $grid || $y % $grid} {
+    lappend off_grid $name
+  }
+  if {[$inst getOrient] ni $macro_orients} {
+    lappend turned "$name [$inst getOrient]"
+  }
   foreach other $placed_macros {
     set other_box [$other getBBox]
-    set apart [expr {[$box xMax] <= [$other_box xMin] || [$other_box xMax] <= [$box xMin] \
-      || [$box yMax] <= [$other_box yMin] || [$other_box yMax] <= [$box yMin]}]
-    verdict "macro $name overlap" $apart "against [$other getName]"
+    if {[$box xMax] > [$other_box xMin] && [$other_box xMax] > [$box xMin] \
+      && [$box yMax] > [$other_box yMin] && [$other_box yMax] > [$box yMin]} {
+      lappend overlaps "$name [$other getName]"
+    }
   }
   lappend placed_macros $inst
 }
 verdict "macro count" [expr {[llength $placed_macros] == $macro_count}] "[llength $placed_macros], planned $macro_count"
+verdict "macro placement" [expr {[llength $outside] == 0}] "[llength $outside] not fixed inside the core $outside"
+verdict "macro grid" [expr {[llength $off_grid] == 0}] "[llength $off_grid] off the manufacturing grid $off_grid"
+verdict "macro orientation" [expr {[llength $turned] == 0}] "[llength $turned] not in $macro_orients $turned"
+verdict "macro overlap" [expr {[llength $overlaps] == 0}] "[llength $overlaps] overlapping pairs $overlaps"
 
 # KEEP-OUTS
 if {$stage ne "floorplan"} {

@@ -45,26 +45,29 @@ foreach inst [$block getInsts] {
 puts "scan flops: $swapped"
 
 # OUTLINE
-# The core height follows from the cell and macro area at the planned utilization.
+# The height is set by the top's floorplan, and the width follows from the cell and macro area at the planned utilization.
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set core_width [expr {$die_width - 2 * $core_margin}]
-set core_height [expr {ceil($cell_area / $utilization / $core_width / 0.27) * 0.27}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set core_height [expr {floor(($die_height - 2 * $core_margin) / 0.27 + 1e-6) * 0.27}]
+set core_width [expr {ceil($cell_area / $utilization / $core_height / 0.054 - 1e-6) * 0.054}]
+set die_width [expr {$core_width + 2 * $core_margin}]
 puts [format "cell area %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
   $cell_area $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
-# MACROS AND PINS
+# MACROS
 source flow/levels/${level}_floorplan.tcl
+
+# PINS
+place_pins -hor_layers M4 -ver_layers M5 {*}[concat {*}[lmap edge $pin_exclude {list -exclude $edge}]]
 
 # TAPS
 tapcell -distance 25 \

@@ -24,7 +24,8 @@ estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $out/3_place_setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/3_place_electrical.rpt
-report_wns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 report_tns -digits 1
 report_design_area
 

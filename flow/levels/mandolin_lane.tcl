@@ -6,7 +6,8 @@ set abc_delay 800
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
 
 # FLOORPLAN
-set die_width 49.0
+# Four lanes fill the upper-left quarter of a 500 x 250 um outline
+set die_height 123.66
 set core_margin 1.08
 set macro_gap 8.1
 set utilization 0.46

@@ -16,6 +16,3 @@ set buffer_y [expr {$core_margin + $macro_gap}]
 set right_x [expr {$core_margin + floor(($core_width - $buffer_width) / 0.054) * 0.054}]
 place_macro -macro_name [lindex $buffers 0] -location [list $core_margin $buffer_y] -orientation MY
 place_macro -macro_name [lindex $buffers 1] -location [list $right_x $buffer_y] -orientation R0
-
-# PINS
-place_pins -hor_layers M4 -ver_layers M5 {*}[concat {*}[lmap edge $pin_exclude {list -exclude $edge}]]

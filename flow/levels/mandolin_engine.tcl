@@ -1,0 +1,25 @@
+# SYNTHESIS
+set macros {fakeram_256x64}
+set flop_vt LVT
+set logic_vts {LVT}
+set abc_delay 800
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
+
+# FLOORPLAN
+# The engine fills the lower-left quarter of a 500 x 250 um outline under the 12 um spine
+set die_height 111.78
+set core_margin 1.08
+set utilization 0.52
+set macro_halo 2.0
+set macro_count 12
+set macro_orients {MY R0}
+# Every port faces the spine above the engine
+set pin_exclude {left:* right:* bottom:*}
+set grid_script flow/grid_partition.tcl
+
+# PLACEMENT
+set scan_chains 4
+set plain_flops {}
+set repair_passes 10
+set place_density 0.60
+set max_layer M6
