@@ -4,6 +4,8 @@
     "rtl/common/mandolin_pkg.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/sram_256x64.sv",
+    "rtl/engine/engine_compress.sv",
+    "rtl/engine/engine_reduce.sv",
     "rtl/engine/engine_tile.sv",
     "rtl/engine/engine_lerp.sv",
     "rtl/engine/engine_gearbox.sv",
