@@ -1,4 +1,4 @@
-// Top level of Mandolin-SUE: input stream, gatherer, engine, four lanes and output merge.
+// Top level of Mandolin-SUE with its own units and the five partitions.
 module mandolin_top
   import mandolin_pkg::*;
 (

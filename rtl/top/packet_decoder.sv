@@ -295,7 +295,7 @@ module packet_decoder (
     ld_low <= beat;
   end
 
-  // A matrix that ends on an even beat count leaves the upper half zero
+  // A matrix that ends after an odd number of data beats leaves the upper half zero
   always_ff @(posedge high_clk) begin
     ld_high <= data_beat[0] ? beat : '0;
   end

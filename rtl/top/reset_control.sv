@@ -52,8 +52,8 @@ module reset_control (
   );
 
   // PIXEL DOMAIN
-  // The write side takes no extra stage, because every pix_clk edge of
-  // assertion delay lengthens the minimum reset.
+  // The write side takes no extra stage, because each pix_clk edge of delay
+  // on assertion lengthens the minimum reset.
   assign pix_write_rst_n = pix_in_pix_n & core_in_pix_n;
 
   // CORE PIPELINE
