@@ -171,3 +171,14 @@ Changes found while writing the specification
        configuration packet simply replaces the pending one.
      - Top run ``config`` sends two configuration packets in a row. This
        change has not yet had an independent review.
+   * - S2
+     - With ``cfg_end`` sent right after a frame's last token, the next
+       frame's ``cfg_start`` could follow before the lanes had swapped to
+       the old frame's last matrix. The engine took that matrix for an unused
+       prefetch and wrote the new tile 0 over it.
+     - serious
+     - The dispatcher sends ``cfg_end`` only once every lane has returned the
+       credit of its last token of the frame.
+     - Top reset runs with back-to-back frames (``top_reset5``) and the
+       ``config`` and ``cut`` runs, which failed before the fix. This change
+       has not yet had an independent review.

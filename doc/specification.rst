@@ -389,8 +389,10 @@ Empty tokens follow the row's last superpixel, to lanes ``S mod 8`` up to 3
 when the last tile holds fewer than four superpixels.
 
 Before the first token of a frame the dispatcher pulses ``cfg_start`` to the
-engine with the frame's geometry, and after the frame's last token it pulses
-``cfg_end``. For every superpixel it dispatches, it also pushes an entry into
+engine with the frame's geometry. It pulses ``cfg_end`` once every lane has
+returned the credit of its last token of the frame. Every lane has then
+swapped to the frame's last tile, so a matrix that the engine writes after
+that point is a prefetch that no lane will use. For every superpixel it dispatches, it also pushes an entry into
 the merge's order queue (lane, mosaic, last of row, first of frame, last of
 frame).
 
@@ -426,7 +428,9 @@ Tile handover is local to each lane:
 - At ``cfg_start`` the engine writes tile 0 into the half that the lanes do
   not read. A matrix that was written after a frame's last tile but never
   swapped in is overwritten this way, and the lanes wait for ``cw_first``
-  before they accept the new frame's first token.
+  before they accept the new frame's first token. Because ``cfg_end`` comes
+  only after every lane has swapped to the frame's last tile, a matrix still
+  unswapped at ``cfg_start`` is always such a prefetch.
 
 From the fourth ``cw_swap`` to ``cw_done`` a 5x5 matrix must take at most 125
 cycles, so that the engine keeps pace with a tile of eight superpixels, which
