@@ -1,20 +1,24 @@
 # SYNTHESIS
 set macros {fakeram_256x64}
-# The partitions are hardened blocks, read from their Liberty views
-set blocks {mandolin_lane mandolin_engine}
+set partitions {mandolin_lane mandolin_engine}
 set flop_vt LVT
 set logic_vts {LVT}
 set abc_delay 800
+# The reset synchronizers keep their asynchronous clear, so DFFASRHQNx1 stays usable here
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*}
 
 # FLOORPLAN
-set die_width 300.0
-set die_height 150.0
+# A 500 x 250 um box less its upper-right quarter, where the sensor receiver sits
+set die_width 500.0
+set die_height 250.0
 set core_margin 1.08
-set utilization 0.30
+set die_outline {0 0 500 0 500 125 250 125 250 250 0 250}
+set core_outline {1.08 1.08 498.92 1.08 498.92 123.92 248.92 123.92 248.92 248.92 1.08 248.92}
+set spine 12.0
 set macro_halo 2.0
 set macro_count 13
-set macro_orients {R0 MY MX R180}
+set macro_orients {R0 MY}
+set utilization 0.47
 set pin_exclude {right:* bottom:* top:*}
 set grid_script flow/grid_top.tcl
 
