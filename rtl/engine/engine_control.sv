@@ -12,20 +12,13 @@ module engine_control
   input  logic            tiles_left,
   input  logic            tile_first,
   input  logic            tile_mosaic,
-  input  logic [1:0]      tile_order,
-  input  logic [7:0]      tile_weight_x,
-  input  logic [7:0]      tile_weight_y,
   input  logic [3:0][7:0] tile_base,
   input  logic            matrix_done,
   output logic            start,
   output logic            mosaic,
   output logic            first,
   output logic            half,
-  output logic [1:0]      order,
-  output logic [7:0]      weight_x,
-  output logic [7:0]      weight_y,
   output logic            read,
-  output logic            upper,
   output logic [3:0][7:0] read_address,
   output logic [STAGES-1:0] stage_load,
   output logic            word_valid,
@@ -114,9 +107,6 @@ module engine_control
       mosaic <= tile_mosaic;
       first <= tile_first;
       half <= !(lanes_half ^ released);
-      order <= tile_order;
-      weight_x <= tile_weight_x;
-      weight_y <= tile_weight_y;
     end
   end
 
@@ -162,7 +152,6 @@ module engine_control
     end
   end
 
-  assign upper = upper_valid;
   assign stage_load = {stage_valid[STAGES-2:0], lower_valid || upper_valid};
   assign word_valid = stage_valid[STAGES-1];
   assign word_last = stage_last[STAGES-1];

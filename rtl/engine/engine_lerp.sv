@@ -2,15 +2,18 @@
 module engine_lerp
   import mandolin_pkg::*;
 (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      settings_clk,
   input  logic                      stage1_clk,
   input  logic                      stage2_clk,
   input  logic                      stage3_clk,
   input  logic                      stage4_clk,
   input  logic                      stage5_clk,
-  input  logic [1:0]                order,       // {y, x} swap of the neighbour classes
-  input  logic [7:0]                weight_x,
-  input  logic [7:0]                weight_y,
-  input  logic                      upper,
+  input  logic [1:0]                tile_order,  // {y, x} swap of the neighbour classes
+  input  logic [7:0]                tile_weight_x,
+  input  logic [7:0]                tile_weight_y,
+  input  logic                      half_advance,
   input  logic [3:0][2*COEF_BITS-1:0] class_pairs, // both halves, indexed by parity class
   output logic [COEF_BITS-1:0]      coef
 );
@@ -20,6 +23,10 @@ module engine_lerp
   localparam int ACC_BITS = 28;
   localparam int XY_BITS = COEF_BITS + 2;
 
+  logic [1:0]                  order;
+  logic [7:0]                  weight_x;
+  logic [7:0]                  weight_y;
+  logic                        upper;
   logic [3:0][COEF_BITS-1:0]   neighbours;
 
   logic signed [COEF_BITS-1:0] corner00;
@@ -54,6 +61,26 @@ module engine_lerp
   /* verilator lint_off UNUSEDSIGNAL */
   logic [ACC_BITS-1:0]       rounded;    // low half only carries into the result
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // MATRIX SETTINGS
+  // Every interpolator holds its own copy behind its own clock gate. A shared
+  // register would drive over 300 loads, and synthesis merges plain copies.
+  always_ff @(posedge settings_clk) begin
+    order <= tile_order;
+    weight_x <= tile_weight_x;
+    weight_y <= tile_weight_y;
+  end
+
+  // HALF SELECT
+  // Each interpolator toggles its own select, because one shared register would
+  // drive the 384 selects of all eight. The halves always come in pairs.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      upper <= 1'b0;
+    end else if (half_advance) begin
+      upper <= !upper;
+    end
+  end
 
   // NEIGHBOUR ORDER
   // A flipped axis swaps the two classes on it so that both weights stay below 256.

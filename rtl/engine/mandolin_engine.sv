@@ -61,10 +61,6 @@ module mandolin_engine
   logic            first;
   logic            half;
   logic            read;
-  logic            upper;
-  logic [1:0]      order;
-  logic [7:0]      weight_x;
-  logic [7:0]      weight_y;
   logic [3:0][7:0] read_address;
   logic [STAGES-1:0] stage_load;
   logic [STAGES-1:0] stage_clk;
@@ -143,20 +139,13 @@ module mandolin_engine
     .tiles_left    (tiles_left),
     .tile_first    (tile_first),
     .tile_mosaic   (tile_mosaic),
-    .tile_order    (tile_order),
-    .tile_weight_x (tile_weight_x),
-    .tile_weight_y (tile_weight_y),
     .tile_base     (tile_base),
     .matrix_done   (cw_done),
     .start         (start),
     .mosaic        (mosaic),
     .first         (first),
     .half          (half),
-    .order         (order),
-    .weight_x      (weight_x),
-    .weight_y      (weight_y),
     .read          (read),
-    .upper         (upper),
     .read_address  (read_address),
     .stage_load    (stage_load),
     .word_valid    (word_valid),
@@ -196,21 +185,32 @@ module mandolin_engine
 
   for (genvar i = 0; i < LERPS; i++) begin : g_lerp
     logic [3:0][2*COEF_BITS-1:0] class_pairs;
+    logic                        settings_clk;
+
+    clock_gate u_settings_gate (
+      .clk       (core_clk),
+      .enable    (start),
+      .scan_en   (scan_en),
+      .gated_clk (settings_clk)
+    );
 
     for (genvar k = 0; k < 4; k++) begin : g_pair
       assign class_pairs[k] = {class_word[k][COEF_BITS*(i+LERPS) +: COEF_BITS], class_word[k][COEF_BITS*i +: COEF_BITS]};
     end
 
     engine_lerp u_lerp (
+      .clk           (core_clk),
+      .rst_n         (core_rst_n),
+      .settings_clk  (settings_clk),
       .stage1_clk    (stage_clk[0]),
       .stage2_clk    (stage_clk[1]),
       .stage3_clk    (stage_clk[2]),
       .stage4_clk    (stage_clk[3]),
       .stage5_clk    (stage_clk[4]),
-      .order         (order),
-      .weight_x      (weight_x),
-      .weight_y      (weight_y),
-      .upper         (upper),
+      .tile_order    (tile_order),
+      .tile_weight_x (tile_weight_x),
+      .tile_weight_y (tile_weight_y),
+      .half_advance  (stage_load[0]),
       .class_pairs   (class_pairs),
       .coef          (interpolated[i])
     );
