@@ -4,41 +4,41 @@ module engine_control
 #(
   parameter int STAGES = 5
 ) (
-  input  logic            clk,
-  input  logic            rst_n,
-  input  logic            frame_start,
-  input  logic            frame_end,
-  input  logic [LANES-1:0] swap,
-  input  logic            tiles_left,
-  input  logic            tile_first,
-  input  logic            tile_mosaic,
-  input  logic [3:0][7:0] tile_base,
-  input  logic            matrix_done,
-  output logic            start,
-  output logic            mosaic,
-  output logic            first,
-  output logic            half,
-  output logic            read,
-  output logic [3:0][7:0] read_address,
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              frame_start,
+  input  logic              frame_end,
+  input  logic [LANES-1:0]  swap,
+  input  logic              tiles_left,
+  input  logic              tile_first,
+  input  logic              tile_mosaic,
+  input  logic [3:0][7:0]   tile_base,
+  input  logic              matrix_done,
+  output logic              start,
+  output logic              mosaic,
+  output logic              first,
+  output logic              half,
+  output logic              read,
+  output logic [3:0][7:0]   read_address,
   output logic [STAGES-1:0] stage_load,
-  output logic            word_valid,
-  output logic            word_last,
-  output logic            ld_idle
+  output logic              word_valid,
+  output logic              word_last,
+  output logic              ld_idle
 );
 
   localparam logic [5:0] READS_5X5 = 6'(NODE_WORDS);
   localparam logic [5:0] READS_4X4 = 6'(16 * 16 / CLASS_COEFS);
 
-  logic             building;
-  logic             start_pending;
-  logic             frame_open;
-  logic             swap_pending;
-  logic [LANES-1:0] swap_seen;
-  logic             lanes_half;      // half that the lanes read
-  logic [5:0]       reads_left;
-  logic             lower_valid;
-  logic             upper_valid;
-  logic             read_last;
+  logic              building;
+  logic              start_pending;
+  logic              frame_open;
+  logic              swap_pending;
+  logic [LANES-1:0]  swap_seen;
+  logic              lanes_half;      // half that the lanes read
+  logic [5:0]        reads_left;
+  logic              lower_valid;
+  logic              upper_valid;
+  logic              read_last;
   logic [STAGES-1:0] stage_valid;
   logic [STAGES-1:0] stage_last;
 

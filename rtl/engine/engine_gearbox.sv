@@ -2,27 +2,28 @@
 module engine_gearbox
   import mandolin_pkg::*;
 (
-  input  logic                                 clk,
-  input  logic                                 rst_n,
-  input  logic                                 scan_en,
-  input  logic                                 start,
-  input  logic                                 mosaic,
-  input  logic                                 half,
-  input  logic                                 first,
-  input  logic                                 word_valid,
-  input  logic                                 word_last,
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+  input  logic                                   scan_en,
+  input  logic                                   start,
+  input  logic                                   mosaic,
+  input  logic                                   half,
+  input  logic                                   first,
+  input  logic                                   word_valid,
+  input  logic                                   word_last,
   input  logic [CLASS_COEFS/2-1:0][COEF_BITS-1:0] words,
-  output logic                                 cw_en,
-  output logic [CW_ADDR_BITS-1:0]              cw_addr,
-  output logic [CW_BITS-1:0]                   cw_data,
-  output logic                                 cw_done,
-  output logic                                 cw_first
+  output logic                                   cw_en,
+  output logic [CW_ADDR_BITS-1:0]                cw_addr,
+  output logic [CW_BITS-1:0]                     cw_data,
+  output logic                                   cw_done,
+  output logic                                   cw_first
 );
 
   localparam int LERPS = CLASS_COEFS / 2;
   localparam int SLOTS = 3;
   localparam int ENTRIES = SLOTS * LERPS;
   localparam int PAIRS = ENTRIES / 2;
+  localparam int STEP = NUM_MACS / 2;
   localparam logic [5:0] LAST_5X5 = 6'(CW_WORDS_5X5 - 1);
   localparam logic [5:0] LAST_4X4 = 6'(CW_WORDS_4X4 - 1);
 
@@ -44,11 +45,11 @@ module engine_gearbox
   logic [NUM_MACS-1:0]                blank;
 
   // FLOW
-  // Eight entries come in and ten go out per cycle, so the buffer never holds more
-  // than 16 and needs no back-pressure. A 4x4 matrix ends with six entries in the
+  // At most eight entries come in and ten go out per cycle. The buffer then never
+  // holds more than 16 of its 24 entries and needs no back-pressure. A 4x4 matrix ends with six entries in the
   // buffer, so its last word goes out on input_done.
   assign last_word = word == (mosaic ? LAST_5X5 : LAST_4X4);
-  assign send = active && (occupancy >= 5'd10 || input_done);
+  assign send = active && (occupancy >= 5'(NUM_MACS) || input_done);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -66,13 +67,13 @@ module engine_gearbox
       input_done <= 1'b0;
       word <= 6'd0;
     end else begin
-      occupancy <= occupancy + (word_valid ? 5'd8 : 5'd0) - (send ? 5'd10 : 5'd0);
+      occupancy <= occupancy + (word_valid ? 5'(LERPS) : 5'd0) - (send ? 5'(NUM_MACS) : 5'd0);
       if (word_valid) begin
         write_slot <= (write_slot == 2'(SLOTS - 1)) ? 2'd0 : write_slot + 2'd1;
         input_done <= word_last;
       end
       if (send) begin
-        read_pair <= (read_pair >= 4'(PAIRS - 5)) ? read_pair - 4'(PAIRS - 5) : read_pair + 4'd5;
+        read_pair <= (read_pair >= 4'(PAIRS - STEP)) ? read_pair - 4'(PAIRS - STEP) : read_pair + 4'(STEP);
         word <= word + 6'd1;
         active <= !last_word;
       end

@@ -2,20 +2,20 @@
 module engine_lerp
   import mandolin_pkg::*;
 (
-  input  logic                      clk,
-  input  logic                      rst_n,
-  input  logic                      settings_clk,
-  input  logic                      stage1_clk,
-  input  logic                      stage2_clk,
-  input  logic                      stage3_clk,
-  input  logic                      stage4_clk,
-  input  logic                      stage5_clk,
-  input  logic [1:0]                tile_order,  // {y, x} swap of the neighbour classes
-  input  logic [7:0]                tile_weight_x,
-  input  logic [7:0]                tile_weight_y,
-  input  logic                      half_advance,
-  input  logic [3:0][2*COEF_BITS-1:0] class_pairs, // both halves, indexed by parity class
-  output logic [COEF_BITS-1:0]      coef
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        settings_clk,
+  input  logic                        stage1_clk,
+  input  logic                        stage2_clk,
+  input  logic                        stage3_clk,
+  input  logic                        stage4_clk,
+  input  logic                        stage5_clk,
+  input  logic [1:0]                  tile_order,    // {y, x} swap of the neighbour classes
+  input  logic [7:0]                  tile_weight_x,
+  input  logic [7:0]                  tile_weight_y,
+  input  logic                        half_advance,
+  input  logic [3:0][2*COEF_BITS-1:0] class_pairs,   // both halves, indexed by parity class
+  output logic [COEF_BITS-1:0]        coef
 );
 
   localparam int ROW_BITS = 20;
@@ -23,11 +23,11 @@ module engine_lerp
   localparam int ACC_BITS = 28;
   localparam int XY_BITS = COEF_BITS + 2;
 
-  logic [1:0]                  order;
-  logic [7:0]                  weight_x;
-  logic [7:0]                  weight_y;
-  logic                        upper;
-  logic [3:0][COEF_BITS-1:0]   neighbours;
+  logic [1:0]                order;
+  logic [7:0]                weight_x;
+  logic [7:0]                weight_y;
+  logic                      upper;
+  logic [3:0][COEF_BITS-1:0] neighbours;
 
   logic signed [COEF_BITS-1:0] corner00;
   logic signed [COEF_BITS-1:0] corner10;
@@ -49,17 +49,17 @@ module engine_lerp
   logic [ACC_BITS-1:0]       final_sum;
   logic [ACC_BITS-1:0]       final_carry;
 
-  logic [ROW_BITS-1:0]       row0_sum_q;
-  logic [ROW_BITS-1:0]       row0_carry_q;
-  logic [SPAN_BITS-1:0]      span_sum_q;
-  logic [SPAN_BITS-1:0]      span_carry_q;
-  logic [ROW_BITS-1:0]       row0;
+  logic [ROW_BITS-1:0]         row0_sum_q;
+  logic [ROW_BITS-1:0]         row0_carry_q;
+  logic [SPAN_BITS-1:0]        span_sum_q;
+  logic [SPAN_BITS-1:0]        span_carry_q;
+  logic [ROW_BITS-1:0]         row0;
   logic signed [SPAN_BITS-1:0] span;
-  logic [ACC_BITS-1:0]       final_sum_q;
-  logic [ACC_BITS-1:0]       final_carry_q;
+  logic [ACC_BITS-1:0]         final_sum_q;
+  logic [ACC_BITS-1:0]         final_carry_q;
 
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [ACC_BITS-1:0]       rounded;    // low half only carries into the result
+  logic [ACC_BITS-1:0] rounded;    // low half only carries into the result
   /* verilator lint_on UNUSEDSIGNAL */
 
   // MATRIX SETTINGS
