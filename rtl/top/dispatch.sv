@@ -79,6 +79,8 @@ module dispatch
   logic [2:0]       capture_line;
   logic             config_clk;
 
+  logic             frame_ending;
+  logic             lanes_clear;
   logic             end_frame;
   logic             copy_config;
   logic             last_read;
@@ -91,8 +93,14 @@ module dispatch
   // GROUP SEQUENCING
   // The end of a frame is checked before a new group, because a cut at a group boundary is flagged
   // before any slice of the next frame can be written.
-  assign end_frame = (state == WAIT) && frame_open && (group_last[parity] || group_end[parity]);
-  assign group_start = (state == WAIT) && !end_frame && superpixel_ready && stride_ready;
+  assign frame_ending = (state == WAIT) && frame_open && (group_last[parity] || group_end[parity]);
+  assign group_start = (state == WAIT) && !frame_ending && superpixel_ready && stride_ready;
+
+  // The frame ends only when every lane has taken its last token, and so has swapped to the frame's last
+  // tile, because the engine overwrites at the next cfg_start any matrix that is still unswapped. Both the
+  // credit and the swap reach their unit three cycles after the accept.
+  assign lanes_clear = &credit;
+  assign end_frame = frame_ending && lanes_clear;
   assign copy_config = group_start && group_first[!parity];
   assign frame_taken = copy_config;
 
