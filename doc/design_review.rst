@@ -182,3 +182,14 @@ Changes found while writing the specification
      - Top reset runs with back-to-back frames (``top_reset5``) and the
        ``config`` and ``cut`` runs, which failed before the fix. This change
        has not yet had an independent review.
+   * - S3
+     - Trial synthesis of the engine with sixteen interpolators gave 40,520
+       cells, over the engine's limit of 38,000 before any placement
+       buffers.
+     - serious
+     - Eight interpolators take each class word in two halves over two
+       cycles, with an 8-to-10 gearbox. A 5x5 matrix takes 89 cycles, within
+       the 125 allowed.
+     - Engine run ``workload`` (``matrix_cycles`` 89) and the top workload
+       runs at 1600 Mpixel/s. This change has not yet had an independent
+       review.

@@ -7,7 +7,10 @@ and the outcome wherever two requests can meet. Formats and the reasons behind
 them are in the specification. All partition ports are sampled or driven by
 registers inside the partition, on ``core_clk``. The one exception is the
 lane's ``band_ready``, which passes one gate before the ``band_valid`` flop,
-because the handshake below allows only one cycle between them.
+because the handshake below allows only one cycle between them. The
+synchronous ``core_rst_n`` of a partition comes from a flop of the top's reset
+pipeline and is used without a further stage, so that a transfer in the first
+cycle after reset is taken.
 
 Top level
 =========

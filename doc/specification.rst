@@ -400,9 +400,13 @@ Coefficient engine
 ------------------
 
 The engine sequences tiles itself from the geometry that ``cfg_start``
-brings. For each tile it reads the four neighbours' class words in one cycle
-per word (40 words for 5x5, 16 for 4x4), interpolates 16 entries per cycle
-and passes them through a 16-to-10 gearbox into 120-bit lane words. Lane word
+brings. For each tile it reads the four neighbours' class words (40 words
+for 5x5, 16 for 4x4) once every two cycles. The banks hold each word for two
+cycles, so eight interpolators take its two halves in turn, and an 8-to-10
+gearbox packs their results into 120-bit lane words. Sixteen interpolators
+would have finished a matrix about 20 cycles sooner, but they put the engine
+over its cell limit at trial synthesis (40,520 cells), and eight meet the
+125-cycle bound with room. Lane word
 ``t`` holds entries ``10t`` to ``10t+9``, entry ``10t+m`` at
 ``[12m+11:12m]``, and entries at or above ``P * P`` are zero. The engine
 writes the 63 words (26 for 4x4) on ``cw_en``, ``cw_addr``, ``cw_data``,
@@ -506,12 +510,12 @@ Throughput
    * - 5x5
      - 63
      - 1.786 Gpixel/s
-     - about 74 cycles
+     - 89 cycles
      - 126 cycles
    * - 4x4
      - 26
      - 2.77 Gpixel/s
-     - about 37 cycles
+     - 43 cycles
      - 52 cycles
 
 The sensor peaks at 1.6 Gpixel/s. A 5x5 group of 2,048-pixel lines arrives in
