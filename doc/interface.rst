@@ -269,7 +269,7 @@ Engine partition
    * - ``cfg_end``
      - in
      - 1
-     - the frame's last token has been dispatched
+     - every lane has returned the credit of its last token of the frame
    * - ``cfg_mosaic``
      - in
      - 1

@@ -434,7 +434,12 @@ Tile handover is local to each lane:
   swapped in is overwritten this way, and the lanes wait for ``cw_first``
   before they accept the new frame's first token. Because ``cfg_end`` comes
   only after every lane has swapped to the frame's last tile, a matrix still
-  unswapped at ``cfg_start`` is always such a prefetch.
+  unswapped at ``cfg_start`` is always such a prefetch. This needs every
+  lane's ``cw_swap`` to reach the engine before ``cfg_start`` does. A swap
+  takes three registers to the engine (lane, top, engine port), and the
+  credit that releases ``cfg_end`` takes three to the dispatcher, after which
+  ``cfg_start`` needs at least four more cycles to act, so a register added
+  on the swap path alone must stay within four cycles.
 
 From the fourth ``cw_swap`` to ``cw_done`` a 5x5 matrix must take at most 125
 cycles, so that the engine keeps pace with a tile of eight superpixels, which
