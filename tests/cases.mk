@@ -11,3 +11,14 @@ cases: $(CASES_SOURCES)
 
 model-check:
 	python3 tests/test_model.py
+
+# The committed vectors must be exactly what the generators write today.
+.PHONY: cases-check
+cases-check:
+	rm -rf build/cases_check
+	mkdir -p build/cases_check/tree/tests/cases
+	cp -r model build/cases_check/tree/
+	cp tests/gen_cases.py tests/gen_reset_cases.py build/cases_check/tree/tests/
+	cd build/cases_check/tree && python3 tests/gen_cases.py --out tests/cases >/dev/null
+	cd build/cases_check/tree && python3 tests/gen_reset_cases.py >/dev/null
+	diff -r -q build/cases_check/tree/tests/cases $(CASES_DIR)
