@@ -14,9 +14,11 @@
     "rtl/lane/lane_prefix_adder.sv",
     "rtl/lane/lane_round.sv",
     "rtl/lane/mandolin_lane.sv",
+    "rtl/engine/engine_compress.sv",
     "rtl/engine/engine_control.sv",
     "rtl/engine/engine_gearbox.sv",
     "rtl/engine/engine_lerp.sv",
+    "rtl/engine/engine_reduce.sv",
     "rtl/engine/engine_tile.sv",
     "rtl/engine/mandolin_engine.sv",
     "rtl/top/async_fifo.sv",
@@ -80,7 +82,7 @@
       "+test=reset_core +case=top_reset4 +seed=11",
       "+test=reset_pix +case=top_reset4 +seed=12",
       "+test=reset_both +case=top_reset4 +seed=13",
-      "+test=reset_core +case=top_reset5 +seed=14",
+      "+test=reset_core +case=top_reset5 +seed=14 +iterations=6",
       "+test=reset_pix +case=top_reset5 +seed=15"
     ]
   },

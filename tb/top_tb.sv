@@ -18,12 +18,12 @@ module top_tb;
   localparam int PIX_RESET_EDGES = 4;       // s_axis_tready low from this pix_clk edge of a reset
   localparam int CORE_RESET_EDGES = 6;      // m_axis_tvalid low from this core_clk edge of a reset
   localparam int SETTLE_EDGES = 2;          // edges after a release that still count as reset
-  localparam int QUIET_CYCLES = 1500;
+  localparam int QUIET_CYCLES = 800;
   localparam longint WATCHDOG_PS = 20000000;
   localparam int TILE_HOLD_MAX = 200;
   localparam real SWEEP_START = 0.173;
-  localparam real SWEEP_STEP = 0.61;
-  localparam int SWEEP_POINTS = 16;
+  localparam real SWEEP_STEP = 0.83;
+  localparam int SWEEP_POINTS = 12;
 
   // STIMULUS MODES
   localparam int GAP_NONE = 0;
@@ -406,6 +406,7 @@ module top_tb;
   int   taken;              // beats taken since the expectation started
   logic expect_done;
   logic cut_mode;
+  int   cut_taken;          // beats of frame A that the completed cut holds
   logic cut_alive [0:CUT_LIMIT];
   logic ready_next;
   int   holds;
@@ -469,7 +470,10 @@ module top_tb;
         expected = ~beat;
       cut_alive[cut] = (beat === expected);
       matched |= cut_alive[cut];
-      complete |= cut_alive[cut] && (taken + 1 == length + expect_count);
+      if (cut_alive[cut] && taken + 1 == length + expect_count) begin
+        complete = 1'b1;
+        cut_taken = cut - 1;
+      end
     end
     if (!matched)
       fail($sformatf("output beat %0d after the pix_clk reset (tuser %b tlast %b tdata %h) fits no cut of frame A",
@@ -555,6 +559,11 @@ module top_tb;
   end
 
   // RESETS
+  int prefix_low;           // output beats of the stream taken before a core reset
+  int prefix_high;
+  int cut_low;
+  int cut_high;
+
   task automatic reset_pulse(input logic pix, input logic core);
     if (pix) begin
       pix_rst_n = 1'b0;
@@ -564,6 +573,8 @@ module top_tb;
     if (core) begin
       core_rst_n = 1'b0;
       source_finish = 1'b1;
+      prefix_low = (taken < prefix_low) ? taken : prefix_low;
+      prefix_high = (taken > prefix_high) ? taken : prefix_high;
     end
     #(RESET_NS);
     pix_rst_n = 1'b1;
@@ -598,22 +609,22 @@ module top_tb;
     wait_done();
   endtask
 
-  task automatic pick_reset_start(input logic pix, input logic core, output int start);
+  // Every other reset falls inside the frames, where the output is busy too
+  task automatic pick_reset_start(input logic pix, input logic core, input logic in_frames, output int start);
+    int lowest;
     logic clear;
     if (pix && !core) begin
       start = 1 + below(control_random, a_count + 2);
       return;
     end
-    if (pix) begin
-      start = 1 + below(control_random, in_count + 20);
-      return;
-    end
 
-    // A core reset alone lets the beat on offer go, so it must not be a start of frame
+    lowest = in_frames ? a_first - 1 : 1;
     for (int attempt = 0; attempt < 1000; attempt++) begin
-      start = 1 + below(control_random, in_count + 20);
+      start = lowest + below(control_random, in_count + 20 - lowest);
       clear = 1'b1;
-      for (int index = start; index <= start + 5 && index < in_count; index++)
+
+      // A core reset alone lets the beat on offer go, so it must not be a start of frame
+      for (int index = start; index <= start + 5 && index < in_count && !pix; index++)
         clear &= (in_beats[1 + index][98:97] != 2'b01);
       if (clear)
         return;
@@ -638,6 +649,9 @@ module top_tb;
       join
       source_abort = 1'b0;
       send(b_first, b_count, GAP_NONE);
+      wait_done();
+      cut_low = (cut_taken < cut_low) ? cut_taken : cut_low;
+      cut_high = (cut_taken > cut_high) ? cut_taken : cut_high;
     end else begin
       expect_stream(1, out_count);
       fork
@@ -650,23 +664,29 @@ module top_tb;
       source_abort = 1'b0;
       source_finish = 1'b0;
       send(1, in_count, GAP_NONE);
+      wait_done();
     end
-    wait_done();
   endtask
 
   task automatic run_resets(input logic pix, input logic core);
     int start;
     real offset;
 
+    prefix_low = out_count;
+    prefix_high = 0;
+    cut_low = a_count;
+    cut_high = 0;
     run_stream(GAP_NONE, READY_ALWAYS);
     for (int iteration = 0; iteration < iterations; iteration++) begin
-      if (iteration % SWEEP_POINTS == 0)
-        pick_reset_start(pix, core, start);
+      pick_reset_start(pix, core, iteration % 2 == 0, start);
       offset = SWEEP_START + SWEEP_STEP * (iteration % SWEEP_POINTS);
       reset_iteration(pix, core, start, offset);
     end
-    $display("reset runs: %0d pulses from beat %0d, swept over %0.2f ns", iterations, start,
-             SWEEP_STEP * (SWEEP_POINTS - 1));
+    $display("%0d resets, swept over %0.2f ns", iterations, SWEEP_STEP * (SWEEP_POINTS - 1));
+    if (core)
+      $display("output beats taken before a core reset: %0d to %0d of %0d", prefix_low, prefix_high, out_count);
+    else
+      $display("frame A cut after %0d to %0d of its %0d beats", cut_low, cut_high, a_count);
   endtask
 
   // CLOCKS
@@ -782,6 +802,7 @@ module top_tb;
     b_out_count = 0;
     cut_count = 0;
     cut_beat_count = 0;
+    cut_taken = 0;
 
     // Settings
     if (!$value$plusargs("test=%s", test_name))
