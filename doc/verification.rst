@@ -1,0 +1,150 @@
+==========================
+Mandolin-SUE verification
+==========================
+
+We verify the design against a bit-accurate reference model in Python
+(``model/mandolin_model.py``), which was written from the specification
+before the RTL. The model takes the input beats of ``s_axis_`` and returns the
+output beats of ``m_axis_``, with no notion of time. It decodes packets,
+applies the line and frame rules, interpolates each tile's matrix, computes
+every band and packs the beats. ``tests/gen_cases.py`` and
+``tests/gen_reset_cases.py`` write the vector files in ``tests/cases/`` from
+fixed seeds, and ``make cases-check`` regenerates them in a scratch tree and
+compares them with the committed files. ``tests/test_model.py`` holds the
+model's own checks, including a walk of the in-place line-buffer addressing
+over several groups.
+
+Each level has a self-checking testbench, written from the specification by
+engineers other than the RTL's authors. The ``signoff`` command builds each
+bench with Verilator, runs it once per listed run and reads its closing line.
+
+Vector files
+============
+
+Every file starts with a comment line naming its generator, then the number
+of records in hex, then one record per line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - record
+   * - ``top_NAME.in.hex``
+     - ``{tuser[1:0], tlast, tdata[95:0]}`` of one input beat
+   * - ``top_NAME.out.hex``
+     - ``{tuser[2:0], tlast, tdata[127:0]}`` of one expected output beat
+   * - ``lane_NAME.mat.hex``
+     - one 120-bit lane word, 64 lines per matrix
+   * - ``lane_NAME.tok.hex``
+     - one token of one lane: ``[299:0]`` pixels, ``[300]`` empty,
+       ``[301]`` first of tile, ``[302]`` first of frame, ``[303]`` mosaic,
+       ``[307:304]`` F, ``[319:308]`` matrix index
+   * - ``lane_NAME.band.hex``
+     - ``{band_last, band_data[15:0]}`` of one expected band
+   * - ``engine_NAME.coef.hex``
+     - ``{ld_class[1:0], ld_addr[7:0], ld_data[191:0]}`` of one bank write
+   * - ``engine_NAME.frame.hex``
+     - ``{mosaic, row_length[9:0], rows[9:0], step_x[15:0], step_y[15:0]}``
+       of one frame, shifted left by 4
+   * - ``engine_NAME.cw.hex``
+     - one expected lane word, 63 per tile for 5x5 and 26 for 4x4
+
+Lane testbench
+==============
+
+``tb/lane_tb.sv`` plays the engine, the dispatcher and the merge around one
+lane. It writes each tile's matrix into the half that the lane does not read,
+gives one credit, and holds ``band_ready`` at random.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it shows
+   * - ``workload``
+     - back-to-back 5x5 and 4x4 superpixels with distinct pixels (design
+       review R4), ``superpixel_cycles`` at most 63 and ``latency_cycles`` at
+       most 71
+   * - ``basic``
+     - random gaps, late matrices, empty tokens, F of 0, 1, 10 and 15,
+       saturation at both ends
+   * - ``holds``, ``fill``
+     - random ``band_ready`` holds, a band buffer left exactly full
+   * - ``stale``
+     - a ready matrix that is not tagged first when a frame's first token
+       arrives (C1)
+   * - ``reset``
+     - ``core_rst_n`` in mid-traffic, a matrix word in the first cycle after
+       release, then a clean run
+
+Engine testbench
+================
+
+``tb/engine_tb.sv`` plays the decoder, the gatherer and four lanes with
+random swap delays, compares every broadcast word and checks that the engine
+never writes a half that a lane still reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it shows
+   * - ``workload``
+     - ``matrix_cycles`` at most 125 (R2)
+   * - ``swaps``, ``b2b``
+     - random swap delays, frames back to back
+   * - ``cut``
+     - a frame ended early, a prefetched matrix overwritten with
+       ``cw_first`` (C1)
+   * - ``reset``, ``reload``
+     - reset in mid-matrix, access in the first cycle after release, banks
+       loaded again
+
+Top testbench
+=============
+
+``tb/top_tb.sv`` drives ``s_axis_`` on ``pix_clk`` and holds
+``m_axis_tready`` on ``core_clk``, compares every output beat in order and
+checks the stream rules on both ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it shows
+   * - ``workload5``, ``workload4``
+     - two frames of three superpixel rows of 2,048-pixel lines at 8 pixels
+       on every ``pix_clk`` cycle, ``pixel_rate_mpix`` at least 1600 and
+       ``stall_beats`` 0 (R1). ``workload5`` gives the activity for power.
+   * - ``tiles``
+     - neighbouring matrices that differ in every entry, 409-superpixel rows,
+       ``m_axis_tready`` holds of 1 to 200 cycles at every beat of a tile's
+       second superpixel (R2)
+   * - ``config``
+     - back-to-back frames that change F, grid steps, row length and mosaic,
+       two configuration packets in a row, and the values after reset (R3,
+       S1)
+   * - ``lines``
+     - lines 8 pixels short and long in each line position, each followed by
+       a good frame (R6)
+   * - ``cut``
+     - frames cut by a start of frame or a packet after each line of their
+       last group, a coefficient packet after an incomplete row (R6, C1, C2,
+       C3)
+   * - ``packets``
+     - unknown packet types, node numbers of 24 and above, long and short
+       packets, clamped fields
+   * - ``reset_core``, ``reset_pix``, ``reset_both``
+     - each reset alone and both together at 20 ns, at random points in
+       mid-traffic and swept across a pointer transfer, with an access in the
+       first cycle after release, followed by configuration, coefficients and
+       a frame that must match the model (R5, C4, C5)
+
+Mutants and coverage
+====================
+
+The ``signoff`` mutants check draws 30 mutants over all modules and 20 in
+control logic, and the benches must catch 26 and 14 of them. Each level's
+continuous integration runs it once that level's bench passes. A survivor is
+answered with a better test, never by a change of the design. Coverage is not
+yet measured. It becomes part of the continuous integration at RTL freeze.
