@@ -32,7 +32,9 @@
       "+test=cut +seed=6",
       "+test=reset +seed=7",
       "+test=reset +seed=8",
-      "+test=reload +seed=9"
+      "+test=reload +seed=9",
+      "+test=random +seed=10",
+      "+test=random +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

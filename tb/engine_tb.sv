@@ -92,6 +92,7 @@ module engine_tb;
   bit cut_run;
   bit reset_run;
   bit reload_run;
+  bit generated;
 
   // BENCH STATE
   int cycle = 0;
@@ -244,6 +245,128 @@ module engine_tb;
       if (coefs[c][205:202] != 0)
         fail($sformatf("coefficient record %0d has unused bits set", c - 1));
     end
+  endtask
+
+  // GENERATED CASE
+  // The random run draws its own grid and frames and interpolates them by the specification's formula, to reach
+  // weight and coefficient combinations that the model's case leaves out.
+  int node_entry [0:23][0:639];
+
+  function automatic int interpolate(int frame_row_length, int step_x, int step_y, int tile, int entry);
+    int tiles_per_row;
+    int position_x;
+    int position_y;
+    int column;
+    int row;
+    int weight_x;
+    int weight_y;
+    longint total;
+    tiles_per_row = (frame_row_length + 7) / 8;
+    position_x = (tile % tiles_per_row) * step_x;
+    position_y = (tile / tiles_per_row) * step_y;
+    if (position_x >= 5 << 12) begin
+      column = 4;
+      weight_x = 256;
+    end else begin
+      column = position_x >> 12;
+      weight_x = (position_x >> 4) & 255;
+    end
+    if (position_y >= 3 << 12) begin
+      row = 2;
+      weight_y = 256;
+    end else begin
+      row = position_y >> 12;
+      weight_y = (position_y >> 4) & 255;
+    end
+    total = longint'(node_entry[row * 6 + column][entry]) * (256 - weight_x) * (256 - weight_y)
+          + longint'(node_entry[row * 6 + column + 1][entry]) * weight_x * (256 - weight_y)
+          + longint'(node_entry[(row + 1) * 6 + column][entry]) * (256 - weight_x) * weight_y
+          + longint'(node_entry[(row + 1) * 6 + column + 1][entry]) * weight_x * weight_y;
+    return int'((total + 32768) >>> 16);
+  endfunction
+
+  task automatic generate_vectors();
+    int count;
+    int base;
+    for (int node = 0; node < 24; node++) begin
+      for (int entry = 0; entry < 640; entry++) begin
+        if (next_random() % 5 == 0)
+          node_entry[node][entry] = next_random() % 2 == 0 ? -2048 : 2047;
+        else
+          node_entry[node][entry] = pick(0, 4095) - 2048;
+      end
+    end
+
+    // Nodes 0, 1, 6 and 7 put every entry of the tile at weights (1, 1) within a few units of a rounding step.
+    for (int entry = 0; entry < 640; entry++) begin
+      node_entry[0][entry] = 0;
+      node_entry[1][entry] = pick(0, 3800) - 1900;
+      node_entry[6][entry] = 128 - node_entry[1][entry];
+      node_entry[7][entry] = pick(120, 131);
+    end
+
+    // coefficient records
+    count = 0;
+    for (int node = 0; node < 24; node++) begin
+      int row;
+      int column;
+      row = node / 6;
+      column = node % 6;
+      for (int word = 0; word < 40; word++) begin
+        logic [191:0] data;
+        for (int i = 0; i < 16; i++)
+          data[12*i +: 12] = 12'(node_entry[node][16 * word + i]);
+        count++;
+        coefs[count] = {4'b0, 2'(column % 2 + 2 * (row % 2)), 8'((row / 2 * 3 + column / 2) * 40 + word), data};
+      end
+    end
+    coefs[0] = 206'(count);
+    coef_count = count;
+
+    // frames and their lane words
+    frame_count = pick(8, 12);
+    frames[0] = 61'(frame_count);
+    base = 0;
+    for (int f = 0; f < frame_count; f++) begin
+      bit mosaic;
+      int row_length;
+      int rows;
+      int step_x;
+      int step_y;
+      int entries;
+      mosaic = next_random() % 3 != 0;
+      row_length = pick(1, 120);
+      rows = pick(1, 8);
+      step_x = next_random() % 6 == 0 ? pick(0, 65535) : pick(0, 5000);
+      step_y = next_random() % 6 == 0 ? pick(0, 65535) : pick(0, 2000);
+      if (f == 0) begin
+        mosaic = 1'b1;
+        row_length = 16;
+        rows = 2;
+        step_x = 16;
+        step_y = 16;
+      end
+      frames[f + 1] = {4'b0, mosaic, 10'(row_length), 10'(rows), 16'(step_x), 16'(step_y), 4'b0};
+      frame_mosaic[f] = mosaic;
+      frame_tiles[f] = (row_length + 7) / 8 * rows;
+      frame_words[f] = mosaic ? 63 : 26;
+      frame_base[f] = base;
+      entries = mosaic ? 625 : 256;
+      for (int tile = 0; tile < frame_tiles[f]; tile++) begin
+        for (int word = 0; word < frame_words[f]; word++) begin
+          logic [119:0] value;
+          value = '0;
+          for (int m = 0; m < 10; m++) begin
+            if (10 * word + m < entries)
+              value[12*m +: 12] = 12'(interpolate(row_length, step_x, step_y, tile, 10 * word + m));
+          end
+          words[1 + base] = {4'b0, value};
+          base++;
+        end
+      end
+    end
+    word_count = base;
+    words[0] = 124'(base);
   endtask
 
   // DISPATCH PLAN
@@ -701,14 +824,18 @@ module engine_tb;
     random_state = 64'hD1B5_4A32_D192_ED03 ^ longint'(seed);
     workload = test_name == "workload";
     stress = !workload;
-    back_to_back = test_name == "b2b";
+    generated = test_name == "random";
+    back_to_back = test_name == "b2b" || generated;
     cut_run = test_name == "cut";
     reload_run = test_name == "reload";
     reset_run = test_name == "reset" || reload_run;
     if (!(workload || test_name == "swaps" || back_to_back || cut_run || reset_run))
       fail({"unknown test ", test_name});
     $display("engine test %s, case %s, seed %0d, period %0.5f ns", test_name, case_name, seed, period_ns);
-    load_vectors();
+    if (generated)
+      generate_vectors();
+    else
+      load_vectors();
     plan_frames();
     reset_word = pick(1, 25);
     reset_matrix = pick(0, frame_tiles[0] < 6 ? frame_tiles[0] - 1 : 5);
