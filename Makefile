@@ -9,7 +9,7 @@ export FLOW_HOME KIT_LIB
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 
-all: lane-place engine-place
+all: lane-place engine-place top-place
 
 ci:
 	bash scripts/ci.sh
@@ -18,6 +18,11 @@ ci:
 COMMON_RTL := rtl/common/mandolin_pkg.sv $(filter-out %/mandolin_pkg.sv,$(wildcard rtl/common/*.sv))
 RTL_mandolin_lane := $(COMMON_RTL) $(wildcard rtl/lane/*.sv)
 RTL_mandolin_engine := $(COMMON_RTL) $(wildcard rtl/engine/*.sv)
+RTL_mandolin_top := $(COMMON_RTL) $(wildcard rtl/lane/*.sv rtl/engine/*.sv rtl/top/*.sv)
+
+# The top floorplan needs the placed partitions' abstracts and timing views
+PARTITIONS := mandolin_lane mandolin_engine
+PARTITION_VIEWS_mandolin_top := $(foreach partition,$(PARTITIONS),build/$(partition)/$(partition).lef build/$(partition)/$(partition)_ss.lib)
 
 # KIT
 # The kit's Liberty files are gzipped, and ABC reads only plain ones.
@@ -60,16 +65,14 @@ build/%/synth.v: build/%/1_synth.sha $(KIT_FILES)
 
 # FLOORPLAN AND POWER GRID
 build/%/2_floorplan.sha: build/%/synth.v flow/floorplan.tcl flow/libraries.tcl flow/levels/%_floorplan.tcl \
-  flow/grid_partition.tcl flow/levels/%.tcl FORCE
+  flow/grid_partition.tcl flow/grid_top.tcl $$(PARTITION_VIEWS_$$*) flow/levels/%.tcl FORCE
 	$(call stamp,PLACEMENT)
 
 build/%/2_floorplan.odb: build/%/2_floorplan.sha
 	$(OPENROAD) flow/floorplan.tcl > build/$*/2_floorplan.log 2>&1 || { tail -20 build/$*/2_floorplan.log; exit 1; }
-	LEVEL=$* STAGE=floorplan ODB=$@ openroad -no_init -exit -threads 1 flow/check_floorplan.tcl > build/$*/2_floorplan.check 2>&1 \
-	  || { cat build/$*/2_floorplan.check; exit 1; }
 
 # GLOBAL PLACEMENT
-build/%/3_place_global.sha: build/%/2_floorplan.odb flow/place_global.tcl flow/timing_setup.tcl flow/libraries.tcl \
+build/%/3_place_global.sha: build/%/2_floorplan.odb build/%/2_floorplan.check flow/place_global.tcl flow/timing_setup.tcl flow/libraries.tcl \
   constraints/%.func.sdc flow/levels/%.tcl FORCE
 	$(call stamp,END)
 
@@ -87,16 +90,36 @@ build/%/3_place_detail.odb: build/%/3_place_detail.sha
 	$(call UNMATCHED,3_place_detail)
 	grep -E "^(wns|tns)|^Design area" build/$*/3_place_detail.log
 
+# PARTITION VIEWS
+# One session for each corner, because a session with both gives the fast view the slow clock-to-output
+build/%/views.sha: build/%/3_place_detail.odb flow/views.tcl constraints/%.func.sdc FORCE
+	$(call stamp,END)
+
+build/%/views.done: build/%/views.sha
+	for corner in ss ff; do \
+	  ODB=build/$*/3_place_detail.odb CORNER=$$corner $(OPENROAD) flow/views.tcl > build/$*/views_$$corner.log 2>&1 \
+	    || { tail -20 build/$*/views_$$corner.log; exit 1; }; \
+	done
+	touch $@
+
+build/mandolin_lane/mandolin_lane.lef build/mandolin_lane/mandolin_lane_ss.lib: build/mandolin_lane/views.done ;
+build/mandolin_engine/mandolin_engine.lef build/mandolin_engine/mandolin_engine_ss.lib: build/mandolin_engine/views.done ;
+
 # OWN CHECKS
+build/%/2_floorplan.check: build/%/2_floorplan.odb flow/check_floorplan.tcl
+	LEVEL=$* STAGE=floorplan ODB=$< openroad -no_init -exit -threads 1 flow/check_floorplan.tcl > $@.log 2>&1 \
+	  || { cat $@.log; exit 1; }
+	grep -E "^(PASS|FAIL)" $@.log > $@
+
 build/%/3_place_global.check: build/%/3_place_global.odb flow/check_floorplan.tcl
 	LEVEL=$* STAGE=global ODB=$< openroad -no_init -exit -threads 1 flow/check_floorplan.tcl > $@.log 2>&1 \
 	  || { cat $@.log; exit 1; }
-	mv $@.log $@
+	grep -E "^(PASS|FAIL)" $@.log > $@
 
 build/%/3_place_detail.check: build/%/3_place_detail.odb flow/check_floorplan.tcl
 	LEVEL=$* STAGE=placed ODB=$< openroad -no_init -exit -threads 1 flow/check_floorplan.tcl > $@.log 2>&1 \
 	  || { cat $@.log; exit 1; }
-	mv $@.log $@
+	grep -E "^(PASS|FAIL)" $@.log > $@
 
 # LAYOUT PICTURES
 runs/%_placed.png: build/%/3_place_detail.odb flow/picture.tcl
@@ -111,6 +134,11 @@ lane-place-global: build/mandolin_lane/3_place_global.odb
 lane-place: build/mandolin_lane/3_place_detail.odb build/mandolin_lane/3_place_detail.check
 lane-picture: runs/mandolin_lane_placed.png
 engine-synth: build/mandolin_engine/synth.v
+top-synth: build/mandolin_top/synth.v
+top-floorplan: build/mandolin_top/2_floorplan.odb
+top-place-global: build/mandolin_top/3_place_global.odb
+top-place: build/mandolin_top/3_place_detail.odb build/mandolin_top/3_place_detail.check
+top-picture: runs/mandolin_top_placed.png
 engine-floorplan: build/mandolin_engine/2_floorplan.odb
 engine-place-global: build/mandolin_engine/3_place_global.odb
 engine-place: build/mandolin_engine/3_place_detail.odb build/mandolin_engine/3_place_detail.check
@@ -121,6 +149,7 @@ check-floorplan-lane: build/mandolin_lane/3_place_global.check
 
 .PHONY: lane-synth lane-floorplan lane-place-global lane-place lane-picture
 .PHONY: engine-synth engine-floorplan engine-place-global engine-place engine-picture
+.PHONY: top-synth top-floorplan top-place-global top-place top-picture
 
 .SECONDARY:
 

@@ -162,11 +162,19 @@ if {$stage ne "floorplan"} {
 }
 
 # PINS
+# A pin on an outline edge inside the bounding box is on the notch. Only the pixel stream may use it.
 set allowed_sides {}
 foreach side {left right top bottom} {
   if {"$side:*" ni $pin_exclude} {
     lappend allowed_sides $side
   }
+}
+set outline [lmap value [expr {[info exists die_outline] ? $die_outline : [list 0 0 [expr {double([$die dx]) / $dbu}] $die_height]}] {
+  expr {round($value * $dbu)}
+}]
+if {[llength $outline] == 4} {
+  lassign $outline x0 y0 x1 y1
+  set outline [list $x0 $y0 $x1 $y0 $x1 $y1 $x0 $y1]
 }
 set misplaced {}
 set pins 0
@@ -178,26 +186,39 @@ foreach bterm [$block getBTerms] {
   set side none
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
-      set level_index [[$box getTechLayer] getRoutingLevel]
-      if {$level_index > $layer_limit} {
+      if {[[$box getTechLayer] getRoutingLevel] > $layer_limit} {
         set side "layer [[$box getTechLayer] getName]"
-      } elseif {[$box xMin] <= [$die xMin]} {
-        set side left
-      } elseif {[$box xMax] >= [$die xMax]} {
-        set side right
-      } elseif {[$box yMin] <= [$die yMin]} {
-        set side bottom
-      } elseif {[$box yMax] >= [$die yMax]} {
-        set side top
+        continue
+      }
+      set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+      set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach {ax ay} $outline {bx by} [concat [lrange $outline 2 end] [lrange $outline 0 1]] {
+        set on_vertical [expr {$ax == $bx && abs($cx - $ax) <= [$box getDX] && $cy >= min($ay, $by) && $cy <= max($ay, $by)}]
+        set on_horizontal [expr {$ay == $by && abs($cy - $ay) <= [$box getDY] && $cx >= min($ax, $bx) && $cx <= max($ax, $bx)}]
+        if {!$on_vertical && !$on_horizontal} {
+          continue
+        }
+        if {$on_vertical && $ax == [$die xMin]} {
+          set side left
+        } elseif {$on_vertical && $ax == [$die xMax]} {
+          set side right
+        } elseif {$on_horizontal && $ay == [$die yMin]} {
+          set side bottom
+        } elseif {$on_horizontal && $ay == [$die yMax]} {
+          set side top
+        } else {
+          set side notch
+        }
       }
     }
   }
-  if {$side ni $allowed_sides} {
+  set pixel_stream [expr {[string match s_axis_* [$bterm getName]] || [$bterm getName] in {pix_clk pix_rst_n}}]
+  if {($side eq "notch") != $pixel_stream || ($side ne "notch" && $side ni $allowed_sides)} {
     lappend misplaced "[$bterm getName] ($side)"
   }
 }
 verdict "pin sides" [expr {[llength $misplaced] == 0}] \
-  "$pins pins on $allowed_sides up to $top_layer[expr {[llength $misplaced] ? ", misplaced: [lrange $misplaced 0 9]" : ""}]"
+  "$pins pins on $allowed_sides and the pixel stream on the notch, up to $top_layer[expr {[llength $misplaced] ? ", misplaced: [lrange $misplaced 0 9]" : ""}]"
 
 # ROUTING LAYERS
 set flow_limit [[$tech findLayer $max_layer] getRoutingLevel]
@@ -220,11 +241,15 @@ verdict "supply layers" [expr {$highest <= $supply_limit && $highest > 0}] "grid
 
 # SCAN
 set plain {}
+set asynchronous {}
 set scan_flops {}
 set loose_enable 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[string match DFF* $master_name] && [$inst getName] ni $plain_flops} {
+  # Flops with an asynchronous clear have no scan twin. Only the reset synchronizers may hold them.
+  if {[string match DFFASRHQN* $master_name]} {
+    lappend asynchronous [$inst getName]
+  } elseif {[string match DFF* $master_name]} {
     lappend plain [$inst getName]
   }
   if {[string match SDF* $master_name]} {
@@ -241,6 +266,10 @@ foreach inst [$block getInsts] {
 }
 verdict "scan flops" [expr {[llength $plain] == 0 && [llength $scan_flops] > 0}] \
   "[llength $scan_flops] scan flops, [llength $plain] plain flops [lrange $plain 0 4]"
+set strays [lsearch -all -inline -not $asynchronous *.u_*.catch_n* ]
+set strays [lsearch -all -inline -not $strays *.u_*.release_n*]
+verdict "reset synchronizers" [expr {[llength $strays] == 0}] \
+  "[llength $asynchronous] flops with an asynchronous clear, [llength $strays] outside the reset synchronizers $strays"
 verdict "scan enable" [expr {$loose_enable == 0}] "$loose_enable scan flops or clock gates off scan_en"
 
 if {$stage ne "floorplan"} {

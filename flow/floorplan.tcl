@@ -11,6 +11,11 @@ foreach vt {L R SL} {
 foreach macro $macros {
   read_lef $platform/lef/$macro.lef
 }
+if {[info exists partitions]} {
+  foreach partition $partitions {
+    read_lef build/$partition/$partition.lef
+  }
+}
 source flow/libraries.tcl
 
 # NETLIST
@@ -45,22 +50,25 @@ foreach inst [$block getInsts] {
 puts "scan flops: $swapped"
 
 # OUTLINE
-# The height is set by the top's floorplan, and the width follows from the cell and macro area at the planned utilization.
+# A partition's height is set by the top's floorplan, and its width follows from the cell and macro area at the
+# planned utilization. The top gives its outline as a polygon.
 set dbu [$block getDbUnitsPerMicron]
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+if {![info exists die_outline]} {
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  set core_height [expr {floor(($die_height - 2 * $core_margin) / 0.27 + 1e-6) * 0.27}]
+  set core_width [expr {ceil($cell_area / $utilization / $core_height / 0.054 - 1e-6) * 0.054}]
+  set die_width [expr {$core_width + 2 * $core_margin}]
+  puts [format "cell area %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+    $cell_area $core_width $core_height $die_width $die_height]
+  set die_outline [list 0 0 $die_width $die_height]
+  set core_outline [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 }
-set core_height [expr {floor(($die_height - 2 * $core_margin) / 0.27 + 1e-6) * 0.27}]
-set core_width [expr {ceil($cell_area / $utilization / $core_height / 0.054 - 1e-6) * 0.054}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-puts [format "cell area %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $core_width $core_height $die_width $die_height]
 
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+initialize_floorplan -site asap7sc7p5t -die_area $die_outline -core_area $core_outline
 source $platform/openRoad/make_tracks.tcl
 
 # MACROS

@@ -9,3 +9,10 @@ foreach vt {LVT RVT SLVT} {
 foreach macro $macros {
   read_liberty $::env(KIT_LIB)/$macro.lib
 }
+
+# Partitions are timed by the slow view of their placed database
+if {[info exists partitions]} {
+  foreach partition $partitions {
+    read_liberty build/$partition/${partition}_ss.lib
+  }
+}

@@ -9,12 +9,20 @@ foreach vt {LVT RVT SLVT} {
     yosys read_liberty -lib {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_*.lib]
   }
 }
-foreach macro $macros {
+# Both macros of the project are known at every level, since a partition's RTL names its own even as a black box
+foreach macro {fakeram_256x64 fakeregfile_128x64} {
   yosys read_liberty -lib $lib_dir/$macro.lib
 }
 
 # ELABORATION
-yosys read_slang {*}$::env(RTL) --top $level
+# Partitions are hardened on their own and stand here as black boxes with the ports of their RTL
+set blackboxes {}
+if {[info exists partitions]} {
+  foreach partition $partitions {
+    lappend blackboxes --blackboxed-module $partition
+  }
+}
+yosys read_slang {*}$::env(RTL) --top $level {*}$blackboxes
 yosys hierarchy -check -top $level
 
 # GENERIC SYNTHESIS
@@ -49,6 +57,21 @@ yosys setundef -zero
 yosys insbuf -buf BUFx2_ASAP7_75t_L A Y
 yosys opt_clean -purge
 yosys check -assert
+
+# PARTITION INSTANCES
+# The front end copies the partitions' local parameters onto their instances, which a netlist reader refuses
+if {[info exists partitions]} {
+  foreach partition $partitions {
+    yosys tee -q -o $out/partition.il dump t:$partition
+    set names {}
+    foreach {line name} [regexp -all -inline -line {^\s+parameter \\(\S+)} [read [open $out/partition.il]]] {
+      lappend names $name
+    }
+    foreach name [lsort -unique $names] {
+      yosys setparam -unset $name t:$partition
+    }
+  }
+}
 
 # OUTPUT
 set stat_libs {}

@@ -19,7 +19,6 @@ set grid_script flow/grid_partition.tcl
 
 # PLACEMENT
 set scan_chains 4
-set plain_flops {}
 set repair_passes 10
 set place_density 0.60
 set max_layer M6
