@@ -48,20 +48,21 @@ set_input_delay {*}$core_outside -min 0 [get_ports m_axis_tready]
 
 # TEST PORTS
 # The scan controls are static here, and get the budget of a core scan port
-set_input_delay {*}$core_outside -max 533.3 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -max 266.7 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
 
-# Chains follow the package's order, in which the last two are the top's pixel chains. Each chain port
-# leaves 60% of its clock's period outside, as a partition port does.
+# Chains follow the package's order, in which the last two are the top's pixel chains. A chain port leaves
+# only 30% of its clock's period outside, because here it reaches nothing but scan inputs that scan_en holds
+# unselected, and the rest of the period goes to the wire across the top and into a partition.
 set pixel_outside [at_mean_arrival pix_clk]
 set chains [llength [get_ports scan_in*]]
 for {set chain 0} {$chain < $chains} {incr chain} {
   if {$chain < $chains - 2} {
     set chain_outside $core_outside
-    set budget 533.3
+    set budget 266.7
   } else {
     set chain_outside $pixel_outside
-    set budget 3000
+    set budget 1500
   }
   set_input_delay {*}$chain_outside -max $budget [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$chain_outside -min 0 [get_ports "scan_in\[$chain\]"]

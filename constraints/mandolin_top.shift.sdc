@@ -28,17 +28,16 @@ set_timing_derate -cell_delay -late 1.10 $typical_only
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# PIXEL STREAM
-# The receiver forwards pix_clk with the data, so the budget counts from the clock pin
-set pixel_inputs [get_ports {s_axis_tdata* s_axis_tuser* s_axis_tlast s_axis_tvalid}]
-set_input_delay -clock pix_clk -max 1750 $pixel_inputs
-set_input_delay -clock pix_clk -min 0 $pixel_inputs
-set_output_delay -clock pix_clk -max 1750 [get_ports s_axis_tready]
-set_output_delay -clock pix_clk -min 0 [get_ports s_axis_tready]
-
-# BAND STREAM
-# The ISP is clocked from the SoC's balanced tree, so the budget counts from the mean arrival at our registers
+# STREAMS
+# The streams keep their functional budgets, all counted from the mean clock arrival at our registers
 source /opt/signoff/sdc.tcl
+set pixel_outside [at_mean_arrival pix_clk]
+set pixel_inputs [get_ports {s_axis_tdata* s_axis_tuser* s_axis_tlast s_axis_tvalid}]
+set_input_delay {*}$pixel_outside -max 1750 $pixel_inputs
+set_input_delay {*}$pixel_outside -min 0 $pixel_inputs
+set_output_delay {*}$pixel_outside -max 1750 [get_ports s_axis_tready]
+set_output_delay {*}$pixel_outside -min 0 [get_ports s_axis_tready]
+
 set core_outside [at_mean_arrival core_clk]
 set band_outputs [get_ports {m_axis_tdata* m_axis_tuser* m_axis_tlast m_axis_tvalid}]
 set_output_delay {*}$core_outside -max 400 $band_outputs
@@ -53,7 +52,6 @@ set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
 
 # Chains follow the package's order, in which the last two are the top's pixel chains. Each chain port
 # leaves 60% of its clock's period outside, as a partition port does.
-set pixel_outside [at_mean_arrival pix_clk]
 set chains [llength [get_ports scan_in*]]
 for {set chain 0} {$chain < $chains} {incr chain} {
   if {$chain < $chains - 2} {
