@@ -130,7 +130,6 @@ module engine_tb;
   int lane_next [0:LANES-1];
   int lane_delay [0:LANES-1];
   int lane_last_swap [0:LANES-1];
-  int swapped_all;
   int fourth_swap_cycle;
 
   // broadcast matrices
@@ -141,7 +140,6 @@ module engine_tb;
   bit matrix_open;
   bit matrix_written [0:63];
   int matrix_words_seen;
-  int matrix_first_word;
   int last_done_cycle;
   int due_frame;
   int due_tile;
@@ -406,7 +404,6 @@ module engine_tb;
       lane_delay[l] = 0;
       lane_last_swap[l] = -1000;
     end
-    swapped_all = -1;
     fourth_swap_cycle = -1;
     matrix_count = 0;
     matrix_open = 1'b0;
@@ -645,7 +642,6 @@ module engine_tb;
         matrix_count++;
         matrix_open = 1'b1;
         matrix_words_seen = 0;
-        matrix_first_word = cycle;
         for (int w = 0; w < 64; w++)
           matrix_written[w] = 1'b0;
         due_frame = -1;
