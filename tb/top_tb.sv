@@ -183,19 +183,17 @@ module top_tb;
       fail($sformatf("%s or %s holds extra records", beats_path, index_path));
   endtask
 
-  // Frames A and B of a reset case are its first and second start of frame
+  // Frames A and B of a reset case are its last two starts of frame
   task automatic find_frames();
     int starts;
     starts = 0;
     for (int index = 1; index <= in_count; index++)
       if (in_beats[index][98:97] == 2'b01) begin
         starts++;
-        if (starts == 1)
-          a_first = index;
-        if (starts == 2)
-          b_first = index;
+        a_first = b_first;
+        b_first = index;
       end
-    if (starts != 2)
+    if (starts < 2)
       fail($sformatf("%s holds %0d frames, a reset case needs two", case_name, starts));
     a_count = b_first - a_first;
     b_count = in_count + 1 - b_first;
@@ -204,10 +202,9 @@ module top_tb;
     for (int index = 1; index <= out_count; index++)
       if (out_beats[index][129]) begin
         starts++;
-        if (starts == 2)
-          b_out_first = index;
+        b_out_first = index;
       end
-    if (starts != 2)
+    if (starts < 2)
       fail($sformatf("%s gives %0d output frames, a reset case needs two", case_name, starts));
     b_out_count = out_count + 1 - b_out_first;
     if (cut_count != a_count + 1)
@@ -527,7 +524,8 @@ module top_tb;
         ready_hold--;
         ready_next = 1'b0;
       end else if (below(sink_random, 8) == 0) begin
-        ready_hold = below(sink_random, 12);
+        // One hold in 64 is long, so that the lanes fill and the line buffer backs up
+        ready_hold = (below(sink_random, 64) == 0) ? below(sink_random, 2000) : below(sink_random, 12);
         ready_next = 1'b0;
       end else begin
         ready_next = 1'b1;

@@ -66,11 +66,21 @@ def build(name, config, seed):
     for node in range(model.NODES):
         preamble += model.coef_packet(node, node_matrix(generator, config.pixels))
     line_pixels = config.side * config.row_length
+
+    # A short packet to an unused node waits for frame L to drain, so that the beats behind it
+    # reach the decoder back to back: a frame of one beat, cut at once by a packet that reloads
+    # node 0, which that frame still reads
+    preamble += frame(generator, config, line_pixels)
+    preamble += model.coef_packet(23, node_matrix(generator, config.pixels)[:16])
+    preamble += model.frame_beats([[generator.randrange(4096) for _ in range(8)]])
+    preamble += model.coef_packet(0, node_matrix(generator, config.pixels))
+
     frame_a = frame(generator, config, line_pixels)
     frame_b = frame(generator, config, line_pixels)
 
     whole = model.run_top(preamble + frame_a + frame_b).output
-    alone_b = model.run_top(preamble + frame_b).output
+    lead = model.run_top(preamble).output
+    alone_b = model.run_top(preamble + frame_b).output[len(lead):]
     if whole[-len(alone_b):] != alone_b:
         raise AssertionError(f"{name}: frame B depends on frame A")
 
@@ -80,9 +90,9 @@ def build(name, config, seed):
     cut_index = []
     for count in range(len(frame_a) + 1):
         output = model.run_top(preamble + frame_a[:count] + frame_b).output
-        if output[len(output) - len(alone_b):] != alone_b:
-            raise AssertionError(f"{name}: frame B changes after a cut of A at beat {count}")
-        cut = output[:len(output) - len(alone_b)]
+        if output[:len(lead)] != lead or output[len(output) - len(alone_b):] != alone_b:
+            raise AssertionError(f"{name}: frame B or the lead-in changes after a cut of A at beat {count}")
+        cut = output[len(lead):len(output) - len(alone_b)]
         cut_index.append((len(cut_beats) << 16) | len(cut))
         cut_beats += cut
 
