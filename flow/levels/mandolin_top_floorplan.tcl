@@ -87,7 +87,7 @@ foreach inst [$block getInsts] {
 }
 
 # PINS
-# Pins sit two tracks apart, M5 on the notch edge and M4 on the left edge.
+# Pins sit four tracks apart, on M5 along the notch edge and on M4 along the left edge.
 proc place_row {names layer x y step size} {
   lassign $step dx dy
   foreach name $names {
