@@ -90,7 +90,9 @@
   "model": "model/mandolin_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "mandolin_lane",
+    "mandolin_engine"
   ],
   "platform": "asap7",
   "flow": {

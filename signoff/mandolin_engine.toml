@@ -9,3 +9,11 @@ gds = "build/mandolin_engine/final.gds"
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mandolin_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mandolin_engine.shift.sdc"]

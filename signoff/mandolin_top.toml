@@ -1,10 +1,21 @@
 include = "signoff/mandolin_top.limits.toml"
 design = "design.json"
 
+[vars]
+views = "build/views"
+
 [files]
 synth = "build/mandolin_top/synth.v"
 odb = "build/mandolin_top/final.odb"
 gds = "build/mandolin_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mandolin_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mandolin_top.shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
@@ -13,3 +24,40 @@ model = ["models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "mandolin_lane"
+lef = "$views/mandolin_lane.lef"
+lib = { slow = "$views/mandolin_lane_ss.lib", typical = "$views/mandolin_lane_tt.lib", fast = "$views/mandolin_lane_ff.lib" }
+
+[[macro]]
+name = "mandolin_engine"
+lef = "$views/mandolin_engine.lef"
+lib = { slow = "$views/mandolin_engine_ss.lib", typical = "$views/mandolin_engine_tt.lib", fast = "$views/mandolin_engine_ff.lib" }
+
+# Scan inputs feed only the scan side of their flops in functional mode, so they keep 30% of their
+# chain's period outside the top there, and 60% while shifting.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+
+# The streams keep their functional budgets while shifting
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 1.75]
+output_ns = [0.0, 1.75]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]

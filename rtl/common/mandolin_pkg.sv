@@ -37,7 +37,7 @@ package mandolin_pkg;
   // SCAN CHAINS
   localparam int LANE_CHAINS = 4;
   localparam int ENGINE_CHAINS = 4;
-  localparam int TOP_CORE_CHAINS = 3;
+  localparam int TOP_CORE_CHAINS = 4;
   localparam int TOP_PIX_CHAINS = 2;
   localparam int TOP_CHAINS = LANES * LANE_CHAINS + ENGINE_CHAINS + TOP_CORE_CHAINS + TOP_PIX_CHAINS;
 
