@@ -548,3 +548,96 @@ from a port to its first register, or from its last register to a port, gets
 60% (533 ps) to the outside. The top's path between two partitions is then a
 register-to-register path through the channel, and the flat timing run across
 all levels confirms the split.
+
+Floorplan
+=========
+
+The outline is an L: a 500 x 250 um bounding box (W = 2H) less its
+upper-right quarter, where the sensor receiver sits. It is drawn as the die
+polygon, so the notch has no rows, no supply shapes and no routing. The area
+is 93,750 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - upper-left quarter
+     - the four lanes side by side (52.7 x 123.7 um each, R0, abutting, bus
+       pins on their bottom edges), right edge on the inner corner
+   * - spine, 11.9 um high
+     - horizontal channel under the lanes from the left edge to the inner
+       corner: dispatch bus, broadcast, band returns
+   * - lower-left quarter
+     - the output merge and ``m_axis_`` registers in a 35 um column at the
+       left edge, the engine (213.0 x 111.8 um, bus pins on its top edge) to
+       their right
+   * - lower-right quarter
+     - ingress and FIFO under the notch pins, then the decoder and the
+       gatherer with its eight line buffers in facing pairs along the bottom
+       edge
+
+The height follows from the partitions' areas. With a lane of area
+``A_lane`` (6,517 um2 at 46%) and the engine's ``A_engine`` (23,806 um2 at
+52%), the left half fits when
+
+``4 * A_lane / (H - 2.16) + A_engine / (H - 17.16) + 12 + 2.16 <= H``,
+
+which first holds at H = 236 um. We take H = 250 um and keep the other 14 um
+for growth, because the outline never grows after RTL freeze.
+
+Pins
+----
+
+- ``pix_clk``, ``pix_rst_n`` and the ``s_axis_`` stream lie on M5 along the
+  notch's lower edge (y = 125 um) from x = 252 um at a 0.192 um pitch, in the
+  order ``pix_clk``, ``pix_rst_n``, ``tvalid``, ``tready``, ``tlast``,
+  ``tuser[1:0]``, ``tdata[0]`` to ``tdata[95]``. This is the pin order for
+  the receiver.
+- ``core_clk`` lies on M4 at the spine's mouth on the left edge. The band
+  stream lies below it, and ``core_rst_n``, the scan controls and the scan
+  chains above it.
+- No signal pin lies on any other edge.
+
+Partitions route signals and supplies up to M6. The top routes up to M7,
+which runs vertically and is the only layer over a partition, so the top's
+horizontal wiring stays in the channels. M8 and M9 carry the top's supply
+mesh, joined to the partitions' M6 straps through M7.
+
+Clocking
+========
+
+``core_clk`` enters at the spine's mouth. Its tree at the top runs along the
+spine to the lanes, the engine and the top's own registers, and each
+partition has its own tree from its ``core_clk`` pin, which the top's tree
+balances against the latency that the partition's timing view gives. The
+macros' clock pins hang on the register tree, not on a tree of their own.
+``pix_clk`` enters on the notch edge and clocks only the ingress and the
+FIFO's write side, right under its pin. Clock gates sit in the RTL, one per
+register bank that loads rarely, and their test enable is ``scan_en``.
+
+Scan
+====
+
+Every flop but the reset synchronizers' first two is a scan flop. Chains stay
+inside one clock domain and hold at most 1,000 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - ports
+   * - lane
+     - 4 on ``core_clk``
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+   * - engine
+     - 4 on ``core_clk``
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+   * - top
+     - each partition's chains, then 4 of its own on ``core_clk``, then 2 on
+       ``pix_clk``
+     - ``scan_in[25:0]``, ``scan_out[25:0]``
+
+Lane ``l`` takes top chains ``4l`` to ``4l+3`` and the engine chains 16 to
+19. No chain crosses a partition's edge, so none needs a lockup latch.
