@@ -79,8 +79,8 @@ def build(name, config, seed):
     frame_b = frame(generator, config, line_pixels)
 
     whole = model.run_top(preamble + frame_a + frame_b).output
-    lead = model.run_top(preamble).output
-    alone_b = model.run_top(preamble + frame_b).output[len(lead):]
+    lead_in = model.run_top(preamble).output
+    alone_b = model.run_top(preamble + frame_b).output[len(lead_in):]
     if whole[-len(alone_b):] != alone_b:
         raise AssertionError(f"{name}: frame B depends on frame A")
 
@@ -90,9 +90,9 @@ def build(name, config, seed):
     cut_index = []
     for count in range(len(frame_a) + 1):
         output = model.run_top(preamble + frame_a[:count] + frame_b).output
-        if output[:len(lead)] != lead or output[len(output) - len(alone_b):] != alone_b:
+        if output[:len(lead_in)] != lead_in or output[len(output) - len(alone_b):] != alone_b:
             raise AssertionError(f"{name}: frame B or the lead-in changes after a cut of A at beat {count}")
-        cut = output[len(lead):len(output) - len(alone_b)]
+        cut = output[len(lead_in):len(output) - len(alone_b)]
         cut_index.append((len(cut_beats) << 16) | len(cut))
         cut_beats += cut
 
