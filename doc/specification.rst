@@ -49,8 +49,42 @@ Levels and sizes
      - 23,000
      - 46,000
 
-The macros have a typical timing view only, so every figure that rests on them
-is an estimate. Memories, clock gates and synchronizers sit behind wrappers
+Trial synthesis (scan-capable flops, the RTL's clock gates, macros counted)
+put the levels well away from the plan's estimates, so the planned sizes are
+corrected here. Nothing was padded or cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - plan
+     - trial synthesis
+     - planned size now
+     - reason
+   * - lane
+     - 23,000
+     - 15,387
+     - 15,500
+     - The ten multipliers share carry-save trees in six product groups, and
+       the lane holds 2,407 flops, fewer than the estimate allowed for.
+   * - engine
+     - 19,000
+     - 25,983
+     - 26,000
+     - Each interpolator is 2,200 to 2,800 cells of multiplier arithmetic,
+       even at eight interpolators in place of sixteen.
+   * - top (own)
+     - 11,000
+     - 15,217
+     - 15,500
+     - The FIFO's 16 x 99 bits are flops with a 16-to-1 read select (4,260
+       cells), and the merge's four two-beat assemblers take 4,109.
+
+The whole block is then about 103,000 cells, against the 122,000 first
+estimated. The figures come from the flow's synthesis logs
+(``build/LEVEL/synth_stat.txt``) at the commit that this table was written
+in. The macros have a typical timing view only, so every figure that rests on
+them is an estimate. Memories, clock gates and synchronizers sit behind wrappers
 (``sram_256x64``, ``regfile_128x64``, ``clock_gate``, ``cdc_sync``,
 ``reset_sync``). The platform's model of ``fakeregfile_128x64`` has the wrong
 ports, so we keep our own model of it beside the RTL, with the ports of its
