@@ -72,8 +72,9 @@ build/%/2_floorplan.odb: build/%/2_floorplan.sha
 	$(OPENROAD) flow/floorplan.tcl > build/$*/2_floorplan.log 2>&1 || { tail -20 build/$*/2_floorplan.log; exit 1; }
 
 # GLOBAL PLACEMENT
-build/%/3_place_global.sha: build/%/2_floorplan.odb build/%/2_floorplan.check flow/place_global.tcl flow/timing_setup.tcl flow/libraries.tcl \
-  constraints/%.func.sdc flow/levels/%.tcl FORCE
+# The floorplan check only has to pass before placement, so it is an order-only prerequisite and not hashed
+build/%/3_place_global.sha: build/%/2_floorplan.odb flow/place_global.tcl flow/timing_setup.tcl flow/libraries.tcl \
+  constraints/%.func.sdc flow/levels/%.tcl FORCE | build/%/2_floorplan.check
 	$(call stamp,END)
 
 build/%/3_place_global.odb: build/%/3_place_global.sha

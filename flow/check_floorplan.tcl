@@ -218,7 +218,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 verdict "pin sides" [expr {[llength $misplaced] == 0}] \
-  "$pins pins on $allowed_sides and the pixel stream on the notch, up to $top_layer[expr {[llength $misplaced] ? ", misplaced: [lrange $misplaced 0 9]" : ""}]"
+  "$pins pins on $allowed_sides[expr {[info exists die_outline] ? " and the notch" : ""}] up to $top_layer[expr {[llength $misplaced] ? ", misplaced: [lrange $misplaced 0 9]" : ""}]"
 
 # ROUTING LAYERS
 set flow_limit [[$tech findLayer $max_layer] getRoutingLevel]
@@ -272,29 +272,68 @@ verdict "reset synchronizers" [expr {[llength $strays] == 0}] \
   "[llength $asynchronous] flops with an asynchronous clear, [llength $strays] outside the reset synchronizers $strays"
 verdict "scan enable" [expr {$loose_enable == 0}] "$loose_enable scan flops or clock gates off scan_en"
 
-if {$stage ne "floorplan"} {
-  set chained 0
-  for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set length 0
-    set end ""
-    while {$length <= [llength $scan_flops]} {
-      set next ""
-      foreach sink [net_sinks $net] {
-        if {[string match scan_out* $sink]} {
-          set end $sink
-        } elseif {[string match {*_p_odb__dbITerm} $sink] && [[$sink getMTerm] getName] eq "SI"} {
-          set next [$sink getInst]
-        }
+proc clock_root {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
       }
-      if {$next eq ""} {
-        break
-      }
-      incr length
-      set net [[$next findITerm QN] getNet]
     }
-    incr chained $length
-    verdict "scan chain $chain" [expr {$end eq "scan_out\[$chain\]" && $length <= 1000}] "$length flops, ends at '$end'"
+    if {$driver eq ""} {
+      return ""
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|CLKBUF|HB)} $master_name]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return [expr {$net eq "NULL" ? "" : [[lindex [$net getBTerms] 0] getName]}]
+}
+
+if {$stage ne "floorplan"} {
+  set domains $scan_chains
+  if {[string is integer $scan_chains]} {
+    set domains [dict create core_clk {}]
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+      dict lappend domains core_clk $chain
+    }
+  }
+  set chained 0
+  dict for {clock ports} $domains {
+    foreach chain $ports {
+      set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+      set length 0
+      set foreign 0
+      set end ""
+      set last ""
+      while {$length <= [llength $scan_flops]} {
+        set next ""
+        foreach sink [net_sinks $net] {
+          if {[string match scan_out* $sink]} {
+            set end $sink
+          } elseif {[string match {*_p_odb__dbITerm} $sink] && [[$sink getMTerm] getName] eq "SI"} {
+            set next [$sink getInst]
+          }
+        }
+        if {$next eq ""} {
+          break
+        }
+        incr length
+        set last [$next getName]
+        if {[clock_root [[$next findITerm CLK] getNet]] ne $clock} {
+          incr foreign
+        }
+        set net [[$next findITerm QN] getNet]
+      }
+      incr chained $length
+      set ok [expr {$end eq "scan_out\[$chain\]" && $length <= 1000 && $foreign == 0 && ![string match *.stage1* $last]}]
+      verdict "scan chain $chain" $ok "$length flops on $clock, $foreign from another clock, ends at '$end' after '$last'"
+    }
   }
   verdict "scan coverage" [expr {$chained == [llength $scan_flops]}] "$chained of [llength $scan_flops] flops in chains"
 }

@@ -1,0 +1,86 @@
+====
+Runs
+====
+
+Each run that decided something has a record beside this table. Slack is at
+SS with ideal clocks and placement parasitics. Nothing has been routed yet,
+so the overflow is the global placer's estimate and no DRC count exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow (tiles)
+     - DRC
+     - area (um2)
+     - record
+   * - lane 1
+     - lane, 49.00 x 133.38 um
+     - placed
+     - -362.1
+     - -494,802
+     - not read
+     - not read
+     - not routed
+     - 2,888
+     - lane scan enable
+   * - lane 2
+     - lane, 49.00 x 133.38 um
+     - placed
+     - +40.9
+     - 0
+     - -7.4
+     - not read
+     - not routed
+     - 2,904
+     - lane scan enable
+   * - lane 3
+     - lane, 52.70 x 123.66 um
+     - placed
+     - +2.4
+     - 0
+     - -7.6
+     - 174 (0.88%)
+     - not routed
+     - 2,912
+     - lane and engine placement
+   * - engine 1
+     - engine, 212.98 x 111.78 um
+     - placed
+     - +7.0
+     - 0
+     - not read
+     - not read
+     - not routed
+     - 12,229
+     - lane and engine placement
+   * - engine 2
+     - engine, 213.84 x 111.78 um
+     - placed
+     - +33.6
+     - 0
+     - -7.4
+     - 1,071 (1.46%)
+     - not routed
+     - 12,274
+     - lane and engine placement
+   * - top 1
+     - top, L of 500 x 250 um
+     - placed
+     - +44.0
+     - 0
+     - not repaired
+     - not read
+     - not routed
+     - see record
+     - top floorplan
+
+Engine 1 ran on the RTL before the interpolators got their own weight registers. Its worst path
+then was ``g_lerp[5].u_lerp.final_sum_q[8]`` to ``u_gearbox.buffer[263]``
+(19 cells). The hold column is the worst hold slack before the tree, which the
+flow does not repair yet.
