@@ -140,7 +140,8 @@ verdict "macro orientation" [expr {[llength $turned] == 0}] "[llength $turned] n
 verdict "macro overlap" [expr {[llength $overlaps] == 0}] "[llength $overlaps] overlapping pairs $overlaps"
 
 # KEEP-OUTS
-if {$stage ne "floorplan"} {
+# Global placement is not legal yet, so the keep-outs are judged on the placed database
+if {$stage eq "placed"} {
   set intruders 0
   foreach macro $placed_macros {
     set box [$macro getBBox]
