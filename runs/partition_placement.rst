@@ -114,6 +114,20 @@ of the placed lane to the left edge::
 
 and the check exited with 1.
 
+The flow's own failure checks were each seen to stop ``make ci-flow`` in a
+scratch checkout:
+
+- a ``get_ports`` of a port that does not exist in the lane's constraints:
+  ``[WARNING STA-0366] port 'no_such_port' not found.``, then make stopped
+  at global placement;
+- the lane's output delays removed: ``check_setup reports problems``
+  (``There are 24 output ports missing set_output_delay.``);
+- the M2 to M5 connection left out of the grid:
+  ``[ERROR PSM-0069] Check connectivity failed on VDD.`` at the floorplan.
+
+From a clean checkout, ``make ci-flow`` took 2 min 2 s with 4 threads,
+synthesis and the unpacked kit libraries included.
+
 Not checked
 ===========
 
