@@ -4,6 +4,7 @@ KIT_LIB := build/kit/lib
 export FLOW_HOME KIT_LIB
 
 -include tests/cases.mk
+-include checks.mk
 
 .PHONY: all ci ci-flow check-floorplan-lane FORCE
 .SECONDEXPANSION:
@@ -97,7 +98,7 @@ build/%/views.sha: build/%/3_place_detail.odb flow/views.tcl constraints/%.func.
 	$(call stamp,END)
 
 build/%/views.done: build/%/views.sha
-	for corner in ss ff; do \
+	for corner in ss tt ff; do \
 	  ODB=build/$*/3_place_detail.odb CORNER=$$corner $(OPENROAD) flow/views.tcl > build/$*/views_$$corner.log 2>&1 \
 	    || { tail -20 build/$*/views_$$corner.log; exit 1; }; \
 	done

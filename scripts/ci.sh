@@ -29,9 +29,10 @@ step model python3 tests/test_model.py
 step vectors make -s cases-check
 
 # FUNCTION AT EVERY LEVEL
-for level in mandolin_lane mandolin_engine mandolin_top; do
-  step "signoff_${level}_function" signoff run "signoff/$level.toml" --only lock,design,bench,mutants --out "build/ci/function_$level"
-done
+# The top takes its partitions by their RTL here, because their views come from placement.
+step signoff_mandolin_lane_function signoff run signoff/mandolin_lane.toml -j 4 --only lock,design,bench,mutants --out build/ci/function_mandolin_lane
+step signoff_mandolin_engine_function signoff run signoff/mandolin_engine.toml -j 4 --only lock,design,bench,mutants --out build/ci/function_mandolin_engine
+step signoff_mandolin_top_function signoff run signoff/mandolin_top.toml -D partitions=rtl -j 4 --only lock,design,bench,mutants --out build/ci/function_mandolin_top
 
 # FLOW OF THE LANE THROUGH GLOBAL PLACEMENT
 step flow_lane make -s ci-flow
@@ -42,7 +43,7 @@ step early_mandolin_lane signoff run signoff/mandolin_lane.toml --early build/ma
 step synth_mandolin_engine make -s engine-synth
 step synth_mandolin_top make -s top-synth
 step early_mandolin_engine signoff run signoff/mandolin_engine.toml --early build/mandolin_engine/synth.v --out build/ci/early_mandolin_engine
-step early_mandolin_top signoff run signoff/mandolin_top.toml --early build/mandolin_top/synth.v --out build/ci/early_mandolin_top
+step early_mandolin_top signoff run signoff/mandolin_top.toml -D partitions=rtl --early build/mandolin_top/synth.v --out build/ci/early_mandolin_top
 
 echo
 if [ "$failed" -ne 0 ]; then

@@ -17,3 +17,26 @@ sdc = ["constraints/mandolin_engine.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/mandolin_engine.shift.sdc"]
+
+# A partition port is registered inside, and 60% of the period lies outside it
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5333]
+output_ns = [0.0, 0.5333]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after global placement"

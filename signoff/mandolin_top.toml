@@ -1,8 +1,9 @@
-include = "signoff/mandolin_top.limits.toml"
+include = ["signoff/mandolin_top.limits.toml", "signoff/mandolin_top.$partitions.toml"]
 design = "design.json"
 
+# The partitions as hardened blocks: "views" for their placed views, "rtl" before those exist
 [vars]
-views = "build/views"
+partitions = "views"
 
 [files]
 synth = "build/mandolin_top/synth.v"
@@ -24,16 +25,6 @@ model = ["models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
-
-[[macro]]
-name = "mandolin_lane"
-lef = "$views/mandolin_lane.lef"
-lib = { slow = "$views/mandolin_lane_ss.lib", typical = "$views/mandolin_lane_tt.lib", fast = "$views/mandolin_lane_ff.lib" }
-
-[[macro]]
-name = "mandolin_engine"
-lef = "$views/mandolin_engine.lef"
-lib = { slow = "$views/mandolin_engine_ss.lib", typical = "$views/mandolin_engine_tt.lib", fast = "$views/mandolin_engine_ff.lib" }
 
 # Scan inputs feed only the scan side of their flops in functional mode, so they keep 30% of their
 # chain's period outside the top there, and 60% while shifting.
@@ -61,3 +52,9 @@ name = "m_axis_*"
 modes = ["shift"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the top's own chains stitched after global placement"
