@@ -1,5 +1,8 @@
 .SECONDEXPANSION:
 
+# The including Makefile keeps its own default goal
+checks_default_goal := $(.DEFAULT_GOAL)
+
 CHECKS := build/checks
 CHECK_TIMEOUT ?= 300
 CHECK_LEVELS := lane engine top
@@ -81,3 +84,5 @@ four-state-faults: $(CHECKS)/cells.v $$(KIT_FILES)
 	  cat $(CHECKS)/four_state_$(level)_fault.txt; \
 	  test $$status -eq 1 || { echo "FAULT NOT FOUND: the $(level) run ended with $$status"; exit 1; };)
 	@echo "four-state faults found: $(CHECK_LEVELS)"
+
+.DEFAULT_GOAL := $(checks_default_goal)
