@@ -290,16 +290,17 @@ module dispatch
   end
 
   localparam int SEGMENTS = 9;
-  localparam int SEGMENT_LOW [SEGMENTS] = '{0, 48, 60, 96, 120, 144, 180, 192, 240};
-  localparam int SEGMENT_HIGH [SEGMENTS] = '{47, 59, 95, 119, 143, 179, 191, 239, 299};
-  localparam int WIDE_LINE [SEGMENTS] = '{0, 0, 1, 1, 2, 2, 3, 3, 4};
-  localparam int NARROW_LINE [SEGMENTS] = '{0, 1, 1, 2, 2, 3, 3, 0, 0};
+  // Segment tables as packed vectors, entry 0 in the lowest field
+  localparam logic [9*SEGMENTS-1:0] SEGMENT_LOW = {9'd240, 9'd192, 9'd180, 9'd144, 9'd120, 9'd96, 9'd60, 9'd48, 9'd0};
+  localparam logic [9*SEGMENTS-1:0] SEGMENT_HIGH = {9'd299, 9'd239, 9'd191, 9'd179, 9'd143, 9'd119, 9'd95, 9'd59, 9'd47};
+  localparam logic [3*SEGMENTS-1:0] WIDE_LINE = {3'd4, 3'd3, 3'd3, 3'd2, 3'd2, 3'd1, 3'd1, 3'd0, 3'd0};
+  localparam logic [3*SEGMENTS-1:0] NARROW_LINE = {3'd0, 3'd0, 3'd3, 3'd3, 3'd2, 3'd2, 3'd1, 3'd1, 3'd0};
 
   for (genvar segment = 0; segment < SEGMENTS; segment++) begin : g_segment
-    localparam int LOW = SEGMENT_LOW[segment];
-    localparam int HIGH = SEGMENT_HIGH[segment];
-    localparam int WIDE = WIDE_LINE[segment];
-    localparam int NARROW = NARROW_LINE[segment];
+    localparam int LOW = int'(SEGMENT_LOW[9*segment +: 9]);
+    localparam int HIGH = int'(SEGMENT_HIGH[9*segment +: 9]);
+    localparam int WIDE = int'(WIDE_LINE[3*segment +: 3]);
+    localparam int NARROW = int'(NARROW_LINE[3*segment +: 3]);
 
     logic                segment_clk;
     logic                segment_load;
