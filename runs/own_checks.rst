@@ -117,15 +117,11 @@ the control outputs at 0 or 1. These are ``sp_taken``, ``cw_swap``,
 ``cw_done`` and ``cw_first`` for the engine, and ``s_axis_tready``,
 ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tuser`` for the top.
 
-Icarus 13 cannot elaborate the top's RTL::
-
-  rtl/top/dispatch.sv:293: sorry: unpacked array parameters are not supported yet.
-
-Lines 293 to 296 are the four unpacked localparam arrays of the dispatcher's
-segment table. For the top the check therefore synthesizes the level with
-``flow/synth.tcl`` into ``build/checks`` and simulates that netlist, with the
-partitions as RTL. It prints the lines above on every run. Any other compile
-error fails the check.
+Icarus 13 first could not elaborate the top's RTL, because the dispatcher's
+segment table was four unpacked localparam arrays ("sorry: unpacked array
+parameters are not supported yet"). The check then fell back to the top's
+synthesized netlist. The tables are now packed vectors, and every level runs
+as RTL. Any compile error fails the check.
 
 .. list-table::
    :header-rows: 1
@@ -149,11 +145,11 @@ error fails the check.
      - ``frame_open`` in ``engine_control.sv``
      - 199 (``ld_idle``)
    * - top
-     - netlist, partitions as RTL
+     - RTL
      - 1,125 (1 us)
      - 0
      - ``m_axis_tvalid`` in ``output_merge.sv``
-     - 7 (``m_axis_tvalid``)
+     - 1,125 (``m_axis_tvalid``)
 
 ``make four-state-faults`` builds each copy and expects exit code 1. A whole
 run takes about 25 s, and the bad inputs about 25 s more.

@@ -38,6 +38,10 @@ step signoff_mandolin_top_function signoff run signoff/mandolin_top.toml -D part
 step flow_lane make -s ci-flow
 step floorplan_lane make -s check-floorplan-lane
 
+# OWN CHECKS
+step four_state make -s four-state
+step scan_shift_lane make -s scan-shift-lane SCAN_STAGE=3_place_global
+
 # CONSTRAINTS AT EVERY LEVEL
 step early_mandolin_lane signoff run signoff/mandolin_lane.toml --early build/mandolin_lane/3_place_global.odb --out build/ci/early_mandolin_lane
 step synth_mandolin_engine make -s engine-synth
