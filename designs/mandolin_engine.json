@@ -25,7 +25,7 @@
     "plusargs": [
       "+test=workload",
       "+test=swaps +seed=1",
-      "+test=swaps +seed=2",
+      "+test=late +seed=2",
       "+test=b2b +seed=3",
       "+test=cut +seed=4",
       "+test=cut +seed=5",

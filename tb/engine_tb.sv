@@ -92,6 +92,7 @@ module engine_tb;
   bit cut_run;
   bit reset_run;
   bit reload_run;
+  bit late_run;
   bit generated;
 
   // BENCH STATE
@@ -121,6 +122,7 @@ module engine_tb;
   int end_at;
   bit end_sent;
   bit idle_wait;
+  bit start_early;
 
   // lanes
   bit lane_half [0:LANES-1];
@@ -303,6 +305,22 @@ module engine_tb;
       node_entry[7][entry] = pick(120, 131);
     end
 
+    // Nodes 8, 9, 14 and 15 do the same at weights (1, 3), where the low carry-save bits of the final sum
+    // reach the rounding step. Node 15 is solved modulo 2^16 with 43691, the inverse of its weight 3.
+    for (int entry = 0; entry < 640; entry++) begin
+      longint partial;
+      longint corner;
+      do begin
+        node_entry[8][entry] = pick(0, 4095) - 2048;
+        node_entry[9][entry] = pick(0, 4095) - 2048;
+        node_entry[14][entry] = pick(0, 4095) - 2048;
+        partial = longint'(node_entry[8][entry]) * 255 * 253 + longint'(node_entry[9][entry]) * 253
+                + longint'(node_entry[14][entry]) * 255 * 3;
+        corner = ((longint'(pick(32764, 32771)) - partial) % 65536 + 65536) % 65536 * 43691 % 65536;
+      end while (corner >= 2048 && corner < 65536 - 2048);
+      node_entry[15][entry] = int'(corner < 2048 ? corner : corner - 65536);
+    end
+
     // coefficient records
     count = 0;
     for (int node = 0; node < 24; node++) begin
@@ -344,7 +362,26 @@ module engine_tb;
         step_x = 16;
         step_y = 16;
       end
+      // Tile 1 of row 1 lies on nodes 8, 9, 14 and 15
+      if (f == 1) begin
+        mosaic = 1'b1;
+        row_length = 16;
+        rows = 2;
+        step_x = 2 * 4096 + 16;
+        step_y = 4096 + 3 * 16;
+      end
       frames[f + 1] = {4'b0, mosaic, 10'(row_length), 10'(rows), 16'(step_x), 16'(step_y), 4'b0};
+
+      // A row length or row count of 0 is taken as 1
+      if (f == 2) begin
+        frames[f + 1][55:46] = '0;
+        row_length = 1;
+      end
+      if (f == 3) begin
+        frames[f + 1][45:36] = '0;
+        rows = 1;
+      end
+
       frame_mosaic[f] = mosaic;
       frame_tiles[f] = (row_length + 7) / 8 * rows;
       frame_words[f] = mosaic ? 63 : 26;
@@ -395,6 +432,7 @@ module engine_tb;
     end_at = -1;
     end_sent = 1'b0;
     idle_wait = 1'b0;
+    start_early = 1'b0;
     for (int l = 0; l < LANES; l++) begin
       lane_half[l] = 1'b1;
       lane_ready[l] = 1'b0;
@@ -463,7 +501,8 @@ module engine_tb;
 
     if (gather_state == GATHER_FRAME && start_cycle >= 0) begin
       // next frame
-      if (end_sent && cycle >= end_cycle && all_swapped(frame_now) && (!idle_wait || last_idle)) begin
+      if (end_sent && cycle >= end_cycle && (all_swapped(frame_now) || (start_early && any_swapped(frame_now)))
+          && (!idle_wait || last_idle)) begin
         if (gather_gap > 0) begin
           gather_gap--;
         end else begin
@@ -508,6 +547,9 @@ module engine_tb;
         end_cycle = cycle + 1;
         $display("frame %0d ends in cycle %0d after %0d of %0d tiles", frame_now, end_cycle, frame_sent[frame_now], frame_tiles[frame_now]);
         idle_wait = cut_run && frame_sent[frame_now] < frame_tiles[frame_now] && next_random() % 2 == 0;
+        // The late run starts some frames before every lane has swapped to the last tile of the frame before.
+        // The engine must wait for those swaps before it writes tile 0.
+        start_early = late_run && frame_sent[frame_now] == frame_tiles[frame_now] && next_random() % 2 == 0;
         gather_gap = (back_to_back || workload) ? 0 : pick(0, 30);
         return;
       end
@@ -524,6 +566,18 @@ module engine_tb;
         return 1'b0;
     end
     return 1'b1;
+  endfunction
+
+  function automatic bit any_swapped(int frame);
+    int needed;
+    needed = 0;
+    for (int f = 0; f <= frame; f++)
+      needed += frame_sent[f];
+    for (int l = 0; l < LANES; l++) begin
+      if (lane_next[l] >= needed)
+        return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   // LANES
@@ -824,8 +878,9 @@ module engine_tb;
     back_to_back = test_name == "b2b" || generated;
     cut_run = test_name == "cut";
     reload_run = test_name == "reload";
+    late_run = test_name == "late";
     reset_run = test_name == "reset" || reload_run;
-    if (!(workload || test_name == "swaps" || back_to_back || cut_run || reset_run))
+    if (!(workload || test_name == "swaps" || late_run || back_to_back || cut_run || reset_run))
       fail({"unknown test ", test_name});
     $display("engine test %s, case %s, seed %0d, period %0.5f ns", test_name, case_name, seed, period_ns);
     if (generated)
