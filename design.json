@@ -78,7 +78,7 @@
       "+test=config +case=top_config,top_config_default +seed=4",
       "+test=lines +seed=5",
       "+test=cut +case=top_cut,top_cut_midline +seed=6",
-      "+test=packets +case=top_packets,top_packets_edge +seed=7",
+      "+test=packets +case=top_packets,top_packets_edge,top_packets_open +seed=7 +test_mode=1",
       "+test=reset_core +case=top_reset4 +seed=11",
       "+test=reset_pix +case=top_reset4 +seed=12",
       "+test=reset_both +case=top_reset4 +seed=13",

@@ -58,3 +58,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the top's own chains stitched after global placement"
+
+[[coverage.exclude]]
+module = "engine_tile"
+text = ["last_tile <= (frame_row_length == 10'd0)", "last_row <= (frame_rows == 10'd0)"]
+reason = "the decoder takes a row length or row count of 0 as 1, so the engine never receives 0 at the top (the engine bench covers both arms)"
+
+[[coverage.exclude]]
+module = "packet_decoder"
+text = ["default: begin"]
+reason = "the parser state has seven codes in three bits and no assignment gives the eighth, so no input reaches the default arm"

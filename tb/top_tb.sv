@@ -99,6 +99,7 @@ module top_tb;
   string case_name;
   int seed;
   int iterations;
+  int test_mode_level;
   real core_period;
   real pix_phase;
 
@@ -813,10 +814,15 @@ module top_tb;
       core_period = 0.88889;
     if (!$value$plusargs("case=%s", case_list))
       case_list = {"top_", test_name};
+    if (!$value$plusargs("test_mode=%d", test_mode_level))
+      test_mode_level = 0;
     control_random = 64'h9e37_79b9_7f4a_7c15 ^ 64'(seed);
     source_random = 64'hc2b2_ae3d_27d4_eb4f ^ (64'(seed) << 20);
     sink_random = 64'h1656_67b1_9e37_79f9 ^ (64'(seed) << 40);
     pix_phase = 0.05 + 0.001 * below(control_random, 4900);
+
+    // Test mode bypasses the reset synchronizers, so that every reset of the run acts from its port
+    test_mode = 1'(test_mode_level);
 
     // Reset of both domains at start
     run_clocks();

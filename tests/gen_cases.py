@@ -356,6 +356,37 @@ def case_packets_edge(out_dir):
     return write_top(out_dir, "packets_edge", beats)
 
 
+def case_packets_open(out_dir):
+    rng = random.Random(660)
+    grid = [mixed_matrix(rng, 25) for _ in range(mm.NODES)]
+    beats = load_grid(grid)
+
+    # A frame of one superpixel row, then one tile per row over three rows. The second frame's first
+    # matrix starts right after cfg_start, so a row count kept from the first frame would end it there.
+    for config in (mm.Config(1, 9, 12, 1, 0x1000, 0x1000), mm.Config(1, 10, 6, 3, 0x0900, 0x0C00)):
+        beats += mm.config_packet(config)
+        beats += mm.frame_beats(frame_lines(rng, config, nominal_pixels(config)))
+
+    # Configuration packet without tlast, ended by a start of frame
+    config = mm.Config(0, 8, 10, 2, 0x1800, 0x1000)
+    beats += [(mm.TUSER_HEADER, 0, config.header())]
+    beats += mm.frame_beats(frame_lines(rng, config, nominal_pixels(config)))
+
+    # Unknown packet ended by the header of the next one
+    beats += [(mm.TUSER_HEADER, 0, 0x6), (mm.TUSER_DATA, 0, rng.getrandbits(96))]
+    config = mm.Config(1, 11, 9, 2, 0x2400, 0x0A00)
+    beats += mm.config_packet(config)
+    beats += mm.frame_beats(frame_lines(rng, config, nominal_pixels(config)))
+
+    # Configuration packet ended by a line beat, which is dropped because the packet closed the frame
+    config = mm.Config(0, 9, 7, 2, 0x0600, 0x1400)
+    beats += [(mm.TUSER_HEADER, 0, config.header()), (mm.TUSER_DATA, 0, rng.getrandbits(96))]
+    beats += mm.line_beats(random_pixels(rng, 32))
+    beats += mm.frame_beats(frame_lines(rng, config, nominal_pixels(config)))
+
+    return write_top(out_dir, "packets_open", beats)
+
+
 # LANE CASES
 
 def edge_matrix(pixels, round_pos):
@@ -560,6 +591,7 @@ CASES = {
     "cut_midline": case_cut_midline,
     "packets": case_packets,
     "packets_edge": case_packets_edge,
+    "packets_open": case_packets_open,
     "lane_basic": case_lane_basic,
     "lane_b2b": case_lane_b2b,
     "engine_grid": case_engine_grid,
