@@ -53,7 +53,8 @@ endef
 
 OPENROAD = LEVEL=$* OUT=build/$* openroad -no_init -threads $(THREADS) -exit
 # OpenSTA only warns when a name in the constraints matches nothing, so the flow treats that warning as an error.
-UNMATCHED = ! grep -E 'WARNING STA-[0-9]+\].*not found' build/$*/$(1).log
+# STA-1111 is left out, because it only notes an arc that the fast and slow Liberty files do not share.
+UNMATCHED = ! grep -E 'WARNING STA-[0-9]+\].*not found' build/$*/$(1).log | grep -v 'STA-1111'
 
 # SYNTHESIS
 build/%/1_synth.sha: flow/synth.tcl $$(RTL_$$*) flow/levels/%.tcl FORCE
@@ -92,6 +93,77 @@ build/%/3_place_detail.odb: build/%/3_place_detail.sha
 	$(call UNMATCHED,3_place_detail)
 	grep -E "^(wns|tns)|^Design area" build/$*/3_place_detail.log
 
+# CLOCK TREE
+build/%/4_cts.sha: build/%/3_place_detail.odb flow/cts.tcl flow/corners.tcl flow/timing_setup.tcl \
+  constraints/%.func.sdc flow/levels/%.tcl FORCE
+	$(call stamp,END)
+
+build/%/4_cts.odb: build/%/4_cts.sha
+	$(OPENROAD) flow/cts.tcl > build/$*/4_cts.log 2>&1 || { tail -20 build/$*/4_cts.log; exit 1; }
+	$(call UNMATCHED,4_cts)
+	grep -E "^corner|^Design area" build/$*/4_cts.log
+
+# GLOBAL ROUTE AND REPAIR
+build/%/5_global.sha: build/%/4_cts.odb flow/route_global.tcl flow/corners.tcl flow/timing_setup.tcl \
+  constraints/%.func.sdc flow/levels/%.tcl FORCE
+	$(call stamp,END)
+
+build/%/5_global.odb: build/%/5_global.sha
+	$(OPENROAD) flow/route_global.tcl > build/$*/5_global.log 2>&1 || { tail -20 build/$*/5_global.log; exit 1; }
+	$(call UNMATCHED,5_global)
+	grep -E "corner|^tns|^Design area" build/$*/5_global.log
+
+# DETAILED ROUTE
+build/%/5_route.sha: build/%/5_global.odb flow/route_detail.tcl flow/levels/%.tcl FORCE
+	$(call stamp,END)
+
+build/%/5_route.odb: build/%/5_route.sha
+	$(OPENROAD) flow/route_detail.tcl > build/$*/5_route.log 2>&1 || { tail -20 build/$*/5_route.log; exit 1; }
+	grep -E "^route gate|DRT-0198|number of violations" build/$*/5_route.log | tail -3
+
+# FILL, DATABASE AND EXTRACTED TIMING
+build/%/6_final.sha: build/%/5_route.odb flow/final.tcl flow/corners.tcl flow/timing_setup.tcl \
+  constraints/%.func.sdc flow/levels/%.tcl FORCE
+	$(call stamp,END)
+
+build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef: build/%/6_final.sha
+	$(OPENROAD) flow/final.tcl > build/$*/6_final.log 2>&1 || { tail -20 build/$*/6_final.log; exit 1; }
+	grep -E "^corner|^tns|^Design area" build/$*/6_final.log
+
+# GDS
+# KLayout finds the LEFs named in its technology file relative to the DEF, so the file is written beside it.
+# The kit's macros have no GDS and stay empty cells.
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS_$*),$(PLATFORM)/lef/$(macro).lef)
+MACROS_mandolin_lane := fakeregfile_128x64
+MACROS_mandolin_engine := fakeram_256x64
+
+build/%/final.gds: build/%/final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	  --output build/$*/klayout.lyt --reference-dir build/$* --lef-files $(LEFS)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$* -rd in_def=$< \
+	  -rd in_files="$(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=build/$*/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > build/$*/6_gds.log 2>&1 || { tail -20 build/$*/6_gds.log; exit 1; }
+	! grep -E "ERROR|WARN.*(via|VIA|not found)" build/$*/6_gds.log
+
+# HAND-OFF VIEWS
+# Liberty per corner from the routed database and its extracted parasitics, one session each
+build/%/handoff/views.done: build/%/final.odb build/%/final.spef build/%/final.gds build/%/final.v flow/views.tcl \
+  constraints/%.func.sdc constraints/%.shift.sdc
+	@mkdir -p build/$*/handoff
+	for corner in ss tt ff; do \
+	  ODB=build/$*/final.odb SPEF=build/$*/final.spef CORNER=$$corner LEVEL=$* OUT=build/$*/handoff \
+	    openroad -no_init -threads $(THREADS) -exit flow/views.tcl > build/$*/handoff/views_$$corner.log 2>&1 \
+	    || { tail -20 build/$*/handoff/views_$$corner.log; exit 1; }; \
+	done
+	cp build/$*/final.gds build/$*/handoff/$*.gds
+	cp build/$*/final.v build/$*/handoff/$*.v
+	cp build/$*/final.spef build/$*/handoff/$*.spef
+	cp constraints/$*.func.sdc constraints/$*.shift.sdc build/$*/handoff/
+	touch $@
+
 # PARTITION VIEWS
 # One session for each corner, because a session with both gives the fast view the slow clock-to-output
 build/%/views.sha: build/%/3_place_detail.odb flow/views.tcl constraints/%.func.sdc FORCE
@@ -129,12 +201,23 @@ runs/%_placed.png: build/%/3_place_detail.odb flow/picture.tcl
 	  > build/$*/picture.log 2>&1 || { cat build/$*/picture.log; exit 1; }
 	convert build/$*/placed.png -resize "640x640>" -colors 16 PNG8:$@
 
+runs/%_routed.png: build/%/final.odb flow/picture.tcl
+	ODB=$< PNG=build/$*/routed.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads 1 flow/picture.tcl \
+	  > build/$*/picture_routed.log 2>&1 || { cat build/$*/picture_routed.log; exit 1; }
+	convert build/$*/routed.png -resize "640x640>" -colors 16 PNG8:$@
+
 # LEVEL TARGETS
 lane-synth: build/mandolin_lane/synth.v
 lane-floorplan: build/mandolin_lane/2_floorplan.odb
 lane-place-global: build/mandolin_lane/3_place_global.odb
 lane-place: build/mandolin_lane/3_place_detail.odb build/mandolin_lane/3_place_detail.check
 lane-picture: runs/mandolin_lane_placed.png
+lane-cts: build/mandolin_lane/4_cts.odb
+lane-global-route: build/mandolin_lane/5_global.odb
+lane-route: build/mandolin_lane/5_route.odb
+lane-final: build/mandolin_lane/final.odb build/mandolin_lane/final.gds
+lane-views: build/mandolin_lane/handoff/views.done
+lane-routed-picture: runs/mandolin_lane_routed.png
 engine-synth: build/mandolin_engine/synth.v
 top-synth: build/mandolin_top/synth.v
 top-floorplan: build/mandolin_top/2_floorplan.odb
@@ -145,12 +228,20 @@ engine-floorplan: build/mandolin_engine/2_floorplan.odb
 engine-place-global: build/mandolin_engine/3_place_global.odb
 engine-place: build/mandolin_engine/3_place_detail.odb build/mandolin_engine/3_place_detail.check
 engine-picture: runs/mandolin_engine_placed.png
+engine-cts: build/mandolin_engine/4_cts.odb
+engine-global-route: build/mandolin_engine/5_global.odb
+engine-route: build/mandolin_engine/5_route.odb
+engine-final: build/mandolin_engine/final.odb build/mandolin_engine/final.gds
+engine-views: build/mandolin_engine/handoff/views.done
+engine-routed-picture: runs/mandolin_engine_routed.png
 
 ci-flow: build/mandolin_lane/3_place_global.odb build/mandolin_lane/3_place_global.check
 check-floorplan-lane: build/mandolin_lane/3_place_global.check
 
 .PHONY: lane-synth lane-floorplan lane-place-global lane-place lane-picture
+.PHONY: lane-cts lane-global-route lane-route lane-final lane-views lane-routed-picture
 .PHONY: engine-synth engine-floorplan engine-place-global engine-place engine-picture
+.PHONY: engine-cts engine-global-route engine-route engine-final engine-views engine-routed-picture
 .PHONY: top-synth top-floorplan top-place-global top-place top-picture
 
 .SECONDARY:

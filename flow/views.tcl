@@ -19,6 +19,13 @@ foreach macro $macros {
   read_liberty $::env(KIT_LIB)/$macro.lib
 }
 
+# A routed database brings its extracted parasitics and a built tree, so the port
+# budgets count from the mean register arrival as in sign-off
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+  set ::clock_tree_built 1
+}
+
 # CONSTRAINTS
 # The driving cell is left out because write_timing_model would count it into
 # every arc, and the top adds its own driver.
@@ -41,8 +48,12 @@ read_sdc $views_sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+  set_propagated_clock [all_clocks]
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # VIEWS
 write_timing_model -library_name ${level}_${corner} -cell_name $level $out/${level}_${corner}.lib

@@ -1,0 +1,126 @@
+set level $::env(LEVEL)
+set out $::env(OUT)
+source flow/levels/$level.tcl
+
+read_db $out/3_place_detail.odb
+source flow/corners.tcl
+source flow/timing_setup.tcl
+set block [ord::get_db_block]
+
+# MACRO CLOCK PINS
+# The tree builder would give the macros a tree of their own, clocked well apart from the registers that they
+# exchange data with. Their clock pins come off the root net here and join a register leaf after the tree.
+set root_net [[$block findBTerm core_clk] getNet]
+set macro_clocks {}
+foreach term [$root_net getITerms] {
+  if {[[[$term getInst] getMaster] isBlock]} {
+    lappend macro_clocks [list [$term getInst] [[$term getMTerm] getName]]
+  }
+}
+foreach entry $macro_clocks {
+  lassign $entry inst pin
+  [$inst findITerm $pin] disconnect
+}
+puts "macro clock pins taken off the root: [llength $macro_clocks]"
+
+# CLOCK TREE
+# Clock nets are routed on M4 to M6, so the tree is built with M5 wire in place of the platform's average.
+# Leaf clusters stay within 30 um to keep the clock pin slew under 60 ps at the typical corner.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
+  -balance_levels -repair_clock_nets -dont_use_dummy_load
+
+# Each macro takes the nearest leaf buffer that no clock gate drives
+set seen {}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set leaf [[$inst findITerm CLK] getNet]
+  if {[dict exists $seen $leaf]} {
+    continue
+  }
+  dict set seen $leaf 1
+  set net $leaf
+  set leaf_buffer ""
+  while {$net ne $root_net} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    if {$leaf_buffer eq ""} {
+      set leaf_buffer $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$net eq $root_net && $leaf_buffer ne ""} {
+    lappend leaves [list {*}[$leaf_buffer getLocation] $leaf]
+  }
+}
+foreach entry $macro_clocks {
+  lassign $entry inst pin
+  lassign [[$inst findITerm $pin] getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf leaf_x leaf_y net
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  [$inst findITerm $pin] connect $best
+  puts "[$inst getName]/$pin on [$best getName]"
+}
+
+# PORT BUDGETS ON THE TREE
+# The SDC is read again with the tree built, so that port delays count from the mean register arrival
+set ::clock_tree_built 1
+source flow/timing_setup.tcl
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+
+# CLOCK REPORTS
+estimate_parasitics -placement
+foreach corner {ss ff} {
+  report_clock_skew -setup -scenes $corner -digits 1
+  report_clock_skew -hold -scenes $corner -digits 1
+}
+report_clock_latency -clocks core_clk -digits 1 > $out/4_cts_latency.rpt
+
+# TIMING REPAIR
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes $repair_passes
+# Hold gets 10 ps beyond the SDC, since the flat timing of the top reads a few ps less inside a partition.
+# The kit's delay cells stay barred, because freed they took 100 to 150 ps at SS and cost 60 ps of setup.
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -scenes ss \
+  -fields {slew capacitance fanout} -digits 1 > $out/4_cts_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -scenes ff \
+  -fields {slew capacitance fanout} -digits 1 > $out/4_cts_hold.rpt
+foreach corner {ss ff} {
+  set scene [sta::find_scene $corner]
+  puts [format "corner %s: setup %.1f ps, hold %.1f ps" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
+report_tns -digits 1
+report_design_area
+
+write_db $out/4_cts.odb

@@ -1,0 +1,49 @@
+set level $::env(LEVEL)
+set out $::env(OUT)
+source flow/levels/$level.tcl
+
+read_db $out/4_cts.odb
+source flow/corners.tcl
+set ::clock_tree_built 1
+source flow/timing_setup.tcl
+set_propagated_clock [all_clocks]
+
+# GLOBAL ROUTE
+# The router stops on any overflow, and the congestion report then holds the tiles
+set_global_routing_layer_adjustment M2-$max_layer 0.25
+global_route -congestion_iterations 50 -congestion_report_file $out/5_congestion.rpt -verbose
+
+# REPAIR ON ROUTED WIRES
+# The design is routed again in full after repair, which takes seconds here, because the incremental
+# router spent over ten minutes in maze routing on the few nets that repair had changed.
+estimate_parasitics -global_routing
+foreach corner {ss ff} {
+  set scene [sta::find_scene $corner]
+  puts [format "before repair, corner %s: setup %.1f ps, hold %.1f ps" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes $repair_passes
+# Only real hold misses are repaired here, since the margin was added with the tree. The rows under the
+# macros are full of the port hold buffers, and each new cell there pushed others up to 31 um away.
+repair_timing -hold -max_buffer_percent 20
+detailed_placement
+global_route -congestion_iterations 50 -congestion_report_file $out/5_congestion_repair.rpt -verbose
+
+# REPORTS
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -scenes ss \
+  -fields {slew capacitance fanout} -digits 1 > $out/5_global_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -scenes ff \
+  -fields {slew capacitance fanout} -digits 1 > $out/5_global_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/5_global_electrical.rpt
+foreach corner {ss ff} {
+  set scene [sta::find_scene $corner]
+  puts [format "corner %s: setup %.1f ps, hold %.1f ps" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
+report_tns -digits 1
+report_design_area
+
+write_db $out/5_global.odb
+
