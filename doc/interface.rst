@@ -374,6 +374,10 @@ Outcomes where requests meet
        the configuration returns to its defaults. The coefficient banks keep
        their contents, but the user must load them again before relying on
        them.
+   * - ``cfg_start`` before every lane has swapped to the frame's last
+       matrix
+     - The engine waits for the remaining swaps, then writes tile 0 into the
+       half that is then free.
    * - transfer in the first cycle after a reset
      - ``s_axis_tready`` is low until both domains are out of reset and the
        FIFO pointers agree, so no beat is taken early. ``m_axis_tvalid`` rises

@@ -96,6 +96,14 @@ never writes a half that a lane still reads.
    * - ``cut``
      - a frame ended early, a prefetched matrix overwritten with
        ``cw_first`` (C1)
+   * - ``late``
+     - ``cfg_start`` while some lanes have not yet swapped to the frame's
+       last tile: the engine waits for them before it writes tile 0
+   * - ``random``
+     - grids and frames drawn by the bench and interpolated by the
+       specification's formula, a tile at weights (1, 3) whose entries land
+       within 4 of a rounding step, frames with a row length and a row count
+       of 0
    * - ``reset``, ``reload``
      - reset in mid-matrix, access in the first cycle after release, banks
        loaded again
@@ -133,7 +141,8 @@ checks the stream rules on both ports.
        C3)
    * - ``packets``
      - unknown packet types, node numbers of 24 and above, long and short
-       packets, clamped fields
+       packets, packets ended without ``tlast`` (``top_packets_open``),
+       clamped fields, all with ``test_mode`` held at 1
    * - ``reset_core``, ``reset_pix``, ``reset_both``
      - each reset alone and both together at 20 ns, at random points in
        mid-traffic and swept across a pointer transfer, with an access in the
@@ -144,7 +153,46 @@ Mutants and coverage
 ====================
 
 The ``signoff`` mutants check draws 30 mutants over all modules and 20 in
-control logic, and the benches must catch 26 and 14 of them. Each level's
-continuous integration runs it once that level's bench passes. A survivor is
-answered with a better test, never by a change of the design. Coverage is not
-yet measured. It becomes part of the continuous integration at RTL freeze.
+control logic, and the benches must catch 26 and 14 of them. The continuous
+integration runs it at every level, together with line and branch coverage.
+A survivor is answered with a better test, never by a change of the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+     - mutants
+     - control mutants
+   * - lane
+     - 100%
+     - 100%
+     - 29 of 30
+     - 20 of 20
+   * - engine
+     - 100%
+     - 100%
+     - 30 of 30
+     - 19 of 20
+   * - top
+     - 100%
+     - 100%
+     - 29 of 30
+     - 17 of 20
+
+The figures come from ``signoff run --only design,bench,coverage,mutants`` at
+commit 6347539. The top has two coverage exclusions, each with its reason in
+``signoff/mandolin_top.toml``. These survivors remain, and we list the reason
+each one escapes:
+
+- Engine, ``!swap_pending`` stuck at 0: it acts only if a lane pulses
+  ``cw_swap`` with no completed matrix waiting, which the interface forbids.
+- Top, two gatherer group flags: a group's flags are always rewritten before
+  the dispatcher reads them.
+- Top, a lane's matrix read enable held on: the extra reads reach no output.
+- Top, the decoder's idle wait of 4 cycles cut to 2: the coefficient load
+  starts two cycles sooner. The top bench checks values and not cycle timing,
+  so mutants that only move timing can escape it.
+- Lane, one band buffer entry clocked on the falling edge: that entry would
+  have to be written while full, which the band reservation prevents.

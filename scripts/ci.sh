@@ -30,9 +30,9 @@ step vectors make -s cases-check
 
 # FUNCTION AT EVERY LEVEL
 # The top takes its partitions by their RTL here, because their views come from placement.
-step signoff_mandolin_lane_function signoff run signoff/mandolin_lane.toml -j 4 --only lock,design,bench,mutants --out build/ci/function_mandolin_lane
-step signoff_mandolin_engine_function signoff run signoff/mandolin_engine.toml -j 4 --only lock,design,bench,mutants --out build/ci/function_mandolin_engine
-step signoff_mandolin_top_function signoff run signoff/mandolin_top.toml -D partitions=rtl -j 4 --only lock,design,bench,mutants --out build/ci/function_mandolin_top
+step signoff_mandolin_lane_function signoff run signoff/mandolin_lane.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/function_mandolin_lane
+step signoff_mandolin_engine_function signoff run signoff/mandolin_engine.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/function_mandolin_engine
+step signoff_mandolin_top_function signoff run signoff/mandolin_top.toml -D partitions=rtl -j 4 --only lock,design,bench,coverage,mutants --out build/ci/function_mandolin_top
 
 # FLOW OF THE LANE THROUGH GLOBAL PLACEMENT
 step flow_lane make -s ci-flow
