@@ -116,7 +116,21 @@ dict for {clock ports} $domains {
 estimate_parasitics -placement
 check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops -generated_clocks \
   > $out/3_check_setup.rpt
-if {[file size $out/3_check_setup.rpt] > 0} {
+# Asynchronous inputs carry a set_max_delay instead of an input delay, so their lines alone are allowed
+set report_in [open $out/3_check_setup.rpt]
+set problems {}
+foreach line [split [read $report_in] "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [regexp {input ports missing set_input_delay} $line]} {
+    continue
+  }
+  if {[info exists async_inputs] && $line in $async_inputs} {
+    continue
+  }
+  lappend problems $line
+}
+close $report_in
+if {[llength $problems] > 0} {
   error "check_setup reports problems, see $out/3_check_setup.rpt"
 }
 report_wns

@@ -195,3 +195,29 @@ What is open
   so these figures must be read again from each new abstract. Timing that
   rests on the line buffers or on the lanes' register files is an estimate,
   because those macros have a typical view only.
+
+Second run
+==========
+
+The top was placed again after three changes: the lanes are now instances
+``u_lane0`` to ``u_lane3``, the top has four core scan chains (838, 838, 838
+and 836 flops) and two pixel chains (855 and 854), and the raw resets, which
+carry a ``set_max_delay`` and no input delay, no longer stop the flow's
+``check_setup`` test. ``make top-place`` with 4 threads took 5 min 50 s. The
+placed check passed all 25 items, and the floorplan check found the pins on
+the left edge and the notch only.
+
+::
+
+  worst slack max 17.8
+  tns max 0.0
+  Design area 58744 um^2 48% utilization.
+
+The worst path is the same as in the first run, now with one buffer more: the
+gatherer's one-hot read bank register drives 23 loads through an inverter
+before the 8-to-1 select of the line-buffer outputs into ``sp_data[140]``
+(821.5 ps against 839.3 ps required). A copy of the read bank register for
+each group of select bits would take it off the critical path. The worst hold
+figure (-16.3 ns) is the flow session's own, from ``test_mode`` freed into the
+pixel domain. Sign-off's modes hold ``test_mode`` constant and have no such
+path.
