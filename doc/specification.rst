@@ -157,15 +157,29 @@ written in its node, so that node must be loaded again.
 Minimum reset length
 --------------------
 
-The asynchronous flops catch any pulse that meets their minimum clear width.
-The longest chain that a reset must clear is the ``core_rst_n`` path into the
-``pix_clk`` domain: two synchronizer flops and two plain flops at 5 ns, which
-must all see the reset while the write pointer is cleared. In the ``core_clk``
-domain the chain is two synchronizer flops, two plain flops and two stages of
-the reset pipeline to the partitions, which is shorter than one ``pix_clk``
-cycle. We therefore require each reset to be held low for at least 4
-``pix_clk`` cycles (20 ns) in ``func`` mode. The testbench applies exactly
-that length.
+The reset must last long enough that no stale beat crosses the FIFO when
+either domain is reset alone. The tightest case is a reset that the core
+domain sees later than the pixel domain clears its write pointer:
+
+- The pixel side clears its write pointer at the third ``pix_clk`` edge after
+  the reset is asserted (catch flop, then two plain flops), so by 15 ns.
+- The cleared pointer reaches the core side's pointer synchronizer within
+  three ``core_clk`` cycles, so by 17.7 ns.
+- The core side's read logic acts again only at the seventh ``core_clk`` edge
+  after release (catch, release, two plain flops and two stages of the reset
+  pipeline), 6 x 0.889 ns after the reset ends.
+
+The reset therefore needs ``3 * T_pix - 3 * T_core`` = 12.3 ns. The other
+direction, the read pointer into the pixel side, holds for any length. We
+require 20 ns (4 ``pix_clk`` cycles) for each reset in ``func`` mode, which
+leaves 7.7 ns of margin, and the testbench applies exactly that length. In
+simulation 300 resets at 12 ns and longer passed, and resets of 10 ns let
+stale beats through.
+
+``s_axis_tready`` is low from the fourth ``pix_clk`` edge of a reset, and
+``m_axis_tvalid`` from the sixth ``core_clk`` edge of a core reset, because
+both resets reach the logic synchronously. Beats taken in the first edges of a
+reset are discarded.
 
 Data formats
 ============
