@@ -169,8 +169,7 @@ Changes found while writing the specification
        frame and keeps one copy per frame in flight (at most two, because a
        group's writes wait for the previous group's reads). A later
        configuration packet simply replaces the pending one.
-     - Top run ``config`` sends two configuration packets in a row. This
-       change has not yet had an independent review.
+     - Top run ``config`` sends two configuration packets in a row.
    * - S2
      - With ``cfg_end`` sent right after a frame's last token, the next
        frame's ``cfg_start`` could follow before the lanes had swapped to
@@ -180,8 +179,7 @@ Changes found while writing the specification
      - The dispatcher sends ``cfg_end`` only once every lane has returned the
        credit of its last token of the frame.
      - Top reset runs with back-to-back frames (``top_reset5``) and the
-       ``config`` and ``cut`` runs, which failed before the fix. This change
-       has not yet had an independent review.
+       ``config`` and ``cut`` runs, which failed before the fix.
    * - S3
      - Trial synthesis of the engine with sixteen interpolators gave 40,520
        cells, over the engine's limit of 38,000 before any placement
@@ -191,5 +189,66 @@ Changes found while writing the specification
        cycles, with an 8-to-10 gearbox. A 5x5 matrix takes 89 cycles, within
        the 125 allowed.
      - Engine run ``workload`` (``matrix_cycles`` 89) and the top workload
-       runs at 1600 Mpixel/s. This change has not yet had an independent
-       review.
+       runs at 1600 Mpixel/s. The review below found that this is not enough
+       for narrow rows (V4).
+
+Review of the changes S1 to S3
+==============================
+
+One reviewer who had no part in S1 to S3 worked cases through them from the
+requirements, the plan and this specification, and ran them on the RTL and
+the reference model. These were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - V1
+     - S1 holds with more than two frames in flight only because a third
+       start of frame waits until the dispatcher has copied the previous
+       frame's configuration. The specification gave another reason.
+     - minor
+     - The specification names that wait.
+     - Thirty back-to-back one-row frames of one superpixel (review run).
+   * - V2
+     - 4x4, S = 8, four rows, three rows sent and then a packet, no input
+       gaps. Line 3's last slice still waits for a slot when the break
+       arrives, so the gatherer closes the group as cut and flags it as the
+       frame's last. Its last beat carries ``m_axis_tuser[1]``, where a cut at
+       a group boundary gives none. The ``cut`` run fails so with 4 of 10
+       seeds.
+     - minor
+     - A group whose last line has seen ``tlast`` is not closed as cut.
+     - Top run ``cut`` over seeds 1 to 10.
+   * - V3
+     - The interface said that the engine waits at ``cfg_start`` for lanes
+       that have not swapped. It waits only if some lane has swapped, and
+       overwrites the matrix if none has, so it relies on the dispatcher's
+       rule of S2.
+     - minor
+     - The interface states both outcomes and the rule.
+     - Engine run ``late`` covers the partly swapped case.
+   * - V4
+     - 5x5 at the sensor peak with rows of 42 to 73 superpixels: lanes 1 to 3
+       wait for band buffer room behind the merge's dealing order, a tile's
+       swaps spread over about 42 cycles, and with the 89-cycle matrix the
+       tile takes about 131 cycles against 126. S = 49 gives 1,529 Mpixel/s
+       with 286 stall beats.
+     - serious
+     - The merge's assembler holds four beats per lane, a whole 5x5
+       superpixel, so the lanes' buffers drain at once and the swaps stay
+       aligned.
+     - Top workload case at S = 49.
+   * - V5
+     - 5x5 rows of 9 to 41 superpixels with a one-superpixel last tile stall
+       at the peak even with a 70-cycle matrix, because the short tile's
+       turnaround exceeds the row's input slack. The specification derived
+       its margin for 2,048-pixel lines only.
+     - minor
+     - The specification states the narrowest row that runs at full rate.
+     - Measured after the fix of V4.

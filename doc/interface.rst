@@ -376,8 +376,12 @@ Outcomes where requests meet
        them.
    * - ``cfg_start`` before every lane has swapped to the frame's last
        matrix
-     - The engine waits for the remaining swaps, then writes tile 0 into the
-       half that is then free.
+     - If at least one lane has swapped, the engine waits for the others and
+       then writes tile 0 into the half that is then free. If no lane has
+       swapped, it takes the matrix for an unused prefetch and overwrites it.
+       The dispatcher sends ``cfg_end`` only after every lane has returned its
+       last credit of the frame, so the second case arises only for a real
+       prefetch.
    * - transfer in the first cycle after a reset
      - ``s_axis_tready`` is low until both domains are out of reset and the
        FIFO pointers agree, so no beat is taken early. ``m_axis_tvalid`` rises

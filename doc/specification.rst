@@ -343,7 +343,9 @@ When configuration applies
 
 The last configuration packet before a start of frame applies to that frame
 and to every later frame until another one arrives. The gatherer captures the
-pending configuration at the start of frame. It then travels with the data:
+pending configuration at the start of frame. It keeps one copy for the frame
+being written and one for the frame being dispatched, and a third start of
+frame waits until the dispatcher has taken its copy. It then travels with the data:
 the engine takes it with the frame's ``cfg_start``, each lane with the
 frame's first superpixel (``sp_frame``), and the merge with the frame's first
 superpixel in its order queue. The previous frame's last superpixel row
