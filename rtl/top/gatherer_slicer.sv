@@ -101,6 +101,7 @@ module gatherer_slicer
   logic        pixel_beat;
   logic        token;
   logic        group_open;
+  logic        group_complete;             // tlast of the group's last line seen
   logic        boundary;
   logic        enter_line;
   logic        load;
@@ -155,7 +156,10 @@ module gatherer_slicer
   // FRAME CONTROL
   // A start of frame or break inside a group first closes the group with zero lines. The frame then ends
   // with that group, or, at a group boundary, after the group before, which the dispatcher learns from frame_cut.
+  // A token that finds the last line past its tlast waits for that line's slices instead of closing the
+  // group, because the group is complete and the cut falls at its boundary.
   assign group_open = (group_line != '0) || line_open;
+  assign group_complete = last_line && eol_seen;
   assign boundary = !group_open && !slice_valid && !setup_busy;
 
   assign same_geometry = (pend_mosaic == frame_mosaic) && (pend_row_length == frame_row_length);
@@ -219,7 +223,7 @@ module gatherer_slicer
       frame_first <= 1'b0;
       frame_busy <= 1'b0;
     end else begin
-      if (token && group_open) begin
+      if (token && group_open && !group_complete) begin
         closing <= 1'b1;
       end
 
