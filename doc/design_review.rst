@@ -224,7 +224,9 @@ the reference model. These were found.
        seeds.
      - minor
      - A group whose last line has seen ``tlast`` is not closed as cut.
-     - Top run ``cut`` over seeds 1 to 10.
+     - Top run ``cut`` passes seeds 1 to 40 after the fix. The committed
+       seed passed before the fix too, so CI needs a case that fails the old
+       RTL at any seed.
    * - V3
      - The interface said that the engine waits at ``cfg_start`` for lanes
        that have not swapped. It waits only if some lane has swapped, and

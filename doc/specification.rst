@@ -418,6 +418,8 @@ Line and frame rules:
 - A start of frame, a packet or a reset of ``pix_clk`` that arrives inside a
   group closes that group with zero lines, and that group is the frame's last.
   One that arrives at a group boundary ends the frame after the group before.
+  The boundary is the ``tlast`` of the group's last line, even while that
+  line's slices still wait to be written.
   A frame with no line produces nothing. A group still open when the input
   stops waits for the next start of frame or packet.
 
