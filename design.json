@@ -72,7 +72,7 @@
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=workload5",
+      "+test=workload5 +case=top_workload5,top_narrow5",
       "+test=workload4",
       "+test=tiles +seed=3",
       "+test=config +case=top_config,top_config_default +seed=4",

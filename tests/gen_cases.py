@@ -141,6 +141,19 @@ def case_workload(out_dir, mosaic):
     return write_top(out_dir, f"workload{5 if mosaic else 4}", beats)
 
 
+def case_narrow(out_dir):
+    # Narrow rows at the sensor peak, each ending in a tile of one superpixel
+    rng = random.Random(520)
+    config = mm.Config(1, 10, 49, 24, 0x0B00, 0x0200)
+    grid = [dominant_matrix(rng, config.pixels) for _ in range(mm.NODES)]
+
+    beats = mm.config_packet(config) + load_grid(grid)
+    for _ in range(2):
+        beats += mm.frame_beats(frame_lines(rng, config, nominal_pixels(config)))
+
+    return write_top(out_dir, "narrow5", beats)
+
+
 def case_tiles(out_dir):
     rng = random.Random(610)
     config = mm.Config(1, 10, 409, 2, 0x0193, 0x0A40)
@@ -583,6 +596,7 @@ def case_engine_grid(out_dir):
 CASES = {
     "workload5": lambda out: case_workload(out, 1),
     "workload4": lambda out: case_workload(out, 0),
+    "narrow5": case_narrow,
     "tiles": case_tiles,
     "config": case_config,
     "config_default": case_config_default,
