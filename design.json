@@ -74,7 +74,7 @@
     "plusargs": [
       "+test=workload5 +case=top_workload5,top_narrow5",
       "+test=workload4",
-      "+test=tiles +seed=3",
+      "+test=tiles +case=top_tiles,top_cut_lag +seed=3",
       "+test=config +case=top_config,top_config_default +seed=4",
       "+test=lines +seed=5",
       "+test=cut +case=top_cut,top_cut_midline +seed=6",

@@ -851,6 +851,10 @@ module top_tb;
       cases_run++;
     end
 
+    // A run that names no case has tested nothing
+    if (cases_run == 0)
+      fail("no case was run");
+
     if (!failed)
       $display("BENCH PASS");
     $finish;

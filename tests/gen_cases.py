@@ -271,6 +271,22 @@ def case_cut_midline(out_dir):
     return write_top(out_dir, "cut_midline", beats)
 
 
+def case_cut_lag(out_dir):
+    # A packet right after a group's last line while the lanes lag, so that
+    # the line's last slice still waits for a slot when the break arrives
+    rng = random.Random(733)
+    beats = load_grid([mixed_matrix(rng, 25) for _ in range(mm.NODES)])
+    config = mm.Config(0, 9, 8, 4, 0x1800, 0x2000)
+    beats += mm.config_packet(config)
+    width = nominal_pixels(config)
+    beats += mm.frame_beats(frame_lines(rng, config, width))
+    beats += mm.frame_beats(frame_lines(rng, config, width, 3 * config.side))
+    beats += mm.config_packet(config)
+    beats += mm.frame_beats(frame_lines(rng, config, width))
+
+    return write_top(out_dir, "cut_lag", beats)
+
+
 def case_config_default(out_dir):
     rng = random.Random(625)
     beats = load_grid([mixed_matrix(rng, 25) for _ in range(mm.NODES)])
@@ -603,6 +619,7 @@ CASES = {
     "lines": case_lines,
     "cut": case_cut,
     "cut_midline": case_cut_midline,
+    "cut_lag": case_cut_lag,
     "packets": case_packets,
     "packets_edge": case_packets_edge,
     "packets_open": case_packets_open,

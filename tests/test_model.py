@@ -16,7 +16,7 @@ WIDTHS = {".in.hex": 99, ".out.hex": 132, ".mat.hex": 120, ".tok.hex": 336,
 
 def own_files(pattern):
     # Other generators write into the same folder
-    prefixes = ("top_workload", "top_tiles", "top_config", "top_lines", "top_cut", "top_packets",
+    prefixes = ("top_workload", "top_narrow", "top_tiles", "top_config", "top_lines", "top_cut", "top_packets",
                 "lane_", "engine_")
     return sorted(path for path in glob.glob(os.path.join(CASES, pattern))
                   if os.path.basename(path).startswith(prefixes))
