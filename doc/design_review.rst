@@ -244,13 +244,17 @@ the reference model. These were found.
      - serious
      - The merge's assembler holds four beats per lane, a whole 5x5
        superpixel, so the lanes' buffers drain at once and the swaps stay
-       aligned.
-     - Top workload case at S = 49.
+       aligned. It costs 1,785 cells at the top.
+     - Top run ``workload5`` holds the case ``top_narrow5`` (S = 49, two
+       frames of 24 rows): 1,529 Mpixel/s and 286 stall beats before, 1600
+       and 0 after. S = 41 to 65 and 409 also run at full rate now.
    * - V5
      - 5x5 rows of 9 to 41 superpixels with a one-superpixel last tile stall
        at the peak even with a 70-cycle matrix, because the short tile's
        turnaround exceeds the row's input slack. The specification derived
        its margin for 2,048-pixel lines only.
      - minor
-     - The specification states the narrowest row that runs at full rate.
-     - Measured after the fix of V4.
+     - The specification states the narrowest row that runs at full rate:
+       S = 34 for 5x5 and S = 5 for 4x4.
+     - Sweeps of S at the sensor peak after the fix of V4 (RTL simulation,
+       not a committed run).

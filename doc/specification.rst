@@ -76,11 +76,12 @@ corrected here. Nothing was padded or cut.
    * - top (own)
      - 11,000
      - 15,217
-     - 15,500
+     - 17,000
      - The FIFO's 16 x 99 bits are flops with a 16-to-1 read select (4,260
-       cells), and the merge's four two-beat assemblers take 4,109.
+       cells), and the merge's assemblers took 4,109 cells at two beats per
+       lane and 1,785 more at four (16,996 cells in all).
 
-The whole block is then about 103,000 cells, against the 122,000 first
+The whole block is then about 105,000 cells, against the 122,000 first
 estimated. The figures come from the flow's synthesis logs
 (``build/LEVEL/synth_stat.txt``) at the commit that this table was written
 in. The macros have a typical timing view only, so every figure that rests on
@@ -544,9 +545,13 @@ valid at ``band_data``. It must be at most 71 cycles for 5x5.
 Output merge
 ------------
 
-The merge reads all four ``band_`` ports in every cycle into a two-beat
-(16-band) assembler per lane and sends whole beats in dealing order, as the
-order queue gives it. It packs eight bands per 128-bit beat, band ``8k+i`` of
+The merge reads all four ``band_`` ports in every cycle into a four-beat
+(32-band) assembler per lane and sends whole beats in dealing order, as the
+order queue gives it. Four beats hold a whole 5x5 superpixel, so a lane's
+bands leave its buffer while the lanes ahead of it in dealing order are still
+being sent. With two beats the lanes fell out of step by about 14 cycles
+each, a tile's four swaps spread over about 42 cycles, and tiles took about
+131 cycles against 126 (design review V4). It packs eight bands per 128-bit beat, band ``8k+i`` of
 beat ``k`` at ``[16i+15:16i]``. A 5x5 superpixel takes four beats, the last
 one holding band 24 and seven zero bands, and a 4x4 superpixel two.
 ``m_axis_tlast`` marks the last beat of each superpixel row,
@@ -580,6 +585,13 @@ The sensor peaks at 1.6 Gpixel/s. A 5x5 group of 2,048-pixel lines arrives in
 tile included, so the in-place line buffer needs only that the lanes keep up
 on average. Every pixel becomes one band, so the output carries 1.42 bands per
 cycle on average, and the merge can take up to four.
+
+Narrow rows add a short last tile per row, whose matrix costs a whole engine
+turnaround. At the sensor peak with no blanking, 5x5 runs at full rate from
+S = 34 superpixels per row upwards (S = 33 and below stalls for some widths,
+among them 1 to 6, 9 to 11, 17 to 19, 25 and 33), and 4x4 from S = 5. These
+figures come from simulations of the RTL with two frames of 24 to 300 rows.
+Narrower rows need vertical or horizontal blanking.
 
 Timing budgets
 ==============
