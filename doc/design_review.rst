@@ -27,8 +27,9 @@ First round
        per cycle caps the block at 1.125 Gpixel/s. The lanes' buffers fill
        and ``s_axis_tready`` falls for about 30% of each frame.
      - serious
-     - The merge reads all four band ports every cycle into a two-beat
-       assembler per lane and sends whole beats in dealing order.
+     - The merge reads all four band ports every cycle into an assembler per
+       lane and sends whole beats in dealing order. The assembler holds four
+       beats since V4.
      - Top runs ``workload5`` and ``workload4``: 2,048-pixel lines at the
        sensor peak with no blanking, ``stall_beats`` 0 and
        ``pixel_rate_mpix`` at least 1600.

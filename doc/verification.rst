@@ -123,11 +123,14 @@ checks the stream rules on both ports.
    * - ``workload5``, ``workload4``
      - two frames of three superpixel rows of 2,048-pixel lines at 8 pixels
        on every ``pix_clk`` cycle, ``pixel_rate_mpix`` at least 1600 and
-       ``stall_beats`` 0 (R1). ``workload5`` gives the activity for power.
+       ``stall_beats`` 0 (R1). ``workload5`` also runs ``top_narrow5``, two
+       frames of 24 rows of 49 superpixels at the same rate (V4), and gives
+       the activity for power.
    * - ``tiles``
      - neighbouring matrices that differ in every entry, 409-superpixel rows,
        ``m_axis_tready`` holds of 1 to 200 cycles at every beat of a tile's
-       second superpixel (R2)
+       second superpixel (R2), then ``top_cut_lag``, a packet right after a
+       group's last line while the lanes lag (V2)
    * - ``config``
      - back-to-back frames that change F, grid steps, row length and mosaic,
        two configuration packets in a row, and the values after reset (R3,
