@@ -89,6 +89,16 @@ so the overflow is the global placer's estimate and no DRC count exists.
      - not routed
      - 58,744
      - top floorplan
+   * - top 3
+     - top, L of 500 x 250 um
+     - placed
+     - +25.2
+     - 0
+     - not repaired
+     - not read
+     - not routed
+     - 59,296
+     - top floorplan
 
 Engine 1 ran on the RTL before the interpolators got their own weight registers. Its worst path
 then was ``g_lerp[5].u_lerp.final_sum_q[8]`` to ``u_gearbox.buffer[263]``

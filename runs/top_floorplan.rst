@@ -221,3 +221,21 @@ each group of select bits would take it off the critical path. The worst hold
 figure (-16.3 ns) is the flow session's own, from ``test_mode`` freed into the
 pixel domain. Sign-off's modes hold ``test_mode`` constant and have no such
 path.
+
+Third run
+=========
+
+The third run took the gatherer's cut fix (design review V2) and the merge's
+four-beat assemblers (V4), which bring the top to 16,996 cells at synthesis.
+``make top-place`` with 4 threads took 5 min 35 s, and the placed check found
+no failure.
+
+::
+
+  worst slack max 25.2
+  tns max 0.0
+  Design area 59296 um^2 48% utilization.
+
+The worst path is still the line buffers' read select into the superpixel
+register, now into ``sp_data[200]`` (812.4 ps against 837.6 ps required), with
+the one-hot read bank register driving 30 loads through an inverter.

@@ -21,8 +21,8 @@ the runs named in `runs/README.rst`.
 
 | target | limit | lane | engine | top |
 |---|---|---|---|---|
-| cells at synthesis | 46,000 / 38,000 / 22,000 | 15,387 | 25,983 | 15,217 own |
-| placed setup WNS at SS, ideal clocks | no worse than -45 ps at placement | +2.4 ps (lane 3) | +33.6 ps (engine 2) | +17.8 ps (top 2) |
+| cells at synthesis | 46,000 / 38,000 / 22,000 | 15,387 | 25,983 | 16,996 own |
+| placed setup WNS at SS, ideal clocks | no worse than -45 ps at placement | +2.4 ps (lane 3) | +33.6 ps (engine 2) | +25.2 ps (top 3) |
 | SLVT share of cells | at most 32% | 0% | 0.004% | 0% |
 | utilization at placement | lane 46%, engine 52% | 47% | 53% | 47% |
 | superpixel cycles (bench) | at most 63 | 63 | | |
