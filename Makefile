@@ -6,11 +6,14 @@ export FLOW_HOME KIT_LIB
 -include tests/cases.mk
 -include checks.mk
 
-.PHONY: all ci ci-flow check-floorplan-lane FORCE
+.PHONY: all handoff ci ci-flow check-floorplan-lane FORCE
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 
 all: lane-place engine-place top-place
+
+# Routed partitions and their views for integration
+handoff: lane-views engine-views lane-routed-picture engine-routed-picture
 
 ci:
 	bash scripts/ci.sh

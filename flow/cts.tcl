@@ -7,6 +7,44 @@ source flow/corners.tcl
 source flow/timing_setup.tcl
 set block [ord::get_db_block]
 
+# PORT BUFFERS
+# A port that shares its net with several cells gets a buffer of its own, so that the outside load stays
+# off the logic and the inside load off the port. The tree and repair below size and legalize them.
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+lassign [list [[$block getCoreArea] xMin] [[$block getCoreArea] yMin] [[$block getCoreArea] xMax] [[$block getCoreArea] yMax]] \
+  core_x0 core_y0 core_x1 core_y1
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "core_clk" || [llength [$net getITerms]] < 2} {
+    continue
+  }
+  set name [$bterm getName]
+  set buffer [odb::dbInst_create $block $port_buffer "port_buffer_$name"]
+  set inner [odb::dbNet_create $block "${name}_inner"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach term [$net getITerms] {
+      $term disconnect
+      $term connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  set pin [$bterm getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, $core_x0), $core_x1 - [$port_buffer getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, $core_y0), $core_y1 - [$port_buffer getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  # Repair must not hang a second load on the port's own net
+  $net setDoNotTouch 1
+  puts "port buffer on $name"
+}
+detailed_placement
+
 # MACRO CLOCK PINS
 # The tree builder would give the macros a tree of their own, clocked well apart from the registers that they
 # exchange data with. Their clock pins come off the root net here and join a register leaf after the tree.
@@ -25,10 +63,11 @@ puts "macro clock pins taken off the root: [llength $macro_clocks]"
 
 # CLOCK TREE
 # Clock nets are routed on M4 to M6, so the tree is built with M5 wire in place of the platform's average.
-# Leaf clusters stay within 30 um to keep the clock pin slew under 60 ps at the typical corner.
+# Leaf clusters stay within 20 um, because at 30 um ten clock pins of the lane reached 64 ps at the typical
+# corner against a limit of 60.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 20 \
   -balance_levels -repair_clock_nets -dont_use_dummy_load
 
 # Each macro takes the nearest leaf buffer that no clock gate drives

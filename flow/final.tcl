@@ -10,8 +10,9 @@ source flow/timing_setup.tcl
 set_propagated_clock [all_clocks]
 
 # FILL
-# Plain fillers only, because decap cells placed after routing can break spacing to the wires
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers only, because decap cells placed after routing can break spacing to the wires.
+# Each threshold voltage needs its own, so that a gap takes the implant of its neighbours.
+filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect

@@ -18,7 +18,7 @@ if {$setup_slack < -25 || $hold_slack < 0} {
 }
 
 # DETAILED ROUTE
-detailed_route -bottom_routing_layer M2 -top_routing_layer $max_layer \
+detailed_route \
   -output_drc $out/5_route_drc.rpt -output_maze $out/5_route_maze.log -drc_report_iter_step 5 -verbose 1
 
 # The kit's technology LEF has no antenna rules, so this only confirms that nothing is found

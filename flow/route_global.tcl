@@ -24,11 +24,21 @@ foreach corner {ss ff} {
 }
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes $repair_passes
+
 # Only real hold misses are repaired here, since the margin was added with the tree. The rows under the
 # macros are full of the port hold buffers, and each new cell there pushed others up to 31 um away.
-repair_timing -hold -max_buffer_percent 20
-detailed_placement
-global_route -congestion_iterations 50 -congestion_report_file $out/5_congestion_repair.rpt -verbose
+# The new routes move the macro pins' hold by several ps, so repair and routing repeat up to three times.
+for {set round 1} {$round <= 3} {incr round} {
+  repair_timing -hold -max_buffer_percent 20
+  detailed_placement
+  global_route -congestion_iterations 50 -congestion_report_file $out/5_congestion_repair.rpt -verbose
+  estimate_parasitics -global_routing
+  set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "hold round %d: %.1f ps" $round $hold_slack]
+  if {$hold_slack >= 0} {
+    break
+  }
+}
 
 # REPORTS
 estimate_parasitics -global_routing
