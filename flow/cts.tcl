@@ -21,18 +21,17 @@ foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set buffer [odb::dbInst_create $block $port_buffer "port_buffer_$name"]
   set inner [odb::dbNet_create $block "${name}_inner"]
+  foreach term [$net getITerms] {
+    $term disconnect
+    $term connect $inner
+  }
+  # The port keeps the net of its own name, since the netlist merges a port with the net so called
   if {[$bterm getIoType] eq "INPUT"} {
-    foreach term [$net getITerms] {
-      $term disconnect
-      $term connect $inner
-    }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $inner
   } else {
-    $bterm disconnect
-    $bterm connect $inner
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
   }
   set pin [$bterm getBBox]
   set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, $core_x0), $core_x1 - [$port_buffer getWidth])}]
