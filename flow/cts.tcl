@@ -19,8 +19,10 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set name [$bterm getName]
-  set buffer [odb::dbInst_create $block $port_buffer "port_buffer_$name"]
-  set inner [odb::dbNet_create $block "${name}_inner"]
+  # Brackets inside a name do not survive the netlist and SPEF round trip, so bus bits become plain suffixes
+  set plain [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block $port_buffer "port_buffer_$plain"]
+  set inner [odb::dbNet_create $block "${plain}_inner"]
   foreach term [$net getITerms] {
     $term disconnect
     $term connect $inner
