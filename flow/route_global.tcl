@@ -22,7 +22,9 @@ foreach corner {ss ff} {
   puts [format "before repair, corner %s: setup %.1f ps, hold %.1f ps" $corner \
     [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
 }
-repair_design
+# Slew and load are repaired to 80% of their limits, because extraction read 370 ps on a select net of the
+# lane that the global-route estimate had under the 320 ps limit
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -max_passes $repair_passes
 
 # Only real hold misses are repaired here, since the margin was added with the tree. The rows under the
