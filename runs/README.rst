@@ -2,9 +2,12 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. Slack is at
-SS with ideal clocks and placement parasitics. Nothing has been routed yet,
-so the overflow is the global placer's estimate and no DRC count exists.
+Each run that decided something has a record beside this table. For placed
+runs, slack is at SS with ideal clocks and placement parasitics, and the
+overflow is the global placer's estimate. For routed runs, slack is sign-off's
+on extracted parasitics (setup at SS, hold at the worst corner), the overflow
+is the global router's after repair, and DRC counts the markers that sign-off
+judges.
 
 .. list-table::
    :header-rows: 1
@@ -69,6 +72,36 @@ so the overflow is the global placer's estimate and no DRC count exists.
      - not routed
      - 12,274
      - lane and engine placement
+   * - lane 4
+     - lane, routed
+     - sign-off
+     - -5.3
+     - -26.3
+     - +2.4
+     - 0
+     - 0
+     - 3,201
+     - lane and engine routing
+   * - lane 5
+     - lane, routed
+     - sign-off
+     - +8.9
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 3,192
+     - lane and engine routing
+   * - engine 3
+     - engine, global route
+     - stopped at global route
+     - -0.4
+     - -0.4
+     - -8.5
+     - 0
+     - not routed
+     - 12,687
+     - lane and engine routing
    * - top 1
      - top, L of 500 x 250 um
      - placed
