@@ -102,6 +102,16 @@ judges.
      - not routed
      - 12,687
      - lane and engine routing
+   * - engine 4
+     - engine, routed
+     - sign-off
+     - +30.2
+     - 0
+     - -5.8
+     - 0
+     - 6 router markers
+     - 12,704
+     - lane and engine routing
    * - top 1
      - top, L of 500 x 250 um
      - placed

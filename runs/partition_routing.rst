@@ -187,4 +187,38 @@ the wires to the banks' address pins, which need about 50 ps of hold. With
 repair and routing repeated, the second round ended at +0.1 ps, and
 detailed routing started from -0.7 ps setup at SS.
 
-ENGINE_PLACEHOLDER
+Engine 4 routed with six markers left after 64 iterations (90 minutes on 4
+threads). All six are M4 spacing where the upper bank of a pair abuts the
+lower one::
+
+  fail rules/Metal_Spacing/M4: 6 in .../routing/violations.txt: g_class[1].g_bank[0].u_bank.rdata[0]
+    and inst:g_class[0].g_bank[0].u_bank.u_macro at 17.788 43.128 um, ...
+
+The floorplan stacks the banks at a pitch of exactly their height (42 um),
+and ``rdata[0]`` lies 0.05 um above a bank's lower edge, so its access is
+closer to the bank below than M4 spacing allows. The banks need a gap of
+a few rows, which changes the floorplan and was not run. The output port
+buffers were repaired in the routed database by the same scratch script as
+lane 5. Sign-off of engine 4 failed four checks::
+
+  fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": test_mode
+  fail hold/func/FF: -0.005135 ns (at least 0), g_lerp[5].u_lerp.span_carry_q[12]$_DFF_P_/QN to
+    g_lerp[5].u_lerp.weight_x[2]$_DFF_P_/SI; 13 of 7086 endpoints miss
+  fail port_skew/func/SS/core_clk: 0.048173 ns (at most 0.044444), g_lerp[0].u_lerp.upper$_SDFFE_PN0P_/CLK
+  fail slew/func/TT: 74.953 ps (at most 60), read_address[28]$_DFFE_PP_/CLK; 22 of 3090 pins over
+
+Setup passed (+30.2 ps at SS), as did DRC, LVS, IR drop (0.65%),
+equivalence, gate simulation and mutants. The engine's tree is slower and
+wider than the lane's (mean latency 288 ps, skew 90 ps), and the slow clock
+pins are on leaves that also carry a bank's clock pin. Giving each bank its
+own buffer from the leaf's parent is the next change to the tree.
+
+Not checked
+===========
+
+- Hold is not repaired after detailed routing, so the engine's last 5 ps of
+  hold stand.
+- The macros have a typical view only, so every path through them is an
+  estimate, as sign-off notes.
+- The hand-off views of lane 5 and engine 4 were not written again after the
+  scratch repair, and the top still reads the placed partitions' views.

@@ -1,4 +1,17 @@
 name,figure,value
+mandolin_engine,bench_matrix_cycles,89
+mandolin_engine,cell_area_um2,4191.39
+mandolin_engine,core_area_um2,23204.4
+mandolin_engine,die_area_um2,23903
+mandolin_engine,excepted_endpoints,0
+mandolin_engine,exceptions,4
+mandolin_engine,hold_slack_ns,-0.005817
+mandolin_engine,period_ns,0.88889
+mandolin_engine,power_mw,74.8106
+mandolin_engine,setup_slack_ns,0.030223
+mandolin_engine,synth_cells,25971
+mandolin_engine,timed_endpoints,14442
+mandolin_engine,wire_length_um,202892
 mandolin_lane,bench_latency_cycles,70
 mandolin_lane,bench_superpixel_cycles,63
 mandolin_lane,bench_superpixel_cycles_4x4,26
@@ -7,10 +20,10 @@ mandolin_lane,core_area_um2,6141.1
 mandolin_lane,die_area_um2,6517.38
 mandolin_lane,excepted_endpoints,0
 mandolin_lane,exceptions,4
-mandolin_lane,hold_slack_ns,0.004531
+mandolin_lane,hold_slack_ns,0.004303
 mandolin_lane,period_ns,0.88889
-mandolin_lane,power_mw,29.8897
-mandolin_lane,setup_slack_ns,0.008868
+mandolin_lane,power_mw,29.8866
+mandolin_lane,setup_slack_ns,0.005395
 mandolin_lane,synth_cells,15385
 mandolin_lane,timed_endpoints,10048
-mandolin_lane,wire_length_um,102084
+mandolin_lane,wire_length_um,101865
