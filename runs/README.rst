@@ -92,6 +92,16 @@ judges.
      - 0
      - 3,192
      - lane and engine routing
+   * - lane 6
+     - lane, routed
+     - sign-off, OPEN
+     - +5.4
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 3,192
+     - lane and engine routing
    * - engine 3
      - engine, global route
      - stopped at global route

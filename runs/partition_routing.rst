@@ -176,7 +176,21 @@ slew and load to 80% of their limits.
      - 2,602 um2
      - 2,593 um2
 
-LANE6_PLACEHOLDER
+Lane 6
+======
+
+Lane 6 is a clean rebuild from the tree with the corrected port buffers and
+the slew margin at global route (``make lane-final``, 4 threads). Sign-off
+gave OPEN, with every check passed but the data slew on ``net429``::
+
+  fail slew/func/SS: 45 pins over; worst _16867_/B 0.3623 ns (at most 0.32), _16477_/B 0.3622 ns (at most 0.32)
+  SIGNOFF OPEN mandolin_lane (not signed off): 27 passed; open: electrical
+
+The margin did not reach that net, so its global-route estimate must be far
+below the extracted 362 ps. Reading its driver's load after extraction, or
+splitting its 82 loads by hand, is the next step. Setup was +5.4 ps at SS,
+hold +4.3 ps, clock skew 25.7 ps, port skew 13.2 ps, clock pin slew 57.8 ps
+at TT and IR drop 0.74%.
 
 Engine
 ======
@@ -187,8 +201,8 @@ the wires to the banks' address pins, which need about 50 ps of hold. With
 repair and routing repeated, the second round ended at +0.1 ps, and
 detailed routing started from -0.7 ps setup at SS.
 
-Engine 4 routed with six markers left after 64 iterations (90 minutes on 4
-threads). All six are M4 spacing where the upper bank of a pair abuts the
+Engine 4 routed with six markers left after 64 iterations (about 85 minutes on
+4 threads). All six are M4 spacing where the upper bank of a pair abuts the
 lower one::
 
   fail rules/Metal_Spacing/M4: 6 in .../routing/violations.txt: g_class[1].g_bank[0].u_bank.rdata[0]
