@@ -13,11 +13,13 @@ lane partitions, 28 SRAM macros in all.
 
 ## Status
 
-This is a trial of the full-size design: RTL, testbenches, constraints and
-the flow through placement at every level, at 1.125 GHz from the first run.
-Nothing is routed yet, so nothing is signed off, and every figure below is a
-placement or simulation figure. The figures come from commit FIGURE_COMMIT and
-the runs named in `runs/README.rst`.
+This is the trial of the full-size design: RTL, testbenches, constraints and
+the flow through placement at every level, at 1.125 GHz from the first run,
+and the lane and the engine routed to GDS with a full `signoff run` each. No
+level is signed off yet. Placed figures use ideal clocks. Figures that rest on the SRAM and
+register file macros are estimates, because those have a typical view only.
+The figures come from commit c1deaf2 and the runs named in
+`runs/README.rst`.
 
 | target | limit | lane | engine | top |
 |---|---|---|---|---|
@@ -30,17 +32,28 @@ the runs named in `runs/README.rst`.
 | matrix cycles (bench) | at most 125 | | 89 | |
 | pixel rate, Mpixel/s (bench) | at least 1600 | | | 1600 (5x5 and 4x4) |
 | stall beats (bench) | 0 | | | 0 |
-| clock tree, routing, hold, IR drop, DRC, LVS | specification's | not run | not run | not run |
+| routed setup / hold slack, extracted | at least 0 at SS and FF | +5.4 ps / +4.3 ps (lane 6) | +30.2 ps / -5.8 ps (engine 4) | not routed |
+| clock skew, clock pin slew at TT | slew at most 60 ps | 25.7 ps, 57.8 ps (lane 6) | 90 ps, 75 ps on 22 pins (engine 4) | |
+| static IR drop | lane and engine 1.0%, top 2.0% | 0.74% (lane 6) | 0.65% (engine 4) | |
+| DRC, LVS | clean | pass (lane 6) | pass (engine 4) | |
+| router's own rules | no marker | pass (lane 6) | 6 M4 spacing markers (engine 4) | |
+| slew, capacitance, fanout | Liberty's and the SDC's | one net at 362 ps against 320 (lane 6) | pass (engine 4) | |
+| `signoff run` in full | SIGNOFF PASS | OPEN: electrical only (lane 6) | FAIL: routing, hold, clocks (engine 4) | not run |
 
 Closed: the specification and interface, the reference model, the RTL of
-every unit, the three testbenches with their runs passing, `signoff` function
-checks (design, bench, mutants) at every level, the constraints by mode, and
-the flow through placement at every level with its own checks. The outline
-is a 500 x 250 um L (93,750 um2).
+every unit, the three testbenches with all their runs passing, `signoff`
+function checks (design, bench, coverage at 100% of lines and branches,
+mutants) at every level, the constraints by mode, the flow through placement
+at every level with its own checks, and an independent review of the
+architecture changes made while building (rows V1 to V5 of the design review
+table, all fixed). The outline is a 500 x 250 um L (93,750 um2).
 
-Open: clock trees, routing, GDS and the full `signoff run` at every level,
-hold at the fast corner, static IR drop, coverage in CI, and the independent
-review of the architecture changes S1 to S3 of the design review table.
+Open: the lane's full `signoff run` fails only one net's slew (362 ps
+against 320). The engine misses hold by 5.8 ps, clock pin slew and port skew
+on a few pins, and has six spacing markers where its banks abut. Each miss
+stands in `signoff/pending` with its figure and cause, and the run records
+are in `runs/partition_routing.rst`. The top is placed but not routed, and it
+still reads the placed partitions' views, so no level is signed off.
 
 ## Layout of the repository
 
@@ -72,6 +85,10 @@ and the `signoff` command, which is the project's sign-off. Only a
 | `make ci` | the test command: model checks, vectors, `signoff` function checks at every level, the lane's flow through global placement with its own checks, and `signoff --early` at every level |
 | `make cases` | regenerates the vectors from the reference model |
 | `make lane-place`, `make engine-place`, `make top-place` | each level through placement, one checkpoint per stage under `build/LEVEL/` |
+| `make lane-final`, `make engine-final` | a partition on through clock tree, global and detailed route to `final.odb` and `final.gds` |
+| `make handoff` | the partitions' hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) under `build/LEVEL/handoff/` |
+| `make own-checks` | scan shift through every chain and the four-state check after reset |
+| `signoff run signoff/LEVEL.toml` | the sign-off of one level, from the project's root |
 
 `build/` may be a link to a cache folder. Every result rebuilds from the
 committed files.
