@@ -154,6 +154,332 @@ as RTL. Any compile error fails the check.
 ``make four-state-faults`` builds each copy and expects exit code 1. A whole
 run takes about 25 s, and the bad inputs about 25 s more.
 
+Targets that sign-off does not measure
+======================================
+
+Five more checks hold the levels to targets of the specification that the
+``signoff`` command does not judge. Each one prints a table and one PASS or
+FAIL line. Exit code 1 is a miss and 2 means that the check could not run.
+``checks.mk`` accepts 0 and 1 only together with their line, so a crash, a
+time-out or a missing report always ends in 2. Each has a ``-faults`` target
+that runs it on a corrupted copy of one input and expects exit code 1.
+
+The layout checks read ``build/<level>/final.odb`` (``LAYOUT_STAGE=final``),
+and ``LAYOUT_DB_mandolin_top`` (and so on) overrides one level. The runs below
+were made on the routed lane and engine and on the placed top.
+
+SLVT share
+----------
+
+``make slvt-share-lane`` (also ``-engine`` and ``-top``) counts the instances
+of ``*_ASAP7_75t_SL`` masters over all standard cells of the level's database,
+tie cells included. At most 32% may be SLVT. Fillers and taps are counted
+apart and left out, because they hold no logic. Fillers take the threshold
+voltage of their neighbours so that the implant stays continuous, and the taps
+are LVT only. The top counts its own cells, and also each placed partition
+copy with that partition's own database. The total must meet the same share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - database
+     - cells
+     - SLVT
+     - fillers, taps
+     - result
+   * - lane
+     - ``final.odb``
+     - 18,750
+     - 2 (0.0%)
+     - 96,231, 1,284
+     - pass
+   * - engine
+     - ``final.odb``
+     - 31,881
+     - 2 (0.0%)
+     - 322,079, 2,924
+     - pass
+   * - top
+     - ``3_place_detail.odb``
+     - 18,572
+     - 0 (0.0%)
+     - 0, 6,087
+     - pass
+   * - top with 4 lanes and the engine
+     - the three above
+     - 125,453
+     - 10 (0.0%)
+     -
+     - pass
+
+``make slvt-share-faults`` swaps two of every five logic cells of a copy of the
+lane database to their SLVT twin. The check then reads 7,415 of 18,750 cells
+(39.5%) and fails. The top's target fails today with exit code 2, because
+``build/mandolin_top/final.odb`` does not exist yet.
+
+Utilization and channels
+------------------------
+
+``make utilization-channels-lane`` reads ``utilization`` from the level's flow
+settings and requires it to equal the specification's starting utilization
+(46% for the lane, 52% for the engine). The floorplan sizes a partition's core
+from that figure, so the check also measures it on ``2_floorplan.odb`` and
+fails when the two differ by more than 0.5%. Utilization here is the area of
+cells and macros over the core outline, without fillers and taps, which is the
+sum that the floorplan divides. The figure of the final database is reported
+and not judged. The top has no required figure, so its own is only reported.
+
+At the top, two partitions face each other where their boxes overlap along
+one axis and no third partition lies between them. The gap across is a
+channel and must be at most 12 um. Sides that the floorplan sets against the
+core edge (``CHANNEL_EDGES``: the lanes' top and right sides and the engine's
+bottom) are measured to the nearest edge of the core outline. A negative gap
+means that the partition reaches past the outline. The left sides face the
+merge column and the engine's right side faces the gatherer, where the top
+places its own logic, so they are not channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setting
+     - start
+     - final
+     - result
+   * - lane
+     - 46%
+     - 46.00% (``2_floorplan.odb``)
+     - 51.37% (``final.odb``)
+     - pass
+   * - engine
+     - 52%
+     - 51.99% (``2_floorplan.odb``)
+     - 54.38% (``final.odb``)
+     - pass
+   * - top
+     - 47%, none required
+     - 63.97% (``2_floorplan.odb``)
+     - 64.21% (``3_place_detail.odb``)
+     - reported
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel in ``3_place_detail.odb`` of the top
+     - gap (um)
+     - result
+   * - spine, ``u_engine`` to each of ``u_lane0`` to ``u_lane3``
+     - 11.88
+     - pass
+   * - ``u_lane0`` to ``u_lane1``, and so on to ``u_lane3``
+     - 0.00
+     - pass
+   * - each lane's top to the core edge
+     - 0.00
+     - pass
+   * - ``u_lane3`` right to the core edge at the inner corner
+     - -0.04
+     - pass
+   * - ``u_engine`` bottom to the core edge
+     - 0.27
+     - pass
+
+Note that ``u_lane3`` ends at x = 248.928 um, 0.04 um past the core outline
+of the upper half.
+
+``make utilization-channels-faults`` runs a copy of the lane settings with
+``utilization 0.50`` (fails with "utilization set to 50.0%, required 46%") and
+a copy of the top database with ``u_engine`` 3 um lower (fails with the spine
+at 14.88 um on all four lanes).
+
+Clock skew and insertion delay
+------------------------------
+
+``make clock-tree-lane`` (also ``-engine`` and ``-top``) reads the level's
+``final.v`` and ``final.spef`` with its functional constraints and propagated
+clocks in OpenSTA, one session for each of SS, TT and FF. The sinks are every
+register clock pin and macro clock pin. Each sink's latency is midway between
+its early and late arrival, as in the port budgets, and the check reports the
+minimum, mean and maximum over the sinks of ``core_clk`` (and ``pix_clk`` at
+the top). At the top, a partition's clock pin counts as a sink with the tree
+that its hand-off view states added to it. A clock net without parasitics
+stops the check.
+
+The skew of every clock, the latest sink less the earliest, must be at most
+60 ps at every corner and level. This is our own budget. The tree's skew must
+be paid for in hold buffers, and the registers on port paths must stay within
+5% of the period (44 ps) of the mean arrival, so we leave the tree little more
+than that.
+
+A partition's hand-off view (``build/<level>/handoff/<level>_<corner>.lib``)
+states ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``core_clk``.
+The top balances its tree against these, so a second session for each corner
+measures the earliest and the latest sink and fails when either differs from
+the view by more than 10 ps. ``write_timing_model`` writes these paths without
+derates and without the clock port's driving cell, so this session drops both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, corner
+     - sinks
+     - latency min, mean, max (ps)
+     - skew (ps)
+     - registers alone (ps)
+     - view differs (ps)
+     - result
+   * - lane SS
+     - 2,409
+     - 203.0, 214.4, 228.7
+     - 25.7
+     - 25.7
+     - 0.0
+     - pass
+   * - lane TT
+     - 2,409
+     - 151.6, 158.4, 168.2
+     - 16.6
+     - 16.6
+     - 0.0
+     - pass
+   * - lane FF
+     - 2,409
+     - 122.8, 128.0, 137.5
+     - 14.7
+     - 14.7
+     - 0.0
+     - pass
+   * - engine SS
+     - 3,102
+     - 249.5, 287.8, 393.5
+     - 144.0
+     - 90.4
+     - 0.0
+     - fail
+   * - engine TT
+     - 3,102
+     - 183.5, 215.6, 306.2
+     - 122.8
+     - 70.5
+     - 0.0
+     - fail
+   * - engine FF
+     - 3,102
+     - 147.8, 177.3, 259.1
+     - 111.3
+     - 60.0
+     - 0.0
+     - fail
+
+The engine misses the budget at every corner. Its twelve banks are clocked
+334 to 394 ps at SS, against a register mean of 288 ps, and its registers
+alone already spread over 90.4 ps there (sign-off's ``clock_skew_ns`` reads the
+same 90.4 ps, because it leaves the macros out)::
+
+  core_clk signoff ss     all          3102    249.5    287.8    393.5    144.0  g_class[3].g_bank[2].u_bank.u_macro/clk
+  core_clk signoff ss     registers    3090    249.5    287.5    339.9     90.4  read_address[28]$_DFFE_PP_/CLK
+  core_clk signoff ss     macros         12    334.4    357.4    393.5     59.1  g_class[3].g_bank[2].u_bank.u_macro/clk
+
+The engine has no hand-off views yet. We wrote them with ``flow/views.tcl``
+from the same ``final.odb`` and ``final.spef`` into a scratch folder and gave
+it as ``VIEW_DIR_mandolin_engine``. A view from the same database and SPEF
+agrees to 0.1 ps (lane SS states 169.1 and 207.9 ps), so the comparison
+catches a view that belongs to another database or corner. A whole run takes
+about 90 s for the lane and 2 min for the engine. The top's target fails
+today with exit code 2, because the engine has no hand-off view and the top
+no ``final.v``.
+
+``make clock-tree-faults`` runs the lane's SS comparison on a copy of its view
+whose ``max_clock_tree_path`` is 20 ps longer (227.9 against 207.9 ps), which
+fails.
+
+IR drop split
+-------------
+
+The 3% of static drop per rail is shared out as 2.0% for the top, from its
+feed points to the partition pins and its own cells, and 1.0% inside each
+partition. ``make ir-split-lane`` (also ``-engine`` and ``-top``) reads the
+level's full sign-off run (``IR_RUN_mandolin_lane``, by default
+``build/signoff_full/mandolin_lane``). It takes the worst pin of
+``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` against the supply voltage of
+``ir/VDD.log``, and requires it to agree with the drop that ``report.json``
+states to 0.01%. The level's own limit is the ``ir_drop_pct`` of its limits
+file.
+
+At the top, a partition's footprint comes from its placement in the run's
+``layout/final.def`` and the size in its LEF. The top's drop at a partition
+is the worst row of the top's voltage file that belongs to that instance (its
+supply pins as the top's solver sees them) or lies inside the footprint. The
+voltage file holds pins and not grid nodes, so these pins are what the top's
+run gives. That drop plus the partition's own worst drop on the same rail must
+stay at or under 3% for every copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - VDD
+     - VSS
+     - limit
+     - result
+   * - lane
+     - ``build/backend/so_lane_4``
+     - 0.744% (5.21 mV)
+     - 0.744% (5.21 mV)
+     - 1.0%
+     - pass
+   * - engine
+     - ``build/backend/so_engine_1``
+     - 0.648% (4.54 mV)
+     - 0.560% (3.92 mV)
+     - 1.0%
+     - pass
+   * - top
+     - none
+     -
+     -
+     - 2.0%, 3% in total
+     - not run
+
+``make ir-split-faults`` copies the lane's run with one VDD pin at 1.2% of
+drop, in the voltages and in ``report.json``, and the check fails at 1.200%.
+Without a run folder the check ends with exit code 2.
+
+Clock-path slew limits
+----------------------
+
+The constraints set no ``set_max_transition -clock_path``. If one did, the
+slew at every pin of the clock tree would have to be measured at each corner
+and mode, and ``make signoff`` would fail on it. ``make clock-path-slew-lane``
+(also ``-engine`` and ``-top``) reads the level's two constraint files and the
+project files that they source, and fails when any command carries
+``-clock_path``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - commands (func, shift)
+     - ``set_max_transition``
+     - result
+   * - lane
+     - 17, 17
+     - 0
+     - pass
+   * - engine
+     - 17, 17
+     - 0
+     - pass
+   * - top
+     - 69, 67
+     - 0
+     - pass
+
+``make clock-path-slew-faults`` adds ``set_max_transition 60 -clock_path
+[all_clocks]`` to a copy of the lane's functional constraints, which fails.
+
 Weak points
 ===========
 
@@ -167,3 +493,16 @@ Weak points
 - The scan check covers shifting, not capture. The top's own chains and the
   pixel chains have not run yet, and the clock trees are not built in any
   database used here.
+- The skew budget counts the macros' clock pins, which sign-off's own skew
+  figure leaves out. On the engine they add 54 ps at SS.
+- A view written from the same database and SPEF always agrees, so the view
+  comparison only catches a view of another database, corner or setting.
+- The top's SLVT total, clock and IR checks have not run on a routed top. Its
+  clock session ran once on a netlist written from the placed database,
+  without a tree or parasitics, and found the five partition pins as sinks.
+  Its latencies there mean nothing. How the top's voltage file lists a
+  partition's pins has not been seen either.
+- A side of a partition forms a channel with the core edge only when
+  ``CHANNEL_EDGES`` names it.
+- The clock-path slew check reads the constraint files as text. A limit that a
+  flow script sets, or a file outside the repository, is not seen.
