@@ -452,7 +452,7 @@ Clock-path slew limits
 
 The constraints set no ``set_max_transition -clock_path``. If one did, the
 slew at every pin of the clock tree would have to be measured at each corner
-and mode, and ``make signoff`` would fail on it. ``make clock-path-slew-lane``
+and mode, and ``make signoff`` would have to fail on any pin over the limit. ``make clock-path-slew-lane``
 (also ``-engine`` and ``-top``) reads the level's two constraint files and the
 project files that they source, and fails when any command carries
 ``-clock_path``.
