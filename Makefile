@@ -5,15 +5,16 @@ export FLOW_HOME KIT_LIB
 
 -include tests/cases.mk
 -include checks.mk
+-include flat.mk
 
-.PHONY: all handoff ci ci-flow check-floorplan-lane FORCE
+.PHONY: all handoff signoff power-sources ci ci-flow check-floorplan-lane FORCE
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 
 all: lane-place engine-place top-place
 
 # Routed partitions and their views for integration
-handoff: lane-views engine-views lane-routed-picture engine-routed-picture
+handoff: lane-views engine-views top-views lane-routed-picture engine-routed-picture top-routed-picture
 
 ci:
 	bash scripts/ci.sh
@@ -24,9 +25,9 @@ RTL_mandolin_lane := $(COMMON_RTL) $(wildcard rtl/lane/*.sv)
 RTL_mandolin_engine := $(COMMON_RTL) $(wildcard rtl/engine/*.sv)
 RTL_mandolin_top := $(COMMON_RTL) $(wildcard rtl/lane/*.sv rtl/engine/*.sv rtl/top/*.sv)
 
-# The top floorplan needs the placed partitions' abstracts and timing views
+# The top floorplan needs the routed partitions' abstracts and timing views
 PARTITIONS := mandolin_lane mandolin_engine
-PARTITION_VIEWS_mandolin_top := $(foreach partition,$(PARTITIONS),build/$(partition)/$(partition).lef build/$(partition)/$(partition)_ss.lib)
+PARTITION_VIEWS_mandolin_top := $(foreach partition,$(PARTITIONS),build/$(partition)/handoff/views.done)
 
 # KIT
 # The kit's Liberty files are gzipped, and ABC reads only plain ones.
@@ -124,8 +125,18 @@ build/%/5_route.odb: build/%/5_route.sha
 	$(OPENROAD) flow/route_detail.tcl > build/$*/5_route.log 2>&1 || { tail -20 build/$*/5_route.log; exit 1; }
 	grep -E "^route gate|DRT-0198|number of violations" build/$*/5_route.log | tail -3
 
+# REPAIR ON EXTRACTED PARASITICS
+build/%/5_eco.sha: build/%/5_route.odb flow/route_eco.tcl flow/corners.tcl flow/timing_setup.tcl \
+  constraints/%.func.sdc flow/levels/%.tcl FORCE
+	$(call stamp,END)
+
+build/%/5_eco.odb: build/%/5_eco.sha
+	$(OPENROAD) flow/route_eco.tcl > build/$*/5_eco.log 2>&1 || { tail -20 build/$*/5_eco.log; exit 1; }
+	$(call UNMATCHED,5_eco)
+	grep -E "^routed|^corner|^eco|^tns|^Design area" build/$*/5_eco.log
+
 # FILL, DATABASE AND EXTRACTED TIMING
-build/%/6_final.sha: build/%/5_route.odb flow/final.tcl flow/corners.tcl flow/timing_setup.tcl \
+build/%/6_final.sha: build/%/5_eco.odb flow/final.tcl flow/corners.tcl flow/timing_setup.tcl \
   constraints/%.func.sdc flow/levels/%.tcl FORCE
 	$(call stamp,END)
 
@@ -138,15 +149,19 @@ build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef: build/%/
 # The kit's macros have no GDS and stay empty cells.
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(foreach macro,$(MACROS_$*),$(PLATFORM)/lef/$(macro).lef)
+  $(foreach macro,$(MACROS_$*),$(PLATFORM)/lef/$(macro).lef) $(abspath $(PARTITION_LEFS_$*))
 MACROS_mandolin_lane := fakeregfile_128x64
 MACROS_mandolin_engine := fakeram_256x64
+MACROS_mandolin_top := fakeram_256x64
+# A hardened partition comes in as its own abstract and GDS
+PARTITION_LEFS_mandolin_top := $(foreach partition,$(PARTITIONS),build/$(partition)/handoff/$(partition).lef)
+PARTITION_GDS_mandolin_top := $(foreach partition,$(PARTITIONS),build/$(partition)/handoff/$(partition).gds)
 
-build/%/final.gds: build/%/final.def
+build/%/final.gds: build/%/final.def $$(PARTITION_GDS_$$*)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
 	  --output build/$*/klayout.lyt --reference-dir build/$* --lef-files $(LEFS)
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$* -rd in_def=$< \
-	  -rd in_files="$(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  -rd in_files="$(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(PARTITION_GDS_$*)" \
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=build/$*/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > build/$*/6_gds.log 2>&1 || { tail -20 build/$*/6_gds.log; exit 1; }
 	! grep -E "ERROR|WARN.*(via|VIA|not found)" build/$*/6_gds.log
@@ -154,7 +169,7 @@ build/%/final.gds: build/%/final.def
 # HAND-OFF VIEWS
 # Liberty per corner from the routed database and its extracted parasitics, one session each
 build/%/handoff/views.done: build/%/final.odb build/%/final.spef build/%/final.gds build/%/final.v flow/views.tcl \
-  constraints/%.func.sdc constraints/%.shift.sdc
+  constraints/%.func.sdc constraints/%.shift.sdc $$(PARTITION_VIEWS_$$*)
 	@mkdir -p build/$*/handoff
 	for corner in ss tt ff; do \
 	  ODB=build/$*/final.odb SPEF=build/$*/final.spef CORNER=$$corner LEVEL=$* OUT=build/$*/handoff \
@@ -167,20 +182,35 @@ build/%/handoff/views.done: build/%/final.odb build/%/final.spef build/%/final.g
 	cp constraints/$*.func.sdc constraints/$*.shift.sdc build/$*/handoff/
 	touch $@
 
-# PARTITION VIEWS
-# One session for each corner, because a session with both gives the fast view the slow clock-to-output
-build/%/views.sha: build/%/3_place_detail.odb flow/views.tcl constraints/%.func.sdc FORCE
-	$(call stamp,END)
+# POWER FEED POINTS
+# The top's bump sites are generated from its floorplan and committed under signoff/, so a change of the grid
+# must show up as a difference here
+build/mandolin_top/sources.toml: build/mandolin_top/2_floorplan.odb scripts/power_sources.tcl
+	ODB=$< OUT=$@ openroad -no_init -exit -threads 1 scripts/power_sources.tcl > build/mandolin_top/sources.log 2>&1 \
+	  || { cat build/mandolin_top/sources.log; exit 1; }
 
-build/%/views.done: build/%/views.sha
-	for corner in ss tt ff; do \
-	  ODB=build/$*/3_place_detail.odb CORNER=$$corner $(OPENROAD) flow/views.tcl > build/$*/views_$$corner.log 2>&1 \
-	    || { tail -20 build/$*/views_$$corner.log; exit 1; }; \
-	done
-	touch $@
+power-sources: build/mandolin_top/sources.toml
+	cmp $< signoff/mandolin_top.sources.toml || { echo "signoff/mandolin_top.sources.toml is stale"; exit 1; }
 
-build/mandolin_lane/mandolin_lane.lef build/mandolin_lane/mandolin_lane_ss.lib: build/mandolin_lane/views.done ;
-build/mandolin_engine/mandolin_engine.lef build/mandolin_engine/mandolin_engine_ss.lib: build/mandolin_engine/views.done ;
+# SIGN-OFF
+# Every level is built to GDS and its views, then the command runs at every level, partitions first, followed by
+# the project's own checks. Every step runs even when one before it fails, and the target fails at the end.
+SIGNOFF_PARTITIONS := mandolin_lane mandolin_engine
+
+signoff: handoff power-sources
+	@mkdir -p build/signoff_logs
+	@status=0; \
+	for level in $(SIGNOFF_PARTITIONS); do \
+	  signoff run signoff/$$level.toml > build/signoff_logs/$$level.log 2>&1 & \
+	done; \
+	wait; \
+	signoff run signoff/mandolin_top.toml > build/signoff_logs/mandolin_top.log 2>&1; \
+	for level in $(SIGNOFF_PARTITIONS) mandolin_top; do \
+	  echo "$$level: $$(tail -n 1 build/signoff_logs/$$level.log)"; \
+	  tail -n 1 build/signoff_logs/$$level.log | grep -q "^SIGNOFF PASS" || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -k own-checks flat-timing SCAN_STAGE=final || status=1; \
+	exit $$status
 
 # OWN CHECKS
 build/%/2_floorplan.check: build/%/2_floorplan.odb flow/check_floorplan.tcl
@@ -237,6 +267,12 @@ engine-route: build/mandolin_engine/5_route.odb
 engine-final: build/mandolin_engine/final.odb build/mandolin_engine/final.gds
 engine-views: build/mandolin_engine/handoff/views.done
 engine-routed-picture: runs/mandolin_engine_routed.png
+top-cts: build/mandolin_top/4_cts.odb
+top-global-route: build/mandolin_top/5_global.odb
+top-route: build/mandolin_top/5_route.odb
+top-final: build/mandolin_top/final.odb build/mandolin_top/final.gds
+top-views: build/mandolin_top/handoff/views.done
+top-routed-picture: runs/mandolin_top_routed.png
 
 ci-flow: build/mandolin_lane/3_place_global.odb build/mandolin_lane/3_place_global.check
 check-floorplan-lane: build/mandolin_lane/3_place_global.check
@@ -246,6 +282,7 @@ check-floorplan-lane: build/mandolin_lane/3_place_global.check
 .PHONY: engine-synth engine-floorplan engine-place-global engine-place engine-picture
 .PHONY: engine-cts engine-global-route engine-route engine-final engine-views engine-routed-picture
 .PHONY: top-synth top-floorplan top-place-global top-place top-picture
+.PHONY: top-cts top-global-route top-route top-final top-views top-routed-picture
 
 .SECONDARY:
 

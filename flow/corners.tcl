@@ -15,7 +15,7 @@ foreach corner {ss ff} {
   }
   if {[info exists partitions]} {
     foreach partition $partitions {
-      read_liberty -corner $corner build/$partition/${partition}_$corner.lib
+      read_liberty -corner $corner build/$partition/handoff/${partition}_$corner.lib
     }
   }
 }

@@ -15,7 +15,7 @@ lassign [list [[$block getCoreArea] xMin] [[$block getCoreArea] yMin] [[$block g
   core_x0 core_y0 core_x1 core_y1
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "core_clk" || [llength [$net getITerms]] < 2} {
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk pix_clk} || [llength [$net getITerms]] < 2} {
     continue
   }
   set name [$bterm getName]
@@ -52,7 +52,7 @@ detailed_placement
 set root_net [[$block findBTerm core_clk] getNet]
 set macro_clocks {}
 foreach term [$root_net getITerms] {
-  if {[[[$term getInst] getMaster] isBlock]} {
+  if {[[[$term getInst] getMaster] getName] in $macros} {
     lappend macro_clocks [list [$term getInst] [[$term getMTerm] getName]]
   }
 }
@@ -71,7 +71,9 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 20 \
   -balance_levels -repair_clock_nets -dont_use_dummy_load
 
-# Each macro takes the nearest leaf buffer that no clock gate drives
+# Each macro gets a buffer of its own below the nearest leaf buffer that no clock gate drives. A bank's clock
+# pin straight on a shared leaf took the engine's clock pin slew to 75 ps at TT, and a buffer beside the leaf
+# buffer, on its parent net, clocked the banks 150 ps after the registers.
 set seen {}
 set leaves {}
 foreach inst [$block getInsts] {
@@ -101,7 +103,7 @@ foreach inst [$block getInsts] {
     set net [[$driver findITerm A] getNet]
   }
   if {$net eq $root_net && $leaf_buffer ne ""} {
-    lappend leaves [list {*}[$leaf_buffer getLocation] $leaf]
+    lappend leaves $leaf_buffer
   }
 }
 foreach entry $macro_clocks {
@@ -109,16 +111,24 @@ foreach entry $macro_clocks {
   lassign [[$inst findITerm $pin] getAvgXY] found x y
   set best ""
   set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf leaf_x leaf_y net
+  foreach leaf_buffer $leaves {
+    lassign [$leaf_buffer getLocation] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
+      set best $leaf_buffer
       set best_distance $distance
     }
   }
-  [$inst findITerm $pin] connect $best
-  puts "[$inst getName]/$pin on [$best getName]"
+  set twin [odb::dbInst_create $block [$best getMaster] "clock_macro_[$inst getId]_$pin"]
+  set twin_net [odb::dbNet_create $block "clock_macro_[$inst getId]_$pin"]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$best findITerm Y] getNet]
+  [$twin findITerm Y] connect $twin_net
+  [$inst findITerm $pin] connect $twin_net
+  # It stands at the macro's pin, so that the leaf net carries the long wire and the pin sees a sharp edge
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  puts "[$inst getName]/$pin on [$twin getName], below [$best getName]"
 }
 
 # PORT BUDGETS ON THE TREE

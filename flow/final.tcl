@@ -3,7 +3,7 @@ set out $::env(OUT)
 set platform $::env(FLOW_HOME)/platforms/asap7
 source flow/levels/$level.tcl
 
-read_db $out/5_route.odb
+read_db $out/5_eco.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
 source flow/timing_setup.tcl

@@ -13,7 +13,7 @@ foreach macro $macros {
 }
 if {[info exists partitions]} {
   foreach partition $partitions {
-    read_lef build/$partition/$partition.lef
+    read_lef build/$partition/handoff/$partition.lef
   }
 }
 source flow/libraries.tcl

@@ -10,9 +10,9 @@ foreach macro $macros {
   read_liberty $::env(KIT_LIB)/$macro.lib
 }
 
-# Partitions are timed by the slow view of their placed database
+# Partitions are timed by the slow view of their routed database
 if {[info exists partitions]} {
   foreach partition $partitions {
-    read_liberty build/$partition/${partition}_ss.lib
+    read_liberty build/$partition/handoff/${partition}_ss.lib
   }
 }

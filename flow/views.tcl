@@ -18,6 +18,11 @@ foreach vt {LVT RVT SLVT} {
 foreach macro $macros {
   read_liberty $::env(KIT_LIB)/$macro.lib
 }
+if {[info exists partitions]} {
+  foreach partition $partitions {
+    read_liberty build/$partition/handoff/${partition}_$corner.lib
+  }
+}
 
 # A routed database brings its extracted parasitics and a built tree, so the port
 # budgets count from the mean register arrival as in sign-off

@@ -1,10 +1,13 @@
-=================================
-Scan shift and four-state checks
-=================================
+==========
+Own checks
+==========
 
-Sign-off does not trace scan chains and does not look for unknown outputs
-after reset, so we run two short checks of our own. Both are make targets in
-``checks.mk``. Each one fails, with exit code 2, when a tool, a file, a
+Sign-off does not trace scan chains, does not look for unknown outputs after
+reset, and does not judge several of the specification's targets (the SLVT
+share, the starting utilization and the channels, clock skew and insertion
+delay per level, the IR drop split between levels), so we run short checks of
+our own. All are make targets in ``checks.mk``, and ``make own-checks`` runs
+them all. Each one fails, with exit code 2, when a tool, a file, a
 database or a summary line is missing, or a tool times out
 (``CHECK_TIMEOUT``, 300 s).
 

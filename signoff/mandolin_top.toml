@@ -1,7 +1,7 @@
-include = ["signoff/mandolin_top.limits.toml", "signoff/mandolin_top.$partitions.toml"]
+include = ["signoff/mandolin_top.limits.toml", "signoff/mandolin_top.$partitions.toml", "signoff/mandolin_top.sources.toml"]
 design = "design.json"
 
-# The partitions as hardened blocks: "views" for their placed views, "rtl" before those exist
+# The partitions as hardened blocks: "views" for their routed hand-off views, "rtl" before those exist
 [vars]
 partitions = "views"
 

@@ -13,6 +13,9 @@ if {[llength $banks] != 12} {
 
 set bank_width 16.72
 set bank_height 42.0
+# Stacked banks stand two rows apart, because abutted ones put the upper bank's lowest pin 0.05 um from the
+# lower bank's obstruction, which broke M4 spacing six times
+set bank_gap 0.54
 set channel [expr {floor(($core_width - 6 * $bank_width) / 3 / 0.054) * 0.054}]
 set pair_pitch [expr {2 * $bank_width + $channel}]
 foreach name $banks {
@@ -21,6 +24,6 @@ foreach name $banks {
   }
   set column [expr {$class / 2}]
   set x [expr {$core_margin + $bank * $pair_pitch + $column * ($bank_width + $channel)}]
-  set y [expr {$core_margin + ($class % 2) * $bank_height}]
+  set y [expr {$core_margin + ($class % 2) * ($bank_height + $bank_gap)}]
   place_macro -macro_name $name -location [list $x $y] -orientation [expr {$column ? "R0" : "MY"}]
 }
