@@ -4,6 +4,7 @@
 import argparse
 import os
 import re
+import shutil
 import signal
 import subprocess
 import sys
@@ -32,7 +33,7 @@ def session_env(args, hierarchy, mode, corner, out):
         "OUT": out,
         "PARTITIONS": " ".join(args.partitions),
         "MACROS": " ".join(args.macros),
-        "TOP_NETLIST": args.top_netlist if hierarchy == "netlists" else args.view_top_netlist,
+        "TOP_NETLIST": args.top_netlist,
         "TOP_SPEF": args.top_spef,
         "SDC": args.sdc.replace("{mode}", mode),
     })
@@ -49,6 +50,7 @@ def session_env(args, hierarchy, mode, corner, out):
 def run_sessions(args, sessions):
     """Run sta sessions, at most args.jobs at once, and record time and peak memory of each."""
     running = {}
+    signal.signal(signal.SIGTERM, lambda number, frame: sys.exit(1))
     try:
         start_sessions(args, list(sessions), running)
     finally:
@@ -60,7 +62,8 @@ def start_sessions(args, waiting, running):
     while waiting or running:
         while waiting and len(running) < args.jobs:
             session = waiting.pop(0)
-            os.makedirs(session["out"], exist_ok=True)
+            shutil.rmtree(session["out"], ignore_errors=True)
+            os.makedirs(session["out"])
             log = open(os.path.join(session["out"], "session.log"), "w")
             process = subprocess.Popen(
                 ["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", args.script],
@@ -212,7 +215,6 @@ def main():
     parser.add_argument("--partitions", nargs="+", default=["mandolin_lane", "mandolin_engine"])
     parser.add_argument("--macros", nargs="+", default=["fakeram_256x64", "fakeregfile_128x64"])
     parser.add_argument("--top-netlist", required=True)
-    parser.add_argument("--view-top-netlist", help="the top's netlist for the views run (default: --top-netlist)")
     parser.add_argument("--top-spef", default="")
     parser.add_argument("--netlist", action="append", help="PARTITION=final.v")
     parser.add_argument("--spef", action="append", help="PARTITION=final.spef")
@@ -224,7 +226,6 @@ def main():
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
-    args.view_top_netlist = args.view_top_netlist or args.top_netlist
 
     hierarchies = ["netlists"] if args.no_compare else ["netlists", "views"]
     sessions = []

@@ -218,8 +218,8 @@ foreach line $lines {
   } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> name]} {
     dict incr listed $section
     set pin [get_pins -quiet $name]
-    if {![llength $pin]} {
-      set pin [get_ports -quiet $name]
+    if {![llength $pin] && [llength [get_ports -quiet $name]]} {
+      set pin [sta::get_port_pin [get_ports $name]]
     }
     if {![llength $pin]} {
       fail "annotation report names $name, which is no pin"
