@@ -147,14 +147,18 @@ Lane partition
      - in
      - 1
      - clock, synchronous reset from the top's reset pipeline
+   * - ``sp_shift``
+     - in
+     - 1
+     - a slice on ``sp_data`` is shifted into the input slot
    * - ``sp_load``
      - in
      - 1
-     - a token is offered and is taken into the input slot
+     - a token is complete in the input slot, with its last slice
    * - ``sp_data``
      - in
-     - 300
-     - superpixel, pixel ``p`` at ``[12p+11:12p]``
+     - 60
+     - one slice of a superpixel, see below
    * - ``sp_first``
      - in
      - 1
@@ -307,8 +311,16 @@ Handshakes
 ==========
 
 - ``sp_``: credit based. The top holds one credit per lane, spends it on
-  ``sp_load`` and gets it back with ``sp_taken``. The lane never refuses a
-  token for which it gave a credit.
+  a token and gets it back with ``sp_taken``. The lane never refuses a
+  token for which it gave a credit. A superpixel token is five consecutive
+  beats with ``sp_shift``. Beat ``k`` carries bits ``[60k+59:60k]`` of the
+  300-bit superpixel (pixel ``p`` at ``[12p+11:12p]``, a 4x4 superpixel's
+  bits 192 and up zero), and the slot shifts each beat in from the top, so
+  beat 0 ends at bits ``[59:0]``. The last beat also carries ``sp_load``,
+  ``sp_first``, ``sp_frame``, ``sp_empty``, ``cfg_mosaic`` and ``cfg_round``.
+  An empty token is a single beat with ``sp_shift``, ``sp_load`` and
+  ``sp_empty``. Beats of one token are never interleaved with those of
+  another.
 - ``band_``: a band moves in every cycle in which ``band_valid`` is 1. The
   lane drives ``band_valid`` in cycle ``t`` only if ``band_ready`` was 1 in
   cycle ``t-1``, so the merge must take a band in the cycle after each cycle

@@ -427,8 +427,15 @@ Line and frame rules:
 Dispatch
 --------
 
-Five (or four) slice reads assemble a superpixel in a 300-bit register, which
-drives the shared bus ``sp_data`` with a load strobe per lane. A tile is
+Five (or four) slice reads assemble a superpixel in a 300-bit register. The
+dispatcher then copies it into a shift register and sends it over the shared
+60-bit bus ``sp_data`` in five beats, with a shift strobe and a load strobe
+per lane (see the interface's handshakes). A 300-bit bus, as first planned,
+needed about 730 wires across the spine under the lanes where about 650
+tracks exist, and the top's global route overflowed there (see the top's
+routability record). The five beats take 5 of the 17.6 core cycles that a
+5x5 superpixel may take at 1600 Mpixel/s (11.25 for 4x4), and a token waits
+only while the previous one is still being sent. A tile is
 eight consecutive superpixels of one superpixel row, so a row has
 ``T = ceil(S / 8)`` tiles. Lane ``l`` takes superpixels ``8n + l`` and
 ``8n + l + 4`` of tile ``n``. A lane that has nothing in a short last tile
