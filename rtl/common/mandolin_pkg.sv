@@ -8,6 +8,7 @@ package mandolin_pkg;
   localparam int MAX_LINE = 2048;
   localparam int MAX_PIXELS = 25;
   localparam int SP_BITS = PIXEL_BITS * MAX_PIXELS;
+  localparam int SLICE_BITS = 60;                 // dispatch beat, five to a superpixel
   localparam int MAX_ROW_5X5 = 409;
   localparam int MAX_ROW_4X4 = 512;
 

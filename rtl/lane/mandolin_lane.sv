@@ -4,8 +4,9 @@ module mandolin_lane
 (
   input  logic                    core_clk,
   input  logic                    core_rst_n,
+  input  logic                    sp_shift,
   input  logic                    sp_load,
-  input  logic [SP_BITS-1:0]      sp_data,
+  input  logic [SLICE_BITS-1:0]   sp_data,
   input  logic                    sp_first,
   input  logic                    sp_frame,
   input  logic                    sp_empty,
@@ -138,13 +139,14 @@ module mandolin_lane
 
   clock_gate u_slot_gate (
     .clk       (core_clk),
-    .enable    (sp_load),
+    .enable    (sp_shift),
     .scan_en   (scan_en),
     .gated_clk (slot_clk)
   );
 
+  // Flags and configuration are sampled on every beat. The last beat, which carries sp_load, sets them.
   always_ff @(posedge slot_clk) begin
-    slot_pixels <= sp_data;
+    slot_pixels <= {sp_data, slot_pixels[SP_BITS-1:SLICE_BITS]};
     slot_first <= sp_first;
     slot_frame <= sp_frame;
     slot_empty <= sp_empty;

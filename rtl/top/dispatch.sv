@@ -1,6 +1,6 @@
 // Reads superpixels out of the line buffer and deals them to the lanes in tile order.
 module dispatch
-  import mandolin_pkg::LANES, mandolin_pkg::SP_BITS;
+  import mandolin_pkg::LANES, mandolin_pkg::SP_BITS, mandolin_pkg::SLICE_BITS;
 (
   input  logic               clk,
   input  logic               rst_n,
@@ -28,8 +28,9 @@ module dispatch
   output logic               frame_taken,
 
   // LANES
+  output logic [LANES-1:0]   sp_shift,
   output logic [LANES-1:0]   sp_load,
-  output logic [SP_BITS-1:0] sp_data,
+  output logic [SLICE_BITS-1:0] sp_data,
   output logic               sp_first,
   output logic               sp_frame,
   output logic               sp_empty,
@@ -78,6 +79,11 @@ module dispatch
   logic             capture_valid;
   logic [2:0]       capture_line;
   logic             config_clk;
+  logic [3:0]       cfg_round;
+  logic [SP_BITS-1:0] superpixel;
+  logic [2:0]       beats;                 // serializer beats still to send
+  logic             serial_start;
+  logic [1:0]       serial_lane;
 
   logic             frame_ending;
   logic             lanes_clear;
@@ -114,8 +120,8 @@ module dispatch
   // without a superpixel when S mod 8 is 1 to 3, and those get an empty token.
   assign row_last = remaining == 10'd1;
   assign lane = position[1:0];
-  assign send = (state == SEND) && credit[lane] && !ord_valid;
-  assign send_empty = (state == EMPTY) && credit[empty_lane];
+  assign send = (state == SEND) && credit[lane] && !ord_valid && (beats == '0);
+  assign send_empty = (state == EMPTY) && credit[empty_lane] && (beats == '0);
   assign need_empties = !cfg_row_length[2] && (cfg_row_length[1:0] != '0);
 
   always_ff @(posedge clk) begin
@@ -201,29 +207,85 @@ module dispatch
   end
 
   // TOKEN FLAGS
+  // Flags and the frame's mosaic and rounding are held from the send until the token's last beat, so a
+  // configuration copied for the next frame meanwhile does not reach this token.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sp_load <= '0;
       sp_first <= 1'b0;
       sp_frame <= 1'b0;
       sp_empty <= 1'b0;
+      sp_cfg_mosaic <= 1'b1;
+      sp_cfg_round <= '0;
+      serial_lane <= '0;
       cfg_start <= 1'b0;
       cfg_end <= 1'b0;
     end else begin
-      sp_load <= '0;
       if (send) begin
-        sp_load[lane] <= 1'b1;
         sp_first <= !position[2];
         sp_frame <= first_group && (position[9:2] == '0);
         sp_empty <= 1'b0;
+        sp_cfg_mosaic <= cfg_mosaic;
+        sp_cfg_round <= cfg_round;
+        serial_lane <= lane;
       end else if (send_empty) begin
-        sp_load[empty_lane] <= 1'b1;
         sp_first <= 1'b1;
         sp_frame <= first_group && (cfg_row_length[9:3] == '0);
         sp_empty <= 1'b1;
+        sp_cfg_mosaic <= cfg_mosaic;
+        sp_cfg_round <= cfg_round;
       end
       cfg_start <= copy_config;
       cfg_end <= end_frame;
+    end
+  end
+
+  // BEATS
+  // The serializer starts one cycle after the send, because the last line of the superpixel lands in its
+  // segment on the send edge. An empty token is a single beat.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beats <= '0;
+      serial_start <= 1'b0;
+      sp_shift <= '0;
+      sp_load <= '0;
+    end else begin
+      serial_start <= send;
+      if (send) begin
+        beats <= 3'd5;
+      end else if (beats != '0) begin
+        beats <= beats - 3'd1;
+      end
+
+      sp_shift <= '0;
+      sp_load <= '0;
+      if (beats != '0) begin
+        sp_shift[serial_lane] <= 1'b1;
+        sp_load[serial_lane] <= beats == 3'd1;
+      end else if (send_empty) begin
+        sp_shift[empty_lane] <= 1'b1;
+        sp_load[empty_lane] <= 1'b1;
+      end
+    end
+  end
+
+  // SERIALIZER
+  logic                          serial_clk;
+  logic [SP_BITS-SLICE_BITS-1:0] slices;
+
+  clock_gate u_serial_gate (
+    .clk       (clk),
+    .enable    (beats != '0),
+    .scan_en   (scan_en),
+    .gated_clk (serial_clk)
+  );
+
+  always_ff @(posedge serial_clk) begin
+    if (serial_start) begin
+      sp_data <= superpixel[SLICE_BITS-1:0];
+      slices <= superpixel[SP_BITS-1:SLICE_BITS];
+    end else begin
+      sp_data <= slices[SLICE_BITS-1:0];
+      slices <= slices >> SLICE_BITS;
     end
   end
 
@@ -259,22 +321,20 @@ module dispatch
   always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       cfg_mosaic <= 1'b1;
-      sp_cfg_round <= '0;
+      cfg_round <= '0;
       cfg_row_length <= '0;
       cfg_rows <= '0;
       cfg_step_x <= '0;
       cfg_step_y <= '0;
     end else begin
       cfg_mosaic <= frame_mosaic;
-      sp_cfg_round <= frame_round;
+      cfg_round <= frame_round;
       cfg_row_length <= frame_row_length;
       cfg_rows <= frame_rows;
       cfg_step_x <= frame_step_x;
       cfg_step_y <= frame_step_y;
     end
   end
-
-  assign sp_cfg_mosaic = cfg_mosaic;
 
   // SUPERPIXEL ASSEMBLY
   // Read data lands one cycle after the grant. The register is cut into segments by the 5x5 and 4x4 line
@@ -326,7 +386,7 @@ module dispatch
       segment_q <= cfg_mosaic ? read_data[HIGH - 60 * WIDE : LOW - 60 * WIDE] : narrow_data;
     end
 
-    assign sp_data[HIGH:LOW] = segment_q;
+    assign superpixel[HIGH:LOW] = segment_q;
   end
 
   assign idle = (state == WAIT) && !frame_open;

@@ -142,8 +142,9 @@ module mandolin_top
   );
 
   // SUPERPIXEL GATHERER
+  logic [LANES-1:0]  sp_shift;
   logic [LANES-1:0]  sp_load;
-  logic [SP_BITS-1:0] sp_data;
+  logic [SLICE_BITS-1:0] sp_data;
   logic              sp_first;
   logic              sp_frame;
   logic              sp_empty;
@@ -182,6 +183,7 @@ module mandolin_top
     .pend_step_x     (pend_step_x),
     .pend_step_y     (pend_step_y),
     .gth_idle        (gth_idle),
+    .sp_shift        (sp_shift),
     .sp_load         (sp_load),
     .sp_data         (sp_data),
     .sp_first        (sp_first),
@@ -276,6 +278,7 @@ module mandolin_top
   mandolin_lane u_lane0 (
     .core_clk   (core_clk),
     .core_rst_n (lane_rst_n[0]),
+    .sp_shift   (sp_shift[0]),
     .sp_load    (sp_load[0]),
     .sp_data    (sp_data),
     .sp_first   (sp_first),
@@ -303,6 +306,7 @@ module mandolin_top
   mandolin_lane u_lane1 (
     .core_clk   (core_clk),
     .core_rst_n (lane_rst_n[1]),
+    .sp_shift   (sp_shift[1]),
     .sp_load    (sp_load[1]),
     .sp_data    (sp_data),
     .sp_first   (sp_first),
@@ -330,6 +334,7 @@ module mandolin_top
   mandolin_lane u_lane2 (
     .core_clk   (core_clk),
     .core_rst_n (lane_rst_n[2]),
+    .sp_shift   (sp_shift[2]),
     .sp_load    (sp_load[2]),
     .sp_data    (sp_data),
     .sp_first   (sp_first),
@@ -357,6 +362,7 @@ module mandolin_top
   mandolin_lane u_lane3 (
     .core_clk   (core_clk),
     .core_rst_n (lane_rst_n[3]),
+    .sp_shift   (sp_shift[3]),
     .sp_load    (sp_load[3]),
     .sp_data    (sp_data),
     .sp_first   (sp_first),

@@ -1,6 +1,6 @@
 // In-place line buffer and dispatcher between the packet decoder and the lanes.
 module superpixel_gatherer
-  import mandolin_pkg::BEAT_BITS, mandolin_pkg::LANES, mandolin_pkg::SP_BITS;
+  import mandolin_pkg::BEAT_BITS, mandolin_pkg::LANES, mandolin_pkg::SLICE_BITS;
 (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -22,8 +22,9 @@ module superpixel_gatherer
   output logic                 gth_idle,
 
   // LANES
+  output logic [LANES-1:0]     sp_shift,
   output logic [LANES-1:0]     sp_load,
-  output logic [SP_BITS-1:0]   sp_data,
+  output logic [SLICE_BITS-1:0] sp_data,
   output logic                 sp_first,
   output logic                 sp_frame,
   output logic                 sp_empty,
@@ -293,6 +294,7 @@ module superpixel_gatherer
     .frame_step_x     (frame_step_x),
     .frame_step_y     (frame_step_y),
     .frame_taken      (frame_taken),
+    .sp_shift         (sp_shift),
     .sp_load          (sp_load),
     .sp_data          (sp_data),
     .sp_first         (sp_first),
