@@ -12,12 +12,15 @@ module lane_tb;
   localparam int SUPERPIXEL_LIMIT = 63;
   localparam int SMALL_SUPERPIXEL_LIMIT = 26;
   localparam int BUFFER_BANDS = 32;
+  localparam int SLICES = 5;
+  localparam int SLICE_BITS = 60;
 
   // DUT PORTS
   logic         core_clk = 1'b0;
   logic         core_rst_n = 1'b0;
+  logic         sp_shift = 1'b0;
   logic         sp_load = 1'b0;
-  logic [299:0] sp_data = '0;
+  logic [SLICE_BITS-1:0] sp_data = '0;
   logic         sp_first = 1'b0;
   logic         sp_frame = 1'b0;
   logic         sp_empty = 1'b0;
@@ -42,6 +45,7 @@ module lane_tb;
   mandolin_lane dut (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
+    .sp_shift   (sp_shift),
     .sp_load    (sp_load),
     .sp_data    (sp_data),
     .sp_first   (sp_first),
@@ -109,12 +113,17 @@ module lane_tb;
   int reset_token = -1;
   int reset_after = 0;
   int reset_delay = 0;
+  int reset_slices = 0;
 
   // dispatcher
   int next_token;
   bit credit;
   int slot_token;
   int load_gap;
+  int send_token;
+  int send_slice;
+  int sent_slices;
+  logic [299:0] send_pixels;
   int taken_count;
   int firsts_taken;
   int load_cycle [0:TOKEN_LIMIT-1];
@@ -160,8 +169,9 @@ module lane_tb;
   int previous_accept_token;
 
   // APPLIED INPUTS
+  bit           next_shift;
   bit           next_load;
-  logic [299:0] next_data;
+  logic [SLICE_BITS-1:0] next_data;
   bit           next_first;
   bit           next_frame;
   bit           next_empty;
@@ -299,6 +309,9 @@ module lane_tb;
     credit = 1'b1;
     slot_token = -1;
     load_gap = 0;
+    send_token = -1;
+    send_slice = 0;
+    sent_slices = 0;
     taken_count = 0;
     firsts_taken = 0;
     for (int i = 0; i < TOKEN_LIMIT; i++) begin
@@ -333,8 +346,11 @@ module lane_tb;
   // IDLE INPUTS
   // Inputs that no transfer qualifies carry random values, so that the lane is seen to ignore them.
   task automatic idle_inputs();
+    logic [299:0] noise;
+    noise = random_pixels();
+    next_shift = 1'b0;
     next_load = 1'b0;
-    next_data = random_pixels();
+    next_data = noise[SLICE_BITS-1:0];
     next_first = next_random() % 2 == 0;
     next_frame = next_random() % 2 == 0;
     next_empty = next_random() % 2 == 0;
@@ -437,54 +453,75 @@ module lane_tb;
   endtask
 
   // DISPATCHER
+  // A token's slices go out in consecutive cycles once the credit is back, and the flags ride on the last one only.
   task automatic run_dispatcher();
     logic [335:0] record;
     int tile;
+    int arrival;
     bit allowed;
-    if (!credit || next_token >= token_count)
-      return;
-    if (load_gap > 0) begin
-      load_gap--;
-      return;
+    if (send_token < 0) begin
+      if (!credit || next_token >= token_count)
+        return;
+      if (load_gap > 0) begin
+        load_gap--;
+        return;
+      end
+      record = tokens[next_token + 1][335:0];
+      tile = token_tile[next_token];
+      arrival = cycle + (record[300] ? 1 : SLICES);
+      allowed = 1'b1;
+      if (workload && (next_token == 0 || next_token == drain_token)) begin
+        // These tokens wait for an idle lane with its matrix ready, which is where latency is measured.
+        if (record[301] && (done_cycle[tile] < 0 || done_cycle[tile] + 3 > arrival))
+          allowed = 1'b0;
+        if (band_index != token_band_start[next_token])
+          allowed = 1'b0;
+      end
+      if (!allowed)
+        return;
+      send_token = next_token;
+      send_pixels = record[299:0];
+      send_slice = record[300] ? SLICES - 1 : 0;
+      sent_slices = 0;
+      credit = 1'b0;
+      next_token++;
     end
-    record = tokens[next_token + 1][335:0];
-    tile = token_tile[next_token];
-    allowed = 1'b1;
-    if (workload && (next_token == 0 || next_token == drain_token)) begin
-      // These tokens wait for an idle lane with its matrix ready, which is where latency is measured.
-      if (record[301] && (done_cycle[tile] < 0 || done_cycle[tile] + 3 > cycle + 1))
-        allowed = 1'b0;
-      if (band_index != token_band_start[next_token])
-        allowed = 1'b0;
-    end
-    if (!allowed)
-      return;
 
+    // slice
+    record = tokens[send_token + 1][335:0];
+    tile = token_tile[send_token];
+    next_shift = 1'b1;
+    next_data = send_pixels[SLICE_BITS*send_slice +: SLICE_BITS];
+    if (record[300] && stress)
+      next_data = SLICE_BITS'(random_word());
+    sent_slices++;
+    if (send_slice < SLICES - 1) begin
+      send_slice++;
+      return;
+    end
+
+    // last slice
     next_load = 1'b1;
-    next_data = record[299:0];
     next_empty = record[300];
     next_first = record[301];
     next_frame = record[302];
     next_mosaic = record[303];
     next_round = record[307:304];
-    if (record[300] && stress)
-      next_data = random_pixels();
     // Other tokens carry a random configuration because the lane samples it only with a frame's first token.
     if (!record[302] && stress) begin
       next_mosaic = next_random() % 2 == 0;
       next_round = 4'(next_random());
     end
-    load_cycle[next_token] = cycle + 1;
-    slot_token = next_token;
-    credit = 1'b0;
+    load_cycle[send_token] = cycle + 1;
+    slot_token = send_token;
 
     // latency candidate
-    if (latency_token < 0 && token_size[next_token] == 25 && band_index == token_band_start[next_token]
+    if (latency_token < 0 && token_size[send_token] == 25 && band_index == token_band_start[send_token]
         && (!record[301] || (done_cycle[tile] >= 0 && done_cycle[tile] + 3 <= cycle + 1))) begin
-      latency_token = next_token;
+      latency_token = send_token;
       latency_clean = 1'b1;
     end
-    next_token++;
+    send_token = -1;
   endtask
 
   // MERGE
@@ -602,8 +639,13 @@ module lane_tb;
       credit = 1'b1;
       taken_count++;
       load_gap = 0;
-      if (stress)
-        load_gap = next_random() % 3 == 0 ? pick(1, 40) : 0;
+      if (stress) begin
+        case (next_random() % 6)
+          3, 4: load_gap = pick(1, 4);
+          5: load_gap = pick(5, 40);
+          default: load_gap = 0;
+        endcase
+      end
     end
 
     // swaps
@@ -628,6 +670,7 @@ module lane_tb;
     if (running && !failed) begin
       // inputs of this cycle
       core_rst_n <= next_rst_n;
+      sp_shift <= next_shift;
       sp_load <= next_load;
       sp_data <= next_data;
       sp_first <= next_first;
@@ -655,6 +698,7 @@ module lane_tb;
       idle_inputs();
       if (in_reset) begin
         next_ready = next_random() % 2 == 0;
+        next_shift = next_random() % 2 == 0;
         next_load = next_random() % 2 == 0;
         next_cw_en = next_random() % 2 == 0;
         next_done = next_random() % 4 == 0;
@@ -662,6 +706,7 @@ module lane_tb;
         if (reset_left == 0) begin
           in_reset = 1'b0;
           next_rst_n = 1'b1;
+          next_shift = 1'b0;
           next_load = 1'b0;
           next_cw_en = 1'b0;
           next_done = 1'b0;
@@ -676,16 +721,19 @@ module lane_tb;
           if (reset_token < 0 && taken_count >= reset_after) begin
             reset_token = taken_count;
             reset_delay = pick(0, 70);
+            reset_slices = pick(2, SLICES - 1);
           end
+          // The reset waits for a token that is partly shifted in, unless no token is left to send.
           if (reset_token >= 0) begin
-            if (reset_delay == 0) begin
+            if (reset_delay == 0 && ((send_token >= 0 && sent_slices >= reset_slices) || next_token >= token_count)) begin
               in_reset = 1'b1;
               resets_done++;
               reset_left = pick(RESET_CYCLES, RESET_CYCLES + 20);
               ignore_until = cycle + RESET_SETTLE;
               next_rst_n = 1'b0;
-              $display("reset at cycle %0d after %0d tokens taken, %0d bands", cycle + 1, taken_count, band_index);
-            end else begin
+              $display("reset at cycle %0d after %0d tokens taken, %0d bands, %0d slices of token %0d sent",
+                       cycle + 1, taken_count, band_index, send_token >= 0 ? sent_slices : 0, send_token);
+            end else if (reset_delay > 0) begin
               reset_delay--;
             end
           end
