@@ -56,6 +56,16 @@ Lane testbench
 lane. It writes each tile's matrix into the half that the lane does not read,
 gives one credit, and holds ``band_ready`` at random.
 
+A token goes in as five 60-bit slices in consecutive cycles with
+``sp_shift``, lowest slice first, and its flags and configuration come with
+``sp_load`` on the last slice. An empty token is a single slice. The next
+token's slices start as soon as the credit is back, while the lane may still
+be working on the previous superpixel. The bench drives random values on
+``sp_data`` in every cycle without ``sp_shift``, and on the flags and
+configuration of every slice but the last, to show that the lane ignores
+them there. A lane that shifted in a slice without ``sp_shift`` failed every
+run with wrong bands.
+
 .. list-table::
    :header-rows: 1
 
@@ -66,16 +76,16 @@ gives one credit, and holds ``band_ready`` at random.
        review R4), ``superpixel_cycles`` at most 63 and ``latency_cycles`` at
        most 71
    * - ``basic``
-     - random gaps, late matrices, empty tokens, F of 0, 1, 10 and 15,
-       saturation at both ends
+     - gaps of 0, 1 to 4 and 5 to 40 cycles between tokens, late matrices,
+       empty tokens, F of 0, 1, 10 and 15, saturation at both ends
    * - ``holds``, ``fill``
      - random ``band_ready`` holds, a band buffer left exactly full
    * - ``stale``
      - a ready matrix that is not tagged first when a frame's first token
        arrives (C1)
    * - ``reset``
-     - ``core_rst_n`` in mid-traffic, a matrix word in the first cycle after
-       release, then a clean run
+     - ``core_rst_n`` in mid-traffic with a token two to four slices in, a
+       matrix word in the first cycle after release, then a clean run
 
 Engine testbench
 ================
@@ -185,7 +195,8 @@ A survivor is answered with a better test, never by a change of the design.
      - 17 of 20
 
 The figures come from ``signoff run --only design,bench,coverage,mutants`` at
-commit 6347539. The top has two coverage exclusions, each with its reason in
+commit 6347539. The lane's row was repeated at commit 72d9b88, with the
+sliced input, and came out the same. The top has two coverage exclusions, each with its reason in
 ``signoff/mandolin_top.toml``. These survivors remain, and we list the reason
 each one escapes:
 

@@ -11,8 +11,9 @@ module four_state_lane_tb;
   // DUT PORTS
   logic                    core_clk = 1'b0;
   logic                    core_rst_n = 1'b0;
+  logic                    sp_shift = 1'b0;
   logic                    sp_load = 1'b0;
-  logic [SP_BITS-1:0]      sp_data = '0;
+  logic [SLICE_BITS-1:0]   sp_data = '0;
   logic                    sp_first = 1'b0;
   logic                    sp_frame = 1'b0;
   logic                    sp_empty = 1'b0;
@@ -37,6 +38,7 @@ module four_state_lane_tb;
   mandolin_lane dut (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
+    .sp_shift   (sp_shift),
     .sp_load    (sp_load),
     .sp_data    (sp_data),
     .sp_first   (sp_first),
