@@ -259,3 +259,57 @@ the reference model. These were found.
        S = 34 for 5x5 and S = 5 for 4x4.
      - Sweeps of S at the sensor peak after the fix of V4 (RTL simulation,
        not a committed run).
+
+Layout round
+============
+
+The top's first global route showed a fault of the plan's floorplan. Its fix
+changed the lane's interface, so the change was reviewed by a reviewer who
+had no part in it, with the requirements, the plan, the changed documents and
+the commits. The review found no serious fault and the three minor ones
+below the first row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - L1
+     - The 300-bit dispatch bus, the broadcast and the band returns need
+       about 735 wires across the spine at x = 150 um, where about 650
+       tracks exist. Global route of the placed top overflowed by 63,710
+       gcell edges after 2 iterations, and by 15,035 with no reserve on any
+       layer.
+     - serious
+     - The dispatcher sends a superpixel over a 60-bit bus in five beats,
+       with a shift strobe per lane and the load strobe and flags on the
+       last beat. The wires across x = 150 um fall to 495.
+     - Top bench, all runs at 1600 Mpixel/s with 0 stall beats; lane bench
+       with slices, gaps and a reset in mid-token; a global route of the
+       old placement with the freed wires cut reached 0 overflow at the
+       flow's settings.
+   * - L2
+     - The top's cell count in the specification predates the serializer's
+       240-bit shift register (17,921 cells at synthesis after the change).
+     - minor
+     - The specification and README give the new figure.
+     - Top synthesis log.
+   * - L3
+     - The narrowest full-rate rows (5x5 S = 34, 4x4 S = 5) rest on a sweep
+       that is not committed, so a regression there would pass CI. The
+       review's sweep gave the same rates before and after the change (S =
+       33 stalls 28 beats, S = 34 runs at 1600 Mpixel/s; 4x4 S = 4 stalls 7
+       beats, S = 5 runs at full rate).
+     - minor
+     - Workload cases at S = 34 and 4x4 S = 5 join the top bench.
+     - To be added to the top bench's workload runs.
+   * - L3a
+     - The routability record and this table were not yet committed when
+       the specification cited them.
+     - minor
+     - Both are committed with the change.
+     - None needed.

@@ -10,6 +10,13 @@ source flow/timing_setup.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# A net named like an instance reads back from SPEF as that instance's pins, which the tree's macro buffers did
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
 # EXTRACTED TIMING
 # Detailed routing moves hold and slew by several ps from the global-route estimate, so the last misses are
 # repaired here on extracted parasitics, as sign-off reads them.

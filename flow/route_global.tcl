@@ -10,7 +10,10 @@ set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
 # The router stops on any overflow, and the congestion report then holds the tiles
-set_global_routing_layer_adjustment M2-$max_layer 0.25
+if {![info exists route_adjustment]} {
+  set route_adjustment 0.25
+}
+set_global_routing_layer_adjustment M2-$max_layer $route_adjustment
 global_route -congestion_iterations 50 -congestion_report_file $out/5_congestion.rpt -verbose
 
 # REPAIR ON ROUTED WIRES

@@ -30,3 +30,8 @@ set async_inputs {core_rst_n pix_rst_n}
 set repair_passes 10
 set place_density 0.60
 set max_layer M7
+
+# ROUTING
+# The spine carries about 500 wires against about 650 tracks. With the partitions' 25% reserve the router
+# detoured enough to lengthen the wire by a quarter, so the top keeps 10%
+set route_adjustment 0.10
