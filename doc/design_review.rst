@@ -307,7 +307,7 @@ below the first row.
      - minor
      - Workload cases at S = 34 and 4x4 S = 5 join the top bench.
      - To be added to the top bench's workload runs.
-   * - L3a
+   * - L4
      - The routability record and this table were not yet committed when
        the specification cited them.
      - minor
