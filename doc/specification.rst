@@ -76,12 +76,14 @@ corrected here. Nothing was padded or cut.
    * - top (own)
      - 11,000
      - 15,217
-     - 17,000
+     - 18,000
      - The FIFO's 16 x 99 bits are flops with a 16-to-1 read select (4,260
        cells), and the merge's assemblers took 4,109 cells at two beats per
-       lane and 1,785 more at four (16,996 cells in all).
+       lane and 1,785 more at four (16,996 cells). The dispatcher's
+       five-beat serializer (design review L1) added 925 more, 17,921 in
+       all.
 
-The whole block is then about 105,000 cells, against the 122,000 first
+The whole block is then about 106,000 cells, against the 122,000 first
 estimated. The figures come from the flow's synthesis logs
 (``build/LEVEL/synth_stat.txt``) at the commit that this table was written
 in. The macros have a typical timing view only, so every figure that rests on
