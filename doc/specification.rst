@@ -83,7 +83,7 @@ corrected here. Nothing was padded or cut.
        five-beat serializer (design review L1) added 925 more, 17,921 in
        all.
 
-The whole block is then about 106,000 cells, against the 122,000 first
+The whole block is then about 105,000 cells, against the 122,000 first
 estimated. The figures come from the flow's synthesis logs
 (``build/LEVEL/synth_stat.txt``) at the commit that this table was written
 in. The macros have a typical timing view only, so every figure that rests on
