@@ -705,6 +705,8 @@ module top_tb;
   endtask
 
   task automatic run_case();
+    int frames_before;
+
     load_inputs({"tests/cases/", case_name, ".in.hex"});
     load_outputs({"tests/cases/", case_name, ".out.hex"});
     if (test_name == "tiles")
@@ -715,17 +717,19 @@ module top_tb;
     end
 
     case (test_name)
+      // The figures cover every case of the run so far
       "workload5", "workload4": begin
+        frames_before = frames_measured;
         run_stream(GAP_NONE, READY_ALWAYS);
         close_frame();
         $display("FIGURE pixel_rate_mpix %0d", lowest_rate);
         $display("FIGURE stall_beats %0d", stall_beats);
-        if (frames_measured < 2)
-          fail($sformatf("only %0d frames measured", frames_measured));
+        if (frames_measured - frames_before < 2)
+          fail($sformatf("%s: only %0d frames measured", case_name, frames_measured - frames_before));
         if (lowest_rate < 1600)
-          fail($sformatf("pixel rate %0d Mpixel/s is below 1600", lowest_rate));
+          fail($sformatf("%s: pixel rate %0d Mpixel/s is below 1600", case_name, lowest_rate));
         if (stall_beats != 0)
-          fail($sformatf("%0d stalled beats inside lines", stall_beats));
+          fail($sformatf("%s: %0d stalled beats inside lines", case_name, stall_beats));
       end
       "tiles": begin
         run_stream(GAP_NONE, READY_TILES);

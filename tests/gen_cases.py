@@ -141,17 +141,16 @@ def case_workload(out_dir, mosaic):
     return write_top(out_dir, f"workload{5 if mosaic else 4}", beats)
 
 
-def case_narrow(out_dir):
-    # Narrow rows at the sensor peak, each ending in a tile of one superpixel
-    rng = random.Random(520)
-    config = mm.Config(1, 10, 49, 24, 0x0B00, 0x0200)
+def case_narrow(out_dir, name, seed, mosaic, row_length):
+    rng = random.Random(seed)
+    config = mm.Config(mosaic, 10, row_length, 24, 0x0B00, 0x0200)
     grid = [dominant_matrix(rng, config.pixels) for _ in range(mm.NODES)]
 
     beats = mm.config_packet(config) + load_grid(grid)
     for _ in range(2):
         beats += mm.frame_beats(frame_lines(rng, config, nominal_pixels(config)))
 
-    return write_top(out_dir, "narrow5", beats)
+    return write_top(out_dir, name, beats)
 
 
 def case_tiles(out_dir):
@@ -612,7 +611,11 @@ def case_engine_grid(out_dir):
 CASES = {
     "workload5": lambda out: case_workload(out, 1),
     "workload4": lambda out: case_workload(out, 0),
-    "narrow5": case_narrow,
+    # Narrow rows at the sensor peak. S = 49 ends each row in a tile of one superpixel,
+    # and S = 34 (5x5) and S = 5 (4x4) are the narrowest rows that run at full rate.
+    "narrow5": lambda out: case_narrow(out, "narrow5", 520, 1, 49),
+    "narrowest5": lambda out: case_narrow(out, "narrowest5", 521, 1, 34),
+    "narrowest4": lambda out: case_narrow(out, "narrowest4", 522, 0, 5),
     "tiles": case_tiles,
     "config": case_config,
     "config_default": case_config_default,
