@@ -135,7 +135,11 @@ checks the stream rules on both ports.
        on every ``pix_clk`` cycle, ``pixel_rate_mpix`` at least 1600 and
        ``stall_beats`` 0 (R1). ``workload5`` also runs ``top_narrow5``, two
        frames of 24 rows of 49 superpixels at the same rate (V4), and gives
-       the activity for power.
+       the activity for power. ``workload5`` runs ``top_narrowest5`` (S =
+       34) and ``workload4`` runs ``top_narrowest4`` (4x4, S = 5), the
+       narrowest rows that the specification gives at full rate, each in two
+       frames of 24 rows (L3). Each run reports the lowest frame rate and the
+       sum of stall beats over all its cases.
    * - ``tiles``
      - neighbouring matrices that differ in every entry, 409-superpixel rows,
        ``m_axis_tready`` holds of 1 to 200 cycles at every beat of a tile's
