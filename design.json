@@ -72,8 +72,8 @@
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=workload5 +case=top_workload5,top_narrow5",
-      "+test=workload4",
+      "+test=workload5 +case=top_workload5,top_narrow5,top_narrowest5",
+      "+test=workload4 +case=top_workload4,top_narrowest4",
       "+test=tiles +case=top_tiles,top_cut_lag +seed=3",
       "+test=config +case=top_config,top_config_default +seed=4",
       "+test=lines +seed=5",

@@ -306,7 +306,9 @@ below the first row.
        beats, S = 5 runs at full rate).
      - minor
      - Workload cases at S = 34 and 4x4 S = 5 join the top bench.
-     - To be added to the top bench's workload runs.
+     - Top runs ``workload5`` (case ``top_narrowest5``) and ``workload4``
+       (case ``top_narrowest4``), at 1600 Mpixel/s with 0 stall beats.
+       Copies at S = 33 and 4x4 S = 4 fail the bench.
    * - L4
      - The routability record and this table were not yet committed when
        the specification cited them.
