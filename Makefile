@@ -27,7 +27,7 @@ RTL_mandolin_top := $(COMMON_RTL) $(wildcard rtl/lane/*.sv rtl/engine/*.sv rtl/t
 
 # The top floorplan needs the routed partitions' abstracts and timing views
 PARTITIONS := mandolin_lane mandolin_engine
-PARTITION_VIEWS_mandolin_top := $(foreach partition,$(PARTITIONS),build/$(partition)/handoff/views.done)
+PARTITION_VIEWS_mandolin_top := $(foreach partition,$(PARTITIONS),$(addprefix build/$(partition)/handoff/$(partition),.lef _ss.lib _tt.lib _ff.lib))
 
 # KIT
 # The kit's Liberty files are gzipped, and ABC reads only plain ones.
@@ -80,7 +80,7 @@ build/%/2_floorplan.odb: build/%/2_floorplan.sha
 # GLOBAL PLACEMENT
 # The floorplan check only has to pass before placement, so it is an order-only prerequisite and not hashed
 build/%/3_place_global.sha: build/%/2_floorplan.odb flow/place_global.tcl flow/timing_setup.tcl flow/libraries.tcl \
-  constraints/%.func.sdc flow/levels/%.tcl FORCE | build/%/2_floorplan.check
+  constraints/%.func.sdc flow/levels/%.tcl $$(PARTITION_VIEWS_$$*) FORCE | build/%/2_floorplan.check
 	$(call stamp,END)
 
 build/%/3_place_global.odb: build/%/3_place_global.sha
@@ -89,7 +89,7 @@ build/%/3_place_global.odb: build/%/3_place_global.sha
 
 # DETAILED PLACEMENT AND REPAIR
 build/%/3_place_detail.sha: build/%/3_place_global.odb flow/place_detail.tcl flow/timing_setup.tcl flow/libraries.tcl \
-  constraints/%.func.sdc flow/levels/%.tcl FORCE
+  constraints/%.func.sdc flow/levels/%.tcl $$(PARTITION_VIEWS_$$*) FORCE
 	$(call stamp,END)
 
 build/%/3_place_detail.odb: build/%/3_place_detail.sha
@@ -99,7 +99,7 @@ build/%/3_place_detail.odb: build/%/3_place_detail.sha
 
 # CLOCK TREE
 build/%/4_cts.sha: build/%/3_place_detail.odb flow/cts.tcl flow/corners.tcl flow/timing_setup.tcl \
-  constraints/%.func.sdc flow/levels/%.tcl FORCE
+  constraints/%.func.sdc flow/levels/%.tcl $$(PARTITION_VIEWS_$$*) FORCE
 	$(call stamp,END)
 
 build/%/4_cts.odb: build/%/4_cts.sha
@@ -109,7 +109,7 @@ build/%/4_cts.odb: build/%/4_cts.sha
 
 # GLOBAL ROUTE AND REPAIR
 build/%/5_global.sha: build/%/4_cts.odb flow/route_global.tcl flow/corners.tcl flow/timing_setup.tcl \
-  constraints/%.func.sdc flow/levels/%.tcl FORCE
+  constraints/%.func.sdc flow/levels/%.tcl $$(PARTITION_VIEWS_$$*) FORCE
 	$(call stamp,END)
 
 build/%/5_global.odb: build/%/5_global.sha
@@ -127,7 +127,7 @@ build/%/5_route.odb: build/%/5_route.sha
 
 # REPAIR ON EXTRACTED PARASITICS
 build/%/5_eco.sha: build/%/5_route.odb flow/route_eco.tcl flow/corners.tcl flow/timing_setup.tcl \
-  constraints/%.func.sdc flow/levels/%.tcl FORCE
+  constraints/%.func.sdc flow/levels/%.tcl $$(PARTITION_VIEWS_$$*) FORCE
 	$(call stamp,END)
 
 build/%/5_eco.odb: build/%/5_eco.sha
@@ -137,7 +137,7 @@ build/%/5_eco.odb: build/%/5_eco.sha
 
 # FILL, DATABASE AND EXTRACTED TIMING
 build/%/6_final.sha: build/%/5_eco.odb flow/final.tcl flow/corners.tcl flow/timing_setup.tcl \
-  constraints/%.func.sdc flow/levels/%.tcl FORCE
+  constraints/%.func.sdc flow/levels/%.tcl $$(PARTITION_VIEWS_$$*) FORCE
 	$(call stamp,END)
 
 build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef: build/%/6_final.sha
@@ -211,6 +211,10 @@ signoff: handoff power-sources
 	done; \
 	$(MAKE) --no-print-directory -k own-checks flat-timing SCAN_STAGE=final || status=1; \
 	exit $$status
+
+# A partition's views all come from its hand-off recipe
+$(filter build/mandolin_lane/%,$(PARTITION_VIEWS_mandolin_top) $(PARTITION_GDS_mandolin_top)): build/mandolin_lane/handoff/views.done ;
+$(filter build/mandolin_engine/%,$(PARTITION_VIEWS_mandolin_top) $(PARTITION_GDS_mandolin_top)): build/mandolin_engine/handoff/views.done ;
 
 # OWN CHECKS
 build/%/2_floorplan.check: build/%/2_floorplan.odb flow/check_floorplan.tcl

@@ -28,6 +28,11 @@ set_timing_derate -cell_delay -late 1.10 $typical_only
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# FANOUT
+# Repair split the top's scan enable, which reaches every register over the whole outline, into a chain of
+# 40 slew buffers that took 4.2 ns. A fanout limit makes it build a tree instead.
+set_max_fanout 40 [current_design]
+
 # PIXEL STREAM
 # The receiver forwards pix_clk with the data, so the budget counts from the clock pin
 set pixel_inputs [get_ports {s_axis_tdata* s_axis_tuser* s_axis_tlast s_axis_tvalid}]

@@ -1,12 +1,13 @@
-# The flow reads the functional constraints with the scan controls left free, so that shift paths get hold repair too
+# The flow reads the functional constraints with scan_en left free, so that shift paths get hold repair too.
+# test_mode stays at 0, since it is static in every mode, and freed it gave removal checks of -16 ns on the
+# pix_clk reset synchronizers, whose multicycle counted in pix_clk periods.
 read_sdc constraints/$level.func.sdc
 unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
 
-# Scan controls only switch in shift mode, which leaves them 4 ns after their port delay.
+# Scan enable only switches in shift mode, which leaves it 4 ns after its port delay.
 # Five functional cycles less the functional port delay give about the same.
-set_multicycle_path -setup 5 -from [get_ports {scan_en test_mode}]
-set_multicycle_path -hold 4 -from [get_ports {scan_en test_mode}]
+set_multicycle_path -setup 5 -from [get_ports scan_en]
+set_multicycle_path -hold 4 -from [get_ports scan_en]
 
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer

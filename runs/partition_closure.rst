@@ -1,0 +1,135 @@
+=========================
+Lane and engine closure
+=========================
+
+Lane 6 and engine 4 left four classes of miss (``runs/partition_routing.rst``):
+one slew at the lane, and at the engine six M4 spacing markers, 5.8 ps of
+hold, clock pin slew on 22 pins and port skew on 3 registers. Lane 7 and
+engine 5 are the runs that followed, both built by make from a clean stage
+list (``make lane-views``, ``make engine-views``). Lane 7 also carries the
+lane's new sliced input (design review L1), so its netlist differs from lane
+6. Both used 8 threads for the engine and 4 for the lane.
+
+Causes and fixes
+================
+
+Spacing where the banks abut
+    The engine stacked its banks at exactly 42 um, so each upper bank's
+    lowest pin lay 0.05 um above the lower bank's obstruction. The banks now
+    stand two rows (0.54 um) apart. Engine 5 has no router marker.
+
+Clock pin slew and port skew
+    A bank's clock pin hung straight on the nearest ungated leaf net, which
+    then drove a 36.7 fF pin at the end of a long wire. Each macro clock pin
+    now gets a buffer of its own, a copy of that leaf buffer, driven by the
+    leaf net and placed at the pin. A first try put the copy beside the leaf
+    buffer on its parent net, and clocked the banks 150 ps after the
+    registers (484 ps against a register mean of about 300 at SS, at the
+    tree stage). Below the leaf, the banks sit about 50 ps after their
+    leaf's registers. Engine 5 passes port skew (40.7 ps against 44.4) and
+    has one clock pin over the slew limit (61.3 ps against 60, a flop on the
+    ungated tree).
+
+Slew and hold after detailed routing
+    Repair ran only on global-route parasitics, and extraction read one
+    select net at 362 ps and moved hold by up to 20 ps. A new stage
+    (``flow/route_eco.tcl``, ``5_eco.odb``) extracts the routed database,
+    repairs slew, setup and hold (8 ps margin) on those parasitics, updates
+    the guides and routes the design again in full. Opening only the changed
+    nets on the old wires was tried first, on lane 6: the router's first
+    pass then reported over 500,000 markers, and we stopped it.
+
+The new stage rerouted the engine after 854 changed cells in about 20
+minutes at 8 threads, and the lane after 27 in about 12 at 4.
+
+::
+
+  engine 5, 5_eco.log
+  routed, corner ss: setup 10.6 ps, hold -21.4 ps
+  routed, corner ff: setup 179.4 ps, hold -17.4 ps
+  eco: 854 cells added, moved or resized
+  corner ss: setup 15.2 ps, hold 13.0 ps
+  corner ff: setup 181.0 ps, hold -3.6 ps
+
+A net named like an instance read back from SPEF as that instance's pins
+(``STA-1652 ... pin clock_macro_23115_clk:6 not found``), since the macro
+buffers and their nets shared names. The ECO stage renames such nets before
+extraction.
+
+Results
+=======
+
+Figures from the flow's logs and from ``signoff run`` at commit ff32784 plus
+the changes recorded here (engine) and at the RTL of 2a9a453 (lane).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane 6
+     - lane 7
+     - engine 4
+     - engine 5
+   * - placed WNS (ps)
+     - +2.4
+     - +78.3
+     - +33.6
+     - +9.7
+   * - hold buffers at the tree
+     - 2,949
+     - 2,280
+     - not read
+     - 4,865
+   * - routed setup / hold before the repair stage (ps)
+     - +6.0 / +4.3
+     - +39.6 / +0.3
+     - no stage
+     - +10.6 / -21.4
+   * - sign-off setup / hold (ps)
+     - +5.4 / +4.3
+     - see below
+     - +30.2 / -5.8
+     - +13.6 / -3.6
+   * - router markers
+     - 0
+     - 0
+     - 6
+     - 0
+   * - clock pin slew at TT (ps)
+     - 57.8
+     - see below
+     - 75.0 on 22 pins
+     - 61.3 on 1 pin
+   * - port skew (ps)
+     - pass
+     - see below
+     - 48.2
+     - 40.7
+   * - IR drop
+     - 0.74%
+     - see below
+     - 0.65%
+     - 0.57%
+   * - verdict
+     - OPEN (one slew)
+     - see below
+     - FAIL
+     - FAIL (clock slew, hold, and two stale pending rows)
+
+Engine 5's FAIL came from its pending rows: the rows for the spacing
+markers and the port skew no longer had anything under them and were
+removed, and the hold and clock slew rows now give the new figures. Its
+clock skew is 87.7 ps at SS, over the project's own budget of 60 ps. Most
+of it is in the tree builder's balance of the ungated registers against the
+clock gates' branches, which a delay chain of eight buffers at the top of
+the ungated tree sets, and we have not changed that.
+
+Not done
+========
+
+- The engine's last hold path and clock pin were not repaired. A second round
+  of the repair stage would take another full route.
+- The runs reused the global-route databases of the day's earlier build when
+  ``flow/route_global.tcl`` gained the top's reserve setting (make's ``-o``
+  on both ``5_global.odb``). The setting leaves the partitions' 25% as it
+  was, so a clean rebuild routes them the same way.
