@@ -238,11 +238,11 @@ clock-tree-faults:
 # IR DROP SPLIT
 # Each level reads its own full sign-off run. The top also reads its partitions' runs and footprints.
 IR_TOTAL_LIMIT := 3.0
-IR_RUN_mandolin_lane ?= build/signoff_full/mandolin_lane
-IR_RUN_mandolin_engine ?= build/signoff_full/mandolin_engine
-IR_RUN_mandolin_top ?= build/signoff_full/mandolin_top
-IR_LEF_mandolin_lane ?= build/mandolin_lane/mandolin_lane.lef
-IR_LEF_mandolin_engine ?= build/mandolin_engine/mandolin_engine.lef
+IR_RUN_mandolin_lane ?= build/signoff/mandolin_lane
+IR_RUN_mandolin_engine ?= build/signoff/mandolin_engine
+IR_RUN_mandolin_top ?= build/signoff/mandolin_top
+IR_LEF_mandolin_lane ?= build/mandolin_lane/handoff/mandolin_lane.lef
+IR_LEF_mandolin_engine ?= build/mandolin_engine/handoff/mandolin_engine.lef
 
 ir_split = python3 scripts/ir_split.py --level mandolin_$(1) --run $(IR_RUN_mandolin_$(1)) --total $(IR_TOTAL_LIMIT) \
   $(foreach partition,$(CHECK_PARTITIONS_$(1)),--partition $(partition)=$(IR_RUN_$(partition)) --lef $(partition)=$(IR_LEF_$(partition))) \

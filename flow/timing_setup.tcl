@@ -5,9 +5,10 @@ read_sdc constraints/$level.func.sdc
 unset_case_analysis [get_ports scan_en]
 
 # Scan enable only switches in shift mode, which leaves it 4 ns after its port delay.
-# Five functional cycles less the functional port delay give about the same.
-set_multicycle_path -setup 5 -from [get_ports scan_en]
-set_multicycle_path -hold 4 -from [get_ports scan_en]
+# Five functional cycles less the functional port delay give about the same. The cycles count in core_clk
+# periods (-start), because counted in pix_clk periods they asked for 15 ns of hold on the pix_clk registers.
+set_multicycle_path -setup -start 5 -from [get_ports scan_en]
+set_multicycle_path -hold -start 4 -from [get_ports scan_en]
 
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
