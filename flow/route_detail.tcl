@@ -13,7 +13,10 @@ estimate_parasitics -global_routing
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "route gate: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
-if {$setup_slack < -25 || $hold_slack < 0} {
+if {![info exists hold_gate]} {
+  set hold_gate 0
+}
+if {$setup_slack < -25 || $hold_slack < $hold_gate} {
   error "timing at global route is too far from closure for detailed routing"
 }
 

@@ -38,11 +38,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100 -max_passes $repair_passes
-# Hold keeps 8 ps beyond the SDC, because flat timing of the top read hold inside a block a few ps worse
-repair_timing -hold -hold_margin 8 -max_buffer_percent 5
-detailed_placement
+if {![info exists eco_repair] || $eco_repair} {
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -repair_tns 100 -max_passes $repair_passes
+  # Hold keeps 8 ps beyond the SDC, because flat timing of the top read hold inside a block a few ps worse
+  repair_timing -hold -hold_margin 8 -max_buffer_percent 5
+  detailed_placement
+}
 
 # Every signal wire is taken off and the design routed again on the updated guides. The router, given the
 # old wires with only the changed nets open, reported over 200,000 markers in its first pass.

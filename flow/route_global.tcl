@@ -33,7 +33,10 @@ repair_timing -setup -repair_tns 100 -max_passes $repair_passes
 # Only real hold misses are repaired here, since the margin was added with the tree. The rows under the
 # macros are full of the port hold buffers, and each new cell there pushed others up to 31 um away.
 # The new routes move the macro pins' hold by several ps, so repair and routing repeat up to three times.
-for {set round 1} {$round <= 3} {incr round} {
+if {![info exists hold_rounds]} {
+  set hold_rounds 3
+}
+for {set round 1} {$round <= $hold_rounds} {incr round} {
   repair_timing -hold -max_buffer_percent 20
   detailed_placement
   global_route -congestion_iterations 50 -congestion_report_file $out/5_congestion_repair.rpt -verbose

@@ -152,6 +152,36 @@ judges.
      - not routed
      - 59,296
      - top floorplan
+   * - top 4a to 4c
+     - top 3's placement, global route only
+     - stopped at global route
+     - not read
+     - not read
+     - not read
+     - 63,710 / 15,035 / 37,738 (reserve 25%, none, 20% on M2)
+     - not routed
+     - 59,296
+     - top routability
+   * - lane 7
+     - lane, sliced input, routed
+     - sign-off, OPEN
+     - +41.6
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 3,158
+     - lane and engine closure
+   * - engine 5
+     - engine, banks 0.54 um apart, routed
+     - sign-off, OPEN
+     - +13.6
+     - 0
+     - -3.6
+     - 0
+     - 0
+     - 12,743
+     - lane and engine closure
 
 Engine 1 ran on the RTL before the interpolators got their own weight registers. Its worst path
 then was ``g_lerp[5].u_lerp.final_sum_q[8]`` to ``u_gearbox.buffer[263]``

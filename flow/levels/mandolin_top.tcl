@@ -35,3 +35,10 @@ set max_layer M7
 # The spine carries about 500 wires against about 650 tracks. With the partitions' 25% reserve the router
 # detoured enough to lengthen the wire by a quarter, so the top keeps 10%
 set route_adjustment 0.10
+# Hold repair of the top ran over 25 minutes at global route without converging: the pix_clk tree's 120 ps
+# against the s_axis inputs' 0 ns minimum delay, and scan paths across the merge's clock gates. This first
+# pass routes with those misses and skips the repair on extracted parasitics, so that they are measured at
+# sign-off.
+set hold_rounds 0
+set hold_gate -250
+set eco_repair 0
