@@ -47,6 +47,11 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
     break
   }
 }
+# Without hold rounds, the design is still routed again after the setup and slew repair
+if {$hold_rounds == 0} {
+  detailed_placement
+  global_route -congestion_iterations 50 -congestion_report_file $out/5_congestion_repair.rpt -verbose
+}
 
 # REPORTS
 estimate_parasitics -global_routing
