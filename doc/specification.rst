@@ -643,7 +643,7 @@ is 93,750 um2.
        corner: dispatch bus, broadcast, band returns
    * - lower-left quarter
      - the output merge and ``m_axis_`` registers in a 35 um column at the
-       left edge, the engine (213.0 x 111.8 um, bus pins on its top edge) to
+       left edge, the engine (213.8 x 111.8 um, bus pins on its top edge) to
        their right
    * - lower-right quarter
      - ingress and FIFO under the notch pins, then the decoder and the
@@ -671,6 +671,39 @@ Pins
   stream lies below it, and ``core_rst_n``, the scan controls and the scan
   chains above it.
 - No signal pin lies on any other edge.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2a9a453, the last change to ``rtl/`` (the
+dispatcher's five-beat transfer, design review L1). Later changes to the RTL
+come only as the two ECOs. The outline is final and never grows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - shape
+     - L: the bounding box less its upper-right quarter (the notch)
+   * - bounding box
+     - 500 x 250 um, from (0, 0) to (500, 250)
+   * - notch
+     - 250 x 125 um, from (250, 125) to (500, 250)
+   * - area
+     - 93,750 um2
+   * - lane
+     - 52.704 x 123.66 um (46% at the start), four side by side
+   * - engine
+     - 213.84 x 111.78 um (52% at the start)
+   * - spine
+     - 11.88 um between the engine and the lanes
+
+The height follows from the derivation above (236 um needed, 250 um taken),
+the width is twice the height, and the spine is the widest channel that the
+specification's 12 um allows. The top's own cells and the eight line buffers
+fill the lower-right quarter and the merge column at 49% after the clock
+tree.
 
 Partitions route signals and supplies up to M6. The top routes up to M7,
 which runs vertically and is the only layer over a partition, so the top's

@@ -16,7 +16,10 @@ puts [format "route gate: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 if {![info exists hold_gate]} {
   set hold_gate 0
 }
-if {$setup_slack < -25 || $hold_slack < $hold_gate} {
+if {![info exists setup_gate]} {
+  set setup_gate -25
+}
+if {$setup_slack < $setup_gate || $hold_slack < $hold_gate} {
   error "timing at global route is too far from closure for detailed routing"
 }
 

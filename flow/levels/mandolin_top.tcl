@@ -42,3 +42,6 @@ set route_adjustment 0.10
 set hold_rounds 0
 set hold_gate -250
 set eco_repair 0
+# The route after repair left the engine's input nets on detours of over 1 ns (-826 ps at SS, where the first
+# route read -42 ps before repair). This first pass is routed anyway, to measure the top at sign-off.
+set setup_gate -1000

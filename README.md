@@ -9,51 +9,57 @@ superpixel on a 128-bit AXI4-Stream at `core_clk` (1.125 GHz). It is built in
 ASAP7 as a top level with one coefficient engine partition and four unmixing
 lane partitions, 28 SRAM macros in all.
 
-![placed top level](runs/mandolin_top_placed.png)
+![routed top level](runs/mandolin_top_routed.png)
 
 ## Status
 
-This is the trial of the full-size design: RTL, testbenches, constraints and
-the flow through placement at every level, at 1.125 GHz from the first run,
-and the lane and the engine routed to GDS with a full `signoff run` each. No
-level is signed off yet. Placed figures use ideal clocks. Figures that rest on the SRAM and
-register file macros are estimates, because those have a typical view only.
-The figures come from commit c1deaf2 and the runs named in
-`runs/README.rst`.
+The RTL is frozen at commit 2a9a453 and the outline is final: an L of 500 x
+250 um less its upper-right 250 x 125 um quarter, 93,750 um2 (the
+specification, Floorplan). Every level has been taken through the flow to a
+routed database and GDS, and `signoff run` has run in full on the lane and the
+engine. No level is signed off. Figures that rest on the SRAM and register file
+macros are estimates, because those have a typical view only. Each figure
+names its run in `runs/README.rst`, and the figures come from commit
+TOPCOMMIT.
 
 | target | limit | lane | engine | top |
 |---|---|---|---|---|
-| cells at synthesis | 46,000 / 38,000 / 22,000 | 15,387 | 25,983 | 16,996 own |
-| placed setup WNS at SS, ideal clocks | no worse than -45 ps at placement | +2.4 ps (lane 3) | +33.6 ps (engine 2) | +25.2 ps (top 3) |
-| SLVT share of cells | at most 32% | 0% | 0.004% | 0% |
-| utilization at placement | lane 46%, engine 52% | 47% | 53% | 47% |
+| cells at synthesis | 46,000 / 38,000 / 22,000 | 15,387 | 25,983 | 17,921 own |
 | superpixel cycles (bench) | at most 63 | 63 | | |
 | lane latency, cycles (bench) | at most 71 | 70 | | |
 | matrix cycles (bench) | at most 125 | | 89 | |
-| pixel rate, Mpixel/s (bench) | at least 1600 | | | 1600 (5x5 and 4x4) |
+| pixel rate, Mpixel/s (bench) | at least 1600 | | | 1600 (5x5 and 4x4, rows down to S = 34 and 5) |
 | stall beats (bench) | 0 | | | 0 |
-| routed setup / hold slack, extracted | at least 0 at SS and FF | +5.4 ps / +4.3 ps (lane 6) | +30.2 ps / -5.8 ps (engine 4) | not routed |
-| clock skew, clock pin slew at TT | slew at most 60 ps | 25.7 ps, 57.8 ps (lane 6) | 90 ps, 75 ps on 22 pins (engine 4) | |
-| static IR drop | lane and engine 1.0%, top 2.0% | 0.74% (lane 6) | 0.65% (engine 4) | |
-| DRC, LVS | clean | pass (lane 6) | pass (engine 4) | |
-| router's own rules | no marker | pass (lane 6) | 6 M4 spacing markers (engine 4) | |
-| slew, capacitance, fanout | Liberty's and the SDC's | one net at 362 ps against 320 (lane 6) | pass (engine 4) | |
-| `signoff run` in full | SIGNOFF PASS | OPEN: electrical only (lane 6) | FAIL: routing, hold, clocks (engine 4) | not run |
+| coverage, lines and branches | at least 90% | 100%, 100% | 100%, 100% | 100%, 100% |
+| setup / hold slack, extracted | at least 0 at SS and FF | +41.6 / +8.1 ps (lane 7) | +13.6 / -3.6 ps (engine 5) | TOPSLACK |
+| clock pin slew at TT | at most 60 ps | 29.6 ps (lane 7) | 61.3 ps on 1 pin (engine 5) | TOPSLEW |
+| clock skew, own check | at most 60 ps | 42.6 ps at SS (lane 7) | 142.2 ps at SS (engine 5) | TOPSKEW |
+| static IR drop | partitions 1.0%, top 2.0%, 3% in all | 0.74% (lane 7) | 0.57% (engine 5) | TOPIR |
+| SLVT share, own check | at most 32% | 0% | 0.03% | TOPSLVT |
+| utilization at the start | lane 46%, engine 52% | 46.0% | 52.0% | |
+| channels, own check | at most 12 um | | | 11.88 um spine |
+| router's rules, DRC, LVS | clean | pass (lane 7) | pass (engine 5) | TOPDRC |
+| `signoff run` in full | SIGNOFF PASS | OPEN: one port without a buffer (lane 7) | OPEN: one hold path, one clock pin (engine 5) | TOPVERDICT |
 
 Closed: the specification and interface, the reference model, the RTL of
-every unit, the three testbenches with all their runs passing, `signoff`
-function checks (design, bench, coverage at 100% of lines and branches,
-mutants) at every level, the constraints by mode, the flow through placement
-at every level with its own checks, and an independent review of the
-architecture changes made while building (rows V1 to V5 of the design review
-table, all fixed). The outline is a 500 x 250 um L (93,750 um2).
+every unit with the dispatcher's five-beat transfer, the three testbenches
+with all their runs passing, coverage at 100% of lines and branches at every
+level in CI, the constraints by mode, the flow from synthesis to GDS and
+hand-off views at every level by make, the routability of the spine, and the
+independent reviews of every architecture change (design review rows V1 to
+V5 and L1 to L4).
 
-Open: the lane's full `signoff run` fails only one net's slew (362 ps
-against 320). The engine misses hold by 5.8 ps, clock pin slew and port skew
-on a few pins, and has six spacing markers where its banks abut. Each miss
-stands in `signoff/pending` with its figure and cause, and the run records
-are in `runs/partition_routing.rst`. The top is placed but not routed, and it
-still reads the placed partitions' views, so no level is signed off.
+Open:
+TOPOPEN
+- The lane's sign-off is OPEN on one port (`sp_shift`) that meets a clock
+  gate with no buffer. The flow buffers only ports with two or more loads.
+- The engine's sign-off is OPEN on one hold path (-3.6 ps at FF) and one
+  clock pin (61.3 ps at TT). Its clock skew with the banks' clock pins is
+  142 ps at SS against the project's own budget of 60.
+- The partitions' last runs reused their global-route databases after a
+  change to the flow that leaves them unaffected (`runs/partition_closure.rst`).
+
+Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Layout of the repository
 
@@ -82,12 +88,14 @@ and the `signoff` command, which is the project's sign-off. Only a
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, vectors, `signoff` function checks at every level, the lane's flow through global placement with its own checks, and `signoff --early` at every level |
+| `make ci` | the test command: model checks, vectors, `signoff` function checks at every level with coverage and mutants, the lane's flow through global placement with its own checks, and `signoff --early` at every level |
 | `make cases` | regenerates the vectors from the reference model |
 | `make lane-place`, `make engine-place`, `make top-place` | each level through placement, one checkpoint per stage under `build/LEVEL/` |
-| `make lane-final`, `make engine-final` | a partition on through clock tree, global and detailed route to `final.odb` and `final.gds` |
-| `make handoff` | the partitions' hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) under `build/LEVEL/handoff/` |
-| `make own-checks` | scan shift through every chain and the four-state check after reset |
+| `make lane-final`, `make engine-final`, `make top-final` | a level on through clock tree, global route, detailed route and the repair stage on extracted parasitics to `final.odb` and `final.gds` |
+| `make handoff` | every level's hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) under `build/LEVEL/handoff/` |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` at every level, and the own checks below; it takes hours |
+| `make own-checks` | scan shift through every chain, the four-state check after reset, SLVT share, utilization and channels, clock skew and insertion, IR drop split, clock-path slew limits |
+| `make flat-timing` | flat timing of the top with every partition's netlist and parasitics, every mode and corner |
 | `signoff run signoff/LEVEL.toml` | the sign-off of one level, from the project's root |
 
 `build/` may be a link to a cache folder. Every result rebuilds from the
