@@ -182,6 +182,16 @@ judges.
      - 0
      - 12,743
      - lane and engine closure
+   * - top 5
+     - top, L of 500 x 250 um, on lane 7 and engine 5
+     - detailed route, not finished
+     - -826.0 at global route
+     - -5,379
+     - -152.6 at global route
+     - 0
+     - 11,856 after the first pass
+     - 60,257
+     - top routing
 
 Engine 1 ran on the RTL before the interpolators got their own weight registers. Its worst path
 then was ``g_lerp[5].u_lerp.final_sum_q[8]`` to ``u_gearbox.buffer[263]``

@@ -509,3 +509,17 @@ Weak points
   ``CHANNEL_EDGES`` names it.
 - The clock-path slew check reads the constraint files as text. A limit that a
   flow script sets, or a file outside the repository, is not seen.
+
+Bump feed points
+================
+
+Sign-off feeds the top's supplies at the points that
+``signoff/mandolin_top.sources.toml`` lists: one bump per rail every 50 um
+over the outline, the rails staggered by 25 um, each bump on the nearest M9
+strap of its rail with three points 6 um apart (35 VDD and 30 VSS bumps).
+``scripts/power_sources.tcl`` generates the file from the top's floorplan
+database, and ``make power-sources`` regenerates it and compares it with the
+committed copy, so a change of the grid or the outline shows up as a
+difference. It passed on the floorplan of top 5. A copy of the file with one
+x coordinate moved by 1 um made the comparison fail (``differ: byte 125,
+line 5``, exit 1).

@@ -72,3 +72,24 @@ The worst paths all end at ``u_engine`` inputs (``ld_data``, ``cfg_row_length``)
 They also start from registers clocked about 140 ps after the engine's own,
 which the tree's balance sets. We routed anyway (``setup_gate -1000``) to
 measure the top.
+
+Not done
+========
+
+Detailed routing of top 5 started at 03:02 with 8 threads, ended its first
+pass with 11,856 markers, and was still in its optimization passes (7,388
+markers) when this record was written, so the top has no routed database,
+GDS or hand-off views yet. Its sign-off, flat timing, the top's own checks
+(SLVT share, clock tree, IR split) and the scan shift through the top's
+chains have not run on a routed top.
+
+The next pass needs, in this order:
+
+- A clock tree that balances the top's registers against the partitions'
+  own trees without a delay chain at the register tree's root, and a short
+  ``pix_clk`` tree, so that hold at the ``s_axis_`` inputs and the merge's
+  scan paths can be repaired.
+- Repair with the incremental router after global route, so that nets that
+  repair did not touch keep their first routes.
+- Buffers on ports with a single load that is not a register (the lane's
+  ``sp_shift``), which changes the tree stage of every level.

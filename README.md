@@ -9,18 +9,19 @@ superpixel on a 128-bit AXI4-Stream at `core_clk` (1.125 GHz). It is built in
 ASAP7 as a top level with one coefficient engine partition and four unmixing
 lane partitions, 28 SRAM macros in all.
 
-![routed top level](runs/mandolin_top_routed.png)
+![placed top level](runs/mandolin_top_placed.png)
 
 ## Status
 
 The RTL is frozen at commit 2a9a453 and the outline is final: an L of 500 x
 250 um less its upper-right 250 x 125 um quarter, 93,750 um2 (the
-specification, Floorplan). Every level has been taken through the flow to a
-routed database and GDS, and `signoff run` has run in full on the lane and the
-engine. No level is signed off. Figures that rest on the SRAM and register file
+specification, Floorplan). The lane and the engine have been taken through the
+flow to a routed database, GDS and hand-off views, and `signoff run` has run
+in full on both. The top's first pass on those views is in detailed routing
+(top 5). No level is signed off. Figures that rest on the SRAM and register file
 macros are estimates, because those have a typical view only. Each figure
 names its run in `runs/README.rst`, and the figures come from commit
-TOPCOMMIT.
+abe5892, from lane 7 and engine 5.
 
 | target | limit | lane | engine | top |
 |---|---|---|---|---|
@@ -31,15 +32,16 @@ TOPCOMMIT.
 | pixel rate, Mpixel/s (bench) | at least 1600 | | | 1600 (5x5 and 4x4, rows down to S = 34 and 5) |
 | stall beats (bench) | 0 | | | 0 |
 | coverage, lines and branches | at least 90% | 100%, 100% | 100%, 100% | 100%, 100% |
-| setup / hold slack, extracted | at least 0 at SS and FF | +41.6 / +8.1 ps (lane 7) | +13.6 / -3.6 ps (engine 5) | TOPSLACK |
-| clock pin slew at TT | at most 60 ps | 29.6 ps (lane 7) | 61.3 ps on 1 pin (engine 5) | TOPSLEW |
-| clock skew, own check | at most 60 ps | 42.6 ps at SS (lane 7) | 142.2 ps at SS (engine 5) | TOPSKEW |
-| static IR drop | partitions 1.0%, top 2.0%, 3% in all | 0.74% (lane 7) | 0.57% (engine 5) | TOPIR |
-| SLVT share, own check | at most 32% | 0% | 0.03% | TOPSLVT |
+| mutants caught, all and control | | 97%, 100% | 100%, 95% | 97%, 85% |
+| setup / hold slack, extracted | at least 0 at SS and FF | +41.6 / +8.1 ps (lane 7) | +13.6 / -3.6 ps (engine 5) | not measured yet |
+| clock pin slew at TT | at most 60 ps | 29.6 ps (lane 7) | 61.3 ps on 1 pin (engine 5) | not measured yet |
+| clock skew, own check | at most 60 ps | 42.6 ps at SS (lane 7) | 142.2 ps at SS (engine 5) | not measured yet |
+| static IR drop | partitions 1.0%, top 2.0%, 3% in all | 0.74% (lane 7) | 0.57% (engine 5) | not measured yet |
+| SLVT share, own check | at most 32% | 0% | 0.03% | not measured yet |
 | utilization at the start | lane 46%, engine 52% | 46.0% | 52.0% | |
 | channels, own check | at most 12 um | | | 11.88 um spine |
-| router's rules, DRC, LVS | clean | pass (lane 7) | pass (engine 5) | TOPDRC |
-| `signoff run` in full | SIGNOFF PASS | OPEN: one port without a buffer (lane 7) | OPEN: one hold path, one clock pin (engine 5) | TOPVERDICT |
+| router's rules, DRC, LVS | clean | pass (lane 7) | pass (engine 5) | not measured yet |
+| `signoff run` in full | SIGNOFF PASS | OPEN: one port without a buffer (lane 7) | OPEN: one hold path, one clock pin (engine 5) | not run yet |
 
 Closed: the specification and interface, the reference model, the RTL of
 every unit with the dispatcher's five-beat transfer, the three testbenches
@@ -50,7 +52,12 @@ independent reviews of every architecture change (design review rows V1 to
 V5 and L1 to L4).
 
 Open:
-TOPOPEN
+- The top is not yet routed in detail, so its sign-off, flat timing and the
+  own checks that need its final database have not run. Its global route
+  has no overflow after the dispatch change (design review L1), but setup
+  read -826 ps at SS after the route that follows repair, on detours of the
+  engine's input nets, and its clock tree spreads the top's registers from
+  330 to 700 ps. Hold was not repaired after the tree (`runs/top_routing.rst`).
 - The lane's sign-off is OPEN on one port (`sp_shift`) that meets a clock
   gate with no buffer. The flow buffers only ports with two or more loads.
 - The engine's sign-off is OPEN on one hold path (-3.6 ps at FF) and one
