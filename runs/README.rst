@@ -184,12 +184,12 @@ judges.
      - lane and engine closure
    * - top 5
      - top, L of 500 x 250 um, on lane 7 and engine 5
-     - detailed route, not finished
+     - detailed route, stopped after 4 passes
      - -826.0 at global route
      - -5,379
      - -152.6 at global route
      - 0
-     - 11,856 after the first pass
+     - 89 router markers after the 4th pass
      - 60,257
      - top routing
 

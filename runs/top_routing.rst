@@ -76,12 +76,13 @@ measure the top.
 Not done
 ========
 
-Detailed routing of top 5 started at 03:02 with 8 threads, ended its first
-pass with 11,856 markers, and was still in its optimization passes (7,388
-markers) when this record was written, so the top has no routed database,
-GDS or hand-off views yet. Its sign-off, flat timing, the top's own checks
-(SLVT share, clock tree, IR split) and the scan shift through the top's
-chains have not run on a routed top.
+Detailed routing of top 5 started at 03:02 with 8 threads. Its first pass
+left 11,856 markers, and the optimization passes took them to 1,779, 1,465,
+227 and 89 by 04:21, when the session ended and stopped the run. The top
+therefore has no routed database, GDS or hand-off views yet, and its
+sign-off, flat timing, the top's own checks (SLVT share, clock tree, IR
+split) and the scan shift through the top's chains have not run on a routed
+top. The next session restarts from ``5_global.odb``.
 
 The next pass needs, in this order:
 

@@ -17,8 +17,9 @@ The RTL is frozen at commit 2a9a453 and the outline is final: an L of 500 x
 250 um less its upper-right 250 x 125 um quarter, 93,750 um2 (the
 specification, Floorplan). The lane and the engine have been taken through the
 flow to a routed database, GDS and hand-off views, and `signoff run` has run
-in full on both. The top's first pass on those views is in detailed routing
-(top 5). No level is signed off. Figures that rest on the SRAM and register file
+in full on both. The top's first pass on those views (top 5) routed
+globally with no overflow, and its detailed route was at 89 markers after
+four passes when the session ended. No level is signed off. Figures that rest on the SRAM and register file
 macros are estimates, because those have a typical view only. Each figure
 names its run in `runs/README.rst`, and the figures come from commit
 abe5892, from lane 7 and engine 5.
@@ -52,8 +53,9 @@ independent reviews of every architecture change (design review rows V1 to
 V5 and L1 to L4).
 
 Open:
-- The top is not yet routed in detail, so its sign-off, flat timing and the
-  own checks that need its final database have not run. Its global route
+- The top has no finished detailed route, GDS or views yet, so its
+  sign-off, flat timing and the own checks that need its final database have
+  not run. Its global route
   has no overflow after the dispatch change (design review L1), but setup
   read -826 ps at SS after the route that follows repair, on detours of the
   engine's input nets, and its clock tree spreads the top's registers from
