@@ -81,7 +81,7 @@ build/%/2_floorplan.odb: build/%/2_floorplan.sha
 # The floorplan check only has to pass before placement, so it is an order-only prerequisite and not hashed
 build/%/3_place_global.sha: build/%/2_floorplan.odb flow/place_global.tcl flow/timing_setup.tcl flow/libraries.tcl \
   constraints/%.func.sdc flow/levels/%.tcl $$(PARTITION_VIEWS_$$*) FORCE | build/%/2_floorplan.check
-	$(call stamp,END)
+	$(call stamp,CLOCK TREE)
 
 build/%/3_place_global.odb: build/%/3_place_global.sha
 	$(OPENROAD) flow/place_global.tcl > build/$*/3_place_global.log 2>&1 || { tail -20 build/$*/3_place_global.log; exit 1; }
@@ -90,7 +90,7 @@ build/%/3_place_global.odb: build/%/3_place_global.sha
 # DETAILED PLACEMENT AND REPAIR
 build/%/3_place_detail.sha: build/%/3_place_global.odb flow/place_detail.tcl flow/timing_setup.tcl flow/libraries.tcl \
   constraints/%.func.sdc flow/levels/%.tcl $$(PARTITION_VIEWS_$$*) FORCE
-	$(call stamp,END)
+	$(call stamp,CLOCK TREE)
 
 build/%/3_place_detail.odb: build/%/3_place_detail.sha
 	$(OPENROAD) flow/place_detail.tcl > build/$*/3_place_detail.log 2>&1 || { tail -20 build/$*/3_place_detail.log; exit 1; }
@@ -98,9 +98,9 @@ build/%/3_place_detail.odb: build/%/3_place_detail.sha
 	grep -E "^(wns|tns)|^Design area" build/$*/3_place_detail.log
 
 # CLOCK TREE
-build/%/4_cts.sha: build/%/3_place_detail.odb flow/cts.tcl flow/corners.tcl flow/timing_setup.tcl \
-  constraints/%.func.sdc flow/levels/%.tcl $$(PARTITION_VIEWS_$$*) FORCE
-	$(call stamp,END)
+build/%/4_cts.sha: build/%/3_place_detail.odb flow/cts.tcl flow/clock_taps.tcl flow/corners.tcl \
+  flow/timing_setup.tcl constraints/%.func.sdc flow/levels/%.tcl $$(PARTITION_VIEWS_$$*) FORCE
+	$(call stamp,ROUTING)
 
 build/%/4_cts.odb: build/%/4_cts.sha
 	$(OPENROAD) flow/cts.tcl > build/$*/4_cts.log 2>&1 || { tail -20 build/$*/4_cts.log; exit 1; }

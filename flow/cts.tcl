@@ -49,10 +49,19 @@ detailed_placement
 # MACRO CLOCK PINS
 # The tree builder would give the macros a tree of their own, clocked well apart from the registers that they
 # exchange data with. Their clock pins come off the root net here and join a register leaf after the tree.
+# A level with taps by arrival takes the partitions' clock pins off too, and hangs all of them on the tree
+# where its arrival suits each one.
 set root_net [[$block findBTerm core_clk] getNet]
+if {![info exists clock_taps]} {
+  set clock_taps leaf
+}
+set tapped $macros
+if {$clock_taps eq "arrival" && [info exists partitions]} {
+  lappend tapped {*}$partitions
+}
 set macro_clocks {}
 foreach term [$root_net getITerms] {
-  if {[[[$term getInst] getMaster] getName] in $macros} {
+  if {[[[$term getInst] getMaster] getName] in $tapped} {
     lappend macro_clocks [list [$term getInst] [[$term getMTerm] getName]]
   }
 }
@@ -106,7 +115,10 @@ foreach inst [$block getInsts] {
     lappend leaves $leaf_buffer
   }
 }
-foreach entry $macro_clocks {
+if {$clock_taps eq "arrival"} {
+  source flow/clock_taps.tcl
+}
+foreach entry [expr {$clock_taps eq "leaf" ? $macro_clocks : {}}] {
   lassign $entry inst pin
   lassign [[$inst findITerm $pin] getAvgXY] found x y
   set best ""

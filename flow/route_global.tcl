@@ -17,18 +17,41 @@ set_global_routing_layer_adjustment M2-$max_layer $route_adjustment
 global_route -congestion_iterations 50 -congestion_report_file $out/5_congestion.rpt -verbose
 
 # REPAIR ON ROUTED WIRES
-# The design is routed again in full after repair, which takes seconds here, because the incremental
-# router spent over ten minutes in maze routing on the few nets that repair had changed.
+# A level routes again in full after each repair, which takes seconds on a partition, where the incremental
+# router spent over ten minutes in maze routing on the few nets that repair had changed. The top reroutes only
+# the changed nets, because its full route after repair sent the engine's input nets on detours of over 1 ns.
+if {![info exists repair_route]} {
+  set repair_route full
+}
+proc route_after_repair {report} {
+  global repair_route
+  if {$repair_route eq "incremental"} {
+    global_route -end_incremental -congestion_report_file $report
+  } else {
+    global_route -congestion_iterations 50 -congestion_report_file $report -verbose
+  }
+  estimate_parasitics -global_routing
+}
+
 estimate_parasitics -global_routing
 foreach corner {ss ff} {
   set scene [sta::find_scene $corner]
   puts [format "before repair, corner %s: setup %.1f ps, hold %.1f ps" $corner \
     [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
 }
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -scenes ss \
+  -fields {slew capacitance fanout} -digits 1 > $out/5_global_setup_routed.rpt
+if {$repair_route eq "incremental"} {
+  global_route -start_incremental
+}
 # Slew and load are repaired to 80% of their limits, because extraction read 370 ps on a select net of the
 # lane that the global-route estimate had under the 320 ps limit
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -max_passes $repair_passes
+if {$repair_route eq "incremental"} {
+  detailed_placement
+  route_after_repair $out/5_congestion_setup.rpt
+}
 
 # Only real hold misses are repaired here, since the margin was added with the tree. The rows under the
 # macros are full of the port hold buffers, and each new cell there pushed others up to 31 um away.
@@ -37,10 +60,12 @@ if {![info exists hold_rounds]} {
   set hold_rounds 3
 }
 for {set round 1} {$round <= $hold_rounds} {incr round} {
+  if {$repair_route eq "incremental"} {
+    global_route -start_incremental
+  }
   repair_timing -hold -max_buffer_percent 20
   detailed_placement
-  global_route -congestion_iterations 50 -congestion_report_file $out/5_congestion_repair.rpt -verbose
-  estimate_parasitics -global_routing
+  route_after_repair $out/5_congestion_repair.rpt
   set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
   puts [format "hold round %d: %.1f ps" $round $hold_slack]
   if {$hold_slack >= 0} {
@@ -48,9 +73,22 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
   }
 }
 # Without hold rounds, the design is still routed again after the setup and slew repair
-if {$hold_rounds == 0} {
+if {$hold_rounds == 0 && $repair_route ne "incremental"} {
   detailed_placement
-  global_route -congestion_iterations 50 -congestion_report_file $out/5_congestion_repair.rpt -verbose
+  route_after_repair $out/5_congestion_repair.rpt
+}
+
+# The top's hold round left slew and setup misses on nets that its new routes lengthened, so repair runs
+# once more on those routes. Repair leaves a net under case analysis alone, so test_mode is freed for it,
+# since its branch to the reset synchronizers at the inner corner read 900 ps.
+if {$repair_route eq "incremental"} {
+  global_route -start_incremental
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 [get_ports test_mode]
+  repair_timing -setup -repair_tns 100 -max_passes $repair_passes
+  detailed_placement
+  route_after_repair $out/5_congestion_final.rpt
 }
 
 # REPORTS

@@ -31,17 +31,19 @@ set repair_passes 10
 set place_density 0.60
 set max_layer M7
 
+# CLOCK TREE
+# The partitions and line buffers join the register tree where its arrival suits them
+set clock_taps arrival
+
 # ROUTING
 # The spine carries about 500 wires against about 650 tracks. With the partitions' 25% reserve the router
 # detoured enough to lengthen the wire by a quarter, so the top keeps 10%
 set route_adjustment 0.10
-# Hold repair of the top ran over 25 minutes at global route without converging: the pix_clk tree's 120 ps
-# against the s_axis inputs' 0 ns minimum delay, and scan paths across the merge's clock gates. This first
-# pass routes with those misses and skips the repair on extracted parasitics, so that they are measured at
-# sign-off.
-set hold_rounds 0
-set hold_gate -250
-set eco_repair 0
-# The route after repair left the engine's input nets on detours of over 1 ns (-826 ps at SS, where the first
-# route read -42 ps before repair). This first pass is routed anyway, to measure the top at sign-off.
-set setup_gate -1000
+# A full route after repair sent the engine's input nets on detours of over 1 ns (-826 ps at SS, where the
+# first route read -42 ps), so only the nets that repair changes are routed again
+set repair_route incremental
+set hold_rounds 1
+# Detailed routing gained 20 to 45 ps of setup on the partitions, and the repair on extracted parasitics
+# follows it, so the top starts it from up to 60 ps short of setup and 10 ps short of hold
+set setup_gate -60
+set hold_gate -10
