@@ -78,19 +78,6 @@ if {$hold_rounds == 0 && $repair_route ne "incremental"} {
   route_after_repair $out/5_congestion_repair.rpt
 }
 
-# The top's hold round left slew and setup misses on nets that its new routes lengthened, so repair runs
-# once more on those routes. Repair leaves a net under case analysis alone, so test_mode is freed for it,
-# since its branch to the reset synchronizers at the inner corner read 900 ps.
-if {$repair_route eq "incremental"} {
-  global_route -start_incremental
-  unset_case_analysis [get_ports test_mode]
-  repair_design -slew_margin 20 -cap_margin 20
-  set_case_analysis 0 [get_ports test_mode]
-  repair_timing -setup -repair_tns 100 -max_passes $repair_passes
-  detailed_placement
-  route_after_repair $out/5_congestion_final.rpt
-}
-
 # REPORTS
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -scenes ss \

@@ -43,7 +43,11 @@ set route_adjustment 0.10
 # first route read -42 ps), so only the nets that repair changes are routed again
 set repair_route incremental
 set hold_rounds 1
-# Detailed routing gained 20 to 45 ps of setup on the partitions, and the repair on extracted parasitics
-# follows it, so the top starts it from up to 60 ps short of setup and 10 ps short of hold
+# Detailed routing gained 20 to 45 ps of setup on the partitions, so the top starts it from up to 60 ps short
+# of setup and 10 ps short of hold
 set setup_gate -60
 set hold_gate -10
+# The repair on extracted parasitics routes the whole top again, which takes about 80 minutes. A third
+# repair before detailed routing, routed incrementally, sent the engine's input nets on detours of over
+# 1.5 ns, so the top's last misses are measured at sign-off for now.
+set eco_repair 0
