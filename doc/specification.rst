@@ -715,9 +715,14 @@ Clocking
 
 ``core_clk`` enters at the spine's mouth. Its tree at the top runs along the
 spine to the lanes, the engine and the top's own registers, and each
-partition has its own tree from its ``core_clk`` pin, which the top's tree
-balances against the latency that the partition's timing view gives. The
-macros' clock pins hang on the register tree, not on a tree of their own.
+partition has its own tree from its ``core_clk`` pin. The top's tree is built
+for its registers and clock gates only. Each partition's clock pin then gets
+a buffer at the pin, driven from the tree node whose arrival puts the
+partition's registers level with the top's: the top registers' mean arrival
+less the partition's own insertion, which its timing view gives as the mean
+of its shortest and longest clock paths. The line buffers' clock pins hang on
+the register tree the same way, at the registers' mean arrival, not on a tree
+of their own.
 ``pix_clk`` enters on the notch edge and clocks only the ingress and the
 FIFO's write side, right under its pin. Clock gates sit in the RTL, one per
 register bank that loads rarely, and their test enable is ``scan_en``.

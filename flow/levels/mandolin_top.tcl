@@ -47,6 +47,9 @@ set hold_rounds 1
 # of setup and 10 ps short of hold
 set setup_gate -60
 set hold_gate -10
+# In top 6's first detailed route, passes 0 to 7 took the markers from 10,972 to 66, and passes 9 to 11 took
+# 18 minutes each for 63 to 61, all in the spine at x 150 to 200 um, so the router stops after pass 8
+set route_iterations 8
 # The repair on extracted parasitics routes the whole top again, which takes about 80 minutes. A third
 # repair before detailed routing, routed incrementally, sent the engine's input nets on detours of over
 # 1.5 ns, so the top's last misses are measured at sign-off for now.

@@ -1,0 +1,148 @@
+==========================================
+Top 6: clock taps by arrival and the repair
+==========================================
+
+Top 6 starts from the placed database of top 5 (same netlist, floorplan and
+placement) and changes the clock tree and the repair after global route.
+
+Clock tree
+==========
+
+In top 5 the tree builder put the five partitions' clock pins and the
+top's 151 clock gates on one macro tree, and balanced the register tree
+against the partitions' own insertion delay with a chain of delay buffers at
+its root. Its own report and our arrival script read, at SS:
+
+.. code-block:: text
+
+   [INFO CTS-0011]  Clock net "core_clk" for macros has 156 sinks.
+   [INFO CTS-0011]  Clock net "core_clk_regs" for registers has 844 sinks.
+   [INFO CTS-0036]  inserted 110 delay buffers
+
+   core_clk flop         n= 4707 min 636.1 mean 715.2 max 818.4
+   core_clk mandolin_engine     n= 1 302.8
+   core_clk mandolin_lane       n= 4 min 411.8 max 502.6
+   core_clk fakeram_256x64      n= 8 min 846.6 max 909.0
+
+The lanes' registers sit about 190 ps and the engine's about 290 ps behind
+their clock pins (the mean of the shortest and longest clock paths in each
+view at SS), so the top's registers were clocked 60 to 125 ps after the
+partitions' and the line buffers 130 to 190 ps after the top's registers.
+Hold repair after the tree left -148 ps at SS (RSZ-0064).
+
+The flow now takes the partitions' clock pins off the root with the
+macros' before the tree (``clock_taps arrival``, ``flow/clock_taps.tcl``).
+After the tree, each of them gets a buffer at its pin, driven from the tree
+node whose arrival suits it: a partition's pin gets the registers' mean
+arrival less its view's insertion, a line buffer the registers' mean. The
+choice assumes about 20 ps for the buffer and the wire at the tree's
+estimate, and up to three rounds fit the wire term to what was measured.
+Nodes within 150 um come first.
+
+.. code-block:: text
+
+   core_clk registers: 4703, arrival 406.3 to 485.1 ps, mean 442.9 ps at SS
+   round 3: u_lane0/core_clk at 255.3 ps, target 255.8 ps
+   round 3: u_lane2/core_clk at 267.1 ps, target 255.8 ps
+   round 3: u_engine/core_clk at 159.1 ps, target 156.9 ps
+   round 3: u_gatherer.u_memory.g_bank\[7\].u_sram.u_macro/clk at 583.5 ps, target 442.9 ps
+   corner ss: setup 9.5 ps, hold 15.3 ps
+   corner ff: setup 206.2 ps, hold 8.0 ps
+
+The tree builder still inserts 48 delay buffers to balance the clock gates'
+branches, but the registers' spread fell from 182 to 79 ps and their mean
+from 715 to 443 ps. Hold after the tree is met at both corners, with 3,264
+hold buffers (the ``s_axis_`` inputs take about 220 ps at SS, because their
+0 ns minimum delay counts from the ``pix_clk`` pin, and the gatherer's
+inputs to the late line buffers). This run's tree stage also freed the kit's
+delay cells for hold repair, which used none of them, so the setting was
+dropped.
+
+The line buffers 4 to 7 missed their target by up to 140 ps, because no node
+within 150 um of them arrives early enough, and rounds 2 and 3 kept them on
+one leaf. Their read paths into the dispatch's segment registers are among
+the worst paths at global route (+4.5 ps).
+
+A variant (top 6c, not in the flow) gave each pin a chain of buffers from an
+earlier node, one every 80 um at most, with the line buffers 50 ps ahead of
+the registers. It put the line buffers within 53 ps of that target and the
+partitions within 17 ps, but hold repair after the tree took 4,620 buffers
+against 3,264 and left setup at +1.8 ps. Its first global route read
+-1,142 ps of setup and -743 ps of hold, and after repair -382 ps and
+-656 ps, on detours of the chains' clock nets, so it was not carried on.
+
+Global route and repair
+=======================
+
+The first global route converged with no overflow after extra iterations,
+and read -672 ps at SS before repair. The worst path crossed the spine from
+the decoder to the engine's ``ld_data`` pins, with 1.1 ns on one placement
+buffer that drove a long low-metal route:
+
+.. code-block:: text
+
+     1   90.2  153.4   76.5  599.5 v place3460/Y (BUFx2_ASAP7_75t_L)
+     1   15.4  121.4 1104.3 1703.8 v place3459/Y (BUFx3_ASAP7_75t_L)
+                64.6    0.3 1781.0 ^ u_engine/ld_data[25] (mandolin_engine)
+
+The engine's 192 ``ld_data`` pins spread over 174 um of its top edge, so
+most of those nets run along the spine, which the dispatch bus, the
+broadcast, the band returns and the configuration share.
+
+In top 5 a full route after repair put these nets on detours of over 1 ns
+(-826 ps). The top now repairs with the incremental router
+(``repair_route incremental``), which reroutes only the nets that repair
+changed, and runs one hold round. After the setup and slew repair and the
+hold round:
+
+.. code-block:: text
+
+   corner ss: setup -51.0 ps, hold 10.5 ps
+   corner ff: setup 195.4 ps, hold -5.5 ps
+   tns max -61.4
+
+Seventeen pins remain over the 320 ps slew limit. ``test_mode`` reads
+900 ps on its branch from the left edge to the reset synchronizers at the
+inner corner, because repair leaves a net under case analysis alone (a
+repair with the port freed fixed it on the same database). A branch of the
+register tree in the spine reads 364 ps, and a long net around the engine
+536 ps.
+
+A third repair, routed incrementally as well, with ``test_mode`` freed
+(top 6b, same tree), fixed ``test_mode`` but sent the new buffers' nets on
+detours: setup -1,574 ps at SS and 4.4 ns of slew on the engine's input
+nets. The flow keeps two repairs, and top 6 went to detailed routing from
+-51 ps (``setup_gate -60``, ``hold_gate -10``).
+
+Figures
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - top 5
+     - top 6
+   * - registers' arrival at SS after the tree (ps)
+     - 636 to 818
+     - 406 to 485
+   * - setup / hold after the tree, SS (ps)
+     - +3.5 / -148.2
+     - +9.5 / +15.3
+   * - setup before repair at global route, SS (ps)
+     - -41.7
+     - -671.8
+   * - setup / hold after repair at global route (ps)
+     - -826.0 / -152.6
+     - -51.0 / -5.5
+   * - wire length at global route (um)
+     - 325,254
+     - 340,341
+
+Runs and threads
+================
+
+Top 6 ran its clock tree with 5 threads, its global route with 5 and its
+detailed route with 6, in a scratch folder, with the scripts of commit
+cbdd182. Its databases were then placed under ``build/mandolin_top/`` with
+the stage stamps, and make went on from there with 8 threads.
