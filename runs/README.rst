@@ -192,6 +192,26 @@ judges.
      - 89 router markers after the 4th pass
      - 60,257
      - top routing
+   * - top 6b
+     - top 6's tree, a third repair after global route
+     - global route
+     - -1,574.0 at global route
+     - -5,537
+     - -5.5 at global route
+     - 0
+     - not routed
+     - not read
+     - top clock tree
+   * - top 6c
+     - top 6 with chains of clock taps
+     - global route
+     - -381.9 at global route
+     - not read
+     - -656.3 at global route
+     - 0
+     - not routed
+     - not read
+     - top clock tree
 
 Engine 1 ran on the RTL before the interpolators got their own weight registers. Its worst path
 then was ``g_lerp[5].u_lerp.final_sum_q[8]`` to ``u_gearbox.buffer[263]``

@@ -114,6 +114,18 @@ detours: setup -1,574 ps at SS and 4.4 ns of slew on the engine's input
 nets. The flow keeps two repairs, and top 6 went to detailed routing from
 -51 ps (``setup_gate -60``, ``hold_gate -10``).
 
+Detailed route
+==============
+
+The first detailed route of top 6 (6 threads) took the markers from 10,972
+after pass 0 to 3,240, 2,428, 452, 293, 188, 122, 66 and 63 after pass 8 in
+about 140 minutes. Passes 9 to 11 re-guide the tiles and took about 18
+minutes each for 63, 63 and 61 markers, all shorts, end-of-line and spacing
+markers on M2 to M4 in the spine between x 150 and 200 um, where the
+engine's ``ld_data`` pins meet the broadcast's crossing and the dispatch
+bus. We stopped it in pass 11, since it could not end in this session, and
+routed again with the router bounded at pass 8 (``route_iterations``).
+
 Figures
 =======
 
