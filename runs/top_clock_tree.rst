@@ -126,6 +126,25 @@ engine's ``ld_data`` pins meet the broadcast's crossing and the dispatch
 bus. We stopped it in pass 11, since it could not end in this session, and
 routed again with the router bounded at pass 8 (``route_iterations``).
 
+The bounded route (14 threads) went through the same counts, 10,972 to 66
+after pass 7 and 63 after pass 8, in 77 minutes, and wrote the database with
+those 63 markers. The stage on extracted parasitics ran without repair
+(``eco_repair 0``):
+
+.. code-block:: text
+
+   routed, corner ss: setup -29.3 ps, hold 0.8 ps
+   routed, corner ff: setup 208.8 ps, hold -5.3 ps
+   eco: 0 cells added, moved or resized
+   tns max -34.1
+
+Detailed routing gained 22 ps of setup over global route. The worst setup
+path now runs from the dispatch's beat counter to ``sp_load[1]`` (-29.3 ps),
+and the worst hold paths (-5.3 ps at FF) are the gatherer's slot registers
+into the line buffers, which are clocked late. Fifty-one pins are over the
+slew limit: the eight loads of ``test_mode`` at the inner corner (960 ps)
+and a few long nets in and beside the spine (up to 388 ps).
+
 Figures
 =======
 
@@ -150,11 +169,18 @@ Figures
    * - wire length at global route (um)
      - 325,254
      - 340,341
+   * - router markers at the end
+     - 89 after pass 4, stopped
+     - 63 after pass 8
+   * - setup / hold, extracted (ps)
+     - not routed
+     - -29.3 / -5.3
 
 Runs and threads
 ================
 
 Top 6 ran its clock tree with 5 threads, its global route with 5 and its
-detailed route with 6, in a scratch folder, with the scripts of commit
-cbdd182. Its databases were then placed under ``build/mandolin_top/`` with
-the stage stamps, and make went on from there with 8 threads.
+bounded detailed route with 14, in a scratch folder, with the scripts of
+commit e34dd79. Its databases were then placed under ``build/mandolin_top/``
+with the stage stamps, and make went on from the stage on extracted
+parasitics with 14 threads (views with 3).

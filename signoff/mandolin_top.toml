@@ -53,6 +53,39 @@ modes = ["shift"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tuser[2]"]
+reason = "the bit is reserved and driven 0 in the base design, for the full-scale flag of the top's ECO (specification, Data flow)"
+
+# CROSSINGS
+# Gray pointers of the pixel FIFO. The read pointer's top bit is the same register in binary and Gray code,
+# which synthesis keeps once.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.read_bin[4]", "u_fifo.read_gray", "u_fifo.u_write_sync.async_in"]
+reason = "each pointer bit enters a two-flop synchronizer of the other domain, and one bit changes per step"
+
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n"]
+to = ["u_reset.u_pix_in_core.catch_n", "u_reset.u_pix_in_core.release_n", "u_reset.u_pix_in_pix.catch_n", "u_reset.u_pix_in_pix.release_n"]
+modes = ["func"]
+reason = "the raw pixel reset clears its synchronizers in both domains and is released through them (specification, Resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset.u_core_in_core.catch_n", "u_reset.u_core_in_core.release_n", "u_reset.u_core_in_pix.catch_n", "u_reset.u_core_in_pix.release_n"]
+modes = ["func"]
+reason = "the raw core reset clears its synchronizers in both domains and is released through them (specification, Resets)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.entry"]
+to = ["beat_data", "u_decoder.header_mosaic", "u_decoder.last"]
+reason = "a FIFO word is read only once the synchronized write pointer shows it, two core_clk cycles or more after it was written"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
