@@ -192,6 +192,16 @@ judges.
      - 89 router markers after the 4th pass
      - 60,257
      - top routing
+   * - top 6
+     - top, clock taps by arrival, on lane 7 and engine 5
+     - sign-off, FAIL
+     - -29.3
+     - -34
+     - -5.3
+     - 0
+     - 63 router markers, 8 shorts at LVS
+     - 60,273
+     - top clock tree
    * - top 6b
      - top 6's tree, a third repair after global route
      - global route

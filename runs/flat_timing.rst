@@ -210,11 +210,38 @@ inputs all five were seen, in 412 s.
      - ``unparsed output``
      - ``setup.rpt: 16 paths but 15 slack lines``
 
+Top 6
+=====
+
+``make flat-timing`` ran on the final netlists and SPEF of top 6, lane 7 and
+engine 5, two sessions at a time, about two minutes each. It fails:
+
+.. code-block:: text
+
+   mode   corner     setup   setup TNS      hold    hold TNS seconds     MB
+   func   ss         -29.3       -34.1      -8.2       -66.7     119   3080
+   func   tt         139.9         0.0     -23.1      -913.5     117   3086
+   func   ff         205.9         0.0     -35.4     -2308.1     118   3105
+   shift  ss        3535.9         0.0       9.6         0.0     106   2982
+   shift  tt        3633.2         0.0      -7.0        -7.0     113   2998
+   shift  ff        3693.8         0.0     -24.1      -178.6     110   2997
+
+   func   ff  hold      -35.4  crosses u_engine > top: u_engine/cw_data[46]$_DFF_P_/QN -> cw_data[46]$_DFF_P_/D
+   func   ss     u_engine  output hold       52.4      -8.2   -60.6  u_engine/cw_data[106]$_SDFF_PP0_/QN -> cw_data[106]$_DFF_P_/D
+
+Setup equals the top's own run, since its worst path lies in the top. Hold
+does not. Paths from the engine's ``cw_data`` outputs into the top's
+registers read 30 to 60 ps worse flat than through the engine's timing view,
+and in shift mode the lanes' ``band_data`` outputs into the merge read about
+19 ps worse. Each view was written in a session of its own corner. The
+difference therefore lies in how the view models the outputs' earliest
+clock-to-output, which has not been examined yet.
+
 Open points
 ===========
 
-- The real target has not run, because ``build/mandolin_top/final.v`` and
-  ``final.spef`` don't exist yet.
+- The top's hold against the partitions' outputs needs that margin, or views
+  that agree with flat timing.
 - On the development inputs every session already fails on slack, so the
   tightened SDC shows that the rule fires but not that it separates a passing
   run from a failing one.

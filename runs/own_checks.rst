@@ -510,6 +510,27 @@ Weak points
 - The clock-path slew check reads the constraint files as text. A limit that a
   flow script sets, or a file outside the repository, is not seen.
 
+Top 6
+=====
+
+The own checks ran on the routed top (``SCAN_STAGE=final``):
+
+.. code-block:: text
+
+   SLVT SHARE PASS mandolin_top: 26 of 28295 cells (0.1%), at most 32%
+   UTILIZATION AND CHANNELS PASS mandolin_top: utilization 64.15% at the start and 65.27% final, widest channel 11.88 um, at most 12
+   CLOCK TREE FAIL mandolin_top ss signoff: core_clk skew 133.6 ps at ss, over 60
+   CLOCK PATH SLEW PASS mandolin_top: 2 constraint files set no clock-path slew limit (0 data limits)
+   FAIL chain 20: 1176 flops, over the limit of 1000
+   SCAN SHIFT FAIL mandolin_top: 4 faults
+
+The four ``core_clk`` chains of the top's own registers (20 to 23) shift a
+pattern through without error, but the top has grown to 4,703 such flops,
+so each chain holds 1,175 or 1,176. A fifth chain needs another
+``scan_in``/``scan_out`` pair at the top. The clock skew includes the line
+buffers, four of which the clock taps left up to 140 ps after the registers.
+The IR split needs the sign-off run's report of the top.
+
 Bump feed points
 ================
 

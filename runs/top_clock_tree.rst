@@ -145,6 +145,38 @@ into the line buffers, which are clocked late. Fifty-one pins are over the
 slew limit: the eight loads of ``test_mode`` at the inner corner (960 ps)
 and a few long nets in and beside the spine (up to 388 ps).
 
+Sign-off
+========
+
+``signoff run signoff/mandolin_top.toml`` ran in full on top 6, with the
+partitions as their hand-off views. Excerpts:
+
+.. code-block:: text
+
+   FAIL  structure    5 of 6 items passed, 39 s
+           fail constant_output: 1 constant outputs not listed under [[allow]] what = "constant_output": m_axis_tuser[2]
+   FAIL  crossings    1 of 2 items passed, 293 s
+           fail unlisted/func: 1602 crossings with no [[crossing]] entry: core_rst_n (asynchronous) to ...
+   FAIL  electrical   12 of 19 items passed, 580 s
+           fail slew/func/SS: 49 pins over; worst _27458_/A1 0.9597 ns (at most 0.32), _27453_/A 0.9596 ns (at most 0.32)
+           fail port_buffers: 26 ports meet logic with no buffer or pad between: scan_in[0], scan_in[10], ...
+   FAIL  slack        34 of 39 items passed, 586 s
+           fail setup/func/SS: -0.029317 ns (at least 0), ... 2 of 14646 endpoints miss, by 0.0341 ns in all
+           fail hold/func/FF: -0.005306 ns (at least 0), ... 28 of 14636 endpoints miss, by 0.06732 ns in all
+   PASS  clocks       16 of 16 items passed, 696 s
+   FAIL  lvs          5 of 7 items passed, 978 s
+           fail gds/wires: 11 wires, vias or pins of the database are missing from the GDS: on M2 at 272.454 43.083 um, ...
+           fail shorts: 8 shorts: VDD to _00872_ to _03958_ to _07083_, net3602 to net3831, ...
+   FAIL  ir           0 of 2 items passed, 1003 s
+           fail drop/VDD: 6.801 % (at most 2), 47.6 mV at u_engine (142.008, 57.327)
+
+Bench, coverage, mutants, equivalence, gate-level simulation, placement,
+grid, power, clocks, constraints and macros pass. The top's configuration had
+no crossing entries and did not list ``m_axis_tuser[2]``, which the design
+drives 0 on purpose. Both are now in ``signoff/mandolin_top.toml``, and a run
+of only those two checks (``--only crossings,structure``) passes both. The
+other misses stand in ``signoff/pending``.
+
 Figures
 =======
 

@@ -9,20 +9,19 @@ superpixel on a 128-bit AXI4-Stream at `core_clk` (1.125 GHz). It is built in
 ASAP7 as a top level with one coefficient engine partition and four unmixing
 lane partitions, 28 SRAM macros in all.
 
-![placed top level](runs/mandolin_top_placed.png)
+![routed top level](runs/mandolin_top_routed.png)
 
 ## Status
 
 The RTL is frozen at commit 2a9a453 and the outline is final: an L of 500 x
 250 um less its upper-right 250 x 125 um quarter, 93,750 um2 (the
-specification, Floorplan). The lane and the engine have been taken through the
-flow to a routed database, GDS and hand-off views, and `signoff run` has run
-in full on both. The top's first pass on those views (top 5) routed
-globally with no overflow, and its detailed route was at 89 markers after
-four passes when the session ended. No level is signed off. Figures that rest on the SRAM and register file
-macros are estimates, because those have a typical view only. Each figure
-names its run in `runs/README.rst`, and the figures come from commit
-abe5892, from lane 7 and engine 5.
+specification, Floorplan). Every level has been taken through the flow to a
+routed database, GDS and hand-off views, and `signoff run` has run in full on
+every level. No level is signed off. Figures that rest on the SRAM and
+register file macros are estimates, because those have a typical view only.
+Each figure names its run in `runs/README.rst`. The lane's and the engine's
+figures come from commit abe5892 (lane 7, engine 5), the top's from commit
+e34dd79 (top 6).
 
 | target | limit | lane | engine | top |
 |---|---|---|---|---|
@@ -34,34 +33,47 @@ abe5892, from lane 7 and engine 5.
 | stall beats (bench) | 0 | | | 0 |
 | coverage, lines and branches | at least 90% | 100%, 100% | 100%, 100% | 100%, 100% |
 | mutants caught, all and control | | 97%, 100% | 100%, 95% | 97%, 85% |
-| setup / hold slack, extracted | at least 0 at SS and FF | +41.6 / +8.1 ps (lane 7) | +13.6 / -3.6 ps (engine 5) | not measured yet |
-| clock pin slew at TT | at most 60 ps | 29.6 ps (lane 7) | 61.3 ps on 1 pin (engine 5) | not measured yet |
-| clock skew, own check | at most 60 ps | 42.6 ps at SS (lane 7) | 142.2 ps at SS (engine 5) | not measured yet |
-| static IR drop | partitions 1.0%, top 2.0%, 3% in all | 0.74% (lane 7) | 0.57% (engine 5) | not measured yet |
-| SLVT share, own check | at most 32% | 0% | 0.03% | not measured yet |
+| setup / hold slack, extracted | at least 0 at SS and FF | +41.6 / +8.1 ps (lane 7) | +13.6 / -3.6 ps (engine 5) | -29.3 / -5.3 ps (top 6) |
+| clock pin slew at TT | at most 60 ps | 29.6 ps (lane 7) | 61.3 ps on 1 pin (engine 5) | pass (top 6) |
+| clock skew, own check | at most 60 ps | 42.6 ps at SS (lane 7) | 142.2 ps at SS (engine 5) | 133.6 ps at SS (top 6) |
+| static IR drop | partitions 1.0%, top 2.0%, 3% in all | 0.74% (lane 7) | 0.57% (engine 5) | 6.8% (top 6) |
+| SLVT share, own check | at most 32% | 0% | 0.03% | 0.1% |
 | utilization at the start | lane 46%, engine 52% | 46.0% | 52.0% | |
 | channels, own check | at most 12 um | | | 11.88 um spine |
-| router's rules, DRC, LVS | clean | pass (lane 7) | pass (engine 5) | not measured yet |
-| `signoff run` in full | SIGNOFF PASS | OPEN: one port without a buffer (lane 7) | OPEN: one hold path, one clock pin (engine 5) | not run yet |
+| router's rules, DRC, LVS | clean | pass (lane 7) | pass (engine 5) | 63 router markers; 3,500 corner-spacing and 40 other router-rule markers at sign-off; LVS 8 shorts (top 6) |
+| `signoff run` in full | SIGNOFF PASS | OPEN: one port without a buffer (lane 7) | OPEN: one hold path, one clock pin (engine 5) | FAIL: structure and crossings (both fixed since), slack, slew, port buffers, IR drop, router rules, LVS (top 6) |
 
 Closed: the specification and interface, the reference model, the RTL of
 every unit with the dispatcher's five-beat transfer, the three testbenches
 with all their runs passing, coverage at 100% of lines and branches at every
 level in CI, the constraints by mode, the flow from synthesis to GDS and
-hand-off views at every level by make, the routability of the spine, and the
-independent reviews of every architecture change (design review rows V1 to
-V5 and L1 to L4).
+hand-off views at every level by make, the routability of the spine at
+global route, the top's clock tree with the partitions and line buffers
+joined by arrival, and the independent reviews of every architecture change
+(design review rows V1 to V5 and L1 to L4).
 
 Open:
-- The top has no finished detailed route, GDS or views yet, so its
-  sign-off, flat timing and the own checks that need its final database have
-  not run. Its global route
-  has no overflow after the dispatch change (design review L1), but setup
-  read -826 ps at SS after the route that follows repair, on detours of the
-  engine's input nets, and its clock tree spreads the top's registers from
-  330 to 700 ps. Hold was not repaired after the tree (`runs/top_routing.rst`).
-- The lane's sign-off is OPEN on one port (`sp_shift`) that meets a clock
-  gate with no buffer. The flow buffers only ports with two or more loads.
+- The top (top 6) is routed with 63 router markers left in the spine, where
+  the engine's `ld_data` pins, the broadcast and the dispatch bus meet. The
+  router stops after pass 8, since later passes took 18 minutes each for
+  almost no gain. Those markers give 8 shorts at LVS. Eleven M2 shapes of the
+  database are missing from the GDS, for a cause not yet found.
+- The top misses setup by 29.3 ps at SS on 2 endpoints and hold by 5.3 ps at
+  FF on 28, because it was routed without the repair on extracted parasitics
+  (a full second route of the top). Forty-nine pins are over the slew limit,
+  the worst on `test_mode`, which repair leaves alone under case analysis.
+- The top's static IR drop is 6.8% against its 2.0%, worst at the engine's
+  centre. Its cause has not been analysed yet.
+- The top's four `core_clk` scan chains hold 1,175 flops each, over the
+  limit of 1,000, so the top needs a fifth chain and a scan port pair more.
+- Flat timing fails on hold at the engine's `cw_data` outputs (-35.4 ps at
+  FF), which read 30 to 60 ps worse flat than through the engine's timing
+  view.
+- The top's clock tree places the partitions within 17 ps of their target
+  arrival, but four line buffers 140 ps late, and its skew with them is
+  133.6 ps at SS against the project's 60.
+- Scan inputs at every level, and the lane's `sp_shift`, meet logic with no
+  port buffer. The flow buffers only ports with two or more loads.
 - The engine's sign-off is OPEN on one hold path (-3.6 ps at FF) and one
   clock pin (61.3 ps at TT). Its clock skew with the banks' clock pins is
   142 ps at SS against the project's own budget of 60.
