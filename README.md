@@ -40,7 +40,7 @@ e34dd79 (top 6).
 | SLVT share, own check | at most 32% | 0% | 0.03% | 0.1% |
 | utilization at the start | lane 46%, engine 52% | 46.0% | 52.0% | |
 | channels, own check | at most 12 um | | | 11.88 um spine |
-| router's rules, DRC, LVS | clean | pass (lane 7) | pass (engine 5) | 63 router markers; 3,500 corner-spacing and 40 other router-rule markers at sign-off; LVS 8 shorts (top 6) |
+| router's rules, DRC, LVS | clean | pass (lane 7) | pass (engine 5) | 63 router markers; 3,507 corner-spacing and 48 other router-rule markers at sign-off; LVS 8 shorts (top 6) |
 | `signoff run` in full | SIGNOFF PASS | OPEN: one port without a buffer (lane 7) | OPEN: one hold path, one clock pin (engine 5) | FAIL: structure and crossings (both fixed since), slack, slew, port buffers, IR drop, router rules, LVS (top 6) |
 
 Closed: the specification and interface, the reference model, the RTL of
