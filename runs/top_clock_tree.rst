@@ -170,6 +170,17 @@ partitions as their hand-off views. Excerpts:
    FAIL  ir           0 of 2 items passed, 1003 s
            fail drop/VDD: 6.801 % (at most 2), 47.6 mV at u_engine (142.008, 57.327)
 
+The run ended after about 40 minutes, most of it in DRC:
+
+.. code-block:: text
+
+   FAIL  routing      4 of 27 items passed, 1322 s
+           fail rules/Corner_Spacing/M3: 2226 in .../routing/violations.txt: VSS and _07798_ at 179.632 119.364 um, ...
+   FAIL  drc          2 of 10 items passed, 2374 s
+           fail rule/M3.S.6: 1957 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (268.84, 118.16) ...
+   FAIL  levels       0 of 2 items passed, 0 s
+   SIGNOFF FAIL mandolin_top (not signed off): 20 passed; failed: structure, crossings, routing, ir, drc, lvs, slack, electrical, levels
+
 Bench, coverage, mutants, equivalence, gate-level simulation, placement,
 grid, power, clocks, constraints and macros pass. The top's configuration had
 no crossing entries and did not list ``m_axis_tuser[2]``, which the design
