@@ -178,6 +178,8 @@ The run ended after about 40 minutes, most of it in DRC:
            fail rules/Corner_Spacing/M3: 2226 in .../routing/violations.txt: VSS and _07798_ at 179.632 119.364 um, ...
    FAIL  drc          2 of 10 items passed, 2374 s
            fail rule/M3.S.6: 1957 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (268.84, 118.16) ...
+           fail rule/V1.M2.EN.2: 19920 of 'enclosure of V1 by M2 on one side : 5nm' ...
+           note: the deck ran on 266 of the die's 1326 windows; --seed draws others
    FAIL  levels       0 of 2 items passed, 0 s
    SIGNOFF FAIL mandolin_top (not signed off): 20 passed; failed: structure, crossings, routing, ir, drc, lvs, slack, electrical, levels
 

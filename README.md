@@ -40,7 +40,7 @@ e34dd79 (top 6).
 | SLVT share, own check | at most 32% | 0% | 0.03% | 0.1% |
 | utilization at the start | lane 46%, engine 52% | 46.0% | 52.0% | |
 | channels, own check | at most 12 um | | | 11.88 um spine |
-| router's rules, DRC, LVS | clean | pass (lane 7) | pass (engine 5) | 63 router markers; 3,507 corner-spacing and 48 other router-rule markers at sign-off; DRC 2,243 markers; LVS 8 shorts (top 6) |
+| router's rules, DRC, LVS | clean | pass (lane 7) | pass (engine 5) | 63 router markers; 3,507 corner-spacing and 48 other router-rule markers at sign-off; DRC 22,172 markers in 266 sampled windows, 19,920 of them V1 enclosure; LVS 8 shorts (top 6) |
 | `signoff run` in full | SIGNOFF PASS | OPEN: one port without a buffer (lane 7) | OPEN: one hold path, one clock pin (engine 5) | FAIL: slack, slew, port buffers, IR drop, router rules, DRC, LVS, levels, and structure and crossings (both fixed since) (top 6) |
 
 Closed: the specification and interface, the reference model, the RTL of
@@ -58,9 +58,10 @@ Open:
   router stops after pass 8, since later passes took 18 minutes each for
   almost no gain. Those markers give 8 shorts at LVS. Sign-off's router-rule
   check and DRC find about 3,500 and 2,200 corner-spacing markers in and
-  beside the spine, which the router's own count does not show, and eleven
-  M2 shapes of the database are missing from the GDS. Neither cause has been
-  found yet.
+  beside the spine, which the router's own count does not show. DRC also
+  finds 19,920 markers of V1 enclosure by M2 in the windows it sampled, which
+  no partition shows, and eleven M2 shapes of the database are missing from
+  the GDS. None of these causes has been found yet.
 - The top misses setup by 29.3 ps at SS on 2 endpoints and hold by 5.3 ps at
   FF on 28, because it was routed without the repair on extracted parasitics
   (a full second route of the top). Forty-nine pins are over the slew limit,
