@@ -48,8 +48,8 @@ every unit with the dispatcher's five-beat transfer, the three testbenches
 with all their runs passing, coverage at 100% of lines and branches at every
 level in CI, the constraints by mode, the flow from synthesis to GDS and
 hand-off views at every level by make, the routability of the spine at
-global route, the top's clock tree with the partitions and line buffers
-joined by arrival, and the independent reviews of every architecture change
+global route, the top's clock tree with the partitions joined by arrival,
+and the independent reviews of every architecture change
 (design review rows V1 to V5 and L1 to L4).
 
 Open:
@@ -73,11 +73,13 @@ Open:
 - Flat timing fails on hold at the engine's `cw_data` outputs (-35.4 ps at
   FF), which read 30 to 60 ps worse flat than through the engine's timing
   view.
-- The top's clock tree places the partitions within 17 ps of their target
+- The top's clock tree places the partitions within 12 ps of their target
   arrival, but four line buffers 140 ps late, and its skew with them is
   133.6 ps at SS against the project's 60.
-- Scan inputs at every level, and the lane's `sp_shift`, meet logic with no
+- The top's 26 scan inputs and the lane's `sp_shift` meet logic with no
   port buffer. The flow buffers only ports with two or more loads.
+- The top's check of the levels below it fails, because the engine's own run
+  is OPEN and the lane's GDS was written again after the lane's own run.
 - The engine's sign-off is OPEN on one hold path (-3.6 ps at FF) and one
   clock pin (61.3 ps at TT). Its clock skew with the banks' clock pins is
   142 ps at SS against the project's own budget of 60.
