@@ -27,3 +27,8 @@ macro_mw.fakeram_256x64 = 2.0
 [[goal]]
 figure = "bench_matrix_cycles"
 max = 125
+
+# Outline fixed at RTL freeze: 213.84 x 111.78 um
+[[goal]]
+figure = "die_area_um2"
+max = 23903.1

@@ -31,3 +31,8 @@ max = 63
 [[goal]]
 figure = "bench_latency_cycles"
 max = 71
+
+# Outline fixed at RTL freeze: 52.704 x 123.66 um
+[[goal]]
+figure = "die_area_um2"
+max = 6517.5

@@ -64,3 +64,8 @@ min = 1600
 [[goal]]
 figure = "bench_stall_beats"
 max = 0
+
+# Outline fixed at RTL freeze: the 500 x 250 um bounding box of the L (93,750 um2 drawn)
+[[goal]]
+figure = "die_area_um2"
+max = 125000
