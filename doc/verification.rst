@@ -164,7 +164,13 @@ checks the stream rules on both ports.
      - each reset alone and both together at 20 ns, at random points in
        mid-traffic and swept across a pointer transfer, with an access in the
        first cycle after release, followed by configuration, coefficients and
-       a frame that must match the model (R5, C4, C5)
+       a frame that must match the model (R5, C4, C5). Every other
+       ``pix_rst_n`` reset falls in a short coefficient packet to node 23,
+       which no frame reads, and the sensor then sends the rest of that
+       packet. Each of its data beats would also read as a configuration
+       header, so a decoder that took one as a header after the reset would
+       change the next frame (C5). A decoder altered that way passed the
+       previous bench and fails both ``reset_pix`` runs.
 
 Mutants and coverage
 ====================
@@ -198,19 +204,79 @@ A survivor is answered with a better test, never by a change of the design.
      - 29 of 30
      - 17 of 20
 
-The figures come from ``signoff run --only design,bench,coverage,mutants`` at
-commit 6347539. The lane's row was repeated at commit 72d9b88, with the
-sliced input, and came out the same. The top has two coverage exclusions, each with its reason in
-``signoff/mandolin_top.toml``. These survivors remain, and we list the reason
-each one escapes:
+The lane's row comes from ``signoff run --only design,bench,coverage,mutants``
+at commit 6347539, repeated at commit 72d9b88 with the sliced input, which
+came out the same. The engine and top rows come from
+``signoff run signoff/mandolin_engine.toml --only design,bench,coverage,mutants``
+and the same command on ``signoff/mandolin_top.toml``, on the working tree on
+top of commit 3ba2e60, with the top bench's cut-packet runs in. They match the
+figures at commit 6347539, and the same five mutants survive. The benches'
+runs took 0.5 s (engine) and 18.7 s (top) of simulation in that run. The top
+has two coverage exclusions, each with its reason in
+``signoff/mandolin_top.toml``.
 
-- Engine, ``!swap_pending`` stuck at 0: it acts only if a lane pulses
-  ``cw_swap`` with no completed matrix waiting, which the interface forbids.
-- Top, two gatherer group flags: a group's flags are always rewritten before
-  the dispatcher reads them.
-- Top, a lane's matrix read enable held on: the extra reads reach no output.
-- Top, the decoder's idle wait of 4 cycles cut to 2: the coefficient load
-  starts two cycles sooner. The top bench checks values and not cycle timing,
-  so mutants that only move timing can escape it.
+Survivors
+---------
+
+We worked each survivor through the specification and the RTL. None of them
+can be caught by a test written from the specification, so each stays a listed
+miss of the check, with its reason below. As a cross-check we built the engine
+and top benches on the mutated design that the runs above wrote, with a
+scratch copy of each bench (not committed) that hashes every port in every
+cycle, and ran all twelve runs of each with and without the survivor.
+
+- Engine, ``!swap_pending`` stuck at 0 in ``half_free`` (``engine_control.sv``
+  line 61). The unmutated engine may start a matrix whenever no completed
+  matrix waits for swaps. The mutant may start one only in the cycle in which
+  the fourth swap releases the waiting matrix, or, for a frame's tile 0, in a
+  cycle with no ``cw_swap`` bit set. With tiles left, the fourth swap starts
+  the next matrix in that same cycle in both, and so does a frame start that
+  waited for those swaps. A ``cfg_end`` in that cycle clears the tiles left,
+  and a ``cfg_start`` in that cycle starts tile 0 one cycle later in both,
+  unless a lane swaps in that cycle. The two therefore differ only when a lane
+  pulses ``cw_swap`` while no completed matrix waits, which delays tile 0 by a
+  cycle. The interface forbids that pulse: a lane swaps only with its ready
+  flag set, which ``cw_done`` sets and the swap clears, and the engine marks
+  the matrix as waiting in the cycle after its ``cw_done``, several registers
+  before a lane's swap for it can return. The twelve engine runs gave the same
+  port trace with and without the mutant. With one stray swap added a cycle
+  after each ``cfg_start``, the mutant's trace changed and the unmutated
+  engine's did not. The committed bench drives no stray swap, because the
+  interface gives no outcome for it.
+- Top, two gatherer group flags: ``group_first[0]`` set whenever the flags of
+  parity 1 are written (``superpixel_gatherer.sv`` line 262), and
+  ``slice_group_first`` stuck at 1 (``gatherer_slicer.sv`` line 336), which
+  rewrites a group's flags with each of its slices instead of the first. The
+  dispatcher reads ``group_first`` when it starts a group, and ``group_last``
+  and ``group_end`` when it has read the whole group. A write of group k+1
+  waits for the read at the same index of group k, so the first slice of group
+  k+1 is written only after the dispatcher has started group k, and group k+2,
+  which shares group k's parity, writes its flags before it can start. All
+  slices of a group carry the same frame flags, and a frame cut sets
+  ``group_end`` only for the group before the one being written. So neither
+  mutant changes a flag value at the time it is read. The check's proof did
+  not decide either one within its time limit. The twelve top runs gave the
+  same port trace with and without each mutant.
+- Top, lane 2's matrix read enable held on (``busy`` stuck at 1 in
+  ``busy || start``, ``mandolin_lane.sv`` line 287). The macros then also read
+  in idle cycles. Those words reach the multipliers, but every idle cycle
+  opens a new band sum and no band closes until a superpixel runs, and word 0
+  is still read in the accept cycle. The extra reads reach no port and cost
+  only power. The check's proof cuts the macros out, so it sees their read
+  enable change, and its rule for unused reads did not set this mutant aside.
+  The twelve top runs gave the same port trace with and without it.
+- Top, the decoder's idle count (``packet_decoder.sv`` line 184, bit 0
+  inverted). A coefficient packet then starts to load after the second cycle
+  in which both idle flags are seen, not the fourth. Both flags rise only once
+  the gatherer holds no data and the engine's last matrix is written, and
+  neither falls again before the load, because the decoder feeds nothing while
+  it waits. The load therefore still waits for both flags, as the
+  specification requires, and only starts two core cycles sooner. FIFO reads
+  resume sooner, so ``s_axis_tready`` and later output beats can move by a
+  cycle, while every value stays the same. Nine of the twelve top runs gave a
+  different port trace with the mutant and all of them passed. The
+  specification gives no cycle count for this wait, so a test that caught the
+  mutant would hold the design to a number that the specification does not
+  state. It stays a miss until the specification gives the wait.
 - Lane, one band buffer entry clocked on the falling edge: that entry would
   have to be written while full, which the band reservation prevents.

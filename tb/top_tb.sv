@@ -93,6 +93,8 @@ module top_tb;
   int b_count;
   int b_out_first;      // first output beat of frame B
   int b_out_count;
+  int packet_offset;    // packet behind frame A, counted from a_first
+  int packet_count;
 
   // RUN SETTINGS
   string test_name;
@@ -198,6 +200,14 @@ module top_tb;
       fail($sformatf("%s holds %0d frames, a reset case needs two", case_name, starts));
     a_count = b_first - a_first;
     b_count = in_count + 1 - b_first;
+
+    packet_offset = -1;
+    for (int index = b_first - 1; index >= a_first; index--)
+      if (in_beats[index][98:97] == 2'b11)
+        packet_offset = index - a_first;
+    if (packet_offset < 0)
+      fail($sformatf("%s has no packet between frames A and B", case_name));
+    packet_count = a_count - packet_offset;
 
     starts = 0;
     for (int index = 1; index <= out_count; index++)
@@ -562,6 +572,7 @@ module top_tb;
   int prefix_high;
   int cut_low;
   int cut_high;
+  int resumed;              // pix_clk resets whose cut packet went on after release
 
   task automatic reset_pulse(input logic pix, input logic core);
     if (pix) begin
@@ -608,12 +619,13 @@ module top_tb;
     wait_done();
   endtask
 
-  // Every other reset falls inside the frames, where the output is busy too
+  // Every other reset falls inside the frames, where the output is busy too. For a pix_clk reset
+  // alone the others fall in the packet behind frame A.
   task automatic pick_reset_start(input logic pix, input logic core, input logic in_frames, output int start);
     int lowest;
     logic clear;
     if (pix && !core) begin
-      start = 1 + below(control_random, a_count + 2);
+      start = in_frames ? 1 + below(control_random, a_count + 2) : packet_offset + below(control_random, packet_count);
       return;
     end
 
@@ -631,7 +643,8 @@ module top_tb;
     fail("no start of a core reset keeps clear of a start of frame");
   endtask
 
-  task automatic reset_iteration(input logic pix, input logic core, input int start, input real offset);
+  task automatic reset_iteration(input logic pix, input logic core, input int start, input real offset, input logic resume);
+    int resume_from;
     source_abort = 1'b0;
     source_finish = 1'b0;
     source_idle = 1'b0;
@@ -647,6 +660,14 @@ module top_tb;
         end
       join
       source_abort = 1'b0;
+
+      // The sensor goes on with the rest of frame A. Its beats carry no header or start of frame,
+      // so the decoder must drop them all, and each data beat would read as a configuration header.
+      resume_from = offer_index + 1;
+      if (resume && resume_from < a_count) begin
+        send(a_first + resume_from, a_count - resume_from, GAP_NONE);
+        resumed++;
+      end
       send(b_first, b_count, GAP_NONE);
       wait_done();
       cut_low = (cut_taken < cut_low) ? cut_taken : cut_low;
@@ -675,17 +696,20 @@ module top_tb;
     prefix_high = 0;
     cut_low = a_count;
     cut_high = 0;
+    resumed = 0;
     run_stream(GAP_NONE, READY_ALWAYS);
     for (int iteration = 0; iteration < iterations; iteration++) begin
       pick_reset_start(pix, core, iteration % 2 == 0, start);
       offset = SWEEP_START + SWEEP_STEP * (iteration % SWEEP_POINTS);
-      reset_iteration(pix, core, start, offset);
+      reset_iteration(pix, core, start, offset, pix && !core && iteration % 2 == 1);
     end
     $display("%0d resets, swept over %0.2f ns", iterations, SWEEP_STEP * (SWEEP_POINTS - 1));
     if (core)
       $display("output beats taken before a core reset: %0d to %0d of %0d", prefix_low, prefix_high, out_count);
     else
-      $display("frame A cut after %0d to %0d of its %0d beats", cut_low, cut_high, a_count);
+      $display("frame A cut after %0d to %0d of its %0d beats, %0d packets cut and continued", cut_low, cut_high, a_count, resumed);
+    if (pix && !core && iterations > 1 && resumed == 0)
+      fail("no reset cut the packet behind frame A before its last beat");
   endtask
 
   // CLOCKS

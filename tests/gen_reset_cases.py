@@ -60,6 +60,15 @@ def frame(generator, config, line_pixels):
     return model.frame_beats(lines)
 
 
+def decoy_packet(config, data_beats=6):
+    """Short packet to node 23, which no frame here reads. Each data beat would also read as a
+    configuration header with another rounding position and row length, so a beat taken as a
+    header shows in frame B."""
+    header = model.encode_config(config.mosaic, (config.round_pos + 7) % 16, 3, 1, 0, 0)
+    fields = [model.to_signed(field, model.COEF_BITS) for field in model.unpack(header, model.COEF_BITS, 8)]
+    return model.coef_packet(model.NODES - 1, fields * data_beats)
+
+
 def build(name, config, seed):
     generator = random.Random(seed)
     preamble = model.config_packet(config)
@@ -75,7 +84,8 @@ def build(name, config, seed):
     preamble += model.frame_beats([[generator.randrange(4096) for _ in range(8)]])
     preamble += model.coef_packet(0, node_matrix(generator, config.pixels))
 
-    frame_a = frame(generator, config, line_pixels)
+    # The packet behind frame A is where the testbench cuts a packet with pix_rst_n alone
+    frame_a = frame(generator, config, line_pixels) + decoy_packet(config)
     frame_b = frame(generator, config, line_pixels)
 
     whole = model.run_top(preamble + frame_a + frame_b).output
@@ -83,6 +93,9 @@ def build(name, config, seed):
     alone_b = model.run_top(preamble + frame_b).output[len(lead_in):]
     if whole[-len(alone_b):] != alone_b:
         raise AssertionError(f"{name}: frame B depends on frame A")
+    misread = model.run_top(preamble + frame_a + [(model.TUSER_HEADER, 1, frame_a[-1][2])] + frame_b).output
+    if misread == whole:
+        raise AssertionError(f"{name}: a decoy beat taken as a header leaves frame B unchanged")
 
     # A pix_clk reset alone cuts frame A after as many beats as reached the core, so the
     # testbench gets the output of every cut, each to be followed by the whole of frame B
