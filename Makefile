@@ -70,7 +70,7 @@ build/%/synth.v: build/%/1_synth.sha $(KIT_FILES)
 	grep -A3 "Chip area" build/$*/synth_stat.txt | head -2
 
 # FLOORPLAN AND POWER GRID
-build/%/2_floorplan.sha: build/%/synth.v flow/floorplan.tcl flow/libraries.tcl flow/levels/%_floorplan.tcl \
+build/%/2_floorplan.sha: build/%/synth.v flow/floorplan.tcl flow/pins.tcl flow/libraries.tcl flow/levels/%_floorplan.tcl \
   flow/grid_partition.tcl flow/grid_top.tcl $$(PARTITION_VIEWS_$$*) flow/levels/%.tcl FORCE
 	$(call stamp,PLACEMENT)
 
@@ -79,7 +79,7 @@ build/%/2_floorplan.odb: build/%/2_floorplan.sha
 
 # GLOBAL PLACEMENT
 # The floorplan check only has to pass before placement, so it is an order-only prerequisite and not hashed
-build/%/3_place_global.sha: build/%/2_floorplan.odb flow/place_global.tcl flow/timing_setup.tcl flow/libraries.tcl \
+build/%/3_place_global.sha: build/%/2_floorplan.odb flow/place_global.tcl flow/pins.tcl flow/timing_setup.tcl flow/libraries.tcl \
   constraints/%.func.sdc flow/levels/%.tcl $$(PARTITION_VIEWS_$$*) FORCE | build/%/2_floorplan.check
 	$(call stamp,CLOCK TREE)
 
@@ -126,7 +126,10 @@ build/%/5_route.odb: build/%/5_route.sha
 	grep -E "^route gate|DRT-0198|number of violations" build/$*/5_route.log | tail -3
 
 # REPAIR ON EXTRACTED PARASITICS
-build/%/5_eco.sha: build/%/5_route.odb flow/route_eco.tcl flow/corners.tcl flow/timing_setup.tcl \
+build/%/5_route.spef: build/%/5_route.odb flow/extract.tcl
+	$(OPENROAD) flow/extract.tcl > build/$*/5_extract.log 2>&1 || { tail -20 build/$*/5_extract.log; exit 1; }
+
+build/%/5_eco.sha: build/%/5_route.odb build/%/5_route.spef flow/route_eco.tcl flow/corners.tcl flow/timing_setup.tcl \
   constraints/%.func.sdc flow/levels/%.tcl $$(PARTITION_VIEWS_$$*) FORCE
 	$(call stamp,END)
 
@@ -164,10 +167,11 @@ build/%/final.gds: build/%/final.def $$(PARTITION_GDS_$$*)
 	  -rd in_files="$(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(PARTITION_GDS_$*)" \
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=build/$*/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > build/$*/6_gds.log 2>&1 || { tail -20 build/$*/6_gds.log; exit 1; }
-	! grep -E "ERROR|WARN.*(via|VIA|not found)" build/$*/6_gds.log
+	! grep -iE "error|warn.*(via|not found)|joining path" build/$*/6_gds.log
 
 # HAND-OFF VIEWS
-# Liberty per corner from the routed database and its extracted parasitics, one session each
+# Liberty per corner from the routed database and its extracted parasitics, one session each. The copies keep
+# their dates, since the top's sign-off accepts a partition's GDS only if that partition's own run judged it.
 build/%/handoff/views.done: build/%/final.odb build/%/final.spef build/%/final.gds build/%/final.v flow/views.tcl \
   constraints/%.func.sdc constraints/%.shift.sdc $$(PARTITION_VIEWS_$$*)
 	@mkdir -p build/$*/handoff
@@ -176,10 +180,10 @@ build/%/handoff/views.done: build/%/final.odb build/%/final.spef build/%/final.g
 	    openroad -no_init -threads $(THREADS) -exit flow/views.tcl > build/$*/handoff/views_$$corner.log 2>&1 \
 	    || { tail -20 build/$*/handoff/views_$$corner.log; exit 1; }; \
 	done
-	cp build/$*/final.gds build/$*/handoff/$*.gds
-	cp build/$*/final.v build/$*/handoff/$*.v
-	cp build/$*/final.spef build/$*/handoff/$*.spef
-	cp constraints/$*.func.sdc constraints/$*.shift.sdc build/$*/handoff/
+	cp -p build/$*/final.gds build/$*/handoff/$*.gds
+	cp -p build/$*/final.v build/$*/handoff/$*.v
+	cp -p build/$*/final.spef build/$*/handoff/$*.spef
+	cp -p constraints/$*.func.sdc constraints/$*.shift.sdc build/$*/handoff/
 	touch $@
 
 # POWER FEED POINTS

@@ -71,9 +71,10 @@ First round
      - Each reset reaches both domains and clears both pointers.
        ``s_axis_tready`` is low until both domains are out of reset and the
        pointers agree. The minimum reset length is 20 ns.
-     - Top reset runs: each reset alone and both together at 20 ns, in
-       mid-traffic, from a random start, across a pointer transfer, with an
-       access in the first cycle after release.
+     - Top runs ``reset_core``, ``reset_pix`` and ``reset_both``: each reset
+       alone and both together at 20 ns, in mid-traffic, from a random
+       start, across a pointer transfer, with an access in the first cycle
+       after release.
    * - R6
      - A cut frame or a line of the wrong length hung the in-place line
        buffer or shifted every later row.
@@ -111,7 +112,7 @@ Second round
        ``cfg_start`` the engine rewrites the half that no lane reads, and a
        lane accepts a token with ``sp_frame`` only once its ready matrix is
        tagged first.
-     - Top run ``cut``, engine cut-frame run, lane stale-matrix run.
+     - Top run ``cut``, engine run ``cut``, lane run ``stale``.
    * - C2
      - A coefficient packet after an incomplete superpixel row waited for a
        matrix that could only come after the group was closed, which needed
@@ -136,7 +137,8 @@ Second round
      - serious
      - Each synchronizer output passes two plain flops before any use, so
        both edges of the reset are synchronous.
-     - Top reset runs, and the reset crossing in sign-off.
+     - Top runs ``reset_core``, ``reset_pix`` and ``reset_both``, and the
+       reset crossing in sign-off.
    * - C5
      - After a reset the decoder dropped everything until a start of frame,
        losing configuration and coefficients, or took the rest of a cut
@@ -145,8 +147,9 @@ Second round
      - A packet's first beat carries ``s_axis_tuser`` = 2'b11. After a reset
        the decoder accepts packets from such a beat and pixels from the next
        start of frame.
-     - Top reset runs: configuration and coefficients resent after the
-       reset, and a packet cut by a ``pix_rst_n`` reset.
+     - Top runs ``reset_core`` and ``reset_both``: configuration and
+       coefficients resent after the reset. Top run ``reset_pix``: a packet
+       cut by a ``pix_rst_n`` reset, with its remaining beats sent on.
 
 Changes found while writing the specification
 =============================================
@@ -179,8 +182,9 @@ Changes found while writing the specification
      - serious
      - The dispatcher sends ``cfg_end`` only once every lane has returned the
        credit of its last token of the frame.
-     - Top reset runs with back-to-back frames (``top_reset5``) and the
-       ``config`` and ``cut`` runs, which failed before the fix.
+     - Top runs ``reset_core`` and ``reset_pix`` with back-to-back frames
+       (case ``top_reset5``) and the ``config`` and ``cut`` runs, which
+       failed before the fix.
    * - S3
      - Trial synthesis of the engine with sixteen interpolators gave 40,520
        cells, over the engine's limit of 38,000 before any placement
@@ -288,10 +292,10 @@ below the first row.
      - The dispatcher sends a superpixel over a 60-bit bus in five beats,
        with a shift strobe per lane and the load strobe and flags on the
        last beat. The wires across x = 150 um fall to 495.
-     - Top bench, all runs at 1600 Mpixel/s with 0 stall beats; lane bench
-       with slices, gaps and a reset in mid-token; a global route of the
-       old placement with the freed wires cut reached 0 overflow at the
-       flow's settings.
+     - Top bench, all runs at 1600 Mpixel/s with 0 stall beats; lane runs
+       ``basic`` and ``reset`` with slices, gaps and a reset in mid-token; a
+       global route of the old placement with the freed wires cut reached 0
+       overflow at the flow's settings.
    * - L2
      - The top's cell count in the specification predates the serializer's
        240-bit shift register (17,921 cells at synthesis after the change).
@@ -315,3 +319,29 @@ below the first row.
      - minor
      - Both are committed with the change.
      - None needed.
+
+Closure round
+=============
+
+Faults found by the reports of the routed design. Each changes the frozen
+RTL only where no change of the flow can fix it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - F1
+     - The top's own ``core_clk`` flops filled four chains of 1,175 and 1,176
+       flops in top 6, over the 1,000 that the scan plan allows (own scan
+       shift check).
+     - serious
+     - A fifth ``core_clk`` chain at the top (``TOP_CORE_CHAINS`` = 5), with
+       one more ``scan_in`` and ``scan_out`` pair, 27 in all. The
+       ``pix_clk`` chains move to ports 25 and 26.
+     - The floorplan check's scan chain items and the scan shift run
+       through every chain of the top's final netlist.

@@ -643,8 +643,9 @@ is 93,750 um2.
        corner: dispatch bus, broadcast, band returns
    * - lower-left quarter
      - the output merge and ``m_axis_`` registers in a 35 um column at the
-       left edge, the engine (213.8 x 111.8 um, bus pins on its top edge) to
-       their right
+       left edge, the engine (213.8 x 111.8 um) to their right, with its
+       broadcast pins on its top edge and its ``ld_`` pins on the upper half
+       of its right edge, facing the decoder
    * - lower-right quarter
      - ingress and FIFO under the notch pins, then the decoder and the
        gatherer with its eight line buffers in facing pairs along the bottom
@@ -677,7 +678,9 @@ RTL freeze
 
 The RTL is frozen at commit 2a9a453, the last change to ``rtl/`` (the
 dispatcher's five-beat transfer, design review L1). Later changes to the RTL
-come only as the two ECOs. The outline is final and never grows:
+come only as the two ECOs, or with a reason from a report, a review or a
+failing test and a row in the design review table. The fifth scan chain of
+the top's own ``core_clk`` flops is such a change (design review F1). The outline is final and never grows:
 
 .. list-table::
    :header-rows: 1
@@ -746,9 +749,11 @@ inside one clock domain and hold at most 1,000 flops.
      - 4 on ``core_clk``
      - ``scan_in[3:0]``, ``scan_out[3:0]``
    * - top
-     - each partition's chains, then 4 of its own on ``core_clk``, then 2 on
+     - each partition's chains, then 5 of its own on ``core_clk``, then 2 on
        ``pix_clk``
-     - ``scan_in[25:0]``, ``scan_out[25:0]``
+     - ``scan_in[26:0]``, ``scan_out[26:0]``
 
 Lane ``l`` takes top chains ``4l`` to ``4l+3`` and the engine chains 16 to
-19. No chain crosses a partition's edge, so none needs a lockup latch.
+19. No chain crosses a partition's edge, so none needs a lockup latch. The
+top's own ``core_clk`` flops (4,702 in top 6) fill five chains of about 940,
+because four chains held up to 1,176 each, over the limit.

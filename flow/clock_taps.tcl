@@ -63,7 +63,9 @@ proc view_insertion {master} {
 
 # The first choice assumes one buffer of about 20 ps and M5 wire at the tree's estimate. Each later round
 # fits the wire term of every tap that missed its target by over 15 ps to what it measured, and chooses again.
-# Nodes within 150 um come first, since a longer branch breaks the clock slew limit.
+# Nodes within 150 um come first, since a longer branch breaks the clock slew limit. A macro may also hang
+# from a node up to 300 um away through a repeater halfway, because the line buffers at the right end of the
+# lower-right quarter have no tree node within 150 um early enough for them, and were clocked 140 ps late.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set taps {}
@@ -71,8 +73,10 @@ foreach entry $macro_clocks {
   lassign $entry inst pin
   set master [[$inst getMaster] getName]
   set target $register_mean
+  set reach 1
   if {[info exists partitions] && $master in $partitions} {
     set target [expr {$register_mean - [view_insertion $master]}]
+    set reach 0
   }
   set tap [odb::dbInst_create $block $tap_master "clock_tap_[$inst getId]_$pin"]
   set tap_net [odb::dbNet_create $block "clock_tap_[$inst getId]_${pin}_net"]
@@ -82,10 +86,10 @@ foreach entry $macro_clocks {
   lassign [[$inst findITerm $pin] getAvgXY] found x y
   $tap setLocation $x $y
   $tap setPlacementStatus PLACED
-  dict set taps "[$inst getName]/$pin" [list $tap $target $x $y 0.0019]
+  dict set taps "[$inst getName]/$pin" [list $tap $target $x $y 0.0019 $reach]
 }
 
-proc choose_node {nodes target x y wire} {
+proc choose_node {nodes target x y wire reach} {
   global dbu
   set best ""
   foreach node $nodes {
@@ -95,39 +99,77 @@ proc choose_node {nodes target x y wire} {
     set estimate [expr {$arrival + 20.0 + $wire * $length * $length}]
     set cost [expr {abs($estimate - $target) + ($length > 150 ? 1000 : 0)}]
     if {$best eq "" || $cost < $best_cost} {
-      set best [list $net $arrival $length $estimate]
+      set best [list $net $arrival $length $estimate 0 $node_x $node_y]
       set best_cost $cost
+    }
+    if {$reach} {
+      set estimate [expr {$arrival + 40.0 + 2 * $wire * ($length / 2) * ($length / 2)}]
+      set cost [expr {abs($estimate - $target) + 5 + ($length > 300 ? 1000 : 0)}]
+      if {$cost < $best_cost} {
+        set best [list $net $arrival $length $estimate 1 $node_x $node_y]
+        set best_cost $cost
+      }
     }
   }
   return $best
 }
 
-for {set round 1} {$round <= 3} {incr round} {
+# A tap that met its target keeps its node, since choosing again for every tap moved the others too
+set open_taps [dict keys $taps]
+for {set round 1} {$round <= 4} {incr round} {
   dict for {pin_name tap_entry} $taps {
-    lassign $tap_entry tap target x y wire
-    lassign [choose_node $nodes $target $x $y $wire] net arrival length estimate
+    if {$pin_name ni $open_taps} {
+      continue
+    }
+    lassign $tap_entry tap target x y wire reach
+    lassign [choose_node $nodes $target $x $y $wire $reach] net arrival length estimate chained node_x node_y
     set input [$tap findITerm A]
+    set repeater [$block findInst "[$tap getName]_repeater"]
+    if {$chained && $repeater eq "NULL"} {
+      set repeater [odb::dbInst_create $block $tap_master "[$tap getName]_repeater"]
+      set repeater_net [odb::dbNet_create $block "[$tap getName]_repeater_net"]
+      $repeater_net setSigType CLOCK
+      [$repeater findITerm Y] connect $repeater_net
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect $repeater_net
+    } elseif {!$chained && $repeater ne "NULL"} {
+      set repeater_net [[$repeater findITerm Y] getNet]
+      $input disconnect
+      odb::dbInst_destroy $repeater
+      odb::dbNet_destroy $repeater_net
+    }
+    if {$chained} {
+      $repeater setLocation [expr {($node_x + $x) / 2}] [expr {($node_y + $y) / 2}]
+      $repeater setPlacementStatus PLACED
+      set input [$repeater findITerm A]
+    }
     if {[$input getNet] ne $net} {
       if {[$input getNet] ne "NULL"} {
         $input disconnect
       }
       $input connect $net
     }
-    dict set chosen $pin_name [list $arrival $length]
-    puts [format "round %d: %s below %s (%.1f ps, %.0f um): target %.1f ps, estimate %.1f ps" $round $pin_name \
-      [$net getName] $arrival $length $target $estimate]
+    dict set chosen $pin_name [list $arrival $length $chained]
+    puts [format "round %d: %s below %s (%.1f ps, %.0f um%s): target %.1f ps, estimate %.1f ps" $round $pin_name \
+      [$net getName] $arrival $length [expr {$chained ? ", through a repeater" : ""}] $target $estimate]
   }
   estimate_parasitics -placement
   set missed 0
+  set open_taps {}
   dict for {pin_name tap_entry} $taps {
-    lassign $tap_entry tap target x y wire
-    lassign [dict get $chosen $pin_name] arrival length
+    lassign $tap_entry tap target x y wire reach
+    lassign [dict get $chosen $pin_name] arrival length chained
     set measured [clock_arrival $pin_name]
     puts [format "round %d: %s at %.1f ps, target %.1f ps" $round $pin_name $measured $target]
     if {abs($measured - $target) > 15} {
       incr missed
-      set wire [expr {max(0.0002, ($measured - $arrival - 20.0) / max($length * $length, 100.0))}]
-      dict set taps $pin_name [list $tap $target $x $y $wire]
+      lappend open_taps $pin_name
+      set stages [expr {$chained ? 2 : 1}]
+      set span [expr {$length / $stages}]
+      set wire [expr {max(0.0002, ($measured - $arrival - 20.0 * $stages) / max($stages * $span * $span, 100.0))}]
+      dict set taps $pin_name [list $tap $target $x $y $wire $reach]
     }
   }
   if {$missed == 0} {

@@ -1,8 +1,12 @@
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
 
-# From the clock tree on, repair sees setup and hold at both corners at once
-define_corners ss ff
-foreach corner {ss ff} {
+# From the clock tree on, repair sees setup and hold at both corners at once. A stage may add the typical
+# corner, where a few scan paths missed hold that the other two met.
+if {![info exists corners]} {
+  set corners {ss ff}
+}
+define_corners {*}$corners
+foreach corner $corners {
   set suffix [string toupper $corner]
   foreach vt {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE SEQ} {

@@ -8,14 +8,15 @@ source flow/timing_setup.tcl
 set block [ord::get_db_block]
 
 # PORT BUFFERS
-# A port that shares its net with several cells gets a buffer of its own, so that the outside load stays
-# off the logic and the inside load off the port. The tree and repair below size and legalize them.
+# Every signal port but the clocks gets a buffer of its own, so that the outside load stays off the logic and
+# the inside load off the port, even where the port meets a single cell. The tree and repair below size and
+# legalize them.
 set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 lassign [list [[$block getCoreArea] xMin] [[$block getCoreArea] yMin] [[$block getCoreArea] xMax] [[$block getCoreArea] yMax]] \
   core_x0 core_y0 core_x1 core_y1
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk pix_clk} || [llength [$net getITerms]] < 2} {
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk pix_clk} || [llength [$net getITerms]] == 0} {
     continue
   }
   set name [$bterm getName]
@@ -162,7 +163,7 @@ foreach corner {ss ff} {
 report_clock_latency -clocks core_clk -digits 1 > $out/4_cts_latency.rpt
 
 # TIMING REPAIR
-repair_design
+repair_design_static
 repair_timing -setup -repair_tns 100 -max_passes $repair_passes
 # Hold gets 10 ps beyond the SDC, since the flat timing of the top reads a few ps less inside a partition.
 # The kit's delay cells stay barred, because freed they took 100 to 150 ps at SS and cost 60 ps of setup.

@@ -75,7 +75,7 @@ source $platform/openRoad/make_tracks.tcl
 source flow/levels/${level}_floorplan.tcl
 
 # PINS
-place_pins -hor_layers M4 -ver_layers M5 {*}[concat {*}[lmap edge $pin_exclude {list -exclude $edge}]]
+source flow/pins.tcl
 
 # TAPS
 tapcell -distance 25 \

@@ -8,7 +8,7 @@ source flow/timing_setup.tcl
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design_static
 detailed_placement
 
 # TIMING REPAIR

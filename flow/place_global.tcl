@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 
 # PLACEMENT
 global_placement -skip_io -density $place_density
-place_pins -hor_layers M4 -ver_layers M5 {*}[concat {*}[lmap edge $pin_exclude {list -exclude $edge}]]
+source flow/pins.tcl
 global_placement -timing_driven -routability_driven -density $place_density
 
 # SCAN CHAINS

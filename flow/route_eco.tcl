@@ -4,6 +4,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 source flow/levels/$level.tcl
 
 read_db $out/5_route.odb
+set corners {ss tt ff}
 source flow/corners.tcl
 set ::clock_tree_built 1
 source flow/timing_setup.tcl
@@ -19,13 +20,12 @@ foreach net [$block getNets] {
 
 # EXTRACTED TIMING
 # Detailed routing moves hold and slew by several ps from the global-route estimate, so the last misses are
-# repaired here on extracted parasitics, as sign-off reads them.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/5_route.spef
-foreach corner {ss ff} {
+# repaired here on extracted parasitics, as sign-off reads them. They come from a session of their own,
+# because extraction here would drop the router's patches from every wire that is not routed again.
+foreach corner $corners {
   read_spef -corner $corner $out/5_route.spef
 }
-foreach corner {ss ff} {
+foreach corner $corners {
   set scene [sta::find_scene $corner]
   puts [format "routed, corner %s: setup %.1f ps, hold %.1f ps" $corner \
     [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
@@ -39,43 +39,70 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 if {![info exists eco_repair] || $eco_repair} {
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design_static -slew_margin 10 -cap_margin 10
   repair_timing -setup -repair_tns 100 -max_passes $repair_passes
   # Hold keeps 8 ps beyond the SDC, because flat timing of the top read hold inside a block a few ps worse
   repair_timing -hold -hold_margin 8 -max_buffer_percent 5
   detailed_placement
 }
 
-# Every signal wire is taken off and the design routed again on the updated guides. The router, given the
-# old wires with only the changed nets open, reported over 200,000 markers in its first pass.
-set changed 0
+# A partition takes every signal wire off and is routed again on the updated guides, since its router, given
+# the old wires with only the changed nets open, reported over 200,000 markers in its first pass. The top
+# reroutes only the nets of cells that were added, moved or resized, because its full route takes 80 minutes.
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    incr changed
+    lappend changed $inst
   }
 }
-puts "eco: $changed cells added, moved or resized"
-global_route -end_incremental -allow_congestion -congestion_report_file $out/5_eco_congestion.rpt
-if {$changed > 0} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+puts "eco: [llength $changed] cells added, moved or resized"
+if {![info exists eco_route]} {
+  set eco_route all
+}
+set open_nets {}
+if {$eco_route eq "changed"} {
+  foreach inst $changed {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set open_nets [$net getName] $net
+      }
     }
   }
+} elseif {[llength $changed] > 0} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set open_nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $open_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $open_nets] nets to route again"
+global_route -end_incremental -allow_congestion -congestion_report_file $out/5_eco_congestion.rpt
+if {[llength $changed] > 0} {
 
   # DETAILED ROUTE
-  detailed_route -output_drc $out/5_eco_drc.rpt -verbose 1
+  set iterations {}
+  if {[info exists route_iterations]} {
+    set iterations [list -droute_end_iter $route_iterations]
+  }
+  detailed_route {*}$iterations -output_drc $out/5_eco_drc.rpt -verbose 1
 }
+# Written before extraction, which drops the router's patches
 write_db $out/5_eco.odb
 
 # REPORTS
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/5_eco.spef
-foreach corner {ss ff} {
+foreach corner $corners {
   read_spef -corner $corner $out/5_eco.spef
 }
-foreach corner {ss ff} {
+foreach corner $corners {
   set scene [sta::find_scene $corner]
   puts [format "corner %s: setup %.1f ps, hold %.1f ps" $corner \
     [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]

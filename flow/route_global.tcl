@@ -46,7 +46,7 @@ if {$repair_route eq "incremental"} {
 }
 # Slew and load are repaired to 80% of their limits, because extraction read 370 ps on a select net of the
 # lane that the global-route estimate had under the 320 ps limit
-repair_design -slew_margin 20 -cap_margin 20
+repair_design_static -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -max_passes $repair_passes
 if {$repair_route eq "incremental"} {
   detailed_placement

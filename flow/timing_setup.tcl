@@ -15,3 +15,16 @@ set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 
 # Plain flops have no scan twin, and clock gates stay the RTL's ICGx1
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* ICG*}
+
+# Repair leaves a net under case analysis alone, which took test_mode's loads to 960 ps of slew at the top.
+# Its tree is built with the case freed, and the case set again for timing.
+proc repair_design_static {args} {
+  set static [get_ports -quiet test_mode]
+  if {[llength $static] > 0} {
+    unset_case_analysis $static
+  }
+  repair_design {*}$args
+  if {[llength $static] > 0} {
+    set_case_analysis 0 $static
+  }
+}

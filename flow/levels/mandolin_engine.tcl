@@ -13,8 +13,10 @@ set utilization 0.52
 set macro_halo 2.0
 set macro_count 12
 set macro_orients {MY R0}
-# Every port faces the spine above the engine
-set pin_exclude {left:* right:* bottom:*}
+# The coefficient load comes from the decoder beside the engine's right edge, which keeps about 80 wires out
+# of the spine. Every other port faces the spine above the engine.
+set pin_exclude {left:* bottom:*}
+set pin_regions {ld_* right:55-110 * top:*}
 set grid_script flow/grid_partition.tcl
 
 # PLACEMENT
@@ -22,3 +24,9 @@ set scan_chains 4
 set repair_passes 10
 set place_density 0.60
 set max_layer M6
+# CLOCK TREE
+
+# ROUTING
+# Hold at global route misses by up to 20 ps on scan paths between gated branches, which the repair on
+# extracted parasitics takes up after detailed routing
+set hold_gate -20

@@ -24,7 +24,7 @@ set grid_script flow/grid_top.tcl
 
 # PLACEMENT
 # The top's own chains come last among the scan ports, after those of the lanes and the engine
-set scan_chains {core_clk {20 21 22 23} pix_clk {24 25}}
+set scan_chains {core_clk {20 21 22 23 24} pix_clk {25 26}}
 # Raw resets, bounded by set_max_delay in the constraints
 set async_inputs {core_rst_n pix_rst_n}
 set repair_passes 10

@@ -38,7 +38,7 @@ package mandolin_pkg;
   // SCAN CHAINS
   localparam int LANE_CHAINS = 4;
   localparam int ENGINE_CHAINS = 4;
-  localparam int TOP_CORE_CHAINS = 4;
+  localparam int TOP_CORE_CHAINS = 5;
   localparam int TOP_PIX_CHAINS = 2;
   localparam int TOP_CHAINS = LANES * LANE_CHAINS + ENGINE_CHAINS + TOP_CORE_CHAINS + TOP_PIX_CHAINS;
 
