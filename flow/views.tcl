@@ -32,14 +32,14 @@ if {[info exists ::env(SPEF)]} {
 }
 
 # CONSTRAINTS
-# The driving cell is left out because write_timing_model would count it into
-# every arc, and the top adds its own driver.
+# The driving cell and the output load are left out because write_timing_model
+# counts both into every arc, and the top adds its own driver and load.
 set sdc_in [open constraints/$level.func.sdc]
 set sdc_text [read $sdc_in]
 close $sdc_in
 set kept {}
 foreach line [split $sdc_text "\n"] {
-  if {![regexp {^\s*set_driving_cell\M} $line]} {
+  if {![regexp {^\s*(set_driving_cell|set_load)\M} $line]} {
     lappend kept $line
   }
 }
@@ -61,7 +61,79 @@ if {[info exists ::env(SPEF)]} {
 }
 
 # VIEWS
-write_timing_model -library_name ${level}_${corner} -cell_name $level $out/${level}_${corner}.lib
+set view $out/${level}_${corner}.lib
+write_timing_model -library_name ${level}_${corner} -cell_name $level $view
+
+# EARLY OUTPUT ARCS
+# write_timing_model gives each clocked output a single arc, taken from the late
+# path, so the top would time hold against the latest clock-to-output. Each arc
+# gets an early twin, shorter by the late less the early arrival at the port
+# without derates. OpenSTA keeps a second arc between the same pins only if its
+# sdf_cond differs, and takes the earlier arc for hold.
+unset_timing_derate
+set spreads {}
+foreach port [all_outputs] {
+  foreach {table option} {cell_rise -rise_to cell_fall -fall_to} {
+    set arrivals {}
+    foreach side {max min} {
+      set path_end [find_timing_paths -path_delay $side $option $port]
+      if {[llength $path_end] != 1} continue
+      set start [get_property $path_end startpoint]
+      if {[get_property $start is_port]} {
+        error "[get_full_name $port] is reached from the input [get_full_name $start]"
+      }
+      lappend arrivals [get_property [lindex [get_property $path_end points] end] arrival]
+    }
+    if {[llength $arrivals] == 2} {
+      dict set spreads [get_full_name $port] $table [expr {max(0.0, [lindex $arrivals 0] - [lindex $arrivals 1])}]
+    }
+  }
+}
+
+# Twin after every clocked output arc
+set handle [open $view]
+set lines [split [read $handle] "\n"]
+close $handle
+set edited {}
+set group {}
+set depth 0
+foreach line $lines {
+  if {$depth == 0} {
+    regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    if {![regexp {^\s*timing\(\)} $line]} {
+      lappend edited $line
+      continue
+    }
+  }
+  lappend group $line
+  incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+  if {$depth > 0} continue
+
+  lappend edited {*}$group
+  if {[regexp {timing_type : (rising|falling)_edge;} [join $group]]} {
+    if {![dict exists $spreads $pin]} {
+      error "no early arrival measured at $pin"
+    }
+    set table ""
+    foreach entry $group {
+      regexp {^\s*(\w+)\(template} $entry -> table
+      if {[regexp {^(\s*)timing_type} $entry -> indent]} {
+        lappend edited $entry "${indent}sdf_cond : \"early\";"
+        continue
+      }
+      if {[dict exists $spreads $pin $table] && [regexp {^(\s*values\(")([^"]*)(.*)$} $entry -> head numbers tail]} {
+        set spread [dict get $spreads $pin $table]
+        set entry $head[join [lmap number [split $numbers ,] {format %.5f [expr {$number - $spread}]}] ,]$tail
+      }
+      lappend edited $entry
+    }
+  }
+  set group {}
+}
+set handle [open $view w]
+puts -nonewline $handle [join $edited "\n"]
+close $handle
+
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
 }
