@@ -6,6 +6,7 @@ export FLOW_HOME KIT_LIB
 -include tests/cases.mk
 -include checks.mk
 -include flat.mk
+-include scripts/pin_tables.mk
 
 .PHONY: all handoff signoff power-sources ci ci-flow check-floorplan-lane FORCE
 .SECONDEXPANSION:
