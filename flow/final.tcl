@@ -4,6 +4,29 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 source flow/levels/$level.tcl
 
 read_db $out/5_eco.odb
+
+# ROUTER'S PATCHES
+# An extraction earlier in a session rewrites its wires and drops the router's patches, which hold minimum
+# area, the V1 end-caps and corner spacing. A routed database without a single patch is therefore refused.
+set patches 0
+set decoder [odb::dbWireDecoder]
+foreach net [[ord::get_db_block] getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_RECT} {
+      incr patches
+    }
+  }
+}
+puts "router's patches: $patches"
+if {$patches == 0} {
+  error "$out/5_eco.odb holds none of the router's patches, so its wires were rewritten by an extraction"
+}
+
 source flow/corners.tcl
 set ::clock_tree_built 1
 source flow/timing_setup.tcl

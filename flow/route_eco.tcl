@@ -46,9 +46,10 @@ if {![info exists eco_repair] || $eco_repair} {
   detailed_placement
 }
 
-# A partition takes every signal wire off and is routed again on the updated guides, since its router, given
-# the old wires with only the changed nets open, reported over 200,000 markers in its first pass. The top
-# reroutes only the nets of cells that were added, moved or resized, because its full route takes 80 minutes.
+# Only the nets of cells that were added, moved or resized are routed again, since a full reroute takes 35
+# minutes on the lane and about 80 on the top. The partitions were once routed again in full (eco_route all),
+# because the router reported over 200,000 markers in its first pass. Extraction in the same session had
+# then stripped every wire of its patches, which we take to be the cause.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -58,7 +59,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $changed] cells added, moved or resized"
 if {![info exists eco_route]} {
-  set eco_route all
+  set eco_route changed
 }
 set open_nets {}
 if {$eco_route eq "changed"} {

@@ -50,6 +50,3 @@ set hold_gate -10
 # In top 6's first detailed route, passes 0 to 7 took the markers from 10,972 to 66, and passes 9 to 11 took
 # 18 minutes each for 63 to 61, all in the spine at x 150 to 200 um, so the router stops after pass 8
 set route_iterations 8
-# The repair on extracted parasitics reroutes only the nets of the cells it adds, moves or resizes, since a
-# second full route of the top takes about 80 minutes
-set eco_route changed
