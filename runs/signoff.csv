@@ -15,18 +15,18 @@ mandolin_engine,wire_length_um,206136
 mandolin_lane,bench_latency_cycles,70
 mandolin_lane,bench_superpixel_cycles,63
 mandolin_lane,bench_superpixel_cycles_4x4,26
-mandolin_lane,cell_area_um2,2558.48
+mandolin_lane,cell_area_um2,2557.46
 mandolin_lane,core_area_um2,6141.1
 mandolin_lane,die_area_um2,6517.38
 mandolin_lane,excepted_endpoints,0
 mandolin_lane,exceptions,4
-mandolin_lane,hold_slack_ns,0.008065
+mandolin_lane,hold_slack_ns,0.008423
 mandolin_lane,period_ns,0.88889
-mandolin_lane,power_mw,29.4914
-mandolin_lane,setup_slack_ns,0.041586
+mandolin_lane,power_mw,29.598
+mandolin_lane,setup_slack_ns,0.013767
 mandolin_lane,synth_cells,15385
 mandolin_lane,timed_endpoints,10048
-mandolin_lane,wire_length_um,88478.9
+mandolin_lane,wire_length_um,89455.2
 mandolin_top,bench_pixel_rate_mpix,1600
 mandolin_top,bench_stall_beats,0
 mandolin_top,cell_area_um2,4505.22
