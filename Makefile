@@ -71,8 +71,13 @@ build/%/synth.v: build/%/1_synth.sha $(KIT_FILES)
 	grep -A3 "Chip area" build/$*/synth_stat.txt | head -2
 
 # FLOORPLAN AND POWER GRID
+# A level's floorplan depends only on its own grid script
+GRID_mandolin_lane := flow/grid_partition.tcl
+GRID_mandolin_engine := flow/grid_partition.tcl
+GRID_mandolin_top := flow/grid_top.tcl
+
 build/%/2_floorplan.sha: build/%/synth.v flow/floorplan.tcl flow/pins.tcl flow/libraries.tcl flow/levels/%_floorplan.tcl \
-  flow/grid_partition.tcl flow/grid_top.tcl $$(PARTITION_VIEWS_$$*) flow/levels/%.tcl FORCE
+  $$(GRID_$$*) $$(PARTITION_VIEWS_$$*) flow/levels/%.tcl FORCE
 	$(call stamp,PLACEMENT)
 
 build/%/2_floorplan.odb: build/%/2_floorplan.sha
