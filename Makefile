@@ -6,6 +6,8 @@ export FLOW_HOME KIT_LIB
 -include tests/cases.mk
 -include checks.mk
 -include flat.mk
+-include eco/eco.mk
+-include eco/top_fullscale/top_fullscale.mk
 -include scripts/pin_tables.mk
 
 .PHONY: all handoff signoff power-sources ci ci-flow check-floorplan-lane FORCE

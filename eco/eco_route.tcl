@@ -1,0 +1,71 @@
+set level $::env(LEVEL)
+set out $::env(OUT)
+set platform $::env(FLOW_HOME)/platforms/asap7
+source flow/levels/$level.tcl
+
+# ROUTING ROUNDS
+# The router does not hold its new wires to the corner spacing of M3 against held wiring, so after each round
+# its own check runs over the routed nets, and a held net that a marker pairs with one of them is routed again
+# with them in the next round. Every round and check is a session of its own, because the router keeps its
+# view of the design from one run to the next in a session, in which the nets held before are still special.
+set routed [split [string trim [read [open $out/eco_touched.txt]]] "\n"]
+set ::env(IN_DEF) $out/eco_placed.def
+for {set round 1} {1} {incr round} {
+  set ::env(ROUND) $round
+  set listing [open $out/eco_route_$round.txt w]
+  puts $listing [join $routed "\n"]
+  close $listing
+  exec openroad -no_init -exit -threads $::env(THREADS) eco/eco_route_round.tcl > $out/eco_route_$round.log 2>@1
+  exec openroad -no_init -exit -threads $::env(THREADS) eco/eco_check.tcl > $out/eco_check_$round.log 2>@1
+  set partners [split [string trim [read [open $out/eco_partners_$round.txt]]] "\n"]
+  set markers [lindex [lindex $partners 0] 1]
+  set partners [lrange $partners 1 end]
+  puts "eco: round $round routed [llength $routed] nets, $markers markers on them, [llength $partners] held nets beside them"
+  if {$markers == 0} {
+    break
+  }
+  if {[llength $partners] == 0 || $round == 6} {
+    error "eco: $markers markers on the routed nets after round $round, see $out/eco_check_$round.rpt"
+  }
+  set routed [concat $routed $partners]
+  set ::env(IN_DEF) $out/eco_round_$round.def
+}
+set listing [open $out/eco_routed.txt w]
+puts $listing [join $routed "\n"]
+close $listing
+
+read_db $out/eco_round_$round.odb
+source flow/corners.tcl
+set ::clock_tree_built 1
+source flow/timing_setup.tcl
+set_propagated_clock [all_clocks]
+
+# FILL AND DATABASE
+filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement -verbose
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog $out/final.v
+
+# EXTRACTED TIMING
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/final.spef
+foreach corner $corners {
+  read_spef -corner $corner $out/final.spef
+}
+set eco_pins [get_pins -of_objects [get_cells eco_*]]
+foreach corner $corners {
+  set scene [sta::find_scene $corner]
+  puts [format "corner %s: setup %.1f ps, hold %.1f ps" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  report_checks -path_delay max -through $eco_pins -format full_clock_expanded -scenes $corner \
+    -fields {slew capacitance fanout} -digits 1 > $out/eco_setup_$corner.rpt
+  report_checks -path_delay min -through $eco_pins -format full_clock_expanded -scenes $corner \
+    -fields {slew capacitance fanout} -digits 1 > $out/eco_hold_$corner.rpt
+}
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/eco_electrical.rpt
+report_design_area

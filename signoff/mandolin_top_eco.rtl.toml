@@ -1,0 +1,5 @@
+[[macro]]
+name = "mandolin_lane"
+
+[[macro]]
+name = "mandolin_engine"
