@@ -10,14 +10,14 @@ export FLOW_HOME KIT_LIB
 -include eco/top_fullscale/top_fullscale.mk
 -include scripts/pin_tables.mk
 
-.PHONY: all handoff signoff power-sources ci ci-flow check-floorplan-lane FORCE
+.PHONY: all handoff handoff-base handoff-eco signoff power-sources ci ci-flow check-floorplan-lane FORCE
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 
 all: lane-place engine-place top-place
 
-# Routed partitions and their views for integration
-handoff: lane-views engine-views top-views lane-routed-picture engine-routed-picture top-routed-picture
+# Routed levels and their views for integration, in one folder for each revision and level
+handoff: handoff-base handoff-eco
 
 ci:
 	bash scripts/ci.sh
@@ -168,10 +168,12 @@ MACROS_mandolin_top := fakeram_256x64
 PARTITION_LEFS_mandolin_top := $(foreach partition,$(PARTITIONS),build/$(partition)/handoff/$(partition).lef)
 PARTITION_GDS_mandolin_top := $(foreach partition,$(PARTITIONS),build/$(partition)/handoff/$(partition).gds)
 
-build/%/final.gds: build/%/final.def $$(PARTITION_GDS_$$*)
+# Later rules name only final.odb of the four files that final.tcl writes together, because make remade the
+# group whenever a second member was asked for (seen as a partition's final stage rerun on every top build)
+build/%/final.gds: build/%/final.odb $$(PARTITION_GDS_$$*)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
 	  --output build/$*/klayout.lyt --reference-dir build/$* --lef-files $(LEFS)
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$* -rd in_def=$< \
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$* -rd in_def=build/$*/final.def \
 	  -rd in_files="$(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(PARTITION_GDS_$*)" \
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=build/$*/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > build/$*/6_gds.log 2>&1 || { tail -20 build/$*/6_gds.log; exit 1; }
@@ -180,7 +182,7 @@ build/%/final.gds: build/%/final.def $$(PARTITION_GDS_$$*)
 # HAND-OFF VIEWS
 # Liberty per corner from the routed database and its extracted parasitics, one session each. The copies keep
 # their dates, since the top's sign-off accepts a partition's GDS only if that partition's own run judged it.
-build/%/handoff/views.done: build/%/final.odb build/%/final.spef build/%/final.gds build/%/final.v flow/views.tcl \
+build/%/handoff/views.done: build/%/final.odb build/%/final.gds flow/views.tcl \
   constraints/%.func.sdc constraints/%.shift.sdc $$(PARTITION_VIEWS_$$*)
 	@mkdir -p build/$*/handoff
 	for corner in ss tt ff; do \
@@ -194,6 +196,31 @@ build/%/handoff/views.done: build/%/final.odb build/%/final.spef build/%/final.g
 	cp -p constraints/$*.func.sdc constraints/$*.shift.sdc build/$*/handoff/
 	touch $@
 
+# HAND-OFF FOLDERS
+# build/handoff/REVISION/LEVEL holds the level's database, GDS, LEF, Liberty per corner, netlist, SPEF and SDC
+# per mode. The ECO revision has no engine of its own, so its engine folder holds the base engine's files.
+HANDOFF_LEVELS := mandolin_lane mandolin_engine mandolin_top
+HANDOFF_FROM_base_mandolin_lane := build/mandolin_lane
+HANDOFF_FROM_base_mandolin_engine := build/mandolin_engine
+HANDOFF_FROM_base_mandolin_top := build/mandolin_top
+HANDOFF_FROM_eco_mandolin_lane := build/mandolin_lane_eco
+HANDOFF_FROM_eco_mandolin_engine := build/mandolin_engine
+HANDOFF_FROM_eco_mandolin_top := build/mandolin_top_eco
+handoff_from = $(HANDOFF_FROM_$(subst /,_,$(1)))
+
+handoff-base: lane-routed-picture engine-routed-picture top-routed-picture \
+  $(foreach level,$(HANDOFF_LEVELS),build/handoff/base/$(level)/files.done)
+handoff-eco: $(foreach level,$(HANDOFF_LEVELS),build/handoff/eco/$(level)/files.done)
+
+build/handoff/%/files.done: $$(call handoff_from,$$*)/handoff/views.done
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -p $(call handoff_from,$*)/final.odb $(@D)/$(notdir $*).odb
+	cp -p $(addprefix $(call handoff_from,$*)/handoff/$(notdir $*),.gds .lef .v .spef _ss.lib _tt.lib _ff.lib \
+	  .func.sdc .shift.sdc) $(@D)/
+	echo "$(call handoff_from,$*)" > $(@D)/source.txt
+	touch $@
+
 # POWER FEED POINTS
 # The top's bump sites are generated from its floorplan and committed under signoff/, so a change of the grid
 # must show up as a difference here
@@ -205,11 +232,14 @@ power-sources: build/mandolin_top/sources.toml
 	cmp $< signoff/mandolin_top.sources.toml || { echo "signoff/mandolin_top.sources.toml is stale"; exit 1; }
 
 # SIGN-OFF
-# Every level is built to GDS and its views, then the command runs at every level, partitions first, followed by
-# the project's own checks. Every step runs even when one before it fails, and the target fails at the end.
+# Every level of the base revision is built to GDS and its views, then the command runs at every level, partitions
+# first, followed by the project's own checks. The ECO revision follows on the base databases: its lane, then its
+# top, which stands on the ECO lanes and the base engine, so the engine's base run serves both revisions. Every
+# step runs even when one before it fails, and the target fails at the end.
 SIGNOFF_PARTITIONS := mandolin_lane mandolin_engine
+SIGNOFF_ECO_LEVELS := mandolin_lane_eco mandolin_top_eco
 
-signoff: handoff power-sources
+signoff: handoff-base power-sources
 	@mkdir -p build/signoff_logs
 	@status=0; \
 	for level in $(SIGNOFF_PARTITIONS); do \
@@ -222,6 +252,14 @@ signoff: handoff power-sources
 	  tail -n 1 build/signoff_logs/$$level.log | grep -q "^SIGNOFF PASS" || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -k own-checks flat-timing SCAN_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory handoff-eco $(ECO_SIGNOFF_INPUTS) > build/signoff_logs/handoff_eco.log 2>&1 \
+	  || { tail -20 build/signoff_logs/handoff_eco.log; status=1; }; \
+	for level in $(SIGNOFF_ECO_LEVELS); do \
+	  signoff run signoff/$$level.toml > build/signoff_logs/$$level.log 2>&1; \
+	  echo "$$level: $$(tail -n 1 build/signoff_logs/$$level.log)"; \
+	  tail -n 1 build/signoff_logs/$$level.log | grep -q "^SIGNOFF PASS" || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -k $(foreach eco,$(ECOS),eco-$(eco)-checks) || status=1; \
 	exit $$status
 
 # A partition's views all come from its hand-off recipe

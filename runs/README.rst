@@ -222,6 +222,26 @@ judges.
      - not routed
      - not read
      - top clock tree
+   * - lane 8
+     - lane, 52.70 x 123.66 um
+     - signed off (PASS)
+     - +13.8
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - 2,557
+     - partition closure
+   * - engine 6
+     - engine, 213.84 x 111.78 um
+     - signed off (OPEN: clock pin slew)
+     - +27.4
+     - 0
+     - +0.6 (FF)
+     - 0
+     - 0
+     - 4,136
+     - partition closure
 
 Engine 1 ran on the RTL before the interpolators got their own weight registers. Its worst path
 then was ``g_lerp[5].u_lerp.final_sum_q[8]`` to ``u_gearbox.buffer[263]``

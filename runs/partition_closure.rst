@@ -184,3 +184,49 @@ checks (scan shift, four-state, SLVT share, utilization, clock tree and
 clock-path slew) pass on its final database (``make -k ... SCAN_STAGE=final``).
 Its clock skew at SS is 44.8 ps with the register file macros (31.3 ps over
 the registers alone), and the view states its tree within 0.1 ps of the layout.
+
+Engine 6: one class open
+========================
+
+Engine 6 is the engine rebuilt by make with the flow of commit 562dd7f: a
+buffer on every port, the ``ld_`` pins on the upper half of its right edge
+(204 pins, facing the decoder), and the repair on extracted parasitics at
+three corners with only the changed nets routed again. Its hold at global
+route read -18.7 ps at FF on scan paths between gated branches, so the level
+starts detailed routing from -20 ps of hold (``hold_gate``). The repair
+after routing added or moved 396 cells and routed 680 nets again.
+
+``signoff run signoff/mandolin_engine.toml`` gave::
+
+  SIGNOFF OPEN mandolin_engine (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - engine 5
+     - engine 6
+   * - setup at SS
+     - +13.6 ps
+     - +27.4 ps
+   * - hold
+     - -3.6 ps at FF
+     - +0.6 ps at FF
+   * - clock pin slew at TT
+     - 61.3 ps on 1 pin
+     - 66.1 ps on 8 pins (a leaf of ``g_lerp[4]``)
+   * - port skew at SS
+     - 40.7 ps
+     - 37.5 ps
+   * - IR drop
+     - 0.57%
+     - 0.56%
+   * - own clock skew at SS
+     - 142.2 ps
+     - 144.4 ps (101.0 ps over the registers)
+
+The hold path and its pending row are gone. The clock pin slew and the skew
+come from the tree builder, which balances the ungated registers against the
+gated branches with a chain of delay buffers and left one leaf with 66 ps of
+slew. The top 7 was built on engine 6, so the engine's tree stays as it is in
+this pass.

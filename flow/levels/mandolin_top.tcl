@@ -34,6 +34,9 @@ set max_layer M7
 # CLOCK TREE
 # The partitions and line buffers join the register tree where its arrival suits them
 set clock_taps arrival
+# Top 7's tree needed 6,766 hold buffers (the s_axis inputs' 120 ps against the pix_clk tree, and about
+# 100 ps between the gated branches and the register tree), past the default cap of 20% of the instances
+set hold_buffer_percent 40
 
 # ROUTING
 # The spine carries about 500 wires against about 650 tracks. With the partitions' 25% reserve the router
