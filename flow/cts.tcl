@@ -167,7 +167,10 @@ repair_design_static
 repair_timing -setup -repair_tns 100 -max_passes $repair_passes
 # Hold gets 10 ps beyond the SDC, since the flat timing of the top reads a few ps less inside a partition.
 # The kit's delay cells stay barred, because freed they took 100 to 150 ps at SS and cost 60 ps of setup.
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+if {![info exists hold_buffer_percent]} {
+  set hold_buffer_percent 20
+}
+repair_timing -hold -hold_margin 10 -max_buffer_percent $hold_buffer_percent
 detailed_placement
 optimize_mirroring
 check_placement -verbose
