@@ -58,7 +58,11 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-OPENROAD = LEVEL=$* OUT=build/$* openroad -no_init -threads $(THREADS) -exit
+# Runs repeat exactly only at a fixed thread count, so each level keeps the count of its recorded runs
+THREADS_mandolin_lane ?= 5
+THREADS_mandolin_engine ?= 5
+THREADS_mandolin_top ?= 12
+OPENROAD = LEVEL=$* OUT=build/$* openroad -no_init -threads $(or $(THREADS_$*),$(THREADS)) -exit
 # OpenSTA only warns when a name in the constraints matches nothing, so the flow treats that warning as an error.
 # STA-1111 is left out, because it only notes an arc that the fast and slow Liberty files do not share.
 UNMATCHED = ! grep -E 'WARNING STA-[0-9]+\].*not found' build/$*/$(1).log | grep -v 'STA-1111'
