@@ -1,17 +1,17 @@
 name,figure,value
 mandolin_engine,bench_matrix_cycles,89
-mandolin_engine,cell_area_um2,4230.82
+mandolin_engine,cell_area_um2,4136.13
 mandolin_engine,core_area_um2,23204.4
 mandolin_engine,die_area_um2,23903
 mandolin_engine,excepted_endpoints,0
 mandolin_engine,exceptions,4
-mandolin_engine,hold_slack_ns,-0.003629
+mandolin_engine,hold_slack_ns,0.000611
 mandolin_engine,period_ns,0.88889
-mandolin_engine,power_mw,75.2314
-mandolin_engine,setup_slack_ns,0.013622
+mandolin_engine,power_mw,75.3154
+mandolin_engine,setup_slack_ns,0.027406
 mandolin_engine,synth_cells,25971
 mandolin_engine,timed_endpoints,14442
-mandolin_engine,wire_length_um,206136
+mandolin_engine,wire_length_um,220272
 mandolin_lane,bench_latency_cycles,70
 mandolin_lane,bench_superpixel_cycles,63
 mandolin_lane,bench_superpixel_cycles_4x4,26
