@@ -1,43 +1,68 @@
 set out $::env(OUT)
 set round $::env(ROUND)
-read_db $out/eco_round_$round.odb
+read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
+
+# RULE CHECK IN TILES
+# The box is the stage's, around every cell that a touched net joins. The checker reports at most 10,000
+# markers of a kind, which a large box can exceed, so it runs in tiles of 10 um.
+set handle [open $out/eco_check_box.txt]
+lassign [read $handle] x0 y0 x1 y1
+close $handle
+set tile [expr {10 * [$block getDbUnitsPerMicron]}]
+set report [open $out/eco_check_$round.rpt w]
+for {set x $x0} {$x < $x1} {incr x $tile} {
+  for {set y $y0} {$y < $y1} {incr y $tile} {
+    drt::check_drc -box [list $x $y [expr {min($x + $tile, $x1)}] [expr {min($y + $tile, $y1)}]] \
+      -output_file $out/eco_check_tile.rpt
+    set tile_report [open $out/eco_check_tile.rpt]
+    puts -nonewline $report [read $tile_report]
+    close $tile_report
+  }
+}
+close $report
+file delete $out/eco_check_tile.rpt
+if {$round eq "base"} {
+  exit
+}
+
+# MARKERS ON ROUTED NETS
+# A marker that the base database shows too, of the same kind at the same place, was there before the ECO. A
+# new marker that pairs a routed net with a held one names a net to route again in the next round.
+proc markers {path} {
+  set found {}
+  set kind ""
+  set sources ""
+  set handle [open $path]
+  foreach line [split [read $handle] "\n"] {
+    regexp {violation type: (.*)} $line -> kind
+    regexp {srcs:(.*)} $line -> sources
+    if {[regexp {bbox = (.*)} $line -> place]} {
+      lappend found [list "$kind $place" $sources]
+    }
+  }
+  close $handle
+  return $found
+}
+
+set earlier {}
+foreach marker [markers $out/eco_check_base.rpt] {
+  dict set earlier [lindex $marker 0] 1
+}
 
 set routed {}
 set listing [open $out/eco_route_$round.txt]
 foreach name [split [string trim [read $listing]] "\n"] {
-  dict set routed $name [$block findNet $name]
+  dict set routed $name 1
 }
 close $listing
 
-# The check covers the cells that the routed nets join, with a margin for detours
-set x0 {}
-foreach net [dict values $routed] {
-  foreach term [$net getITerms] {
-    set box [[$term getInst] getBBox]
-    if {$x0 eq ""} {
-      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-    }
-    set x0 [expr {min($x0, [$box xMin])}]
-    set y0 [expr {min($y0, [$box yMin])}]
-    set x1 [expr {max($x1, [$box xMax])}]
-    set y1 [expr {max($y1, [$box yMax])}]
-  }
-}
-set margin 2000
-drt::check_drc -box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
-  -output_file $out/eco_check_$round.rpt
-
-# MARKERS ON ROUTED NETS
-# A marker that pairs a routed net with a held one names a net to route again in the next round. Markers
-# between held nets alone were in the base already.
-set markers 0
+set count 0
+set known 0
 set partners {}
-set report [open $out/eco_check_$round.rpt]
-foreach line [split [read $report] "\n"] {
-  if {![regexp {srcs:(.*)} $line -> sources]} {
-    continue
-  }
+set new_markers [open $out/eco_check_${round}_new.rpt w]
+foreach marker [markers $out/eco_check_$round.rpt] {
+  lassign $marker place sources
   set names [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]
   set ours 0
   foreach name $names {
@@ -48,7 +73,12 @@ foreach line [split [read $report] "\n"] {
   if {!$ours} {
     continue
   }
-  incr markers
+  if {[dict exists $earlier $place]} {
+    incr known
+    continue
+  }
+  incr count
+  puts $new_markers "$place: $sources"
   foreach name $names {
     set net [$block findNet $name]
     if {![dict exists $routed $name] && $net ne "NULL" && ![$net isSpecial]} {
@@ -56,11 +86,11 @@ foreach line [split [read $report] "\n"] {
     }
   }
 }
-close $report
+close $new_markers
 set listing [open $out/eco_partners_$round.txt w]
-puts $listing "markers $markers"
+puts $listing "markers $count"
 foreach name [dict keys $partners] {
   puts $listing $name
 }
 close $listing
-puts "eco: round $round, $markers markers on routed nets, [dict size $partners] held nets beside them"
+puts "eco: round $round, $count new markers on routed nets ($known as in the base), [dict size $partners] held nets beside them"

@@ -2,30 +2,64 @@ set level $::env(LEVEL)
 set out $::env(OUT)
 set platform $::env(FLOW_HOME)/platforms/asap7
 source flow/levels/$level.tcl
+source eco/partition_views.tcl
 
 # ROUTING ROUNDS
-# The router does not hold its new wires to the corner spacing of M3 against held wiring, so after each round
-# its own check runs over the routed nets, and a held net that a marker pairs with one of them is routed again
-# with them in the next round. Every round and check is a session of its own, because the router keeps its
-# view of the design from one run to the next in a session, in which the nets held before are still special.
+# A held net that one of the router's markers pairs with a routed net is routed again with them in the next
+# round. The router does not hold its new wires to the corner spacing of M3 against held wiring, so where the
+# level allows (ROUTE_CHECK 1) its check also runs over the routed nets after each round, and a held net that a
+# new marker pairs with one of them joins too. A marker is new if the same check on the base database does not
+# show it. Every round and check is a session of its own, because the router keeps its view of the design from
+# one run to the next in a session, in which the nets held before are still special.
 set routed [split [string trim [read [open $out/eco_touched.txt]]] "\n"]
 set ::env(IN_DEF) $out/eco_placed.def
+if {$::env(ROUTE_CHECK)} {
+  set ::env(ROUND) base
+  set ::env(CHECK_ODB) $::env(BASE_ODB)
+  exec openroad -no_init -exit -threads $::env(THREADS) eco/eco_check.tcl > $out/eco_check_base.log 2>@1
+}
 for {set round 1} {1} {incr round} {
   set ::env(ROUND) $round
   set listing [open $out/eco_route_$round.txt w]
   puts $listing [join $routed "\n"]
   close $listing
   exec openroad -no_init -exit -threads $::env(THREADS) eco/eco_route_round.tcl > $out/eco_route_$round.log 2>@1
-  exec openroad -no_init -exit -threads $::env(THREADS) eco/eco_check.tcl > $out/eco_check_$round.log 2>@1
-  set partners [split [string trim [read [open $out/eco_partners_$round.txt]]] "\n"]
-  set markers [lindex [lindex $partners 0] 1]
-  set partners [lrange $partners 1 end]
+  file copy -force $out/eco_route_drc.rpt $out/eco_route_drc_$round.rpt
+
+  set markers 0
+  set partners {}
+  set report [open $out/eco_route_drc.rpt]
+  foreach line [split [read $report] "\n"] {
+    if {![regexp {srcs:(.*)} $line -> sources]} {
+      continue
+    }
+    set names [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]
+    if {[llength [lmap name $names {expr {$name in $routed ? $name : [continue]}}]] == 0} {
+      continue
+    }
+    incr markers
+    foreach name $names {
+      if {$name ni $routed && $name ni {VDD VSS}} {
+        dict set partners $name 1
+      }
+    }
+  }
+  close $report
+  set partners [dict keys $partners]
+
+  if {$::env(ROUTE_CHECK)} {
+    set ::env(CHECK_ODB) $out/eco_round_$round.odb
+    exec openroad -no_init -exit -threads $::env(THREADS) eco/eco_check.tcl > $out/eco_check_$round.log 2>@1
+    set listing [split [string trim [read [open $out/eco_partners_$round.txt]]] "\n"]
+    incr markers [lindex [lindex $listing 0] 1]
+    set partners [lsort -unique [concat $partners [lrange $listing 1 end]]]
+  }
   puts "eco: round $round routed [llength $routed] nets, $markers markers on them, [llength $partners] held nets beside them"
   if {$markers == 0} {
     break
   }
   if {[llength $partners] == 0 || $round == 6} {
-    error "eco: $markers markers on the routed nets after round $round, see $out/eco_check_$round.rpt"
+    error "eco: $markers markers on the routed nets after round $round, see $out/eco_route_drc_$round.rpt"
   }
   set routed [concat $routed $partners]
   set ::env(IN_DEF) $out/eco_round_$round.def

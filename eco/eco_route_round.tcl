@@ -88,7 +88,11 @@ puts "eco: round $round, [llength $held] nets held, [dict size $routed] to route
 
 # ROUTING
 global_route -congestion_report_file $out/eco_congestion_$round.rpt -verbose
-detailed_route -output_drc $out/eco_route_drc.rpt -verbose 1
+set iterations {}
+if {[info exists route_iterations]} {
+  set iterations [list -droute_end_iter $route_iterations]
+}
+detailed_route {*}$iterations -output_drc $out/eco_route_drc.rpt -verbose 1
 check_antennas -report_file $out/eco_antenna.rpt
 
 foreach item $held {

@@ -2,6 +2,7 @@ set level $::env(LEVEL)
 set out $::env(OUT)
 set platform $::env(FLOW_HOME)/platforms/asap7
 source flow/levels/$level.tcl
+source eco/partition_views.tcl
 file mkdir $out
 
 read_db $::env(BASE_ODB)
@@ -18,6 +19,23 @@ remove_fillers
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# The base flow holds the port nets with dont_touch, which also bars a new load on them, so every such flag is
+# lifted for the ECO and set again once its cells are placed
+set held_insts {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    dict set held_insts [$inst getName] 1
+    $inst setDoNotTouch 0
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    dict set held_nets [$net getName] 1
+    $net setDoNotTouch 0
+  }
 }
 
 # NETLIST PATCH
@@ -78,7 +96,7 @@ while {[llength $dead] > 0} {
     continue
   }
   set master [$inst getMaster]
-  if {[$master getType] ne "CORE" || [$master isSequential]} {
+  if {![string match CORE* [$master getType]] || [$master isSequential]} {
     continue
   }
   set live 0
@@ -181,6 +199,173 @@ set status [lock_old_cells $new_insts]
 detailed_placement
 unlock_old_cells $status
 
+# NEW REGISTERS
+# A new register takes its clock from the nearest leaf buffer that its clock port drives through buffers alone,
+# as the resynthesised register hangs on the port with no clock gate. It then joins a chain of its clock
+# domain ahead of a flop, preferably one on the same leaf, where it lengthens the chain least.
+proc clock_root {net gates} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[string match BUF* $master_name]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {$gates && [string match ICG* $master_name]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      return ""
+    }
+  }
+  return [expr {$net eq "NULL" ? "" : [[lindex [$net getBTerms] 0] getName]}]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {from to} {
+  lassign [centre $from] x0 y0
+  lassign [centre $to] x1 y1
+  return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+
+proc is_flop {inst} {
+  return [string match SDF* [[$inst getMaster] getName]]
+}
+
+# The chain continues at a scan input, at a scan_out port, or behind a buffer on the way to either
+proc chain_step {net depth} {
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && [[$term getMTerm] getName] eq "SI" && [is_flop [$term getInst]]} {
+      return [list flop [$term getInst]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> chain]} {
+      return [list port $chain]
+    }
+  }
+  if {$depth < 8} {
+    foreach term [$net getITerms] {
+      set master_name [[[$term getInst] getMaster] getName]
+      if {[$term isInputSignal] && [regexp {^(BUF|HB)} $master_name]} {
+        set step [chain_step [[[$term getInst] findITerm Y] getNet] [expr {$depth + 1}]]
+        if {$step ne ""} {
+          return $step
+        }
+      }
+    }
+  }
+  return ""
+}
+
+set units [$block getDbUnitsPerMicron]
+set scan_record [open $out/eco_scan.txt w]
+foreach register $eco_registers {
+  lassign $register name clock
+  set inst [$block findInst $name]
+
+  set leaf ""
+  foreach other [$block getInsts] {
+    if {![string match BUF* [[$other getMaster] getName]]} {
+      continue
+    }
+    set net [[$other findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set sinks 0
+    foreach term [$net getITerms] {
+      if {[[$term getMTerm] getName] eq "CLK" && [is_flop [$term getInst]]} {
+        incr sinks
+      }
+    }
+    if {$sinks == 0 || [clock_root $net 0] ne $clock} {
+      continue
+    }
+    set gap [distance $inst $other]
+    if {$leaf eq "" || $gap < $leaf_gap} {
+      set leaf $other
+      set leaf_gap $gap
+    }
+  }
+  if {$leaf eq ""} {
+    error "eco: no leaf buffer of $clock for $name"
+  }
+  set leaf_net [[$leaf findITerm Y] getNet]
+  [$inst findITerm CLK] connect $leaf_net
+  dict set touched [$leaf_net getName] $leaf_net
+  puts [format "eco: %s on the leaf %s (%s), %.1f um away" $name [$leaf getName] [$leaf_net getName] \
+    [expr {double($leaf_gap) / $units}]]
+
+  set best ""
+  foreach next [$block getInsts] {
+    if {![is_flop $next] || $next eq $inst} {
+      continue
+    }
+    set scan_net [[$next findITerm SI] getNet]
+    if {$scan_net eq "NULL" || [llength [$scan_net getBTerms]] > 0} {
+      continue
+    }
+    set clock_net [[$next findITerm CLK] getNet]
+    if {[clock_root $clock_net 1] ne $clock} {
+      continue
+    }
+    set driver ""
+    foreach term [$scan_net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set detour [expr {[distance $driver $inst] + [distance $inst $next] - [distance $driver $next]}]
+    set off_leaf [expr {$clock_net ne $leaf_net}]
+    if {$best eq "" || $off_leaf < $best_off_leaf || ($off_leaf == $best_off_leaf && $detour < $best_detour)} {
+      set best $next
+      set best_off_leaf $off_leaf
+      set best_detour $detour
+      set best_driver $driver
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no chain of $clock for $name"
+  }
+  set scan_net [[$best findITerm SI] getNet]
+  set own_net [[$inst findITerm QN] getNet]
+  [$best findITerm SI] disconnect
+  [$best findITerm SI] connect $own_net
+  [$inst findITerm SI] connect $scan_net
+  set enable_net [[$best findITerm SE] getNet]
+  [$inst findITerm SE] connect $enable_net
+  foreach net [list $scan_net $own_net $enable_net] {
+    dict set touched [$net getName] $net
+  }
+
+  set step [list flop $inst]
+  for {set count 0} {[lindex $step 0] eq "flop" && $count < 5000} {incr count} {
+    set step [chain_step [[[lindex $step 1] findITerm QN] getNet] 0]
+  }
+  if {[lindex $step 0] ne "port"} {
+    error "eco: the chain through $name reaches no scan_out port"
+  }
+  set chain [lindex $step 1]
+  puts $scan_record "chain $chain $clock $name after [$best_driver getName] before [$best getName]"
+  puts [format "eco: %s joins chain %d after %s and before %s, %.1f um longer%s" $name $chain \
+    [$best_driver getName] [$best getName] [expr {double($best_detour) / $units}] \
+    [expr {$best_off_leaf ? ", on another leaf" : ""}]]
+}
+close $scan_record
+
 # REPAIR OF THE NEW LOGIC
 # Only new cells may be sized or buffered, so every cell and net of the base is held. Slack is judged after
 # routing, on extracted parasitics, because placement estimates on a routed database are far from them.
@@ -196,16 +381,25 @@ foreach net [$block getNets] {
   }
 }
 repair_design
+
+# Hold on the new logic is repaired with delay cells on the new nets alone, with the flow's margin of 8 ps. On a
+# copy of top 6 the flag's register missed hold by 12 ps at FF from m_axis_tready without this step.
+foreach net [$block getNets] {
+  if {[dict exists $touched [$net getName]] && ![string match eco_* [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+repair_timing -hold -hold_margin 8
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]] && $inst ni $new_insts} {
     lappend new_insts $inst
   }
 }
 foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
+  $inst setDoNotTouch [dict exists $held_insts [$inst getName]]
 }
 foreach net [$block getNets] {
-  $net setDoNotTouch 0
+  $net setDoNotTouch [dict exists $held_nets [$net getName]]
 }
 set status [lock_old_cells $new_insts]
 detailed_placement
@@ -228,6 +422,25 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $new_insts] cells added, [dict size $removed] removed, $moved moved"
+
+# The rule check after each routing round covers every cell that a touched net joins, with a margin for detours
+set x0 {}
+foreach net [dict values $touched] {
+  foreach term [$net getITerms] {
+    set box [[$term getInst] getBBox]
+    if {$x0 eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    }
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+}
+set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+set listing [open $out/eco_check_box.txt w]
+puts $listing [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+close $listing
 
 # PATCHED DATABASE
 # Routing runs in a session of its own that reads this DEF, because the router, run on the base database,

@@ -310,9 +310,24 @@ def read_verilog(path):
 
 # SIMULATION
 
+# A quarter of the patterns sets each bit with probability 1/2, and the others with 63/64, 1/64 and 3/4, so that
+# wide ANDs and ORs (a band at 16'hFFFF) take both values. Uniform patterns leave such a compare at 0, and the
+# patch then takes it for a constant.
+BIASES = [(None, 1), ("or", 6), ("and", 6), ("or", 2)]
+
+
 def stimulus(name):
     seed = int.from_bytes(hashlib.sha256(name.encode()).digest()[:8], "big")
-    return random.Random(seed).getrandbits(WIDTH)
+    generator = random.Random(seed)
+    part = WIDTH // len(BIASES)
+    value = 0
+    for index, (operator, count) in enumerate(BIASES):
+        bits = generator.getrandbits(part)
+        for _ in range(count - 1):
+            other = generator.getrandbits(part)
+            bits = bits | other if operator == "or" else bits & other
+        value |= bits << (index * part)
+    return value
 
 
 class Model:
@@ -371,6 +386,8 @@ class Model:
     def source_value(self, net):
         if net.startswith("1'b"):
             return MASK if net.endswith("1") else 0
+        if net not in self.values and net not in self.driver:
+            return 0
         return self.values.get(net)
 
     def evaluate_all(self):
@@ -487,8 +504,10 @@ class Model:
                     if direction(cell, pin) == "input":
                         value = override.get(net) if override else None
                         variables[pin] = value if value is not None else self.source_value(net)
-                for clock in cell.clocks:
-                    variables.setdefault(clock, 0)
+                # Clocks, and the scan pins of an added register that the stage connects later, read 0
+                for pin, pin_direction in cell.pins.items():
+                    if pin_direction == "input":
+                        variables.setdefault(pin, 0)
                 value = evaluate(self.function(cell_name, cell.next_state), variables)
                 points["next:" + name] = value ^ MASK if flop_inverted(cell, self) else value
             elif kind == "boundary":
@@ -568,7 +587,7 @@ def popcount(value):
     return bin(value).count("1")
 
 
-def derive(base, new, ignore, limit):
+def derive(base, new, ignore, limit, registers):
     base_points = base.observed(ignore)
     new_points = new.observed(ignore)
     missing = sorted(set(new_points) - set(base_points))
@@ -584,14 +603,20 @@ def derive(base, new, ignore, limit):
     if not differing:
         return [], report
 
-    # base nets by signature, roots preferred over buffered copies
-    by_value = {}
-    for net, value in base.values.items():
-        if net.startswith("1'b"):
-            continue
-        known = by_value.get(value)
-        if known is None or (is_buffered(base, known) and not is_buffered(base, net)):
-            by_value[value] = net
+    # An added register's input net has no driver in the base, so it takes its new function first
+    overrides = {}
+    chosen = []
+    for register in registers:
+        overrides[register["d_net"]] = new.values[register["new_d_net"]]
+        chosen.append((register["d_net"], register["new_d_net"], False))
+        report.append(f"new register {register['name']} ({register['master']}), input {register['d_net']}")
+    if overrides:
+        values = base.resimulate(overrides)
+        points = base.observed(ignore, values)
+        differing = {key for key in new_points if points[key] != new_points[key]}
+        report.append(f"  {len(differing)} points left")
+
+    by_value = signatures(base)
 
     # new nets that no base net carries, in the fan-in of the differing points
     new_nets = set()
@@ -623,10 +648,19 @@ def derive(base, new, ignore, limit):
 
     base_nets = [net for net in base.values if not net.startswith("1'b") and base.driver.get(net, ("<port>",))[0]
                  not in ("<port>",)]
-    overrides = {}
-    chosen = []
     while differing:
         best = None
+        # The nets at the differing points and the buffers' inputs behind them are tried besides the nearest
+        # nets by value, since a constant that the change replaces is no nearer than any other tie
+        direct = set()
+        for key in differing:
+            for net in observed_net(base, key):
+                while net in base_nets and net not in direct:
+                    direct.add(net)
+                    if not is_buffered(base, net):
+                        break
+                    instance = base.driver[net][0]
+                    net = base.netlist.instances[instance][1].get("A")
         for net in sorted(new_nets):
             target = new.values[net]
             ranked = []
@@ -638,7 +672,8 @@ def derive(base, new, ignore, limit):
                 ranked.append((distance, 0, candidate))
                 ranked.append((WIDTH - distance, 1, candidate))
             ranked.sort()
-            for distance, inverted, candidate in ranked[:limit]:
+            ranked = ranked[:limit] + [entry for entry in ranked[limit:] if entry[2] in direct]
+            for distance, inverted, candidate in ranked:
                 if distance == 0:
                     continue
                 trial = dict(overrides)
@@ -667,6 +702,25 @@ def derive(base, new, ignore, limit):
         report += [f"  still differs: {key}" for key in sorted(differing)[:50]]
         raise SystemExit("netlist_patch: no set of redriven nets explains every difference\n" + "\n".join(report))
     return chosen, report
+
+
+# Base nets by value. A gate's output is preferred over a buffered copy, and a buffered copy over an input port,
+# since the base flow buffers every port and holds the port nets.
+def signatures(base):
+    def rank(net):
+        source = base.driver.get(net)
+        if source is None or source[0] == "<port>":
+            return 2
+        return 1 if is_buffered(base, net) else 0
+
+    by_value = {}
+    for net, value in base.values.items():
+        if net.startswith("1'b"):
+            continue
+        known = by_value.get(value)
+        if known is None or rank(net) < rank(known):
+            by_value[value] = net
+    return by_value
 
 
 def is_buffered(model, net):
@@ -722,15 +776,9 @@ def usable(value, by_value, blocked):
     return net is not None and net not in blocked
 
 
-def build(base, new, chosen, tag, inverter):
+def build(base, new, chosen, tag, inverter, registers):
     """New cells and nets that give each redriven base net its new function."""
-    by_value = {}
-    for net, value in base.values.items():
-        if net.startswith("1'b"):
-            continue
-        known = by_value.get(value)
-        if known is None or (is_buffered(base, known) and not is_buffered(base, net)):
-            by_value[value] = net
+    by_value = signatures(base)
     blocked = set()
     for candidate, _net, _inverted in chosen:
         blocked |= base.fanout_cone(candidate)[1]
@@ -797,7 +845,19 @@ def build(base, new, chosen, tag, inverter):
                 connections.append((name, pin, realise(net_in)))
         return out
 
+    inputs = {register["d_net"] for register in registers}
+    for register in registers:
+        cells.append((register["name"], register["master"]))
+        nets += [register["d_net"], register["q_net"]]
+        for pin, net in register["pins"].items():
+            connections.append((register["name"], pin, net))
     for candidate, net, inverted in chosen:
+        if candidate in inputs:
+            source = new.driver.get(net)
+            if source is None or source[0] in ("<port>", "<alias>") or new.kind[source[0]] != "comb":
+                raise SystemExit(f"netlist_patch: the input of a new register, {net}, is no gate output")
+            realise(net, root_target=candidate)
+            continue
         if inverted:
             middle = realise(net)
             name = new_name("cell")
@@ -829,6 +889,52 @@ def check(base_path, new_path, cells, hold, ignore, patch, tag):
     return sorted(key for key in new_points if base_points.get(key) != new_points[key])
 
 
+# ADDED REGISTERS
+# A register that only the new netlist has is added to the base as the scan twin of its flop, under its own
+# name, so that both netlists give it the same state. Its clock and scan pins are left to the ECO stage.
+
+def scan_twin(master):
+    match = re.fullmatch(r"DFF([HL])QNx([1-3])_ASAP7_75t_(L|R|SL)", master)
+    return f"SDF{match.group(1)}x{match.group(2)}_ASAP7_75t_{match.group(3)}" if match else master
+
+
+def find_registers(base_netlist, new_netlist, cells, patterns, tag):
+    registers = []
+    for name, (cell_name, pins) in sorted(new_netlist.instances.items()):
+        if name in base_netlist.instances or not any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
+            continue
+        cell = cells[cell_name]
+        if not cell.state:
+            raise SystemExit(f"netlist_patch: {name} matches --new-registers but is no register")
+        index = len(registers) + 1
+        connected = {}
+        clock = None
+        for pin, net in pins.items():
+            if pin_base(pin) in cell.clocks:
+                clock = net
+            elif direction(cell, pin) == "output":
+                connected[pin] = f"eco_{tag}_q_{index}"
+            elif pin == "D":
+                connected[pin] = f"eco_{tag}_d_{index}"
+                new_d_net = net
+            else:
+                raise SystemExit(f"netlist_patch: {name} has an input {pin} besides D and its clock")
+        if clock is None or clock not in new_netlist.inputs:
+            raise SystemExit(f"netlist_patch: {name} is not clocked straight from a clock port")
+        if "D" not in connected:
+            raise SystemExit(f"netlist_patch: {name} has no D input")
+        registers.append({"name": name, "master": scan_twin(cell_name), "pins": connected, "clock": clock,
+                          "d_net": connected["D"], "q_net": next(net for pin, net in connected.items() if pin != "D"),
+                          "new_d_net": new_d_net})
+    unmatched = [pattern for pattern in patterns
+                 if not any(fnmatch.fnmatchcase(register["name"], pattern) for register in registers)]
+    if unmatched:
+        raise SystemExit(f"netlist_patch: no new register matches {' '.join(unmatched)}")
+    for register in registers:
+        base_netlist.instances[register["name"]] = (register["master"], dict(register["pins"]))
+    return registers
+
+
 # OUTPUT
 
 def tcl_list(items):
@@ -845,6 +951,8 @@ def main():
     parser.add_argument("--tag", required=True)
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_L")
     parser.add_argument("--candidates", type=int, default=8)
+    parser.add_argument("--new-registers", nargs="*", default=[],
+                        help="registers that only the new netlist has, added by the patch")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -860,16 +968,18 @@ def main():
     wanted = {cell for cell, pins in base_netlist.instances.values() if pins}
     wanted |= {cell for cell, pins in new_netlist.instances.values() if pins}
     wanted |= {args.inverter, "TIEHIx1_ASAP7_75t_L", "TIELOx1_ASAP7_75t_L"}
+    wanted |= {scan_twin(cell) for cell in wanted}
     cells = read_liberty(libraries, wanted)
     unknown = sorted(wanted - set(cells))
     if unknown:
         raise SystemExit(f"netlist_patch: cells without Liberty: {' '.join(unknown[:10])}")
 
+    registers = find_registers(base_netlist, new_netlist, cells, args.new_registers, args.tag)
     base = Model(base_netlist, cells, hold)
     new = Model(new_netlist, cells, hold)
-    chosen, report = derive(base, new, args.ignore, args.candidates)
-    cells_new, nets, connections, redriven = build(base, new, chosen, args.tag, args.inverter) if chosen \
-        else ([], [], [], [])
+    chosen, report = derive(base, new, args.ignore, args.candidates, registers)
+    cells_new, nets, connections, redriven = build(base, new, chosen, args.tag, args.inverter, registers) \
+        if chosen else ([], [], [], [])
     patch = {"cells": cells_new, "connections": connections, "redriven": redriven}
     remaining = check(args.base, args.new, cells, hold, args.ignore, patch, args.tag) if chosen else []
     report.append(f"new cells: {len(cells_new)}")
@@ -889,6 +999,8 @@ def main():
         handle.write(f"set eco_nets {{{' '.join('{' + net + '}' for net in nets)}}}\n")
         handle.write(f"set eco_connections {{{tcl_list(connections)}}}\n")
         handle.write(f"set eco_redriven {{{tcl_list(redriven)}}}\n")
+        registers_out = [(register["name"], register["clock"]) for register in registers]
+        handle.write(f"set eco_registers {{{tcl_list(registers_out)}}}\n")
     return 0
 
 

@@ -135,12 +135,43 @@ The project's own checks, on ``lane_base2``:
   without error and equal the base's in length, polarity and clock (2,407
   flops).
 
+Stage changes for the top ECO
+=============================
+
+The stage was extended for the top's full-scale flag, and the lane ECO was
+run again on ``lane_base2`` with ``make eco-lane_rounding
+ECO_BASE_lane_rounding=/var/cache/mandolin/eco_dev/lane_base2``. The changes
+that reach the lane are these:
+
+- The patch derivation draws a quarter of its patterns with each bit at
+  probability 1/2 and the rest at 63/64, 1/64 and 3/4, and a new gate
+  reads a port through its buffer.
+- A hold repair with delay cells on the new nets alone follows
+  ``repair_design``. On the lane it found nothing to add.
+- The round check subtracts the markers that the same check finds on the base
+  database, and the router's own markers name held nets to route again too.
+  The base's dont_touch flags are kept on the ECO database.
+
+The second run repeated the first one's figures::
+
+  eco: 2 cells added, 1 removed, 0 moved
+  eco: round 1 routed 6 nets, 4 markers on them, 4 held nets beside them
+  eco: round 4 routed 12 nets, 0 markers on them, 0 held nets beside them
+  corner ss: setup 11.9 ps, hold 16.3 ps
+  corner ff: setup 153.0 ps, hold 6.7 ps
+
+``make eco-lane_rounding-scan`` passed again (four chains, 2,407 flops, equal
+to the base's), and ``make eco-lane_rounding-four-state`` passed on the
+patched RTL (200 cycles after reset, none unknown). Sign-off was not run again
+on this build.
+
 Not checked
 ===========
 
 - Sign-off was not run on the base copies themselves, so the base column of
   slack is the flow's report.
-- The top has not been built with the ECO lane's views, and flat timing was
-  not run.
+- The ECO revision's top has been built only on a copy of top 6, with this
+  ECO applied to lane 7 (Top ECO: full-scale flag, Trial on top 6). Flat timing with the
+  ECO lane was not run.
 - The round limit of the routing (six) was reached by no run. If a run needs
   more, the stage fails.

@@ -1,12 +1,24 @@
-==================================
-Top ECO: full-scale flag on RTL
-==================================
+=====================================
+Top ECO: full-scale flag
+=====================================
 
 The second ECO returns a sticky flag in ``m_axis_tuser[2]`` on a frame's last
-beat, set when any band of the frame leaves as 16'hFFFF. This record covers
-the RTL, specification, model, vectors and bench patch in
-``eco/top_fullscale/``, its checks on the patched copy and the resynthesis.
-The layout stage on top 6's routed database has not been run yet.
+beat, set when any band of the frame leaves as 16'hFFFF. The RTL,
+specification, model, vector and bench changes are the patch
+``eco/top_fullscale/top_fullscale.patch``. The ECO revision's top stands on
+the ECO lanes, so ``make eco-top_fullscale`` copies the tree, applies the
+lane's rounding patch and then this one, resynthesises the top, derives the
+netlist patch against the base top's ``final.v`` and runs the ECO stage on the
+base top's routed database. Its database, GDS and views go to
+``build/mandolin_top_eco``.
+
+``make handoff`` gathers each revision's files in ``build/handoff/base/LEVEL``
+and ``build/handoff/eco/LEVEL`` (database, GDS, LEF, Liberty per corner,
+netlist, SPEF and SDC per mode). The ECO revision has no engine of its own, so
+its engine folder holds the base engine's files, and the engine's base
+sign-off run serves both revisions. ``make signoff`` builds and signs off the
+ECO lane and the ECO top after the base revision, then runs their scan shift,
+four-state and flat timing checks.
 
 Where the compare goes
 ======================
@@ -55,51 +67,6 @@ Tests
 - ``tests/test_model.py`` checks the flag in every top vector file from the
   bands alone, and that ``top_fullscale`` holds every kind of frame above.
 
-Results
-=======
-
-All figures are from the patched copy of the current tree, built by
-``make eco-top-fullscale`` with ``eco/top_fullscale/top_fullscale.mk``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - check
-     - frozen design (top 6)
-     - ECO copy
-   * - ``m_axis_tuser[2]``
-     - tie cell, 0
-     - flag
-   * - model tests
-     - 18 passed
-     - 20 passed
-   * - top bench on RTL, own runner
-     -
-     - 12 of 12 runs pass
-   * - ``signoff run --only design,bench``, partitions as RTL
-     - pass (top 6 sign-off)
-     - PASS, 16 of 16 items, 29.0 s of simulation
-   * - flagged last beats in the runs
-     -
-     - 112 set (2 by the first beat alone, 2 by the last beat alone), 267
-       clear
-   * - ``signoff run --only coverage``, partitions as RTL
-     - 100% of lines and branches
-     - PASS, 1,111 of 1,111 lines and 460 of 460 branches
-   * - cells at synthesis
-     - 17,921
-     - 17,942
-   * - cells in the flag's cone
-     - 1 (tie cell)
-     - 47, one of them a flip-flop
-
-The cone was counted by walking the resynthesised netlist back from
-``m_axis_tuser[2]`` and ``u_merge.frame_full`` to the registers that feed
-them. It holds 26 OR4 and 9 OR5 cells, which read the flops' QN pins, and 12
-others. The whole top grew by only 21 cells, because ABC mapped other logic
-differently, and the layout stage takes over the cone alone. Its 47 cells
-stay within the budget of 100 before that stage adds scan and buffers.
-
 The bench was seen to fail on two wrong designs, built in scratch copies:
 
 - The frozen RTL with the patched bench fails the cut, ``reset_pix`` and
@@ -111,15 +78,235 @@ The bench was seen to fail on two wrong designs, built in scratch copies:
 ``test_full_scale_vectors`` fails on the frozen tree's vectors at
 ``top_config.out.hex``.
 
+RTL checks
+==========
+
+The copy now carries the lane's rounding patch ahead of this one. The model
+tests, the bench runs and the four-state run below were repeated on it, and
+the sign-off items come from the trial's run. The synthesis, bench and
+coverage figures of top 6 are from its own runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - frozen design (top 6)
+     - ECO copy
+   * - ``m_axis_tuser[2]``
+     - tie cell, 0
+     - flag
+   * - model tests (``make eco-top-fullscale-model``)
+     - 18 passed
+     - 20 passed
+   * - top bench on RTL (``make eco-top-fullscale-bench``)
+     -
+     - 12 of 12 runs pass
+   * - flagged last beats in those runs
+     -
+     - 112 set (2 by the first beat alone, 2 by the last beat alone), 267
+       clear
+   * - sign-off bench and coverage, partitions as views
+     - pass
+     - PASS, 16 of 16 and 6 of 6 items
+   * - four-state run (``make eco-top_fullscale-four-state``)
+     - pass
+     - PASS, 1,125 cycles after reset, none unknown
+   * - cells at synthesis
+     - 17,921
+     - 17,942
+
+The flag's cone in the resynthesised netlist holds 47 cells, one of them the
+register, mostly OR4 and OR5 cells on the flops' QN pins. The whole top grew
+by only 21 cells, because ABC mapped other logic differently, and the layout
+stage takes over the cone alone.
+
+Netlist patch
+=============
+
+``eco/netlist_patch.py`` simulates the base top's ``final.v`` and the
+resynthesised netlist on 16,384 patterns, with registers, partition and macro
+outputs and ports as shared inputs and ``scan_en`` and ``test_mode`` at 0. The
+flag's register exists only in the new netlist. It is added to the base as the
+scan twin of its flop (``SDFHx1`` for ``DFFHQNx1``) under its own name, so
+that both netlists give it the same state, and its input takes the new
+function first. The tie cell's net that held the port at 0 is then redriven::
+
+  observed points: 8582, differing: 2
+    differs: next:u_merge.frame_full$_DFFE_PP_
+    differs: port:m_axis_tuser[2]
+  new register u_merge.frame_full$_DFFE_PP_ (SDFHx1_ASAP7_75t_L), input eco_top_fullscale_d_1
+  redrive _16198_ with new m_axis_tuser[2]: 1 points fixed, 0 left
+  new cells: 45
+  check on fresh patterns: 0 observed points differ
+
+Two faults of the first derivation were fixed on the way:
+
+- With uniform patterns a 16-bit compare with 16'hFFFF is never 1, so the
+  patch took the compares for constants and tied them off. The check on fresh
+  patterns caught it (``port:m_axis_tuser[2]`` differs). A quarter of the
+  patterns now sets each bit with probability 1/2, and the others with
+  63/64, 1/64 and 3/4.
+- The tie's net was never tried, because any tie output is as near to the
+  new function as it is. The nets at the differing points, and the buffers'
+  inputs behind them, are now tried besides the nearest nets by value.
+
+A new gate that reads a port now reads the port buffer's output, because the
+base holds the port nets (``ODB-0373`` on ``m_axis_tready`` otherwise).
+
+Clock leaf and scan chain
+=========================
+
+The resynthesised register hangs on ``core_clk`` with no clock gate, so the
+stage connects it to the nearest leaf buffer that the port drives through
+buffers alone. It then joins a ``core_clk`` chain ahead of a flop on the same
+leaf, where it lengthens the chain least::
+
+  eco: u_merge.frame_full$_DFFE_PP_ on the leaf clkbuf_leaf_45_core_clk_regs (clknet_leaf_45_core_clk_regs), 11.0 um away
+  eco: u_merge.frame_full$_DFFE_PP_ joins chain 22 after hold9905 and before u_merge.g_lane\[1\].u_lane.read_beat\[1\]$_SDFF_PN0_, 6.4 um longer
+
+Its ``SE`` takes the ``scan_en`` branch of the flop after it. The stage
+writes the chain to ``eco_scan.txt``, and the scan shift check expects that
+chain one flop longer than in the base and of the other polarity, since the
+scan flop gives only QN. Every other chain must equal the base's.
+
+Routing and hold
+================
+
+The first trial found hold missed by 12.3 ps at FF from ``m_axis_tready``
+into the flag's register. The stage now repairs hold with delay cells on the
+new nets alone, with the flow's margin of 8 ps, and added five. The round
+check of the lane ECO could not serve here. Run on top 6's database itself,
+the router's ``check_drc`` gives 245,126 markers in the ECO's box, among them
+75,705 shorts, which sign-off's routing check does not report. The one we
+looked at lies where an M3 wire of ``net4096`` crosses the M2 rails. Even with the base's markers subtracted it left 1,468
+shorts of that kind on the new wires. The top's rounds therefore follow the
+router's own markers, which it reports against held wiring too::
+
+  eco: round 1 routed 185 nets, 6 markers on them, 4 held nets beside them
+  eco: round 2 routed 189 nets, 0 markers on them, 0 held nets beside them
+
+The 185 touched nets are mostly the 128 ``m_axis_tdata`` register outputs,
+which each gain a load in the compare.
+
+Trial on top 6
+==============
+
+Top 7 was being built while the stage was written, so we ran it on copies
+taken from ``build/mandolin_top`` at 14:14 into
+``/var/cache/mandolin/eco_dev/top_base6``: ``final.odb``, ``final.def``,
+``final.v``, ``final.spef``, ``final.gds``, ``6_final*`` and ``handoff/``,
+all from 10:06 to 10:15. Top 7's synthesis had already replaced ``synth.v``
+at 12:54, so the base netlist of top 6 came from ``final.v`` alone. Top 6
+stands on lane 7 and engine 5, which were rebuilt since, so the trial's
+partitions come from ``/var/cache/mandolin/eco_dev/top6_parts``:
+
+- ``mandolin_lane``: the rounding ECO on lane 7 (``eco_dev/lane_eco``),
+  with views written by ``flow/views.tcl`` and GDS streamed here.
+- ``mandolin_engine``: engine 5's views written at 11:53 into
+  ``/var/cache/mandolin/flat/final``, and GDS streamed from the DEF that
+  sign-off exported of engine 5 at 11:51. Its pins equal those views' at all
+  407 ports, and 246 of them differ from engine 6's.
+
+The make variables were::
+
+  ECO_BASE_top_fullscale=/var/cache/mandolin/eco_dev/top_base6
+  ECO_PARTITION_DIR_mandolin_lane=.../top6_parts/mandolin_lane
+  ECO_PARTITION_DIR_mandolin_engine=.../top6_parts/mandolin_engine
+  ECO_BASE_PARTITION_DIR_mandolin_lane=.../top6_parts/mandolin_lane_base
+  ECO_BASE_PARTITION_DIR_mandolin_engine=.../top6_parts/mandolin_engine
+
+Top 6 has 26 scan port pairs, while the current RTL, and so the resynthesised
+netlist, has 27 for the fifth core chain. The ECO top keeps top 6's 26.
+
+Results of the trial
+====================
+
+Sign-off ran as ``signoff run signoff/mandolin_top_eco.toml -D
+base=/var/cache/mandolin/eco_dev/top_base6 -D lane=... -D engine=... --out
+/var/cache/mandolin/eco_dev/so_top``. The system killed it for memory after
+``rtl`` (about 13 GB, beside three routing runs of the base levels), so the
+goals and levels were run again alone (``--only frozen,goals,levels,macros``,
+out ``so_top_goals``). The top 6 column of the table is a scratch timing
+session of top 6's database and parasitics with the trial's views, and the
+ECO column the stage's report on extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top 6
+     - ECO on top 6
+   * - worst setup at SS, whole top
+     - -29.3 ps
+     - -29.3 ps
+   * - worst hold at FF, whole top, trial views
+     - -34.5 ps
+     - -34.5 ps
+   * - setup at SS through the new cells
+     -
+     - +20.2 ps (``m_axis_tdata[19]`` to ``m_axis_tuser[2]``)
+   * - hold at FF through the new cells
+     -
+     - +32.5 ps (-12.3 ps before the hold repair)
+   * - cells added, removed, resized, moved
+     -
+     - 50, 1, 0, 0 (budget 100)
+   * - nets routed again
+     -
+     - 189
+   * - chain 22
+     - 1,176 flops, polarity 0
+     - 1,177 flops, polarity 1, 1,209 bits shifted without error
+
+The worst hold at FF is the same in both columns. Timed with the trial's
+views, top 6 itself reads -34.5 ps on ``cw_data[46]`` from the engine. The
+flow's report for top 6 read
+-5.3 ps with the views of its own time, which lacked the early output arcs.
+
+Sign-off items that ran on the ECO top:
+
+- Passed: lock, size, structure, bench (16 of 16), equiv (6 of 6, against
+  the resynthesised netlist, with ``scan_en`` at 0 and the 26 ``scan_out``
+  ports not compared), crossings, design, coverage, placement, gatesim (24
+  of 24), rtl (6 of 6), macros.
+- frozen passed 8 of 8 items in a run of its own (``so_top_frozen``), with
+  ``logic`` kept. Before its last two exceptions it failed on exactly these::
+
+    fail logic: 2 changes: m_axis_tuser[2] (its logic differs from eco_top_fullscale_cell_10.Y, ...),
+      u_merge.g_lane[1].u_lane.read_beat[1] (its logic differs from u_merge.frame_full$_DFFE_PP_.QN on)
+
+- goals: ``cells_added`` 50, ``cells_moved`` 0 and ``eco_cells`` 50 passed.
+  The three goals on the bench's figures and the die area erred, because
+  that run had no bench or placement check.
+- levels failed: no run of the lanes' or the engine's own judged the trial's
+  partition GDS, which were streamed for the trial.
+
+The ``[frozen]`` ports item passed, because it compares the ECO database with
+top 6, and both have 26 scan port pairs. The difference to the current RTL
+shows in the scan shift check instead. It reads the chains' clocks from the
+current flow settings, so top 6's chain 24 (``pix_clk``) is shifted on
+``core_clk`` and fails, and chain 26 has no port. The same check counts
+chains 20 to 23 over the limit of 1,000 flops, as it does for top 6 itself.
+Run against top 6's chains without the added flop, it fails chain 22 with 603
+of 1,208 bits wrong, so the expectation is what the check compares.
+
+The GDS rule failed on 11 joining-path warnings of KLayout. Top 6's own GDS
+gave the same warnings at the same 11 points, before the flow's GDS rule
+looked for them, so the trial went on from that GDS. On a base top that
+passes the flow's rule they can't come from the ECO's unchanged wiring.
+
 Not run or open
 ===============
 
-- The lane's rounding ECO had no patch in ``eco/lane_rounding/`` when these
-  runs were made, so the copy has the base lanes. The make rule applies that
-  patch first once it exists, and the runs must then be repeated.
-- The layout stage, equivalence, the frozen-layout comparison, timing, scan
-  shift and the four-state run of the ECO are not run. ``[frozen]`` names
-  the tie cell ``_27512_`` of top 6's database, which changes when the base
-  top is built again.
+- The ECO has not been run on top 7, the base that the revision ships on.
+  The names of the tie cell (``_27512_``) and of the chain's next flop in
+  ``[frozen]`` are top 6's and change with the base.
+- Sign-off on the trial stopped after ``rtl``. Timing, routing, DRC, LVS,
+  power, IR drop, mutants and the record were not judged, and top 6 itself
+  fails timing, routing, DRC and LVS.
+- Flat timing with the ECO netlists (``make eco-top_fullscale-flat-timing``)
+  was not run, since the trial has no parasitics of engine 5.
+- The trial's partitions are rebuilt views of lane 7 and engine 5, and its
+  GDS of them were streamed for the trial, so the levels check can't pass.
 - Mutants of the ECO copy were not run.
 - ``doc/integration.rst`` and ``doc/verification.rst`` are not in the patch.

@@ -2,14 +2,22 @@ include = ["signoff/mandolin_top.limits.toml", "signoff/mandolin_top_eco.$partit
 # Written by make from the patched copy (eco/top_fullscale/top_fullscale.mk)
 design = "build/eco/top_fullscale/design.json"
 
-# The partitions as hardened blocks: "views" for the ECO lanes' and the engine's routed views, "rtl" for their RTL
+# The partitions as hardened blocks: "views" for the ECO lanes' and the engine's routed views, "rtl" for their RTL.
+# base is the routed top that the ECO starts from, eco its output, and lane and engine the folders of the
+# revision's partitions with their hand-off views and their own sign-off runs.
 [vars]
 partitions = "views"
+base = "build/mandolin_top"
+eco = "build/mandolin_top_eco"
+lane = "build/mandolin_lane_eco"
+lane_run = "build/signoff/mandolin_lane_eco"
+engine = "build/mandolin_engine"
+engine_run = "build/signoff/mandolin_engine"
 
 [files]
 synth = "build/eco/top_fullscale/synth.v"
-odb = "build/mandolin_top_eco/final.odb"
-gds = "build/mandolin_top_eco/final.gds"
+odb = "$eco/final.odb"
+gds = "$eco/final.gds"
 
 [[mode]]
 name = "func"
@@ -56,12 +64,14 @@ output_ns = [0.0, 0.4]
 
 # FROZEN LAYOUT
 # The ECO is placed and routed on the base top's routed database. The tie cell that held m_axis_tuser[2] at 0
-# goes, and the flag's register joins an existing clock leaf and scan chain.
+# goes, the port takes the flag's logic, and the flag's register joins an existing clock leaf and a scan chain
+# ahead of the flop that the stage names (eco_scan.txt). The tie cell and that flop are the base's own, so
+# both names change with the base.
 [frozen]
-start = "build/mandolin_top/final.odb"
-keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["_27512_", "u_merge.frame_full*"]
-reason = "_27512_ is the tie cell that drove m_axis_tuser[2] in the base top, and u_merge.frame_full is the flag's new register on an existing core_clk leaf"
+start = "$base/final.odb"
+keep = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
+except = ["_27512_", "u_merge.frame_full*", "m_axis_tuser[2]", "u_merge.g_lane[1].u_lane.read_beat[1]"]
+reason = "_27512_ is the tie cell that drove m_axis_tuser[2] in the base top, m_axis_tuser[2] returns the flag, u_merge.frame_full is the flag's new register on an existing core_clk leaf, and u_merge.g_lane[1].u_lane.read_beat[1] now shifts from it in scan chain 22"
 
 # Placement is frozen, and the top's ECO budget is 100 cells added or moved
 [[goal]]

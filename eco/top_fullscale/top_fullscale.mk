@@ -5,14 +5,9 @@
 # The including Makefile keeps its own default goal
 eco_top_default_goal := $(.DEFAULT_GOAL)
 
+# The patched copy (the lane's patch, then the top's) and the resynthesis are eco/eco.mk's rules for top_fullscale
 ECO_TOP := build/eco/top_fullscale
 ECO_TOP_SOURCE := $(ECO_TOP)/src
-ECO_TOP_PATCH := eco/top_fullscale/top_fullscale.patch
-# The ECO revision's lanes carry the rounding ECO, so its patch goes first once it exists
-ECO_TOP_LANE_PATCHES := $(sort $(wildcard eco/lane_rounding/*.patch))
-ECO_TOP_COPIED := rtl model tests tb doc
-ECO_TOP_INPUTS := $(shell find $(ECO_TOP_COPIED) -type f -not -path 'tests/cases/*' 2>/dev/null)
-ECO_TOP_RTL = $(addprefix $(ECO_TOP_SOURCE)/,$(RTL_mandolin_top))
 ECO_TOP_THREADS ?= 3
 
 .PHONY: eco-top-fullscale eco-top-fullscale-source eco-top-fullscale-model eco-top-fullscale-bench
@@ -20,24 +15,11 @@ ECO_TOP_THREADS ?= 3
 
 eco-top-fullscale: eco-top-fullscale-model eco-top-fullscale-bench eco-top-fullscale-synth
 
-# PATCHED COPY
-# The frozen tree is never patched in place, so that make still rebuilds the base databases from it
-$(ECO_TOP)/source.done: $(ECO_TOP_INPUTS) $(ECO_TOP_LANE_PATCHES) $(ECO_TOP_PATCH)
-	rm -rf $(ECO_TOP_SOURCE)
-	mkdir -p $(ECO_TOP_SOURCE)
-	cp -r $(ECO_TOP_COPIED) $(ECO_TOP_SOURCE)/
-	@for patch in $(ECO_TOP_LANE_PATCHES) $(ECO_TOP_PATCH); do \
-	  echo "applying $$patch"; \
-	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_TOP_SOURCE) < $$patch \
-	    || { echo "$$patch does not apply to the copy"; exit 1; }; \
-	done
-	touch $@
-
-eco-top-fullscale-source: $(ECO_TOP)/source.done
+eco-top-fullscale-source: $(ECO_TOP_SOURCE)/patched
 
 # VECTORS AND MODEL CHECKS
 # The vectors are written again from the patched model and generators, never taken from the frozen tree
-$(ECO_TOP)/model.done: $(ECO_TOP)/source.done
+$(ECO_TOP)/model.done: $(ECO_TOP_SOURCE)/patched
 	cd $(ECO_TOP_SOURCE) && rm -rf tests/cases && mkdir -p tests/cases
 	cd $(ECO_TOP_SOURCE) && python3 tests/gen_cases.py --out tests/cases > ../gen_cases.log
 	cd $(ECO_TOP_SOURCE) && python3 tests/gen_reset_cases.py > ../gen_reset_cases.log
@@ -55,7 +37,7 @@ $(ECO_TOP)/design.json: design.json eco/top_fullscale/design.py
 # A field of the copy's design description, read in the recipe
 eco_top_design = python3 -c "import json; d = json.load(open('$(ECO_TOP)/design.json')); print($(1))"
 
-$(ECO_TOP)/bench/top_tb: $(ECO_TOP)/source.done $(ECO_TOP)/design.json tb/models/ICGx1_ASAP7_75t_R.v
+$(ECO_TOP)/bench/top_tb: $(ECO_TOP_SOURCE)/patched $(ECO_TOP)/design.json tb/models/ICGx1_ASAP7_75t_R.v
 	rm -rf $(ECO_TOP)/bench
 	mkdir -p $(ECO_TOP)/bench
 	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(ECO_TOP_THREADS) \
@@ -81,13 +63,6 @@ eco-top-fullscale-bench: $(ECO_TOP)/bench/top_tb $(ECO_TOP)/model.done
 	  fi; \
 	done < $(ECO_TOP)/bench/runs.txt; \
 	exit $$status
-
-# RESYNTHESIS
-# The same script and settings as the frozen top, on the patched copy's RTL
-$(ECO_TOP)/synth.v: $(ECO_TOP)/source.done flow/synth.tcl flow/levels/mandolin_top.tcl $$(KIT_FILES)
-	LEVEL=mandolin_top OUT=$(ECO_TOP) RTL="$(ECO_TOP_RTL)" yosys -c flow/synth.tcl > $(ECO_TOP)/1_synth.log 2>&1 \
-	  || { tail -20 $(ECO_TOP)/1_synth.log; exit 1; }
-	grep -A3 "Chip area" $(ECO_TOP)/synth_stat.txt | head -2
 
 eco-top-fullscale-synth: $(ECO_TOP)/synth.v
 

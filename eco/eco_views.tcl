@@ -1,0 +1,2 @@
+source eco/partition_views.tcl
+source flow/views.tcl
