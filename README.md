@@ -13,78 +13,77 @@ lane partitions, 28 SRAM macros in all.
 
 ## Status
 
-The RTL is frozen at commit 2a9a453 and the outline is final: an L of 500 x
-250 um less its upper-right 250 x 125 um quarter, 93,750 um2 (the
-specification, Floorplan). Every level has been taken through the flow to a
-routed database, GDS and hand-off views, and `signoff run` has run in full on
-every level. No level is signed off. Figures that rest on the SRAM and
-register file macros are estimates, because those have a typical view only.
-Each figure names its run in `runs/README.rst`. The lane's and the engine's
-figures come from commit abe5892 (lane 7, engine 5), the top's from commit
-e34dd79 (top 6).
+The RTL is frozen at commit 2a9a453, with one later change for scan (a fifth
+`core_clk` chain at the top, design review F1), and the outline is final: an
+L of 500 x 250 um less its upper-right 250 x 125 um quarter, 93,750 um2 (the
+specification, Floorplan). The lane is signed off. The engine's sign-off is
+OPEN on one class, and the top's is not run on its new layout yet. Figures
+that rest on the SRAM and register file macros are estimates, because those
+have a typical view only. Each figure names its run in `runs/README.rst`.
 
 | target | limit | lane | engine | top |
 |---|---|---|---|---|
-| cells at synthesis | 46,000 / 38,000 / 22,000 | 15,387 | 25,983 | 17,921 own |
-| superpixel cycles (bench) | at most 63 | 63 | | |
-| lane latency, cycles (bench) | at most 71 | 70 | | |
+| `signoff run` in full | SIGNOFF PASS | **PASS** (lane 8) | OPEN: clock pin slew on 8 pins (engine 6) | not run on top 7 yet; top 6 FAIL |
+| cells at synthesis | 46,000 / 38,000 / 22,000 | 15,385 | 25,971 | 17,923 own |
+| superpixel cycles, latency (bench) | at most 63, at most 71 | 63, 70 | | |
 | matrix cycles (bench) | at most 125 | | 89 | |
-| pixel rate, Mpixel/s (bench) | at least 1600 | | | 1600 (5x5 and 4x4, rows down to S = 34 and 5) |
-| stall beats (bench) | 0 | | | 0 |
+| pixel rate, stall beats (bench) | at least 1600 Mpixel/s, 0 | | | 1600, 0 |
 | coverage, lines and branches | at least 90% | 100%, 100% | 100%, 100% | 100%, 100% |
 | mutants caught, all and control | | 97%, 100% | 100%, 95% | 97%, 85% |
-| setup / hold slack, extracted | at least 0 at SS and FF | +41.6 / +8.1 ps (lane 7) | +13.6 / -3.6 ps (engine 5) | -29.3 / -5.3 ps (top 6) |
-| clock pin slew at TT | at most 60 ps | 29.6 ps (lane 7) | 61.3 ps on 1 pin (engine 5) | pass (top 6) |
-| clock skew, own check | at most 60 ps | 42.6 ps at SS (lane 7) | 142.2 ps at SS (engine 5) | 133.6 ps at SS (top 6) |
-| static IR drop | partitions 1.0%, top 2.0%, 3% in all | 0.74% (lane 7) | 0.57% (engine 5) | 6.8% (top 6) |
-| SLVT share, own check | at most 32% | 0% | 0.03% | 0.1% |
-| utilization at the start | lane 46%, engine 52% | 46.0% | 52.0% | |
-| channels, own check | at most 12 um | | | 11.88 um spine |
-| router's rules, DRC, LVS | clean | pass (lane 7) | pass (engine 5) | 63 router markers; 3,507 corner-spacing and 48 other router-rule markers at sign-off; DRC 22,172 markers in 266 sampled windows, 19,920 of them V1 enclosure; LVS 8 shorts (top 6) |
-| `signoff run` in full | SIGNOFF PASS | OPEN: one port without a buffer (lane 7) | OPEN: one hold path, one clock pin (engine 5) | FAIL: slack, slew, port buffers, IR drop, router rules, DRC, LVS, levels, and structure and crossings (both fixed since) (top 6) |
+| setup / hold slack, extracted | at least 0 at SS and FF | +13.8 / +8.4 ps | +27.4 / +0.6 ps | top 7 routed: +7.1 ps at SS, -20.4 ps at FF before the repair stage |
+| clock pin slew at TT | at most 60 ps | 21.0 ps | 66.1 ps on 8 pins | top 7 not measured yet |
+| static IR drop | partitions 1.0%, top 2.0%, 3% in all | 0.74% | 0.56% | top 7 not measured yet |
+| router's rules, DRC, LVS | clean | pass | pass | top 7 not measured yet |
+| clock skew, own check | at most 60 ps | 44.8 ps at SS | 144.4 ps at SS | top 7 not measured yet |
+| scan chains | at most 1,000 flops each | 4, pass | 4, pass | 27 ports, own chains 939 to 941 and 854 to 855 flops |
+| SLVT share, own check | at most 32% | 0% | 0.03% | top 7 not measured yet |
+| flat timing, own check | every mode and corner | | | top 7 not measured yet |
 
-Closed: the specification and interface, the reference model, the RTL of
-every unit with the dispatcher's five-beat transfer, the three testbenches
-with all their runs passing, coverage at 100% of lines and branches at every
-level in CI, the constraints by mode, the flow from synthesis to GDS and
-hand-off views at every level by make, the routability of the spine at
-global route, the top's clock tree with the partitions joined by arrival,
-and the independent reviews of every architecture change
-(design review rows V1 to V5 and L1 to L4).
+The lane's figures come from lane 8 and the engine's from engine 6, built by
+make with the flow of commit 562dd7f. Make wrote their final stage and GDS
+once more during the top's build (the fault fixed in commit 8bdc9a3), and
+each level's `signoff run` was repeated on that GDS
+(`runs/partition_closure.rst`). The
+top's figures come from top 7 (commits 8bdc9a3 to 1809c32, built on lane 8 and
+engine 6; `runs/top_closure.rst`).
+
+Closed:
+- The lane is signed off (lane 8, SIGNOFF PASS, with its own checks passing).
+- The causes of the top's layout-rule classes: the repair stage extracted
+  parasitics in the session that then wrote the database, which stripped all
+  45,319 router patches (V1 enclosure, corner spacing, minimum area, and the
+  shapes missing from the GDS). Extraction now runs in a session of its own
+  (`runs/top_layout_rules.rst`).
+- The engine's timing views: they now carry an early clock-to-output arc and
+  no output load, and agree with flat timing within 1 ps on the worst hold
+  paths, where they had been 33 ps optimistic (`runs/flat_hold_views.rst`).
+- The top's grid, redesigned to 1.81% and 1.78% against 2.0% in a scratch
+  analysis calibrated to sign-off (`runs/top_power_grid.rst`).
+- A buffer on every port, `test_mode`'s tree, the line buffers on the
+  registers' arrival, the engine's load pins off the spine, a fifth top scan
+  chain, and repair after routing at every level with only the changed nets
+  routed again.
+- Make no longer writes a partition's final stage and GDS again after its
+  sign-off run.
+- Both ECOs exist as patches with make rules, layout stages and sign-off
+  configurations (`eco/`), tried on earlier databases
+  (`runs/eco_lane_rounding.rst`, `runs/eco_top_fullscale.rst`).
 
 Open:
-- The top (top 6) is routed with 63 router markers left in the spine, where
-  the engine's `ld_data` pins, the broadcast and the dispatch bus meet. The
-  router stops after pass 8, since later passes took 18 minutes each for
-  almost no gain. Those markers give 8 shorts at LVS. Sign-off's router-rule
-  check and DRC find about 3,500 and 2,200 corner-spacing markers in and
-  beside the spine, which the router's own count does not show. DRC also
-  finds 19,920 markers of V1 enclosure by M2 in the windows it sampled, which
-  no partition shows, and eleven M2 shapes of the database are missing from
-  the GDS. None of these causes has been found yet.
-- The top misses setup by 29.3 ps at SS on 2 endpoints and hold by 5.3 ps at
-  FF on 28, because it was routed without the repair on extracted parasitics
-  (a full second route of the top). Forty-nine pins are over the slew limit,
-  the worst on `test_mode`, which repair leaves alone under case analysis.
-- The top's static IR drop is 6.8% against its 2.0%, worst at the engine's
-  centre. Its cause has not been analysed yet.
-- The top's four `core_clk` scan chains hold 1,175 flops each, over the
-  limit of 1,000, so the top needs a fifth chain and a scan port pair more.
-- Flat timing fails on hold at the engine's `cw_data` outputs (-35.4 ps at
-  FF), which read 30 to 60 ps worse flat than through the engine's timing
-  view.
-- The top's clock tree places the partitions within 12 ps of their target
-  arrival, but four line buffers 140 ps late, and its skew with them is
-  133.6 ps at SS against the project's 60.
-- The top's 26 scan inputs and the lane's `sp_shift` meet logic with no
-  port buffer. The flow buffers only ports with two or more loads.
-- The top's check of the levels below it fails, because the engine's own run
-  is OPEN and the lane's GDS was written again after the lane's own run.
-- The engine's sign-off is OPEN on one hold path (-3.6 ps at FF) and one
-  clock pin (61.3 ps at TT). Its clock skew with the banks' clock pins is
-  142 ps at SS against the project's own budget of 60.
-- The partitions' last runs reused their global-route databases after a
-  change to the flow that leaves them unaffected (`runs/partition_closure.rst`).
+- Top 7 is in its repair stage on extracted parasitics. Its sign-off, own
+  checks and flat timing have not run. Until then the top's recorded
+  verdict is top 6's FAIL.
+- The engine (engine 6) is OPEN on clock pin slew, 66.1 ps at TT on 8 pins,
+  and its own clock skew is 144.4 ps at SS against the project's 60. A tree
+  built without the builder's level balance (commit 79acc7b) reads 29.9 ps of
+  skew and 22.0 ps of slew after global route (`runs/engine_clock_tree.rst`).
+  The partitions built with it (lane 9, engine 7) are being routed, and the
+  top must be built again on them.
+- Five control mutants survive (one engine, four top). Each is argued in the
+  verification notes: four give the same port trace in every run, and one
+  moves only cycle timing that the specification leaves open.
+- The ECO revision has not been built on the current databases, and
+  release 1.0 is not declared.
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
