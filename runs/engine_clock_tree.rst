@@ -306,3 +306,24 @@ Not run
 - The top's tree stage on top 6's placement gave the same figures with the
   change as without it (97.6 ps at SS on the placement estimate, setup
   +4.7 ps, 5,175 hold buffers). Its later stages were not run.
+
+Lane 9 and engine 7
+===================
+
+Both partitions were built by make with the tree of commit 79acc7b, in a
+second work tree of that commit, from the placements of lane 8 and engine 6.
+
+- Lane 9 reached its views. After global route it read setup +27.1 ps and
+  hold +0.9 ps at FF, and after detailed routing +33.4 ps and +1.4 ps. The
+  repair on extracted parasitics then added or moved 570 cells and routed 862
+  nets again, after which setup read -24.2 ps at SS (hold +7.4 ps at FF).
+  Lane 8 had gone from +4.4 to +13.8 ps through the same stage. The cause was
+  not traced in this pass.
+- Engine 7 stopped in the same stage. The router, given the 602 nets of
+  the 333 changed cells, reported ``[ERROR DRT-1231] Pin
+  g_lerp\[4\].u_lerp.delta_xy\[3\]$_DFF_P_/SE does not have access point`` on
+  a pin that no change touched. Engine 6 had routed the same stage clean.
+
+Neither level was signed off with the new tree, and the top was not built
+on them. The committed flow therefore builds partitions whose figures are
+not yet measured in full.
