@@ -75,10 +75,11 @@ Open:
   verdict is top 6's FAIL.
 - The engine (engine 6) is OPEN on clock pin slew, 66.1 ps at TT on 8 pins,
   and its own clock skew is 144.4 ps at SS against the project's 60. A tree
-  built without the builder's level balance (commit 79acc7b) reads 29.9 ps of
-  skew and 22.0 ps of slew after global route (`runs/engine_clock_tree.rst`).
-  The partitions built with it (lane 9, engine 7) are being routed, and the
-  top must be built again on them.
+  without the builder's level balance (commit 79acc7b) read 29.9 ps of skew
+  and 22.0 ps of slew after global route, but the lane built with it lost
+  57 ps of setup in the repair stage and the engine's reroute stopped on a
+  pin without access, so the flow keeps the old tree for now
+  (`runs/engine_clock_tree.rst`).
 - Five control mutants survive (one engine, four top). Each is argued in the
   verification notes: four give the same port trace in every run, and one
   moves only cycle timing that the specification leaves open.
