@@ -242,6 +242,16 @@ judges.
      - 0
      - 4,136
      - partition closure
+   * - top 7
+     - top, 500 x 250 um L
+     - signed off (FAIL: hold, slew; see record)
+     - +7.1
+     - 0
+     - -20.4 (FF)
+     - 0
+     - 0
+     - 4,484
+     - top closure
 
 Engine 1 ran on the RTL before the interpolators got their own weight registers. Its worst path
 then was ``g_lerp[5].u_lerp.final_sum_q[8]`` to ``u_gearbox.buffer[263]``

@@ -78,3 +78,82 @@ With the load pins off the spine, the engine's input nets no longer detour
 there, and the router ended with no marker. Hold after routing read -20.4 ps
 at FF on 233 endpoints, which the repair stage took up with 356 hold
 buffers (1,152 cells added, moved or resized, 1,716 nets routed again).
+
+Repair on extracted parasitics
+==============================
+
+The repair stage added 356 hold buffers for the 233 endpoints under hold at
+FF, and 1,152 cells were added, moved or resized in all. The router, given
+the 1,716 nets of those cells with every other wire kept, reported 2,839
+markers after its first pass and 1,252 after its second, 45 minutes in, and
+then stopped::
+
+  [ERROR DRT-1231] Pin ... does not have access point
+
+on a net that no change touched. Engine 7 stopped the same way in the same
+stage. We switched the stage's repair off for the top (``eco_repair 0``),
+kept the global and detailed route (their settings did not change, so make
+was told not to redo them), and signed off top 7 from its detailed route.
+The way round DRT-1231 (taking the named nets' wires off too and routing
+again) is not in the stage yet.
+
+Sign-off
+========
+
+``signoff run signoff/mandolin_top.toml`` on top 7, with the pending rows of
+top 6 still in place:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top 6
+     - top 7
+   * - setup at SS
+     - -29.3 ps on 2 endpoints
+     - +7.1 ps (pass)
+   * - hold at FF
+     - -5.3 ps on 28 endpoints
+     - -20.4 ps on 118 endpoints (merge scan paths)
+   * - slew
+     - 49 pins, worst 960 ps (``test_mode``)
+     - 22 pins, worst 368 ps
+   * - port buffers
+     - 26 scan inputs without one
+     - pass
+   * - clocks (tree, slew, port skew)
+     - pass
+     - pass
+   * - IR drop, VDD / VSS
+     - 6.80% / 6.70%
+     - 1.79% / 1.72% (pass, with the lanes at their own power)
+   * - router's rules
+     - 3,507 corner spacing and 48 others
+     - pass
+   * - LVS
+     - 8 shorts, 11 shapes missing from the GDS
+     - pass
+   * - DRC in sampled windows
+     - 22,172 markers
+     - pass (427,979 markers in 18 rules that stock blocks break too, which sign-off does not judge)
+   * - levels
+     - the lane's GDS written again after its run, the engine OPEN
+     - the lane PASS on the same GDS, the engine OPEN
+
+Own checks on top 7 (``make ... SCAN_STAGE=final``): scan shift passes on
+all 27 chains (19,130 flops; the top's own chains hold 939 to 941 and 854 to
+855), the four-state check, SLVT share (0.0%) and utilization and channels
+(11.84 um) pass. The clock tree check fails at 92.1 ps of skew at SS: the
+top's registers alone spread 87.0 ps, the line buffers 54.2 ps and the
+partitions 42.4 ps. Flat timing reads setup +7.1 ps at SS and hold -20.4 ps
+at FF, the same as the top's own run through the views.
+
+The run ended ``SIGNOFF FAIL mandolin_top (not signed off): 22 passed;
+failed: routing, ir, drc, lvs, slack, electrical, record; open: levels``.
+Routing, IR, DRC and LVS failed only on their pending rows from top 6, which
+no longer had anything under them and were removed. Slack and electrical
+failed on the stale setup and port-buffer rows, while their hold and slew
+items stood under rows of their own. The record check failed on power
+(242.5 mW, now with the lanes at their own runs' power, against 124.2),
+setup and wire length. The own IR split passes: 1.79% on VDD and 1.72% on
+VSS at the top, 2.40% in all at the worst lane against 3%.

@@ -23,28 +23,28 @@ have a typical view only. Each figure names its run in `runs/README.rst`.
 
 | target | limit | lane | engine | top |
 |---|---|---|---|---|
-| `signoff run` in full | SIGNOFF PASS | **PASS** (lane 8) | OPEN: clock pin slew on 8 pins (engine 6) | not run on top 7 yet; top 6 FAIL |
+| `signoff run` in full | SIGNOFF PASS | **PASS** (lane 8) | OPEN: clock pin slew on 8 pins (engine 6) | FAIL: hold at FF on 118 endpoints and slew on 22 pins, the rest only on stale rows and the record (top 7) |
 | cells at synthesis | 46,000 / 38,000 / 22,000 | 15,385 | 25,971 | 17,923 own |
 | superpixel cycles, latency (bench) | at most 63, at most 71 | 63, 70 | | |
 | matrix cycles (bench) | at most 125 | | 89 | |
 | pixel rate, stall beats (bench) | at least 1600 Mpixel/s, 0 | | | 1600, 0 |
 | coverage, lines and branches | at least 90% | 100%, 100% | 100%, 100% | 100%, 100% |
 | mutants caught, all and control | | 97%, 100% | 100%, 95% | 97%, 85% |
-| setup / hold slack, extracted | at least 0 at SS and FF | +13.8 / +8.4 ps | +27.4 / +0.6 ps | top 7 routed: +7.1 ps at SS, -20.4 ps at FF before the repair stage |
-| clock pin slew at TT | at most 60 ps | 21.0 ps | 66.1 ps on 8 pins | top 7 not measured yet |
-| static IR drop | partitions 1.0%, top 2.0%, 3% in all | 0.74% | 0.56% | top 7 not measured yet |
-| router's rules, DRC, LVS | clean | pass | pass | top 7 not measured yet |
-| clock skew, own check | at most 60 ps | 44.8 ps at SS | 144.4 ps at SS | top 7 not measured yet |
+| setup / hold slack, extracted | at least 0 at SS and FF | +13.8 / +8.4 ps | +27.4 / +0.6 ps | +7.1 / -20.4 ps at FF on 118 endpoints (top 7) |
+| clock pin slew at TT | at most 60 ps | 21.0 ps | 66.1 ps on 8 pins | pass (top 7) |
+| static IR drop | partitions 1.0%, top 2.0%, 3% in all | 0.74% | 0.56% | 1.79% VDD, 1.72% VSS (top 7) |
+| router's rules, DRC, LVS | clean | pass | pass | pass (top 7) |
+| clock skew, own check | at most 60 ps | 44.8 ps at SS | 144.4 ps at SS | 92.1 ps at SS (top 7) |
 | scan chains | at most 1,000 flops each | 4, pass | 4, pass | 27 ports, own chains 939 to 941 and 854 to 855 flops |
-| SLVT share, own check | at most 32% | 0% | 0.03% | top 7 not measured yet |
-| flat timing, own check | every mode and corner | | | top 7 not measured yet |
+| SLVT share, own check | at most 32% | 0% | 0.03% | 0.0% (top 7) |
+| flat timing, own check | every mode and corner | | | setup +7.1 ps at SS, hold -20.4 ps at FF, as the top alone (top 7) |
 
 The lane's figures come from lane 8 and the engine's from engine 6, built by
 make with the flow of commit 562dd7f. Make wrote their final stage and GDS
 once more during the top's build (the fault fixed in commit 8bdc9a3), and
 each level's `signoff run` was repeated on that GDS
 (`runs/partition_closure.rst`). The
-top's figures come from top 7 (commits 8bdc9a3 to 1809c32, built on lane 8 and
+top's figures come from top 7 (commits 8bdc9a3 to 8409bef, built on lane 8 and
 engine 6; `runs/top_closure.rst`).
 
 Closed:
@@ -70,9 +70,15 @@ Closed:
   (`runs/eco_lane_rounding.rst`, `runs/eco_top_fullscale.rst`).
 
 Open:
-- Top 7 is in its repair stage on extracted parasitics. Its sign-off, own
-  checks and flat timing have not run. Until then the top's recorded
-  verdict is top 6's FAIL.
+- Top 7 misses hold by 20.4 ps at FF on 118 endpoints (scan paths of the
+  merge) and slew on 22 pins (worst 368 ps), because its repair on extracted
+  parasitics could not be routed: the reroute of the 1,716 changed nets
+  stopped on DRT-1231, a pin without access point on a net that no change
+  touched. Top 7 went to sign-off from its detailed route.
+- The top's clock skew is 92.1 ps at SS against the project's 60: its own
+  registers alone spread 87 ps, between the gated branches and the register
+  tree.
+- The top's levels check stays open while the engine is OPEN.
 - The engine (engine 6) is OPEN on clock pin slew, 66.1 ps at TT on 8 pins,
   and its own clock skew is 144.4 ps at SS against the project's 60. A tree
   without the builder's level balance (commit 79acc7b) read 29.9 ps of skew
