@@ -49,16 +49,22 @@ engine 6; `runs/top_closure.rst`).
 
 Closed:
 - The lane is signed off (lane 8, SIGNOFF PASS, with its own checks passing).
-- The causes of the top's layout-rule classes: the repair stage extracted
-  parasitics in the session that then wrote the database, which stripped all
-  45,319 router patches (V1 enclosure, corner spacing, minimum area, and the
-  shapes missing from the GDS). Extraction now runs in a session of its own
-  (`runs/top_layout_rules.rst`).
+- The top's layout rules: DRC, LVS and the router's rules pass on top 7.
+  Top 6's markers had one cause. The repair stage extracted parasitics in the
+  session that then wrote the database, which stripped all 45,319 router
+  patches (V1 enclosure, corner spacing, minimum area, and the shapes
+  missing from the GDS). Extraction now runs in a session of its own
+  (`runs/top_layout_rules.rst`). With the engine's load pins off the spine,
+  the detailed route ends with no marker.
 - The engine's timing views: they now carry an early clock-to-output arc and
   no output load, and agree with flat timing within 1 ps on the worst hold
   paths, where they had been 33 ps optimistic (`runs/flat_hold_views.rst`).
-- The top's grid, redesigned to 1.81% and 1.78% against 2.0% in a scratch
-  analysis calibrated to sign-off (`runs/top_power_grid.rst`).
+- The top's IR drop: 1.79% on VDD and 1.72% on VSS against 2.0% at
+  sign-off of top 7, with the lanes at their own power, after a redesign of
+  the grid (`runs/top_power_grid.rst`). The IR split passes at every
+  partition (worst 2.40% in all against 3%).
+- The top's setup (+7.1 ps at SS), clocks and port buffers pass, and its
+  scan chains all hold 1,000 flops or fewer.
 - A buffer on every port, `test_mode`'s tree, the line buffers on the
   registers' arrival, the engine's load pins off the spine, a fifth top scan
   chain, and repair after routing at every level with only the changed nets
