@@ -244,7 +244,7 @@ judges.
      - partition closure
    * - top 7
      - top, 500 x 250 um L
-     - signed off (FAIL: hold, slew; see record)
+     - signed off (OPEN: hold, slew, levels)
      - +7.1
      - 0
      - -20.4 (FF)

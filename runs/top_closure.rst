@@ -157,3 +157,10 @@ items stood under rows of their own. The record check failed on power
 (242.5 mW, now with the lanes at their own runs' power, against 124.2),
 setup and wire length. The own IR split passes: 1.79% on VDD and 1.72% on
 VSS at the top, 2.40% in all at the worst lane against 3%.
+
+With those rows removed, ``signoff run signoff/mandolin_top.toml --record``
+gave::
+
+  SIGNOFF OPEN mandolin_top (not signed off): 26 passed; open: slack, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+and its figures stand in ``runs/signoff.csv``.

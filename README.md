@@ -17,13 +17,14 @@ The RTL is frozen at commit 2a9a453, with one later change for scan (a fifth
 `core_clk` chain at the top, design review F1), and the outline is final: an
 L of 500 x 250 um less its upper-right 250 x 125 um quarter, 93,750 um2 (the
 specification, Floorplan). The lane is signed off. The engine's sign-off is
-OPEN on one class, and the top's is not run on its new layout yet. Figures
+OPEN on one class, and the top's is OPEN on hold, slew and the engine's
+verdict. Figures
 that rest on the SRAM and register file macros are estimates, because those
 have a typical view only. Each figure names its run in `runs/README.rst`.
 
 | target | limit | lane | engine | top |
 |---|---|---|---|---|
-| `signoff run` in full | SIGNOFF PASS | **PASS** (lane 8) | OPEN: clock pin slew on 8 pins (engine 6) | FAIL: hold at FF on 118 endpoints and slew on 22 pins, the rest only on stale rows and the record (top 7) |
+| `signoff run` in full | SIGNOFF PASS | **PASS** (lane 8) | OPEN: clock pin slew on 8 pins (engine 6) | OPEN: hold at FF on 118 endpoints, slew on 22 pins, levels (top 7) |
 | cells at synthesis | 46,000 / 38,000 / 22,000 | 15,385 | 25,971 | 17,923 own |
 | superpixel cycles, latency (bench) | at most 63, at most 71 | 63, 70 | | |
 | matrix cycles (bench) | at most 125 | | 89 | |
