@@ -141,7 +141,8 @@ build/%/5_route.odb: build/%/5_route.sha
 build/%/5_route.spef: build/%/5_route.odb flow/extract.tcl
 	$(OPENROAD) flow/extract.tcl > build/$*/5_extract.log 2>&1 || { tail -20 build/$*/5_extract.log; exit 1; }
 
-build/%/5_eco.sha: build/%/5_route.odb build/%/5_route.spef flow/route_eco.tcl flow/corners.tcl flow/timing_setup.tcl \
+build/%/5_eco.sha: build/%/5_route.odb build/%/5_route.spef flow/route_eco.tcl flow/clock_leaves.tcl flow/eco_droute.tcl \
+  flow/corners.tcl flow/timing_setup.tcl \
   constraints/%.func.sdc flow/levels/%.tcl $$(PARTITION_VIEWS_$$*) FORCE
 	$(call stamp,END)
 

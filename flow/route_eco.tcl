@@ -8,6 +8,8 @@ set corners {ss tt ff}
 source flow/corners.tcl
 set ::clock_tree_built 1
 source flow/timing_setup.tcl
+source flow/clock_leaves.tcl
+source flow/eco_droute.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -38,6 +40,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
+set leaf_nets [reassign_far_clock_sinks $block]
 if {![info exists eco_repair] || $eco_repair} {
   repair_design_static -slew_margin 10 -cap_margin 10
   repair_timing -setup -repair_tns 100 -max_passes $repair_passes
@@ -71,7 +74,10 @@ if {$eco_route eq "changed"} {
       }
     }
   }
-} elseif {[llength $changed] > 0} {
+  foreach net [concat $leaf_nets [abutting_nets $block $changed]] {
+    dict set open_nets [$net getName] $net
+  }
+} elseif {[llength $changed] > 0 || [llength $leaf_nets] > 0} {
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
       dict set open_nets [$net getName] $net
@@ -85,14 +91,14 @@ foreach net [dict values $open_nets] {
 }
 puts "eco: [dict size $open_nets] nets to route again"
 global_route -end_incremental -allow_congestion -congestion_report_file $out/5_eco_congestion.rpt
-if {[llength $changed] > 0} {
+if {[dict size $open_nets] > 0} {
 
   # DETAILED ROUTE
   set iterations {}
   if {[info exists route_iterations]} {
     set iterations [list -droute_end_iter $route_iterations]
   }
-  detailed_route {*}$iterations -output_drc $out/5_eco_drc.rpt -verbose 1
+  detailed_route_eco $block $out/5_eco_droute.log {*}$iterations -output_drc $out/5_eco_drc.rpt -verbose 1
 }
 # Written before extraction, which drops the router's patches
 write_db $out/5_eco.odb
@@ -110,4 +116,7 @@ foreach corner $corners {
 }
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/5_eco_electrical.rpt
+# Clock pins against the specification's 60 ps at TT, a report only: the flow repairs no clock net
+set_max_transition -clock_path 60 [all_clocks]
+report_check_types -scenes [sta::find_scene tt] -max_slew -violators -max_count 20 > $out/5_eco_clock_slew.rpt
 report_design_area

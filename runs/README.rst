@@ -242,6 +242,16 @@ judges.
      - 0
      - 4,136
      - partition closure
+   * - engine 8
+     - engine, 213.84 x 111.78 um
+     - signed off (PASS)
+     - +28.1
+     - 0
+     - +0.3 (FF)
+     - 0
+     - 0
+     - 4,135
+     - partition closure
    * - top 7
      - top, 500 x 250 um L
      - signed off (OPEN: hold, slew, levels)

@@ -230,3 +230,80 @@ come from the tree builder, which balances the ungated registers against the
 gated branches with a chain of delay buffers and left one leaf with 66 ps of
 slew. The top 7 was built on engine 6, so the engine's tree stays as it is in
 this pass.
+
+Engine 8: clock leaves moved to a sibling
+=========================================
+
+The 8 pins over the clock slew limit in engine 6 hung on
+``clkbuf_leaf_9`` of the gated ``stage1_clk`` branch, which the tree builder
+shares among the interpolators. Read from engine 6's ``final.odb``: the leaf
+buffer stands at x 161 um among 10 registers of ``g_lerp[7]``, and drives 8
+registers of ``g_lerp[4]`` at x 113 to 120 um, 41 to 48 um away. Its sibling
+``clkbuf_leaf_8``, on the same parent net, stands 1.4 to 5.6 um from them.
+
+The repair stage on extracted parasitics (``flow/route_eco.tcl``) now moves
+every register more than 20 um from its leaf buffer to the nearest sibling
+leaf on the same parent net, where that is under half the distance
+(``flow/clock_leaves.tcl``). The register keeps its clock and its gate, and
+the two leaf nets are routed again with the repair's nets. A dry run of the
+rule on the final databases moved 15 registers in engine 6, none in lane 8
+and 6 in top 7.
+
+Engine 8 is engine 6's detailed route (``5_route.odb``, make's stages up to
+the route pinned with ``-o``) through the new repair stage, with the flow of
+this section's commit. The stage moved the 15 registers, added or moved 377
+cells and routed 1,567 nets again, and the router ended with 0 markers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - engine 6
+     - engine 8
+   * - setup at SS
+     - +27.4 ps
+     - +28.1 ps
+   * - hold at FF
+     - +0.6 ps
+     - +0.3 ps
+   * - clock pin slew at TT
+     - 66.1 ps on 8 pins
+     - 52.1 ps
+   * - port skew at SS
+     - 37.5 ps
+     - 37.9 ps
+   * - IR drop
+     - 0.56%
+     - 0.56%
+   * - DRC markers judged
+     - 0
+     - 0
+   * - own clock skew at SS
+     - 144.4 ps (101.0 ps over the registers)
+     - 144.5 ps (98.2 ps over the registers)
+
+The first full ``signoff run --record`` of engine 8 failed only because
+nothing failed any more under the pending row for the clock pin slew. The
+row was removed and the run repeated (next section).
+
+The own clock skew is set by the macros, clocked 340 to 386 ps at SS through
+a buffer below an ungated leaf, against registers at 241 to 339 ps. Hanging
+the macros one level higher would take about one buffer off their arrival,
+but the registers alone spread 98 ps, so the skew would still miss 60 ps.
+It needs a tree balanced across the gated branches. The attempt at that
+(commit 79acc7b, ``runs/engine_clock_tree.rst``) read 29.9 ps at global
+route but cost lane 9 57 ps of setup in repair and stopped engine 7's reroute
+on DRT-1231. The row stays in ``signoff/pending``.
+
+Engine 8: signed off
+====================
+
+With the slew row removed, ``signoff run --record signoff/mandolin_engine.toml``
+on engine 8 gave::
+
+  SIGNOFF PASS mandolin_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +28.1 ps at SS, hold +0.3 ps at FF, clock pin slew 52.1 ps, IR drop
+0.56% and 0 DRC markers, as in the table above. The own clock-tree check
+(``make clock-tree-engine``) still fails on skew, 144.5 ps at SS and 114.4 ps
+at TT, and passes the view's insertion against the layout.

@@ -1,17 +1,17 @@
 name,figure,value
 mandolin_engine,bench_matrix_cycles,89
-mandolin_engine,cell_area_um2,4136.13
+mandolin_engine,cell_area_um2,4135.25
 mandolin_engine,core_area_um2,23204.4
 mandolin_engine,die_area_um2,23903
 mandolin_engine,excepted_endpoints,0
 mandolin_engine,exceptions,4
-mandolin_engine,hold_slack_ns,0.000611
+mandolin_engine,hold_slack_ns,0.000315
 mandolin_engine,period_ns,0.88889
-mandolin_engine,power_mw,75.3154
-mandolin_engine,setup_slack_ns,0.027406
+mandolin_engine,power_mw,75.2986
+mandolin_engine,setup_slack_ns,0.028115
 mandolin_engine,synth_cells,25971
 mandolin_engine,timed_endpoints,14442
-mandolin_engine,wire_length_um,220272
+mandolin_engine,wire_length_um,220070
 mandolin_lane,bench_latency_cycles,70
 mandolin_lane,bench_superpixel_cycles,63
 mandolin_lane,bench_superpixel_cycles_4x4,26
@@ -27,6 +27,22 @@ mandolin_lane,setup_slack_ns,0.013767
 mandolin_lane,synth_cells,15385
 mandolin_lane,timed_endpoints,10048
 mandolin_lane,wire_length_um,89455.2
+mandolin_lane_eco,bench_latency_cycles,70
+mandolin_lane_eco,bench_superpixel_cycles,63
+mandolin_lane_eco,bench_superpixel_cycles_4x4,26
+mandolin_lane_eco,cell_area_um2,2557.49
+mandolin_lane_eco,core_area_um2,6141.1
+mandolin_lane_eco,die_area_um2,6517.38
+mandolin_lane_eco,eco_cells,2
+mandolin_lane_eco,excepted_endpoints,0
+mandolin_lane_eco,exceptions,4
+mandolin_lane_eco,hold_slack_ns,0.006747
+mandolin_lane_eco,period_ns,0.88889
+mandolin_lane_eco,power_mw,29.5993
+mandolin_lane_eco,setup_slack_ns,0.01336
+mandolin_lane_eco,synth_cells,15441
+mandolin_lane_eco,timed_endpoints,10048
+mandolin_lane_eco,wire_length_um,89539.2
 mandolin_top,bench_pixel_rate_mpix,1600
 mandolin_top,bench_stall_beats,0
 mandolin_top,cell_area_um2,4483.64

@@ -53,7 +53,3 @@ set hold_gate -10
 # In top 6's first detailed route, passes 0 to 7 took the markers from 10,972 to 66, and passes 9 to 11 took
 # 18 minutes each for 63 to 61, all in the spine at x 150 to 200 um, so the router stops after pass 8
 set route_iterations 8
-# Top 7's repair on extracted parasitics (356 hold buffers, 1,716 nets routed again) stopped after 45
-# minutes on DRT-1231, a pin without access point on a net that no change touched, so the top is signed off
-# from its detailed route for now
-set eco_repair 0
