@@ -165,13 +165,34 @@ to the base's), and ``make eco-lane_rounding-four-state`` passed on the
 patched RTL (200 cycles after reset, none unknown). Sign-off was not run again
 on this build.
 
+ECO lane on lane 8: signed off
+==============================
+
+``make eco-lane_rounding`` ran on lane 8's ``final.odb`` (the base lane that
+signs off, recorded in Partition closure, Lane 8). The stage repeated its
+figures: 2 cells added, 1 removed (``_14370_``, the XOR of the old rounding),
+0 moved, and the fourth routing round left no marker on the 12 nets it routed.
+
+``signoff run --record signoff/mandolin_lane_eco.toml`` gave::
+
+  SIGNOFF PASS mandolin_lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+- Setup +13.4 ps at SS, hold +6.7 ps at FF, clock pin slew 21.0 ps.
+- IR drop 0.74%, 0 DRC markers.
+- ``[frozen]``: 0 changes to ports, pins, pin order, outline, clock tree,
+  placement and logic beyond the listed names.
+- Goals: ``cells_added`` 2 and ``cells_moved`` 0 (at most 200 each),
+  63 cycles per superpixel, latency 70 cycles (at most 71).
+
+``make eco-lane_rounding-scan`` (4 chains, 2,407 flops, as the base),
+``eco-lane_rounding-four-state`` (200 cycles, none unknown) and
+``eco-lane_rounding-cases`` (vectors equal to the generators' output, 18 model
+tests) pass on this build.
+
 Not checked
 ===========
 
 - Sign-off was not run on the base copies themselves, so the base column of
   slack is the flow's report.
-- The ECO revision's top has been built only on a copy of top 6, with this
-  ECO applied to lane 7 (Top ECO: full-scale flag, Trial on top 6). Flat timing with the
-  ECO lane was not run.
 - The round limit of the routing (six) was reached by no run. If a run needs
   more, the stage fails.
