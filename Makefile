@@ -141,14 +141,22 @@ build/%/5_route.odb: build/%/5_route.sha
 build/%/5_route.spef: build/%/5_route.odb flow/extract.tcl
 	$(OPENROAD) flow/extract.tcl > build/$*/5_extract.log 2>&1 || { tail -20 build/$*/5_extract.log; exit 1; }
 
-build/%/5_eco.sha: build/%/5_route.odb build/%/5_route.spef flow/route_eco.tcl flow/clock_leaves.tcl flow/eco_droute.tcl \
+build/%/5_eco.sha: build/%/5_route.odb build/%/5_route.spef flow/route_eco.tcl flow/clock_leaves.tcl flow/eco_droute.tcl flow/slew_sizing.tcl \
   flow/corners.tcl flow/timing_setup.tcl \
   constraints/%.func.sdc flow/levels/%.tcl $$(PARTITION_VIEWS_$$*) FORCE
 	$(call stamp,END)
 
+# A level that sets eco_rounds repairs in that many sessions, each from the last one's database and parasitics
+# (5_eco_1, 5_eco_2, ..., then 5_eco)
 build/%/5_eco.odb: build/%/5_eco.sha
-	$(OPENROAD) flow/route_eco.tcl > build/$*/5_eco.log 2>&1 || { tail -20 build/$*/5_eco.log; exit 1; }
-	$(call UNMATCHED,5_eco)
+	rounds=$$(sed -n 's/^set eco_rounds \([0-9]*\).*/\1/p' flow/levels/$*.tcl); from=5_route; \
+	for round in $$(seq 1 $${rounds:-1}); do \
+	  to=5_eco; test $$round -lt $${rounds:-1} && to=5_eco_$$round; \
+	  ECO_FROM=$$from ECO_TO=$$to $(OPENROAD) flow/route_eco.tcl > build/$*/$$to.log 2>&1 \
+	    || { tail -20 build/$*/$$to.log; exit 1; }; \
+	  ! grep -E 'WARNING STA-[0-9]+\].*not found' build/$*/$$to.log | grep -v 'STA-1111' || exit 1; \
+	  from=$$to; \
+	done
 	grep -E "^routed|^corner|^eco|^tns|^Design area" build/$*/5_eco.log
 
 # FILL, DATABASE AND EXTRACTED TIMING

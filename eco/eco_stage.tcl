@@ -231,6 +231,42 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The net at the root of the buffer tree that drives a net
+proc buffer_root {net} {
+  for {set depth 0} {$depth < 50} {incr depth} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "eco: no root within 50 buffers above [$net getName]"
+}
+
+# Loads of a net: its input pins and output ports
+proc net_loads {net} {
+  set loads 0
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} {
+      incr loads
+    }
+  }
+  return [expr {$loads + [llength [$net getBTerms]]}]
+}
+
+# The fanout limit of the level's SDC, if it sets one
+set max_fanout 1000000
+set sdc [open constraints/$level.func.sdc]
+if {[regexp {set_max_fanout\s+(\d+)} [read $sdc] -> limit]} {
+  set max_fanout $limit
+}
+close $sdc
+
 proc distance {from to} {
   lassign [centre $from] x0 y0
   lassign [centre $to] x1 y1
@@ -345,8 +381,31 @@ foreach register $eco_registers {
   [$best findITerm SI] disconnect
   [$best findITerm SI] connect $own_net
   [$inst findITerm SI] connect $scan_net
-  set enable_net [[$best findITerm SE] getNet]
+  # The scan enable comes from the nearest flop whose enable net is a leaf of the same buffer tree and has a load
+  # to spare under the SDC's fanout limit. Taking the chain neighbour's net gave it 41 loads against 40 on top 8,
+  # and repair_design then stopped on RSZ-3006, since it may not buffer the base's loads.
+  set enable_root [buffer_root [[$best findITerm SE] getNet]]
+  set enable_net ""
+  foreach other [$block getInsts] {
+    if {![is_flop $other] || $other eq $inst} {
+      continue
+    }
+    set net [[$other findITerm SE] getNet]
+    if {$net eq "NULL" || [net_loads $net] >= $max_fanout || [buffer_root $net] ne $enable_root} {
+      continue
+    }
+    set gap [distance $inst $other]
+    if {$enable_net eq "" || $gap < $enable_gap} {
+      set enable_net $net
+      set enable_gap $gap
+    }
+  }
+  if {$enable_net eq ""} {
+    error "eco: no scan enable net of $enable_root with a load to spare for $name"
+  }
   [$inst findITerm SE] connect $enable_net
+  puts [format "eco: %s takes its scan enable from %s (%d loads), %.1f um away" $name [$enable_net getName] \
+    [net_loads $enable_net] [expr {double($enable_gap) / $units}]]
   foreach net [list $scan_net $own_net $enable_net] {
     dict set touched [$net getName] $net
   }

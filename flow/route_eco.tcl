@@ -3,13 +3,18 @@ set out $::env(OUT)
 set platform $::env(FLOW_HOME)/platforms/asap7
 source flow/levels/$level.tcl
 
-read_db $out/5_route.odb
+# A level may repair in several rounds (eco_rounds), each a session of its own that starts from the last
+# round's database and extracted parasitics; make names each round's input and output
+set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_route"}]
+set to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_eco"}]
+read_db $out/$from.odb
 set corners {ss tt ff}
 source flow/corners.tcl
 set ::clock_tree_built 1
 source flow/timing_setup.tcl
 source flow/clock_leaves.tcl
 source flow/eco_droute.tcl
+source flow/slew_sizing.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -25,7 +30,7 @@ foreach net [$block getNets] {
 # repaired here on extracted parasitics, as sign-off reads them. They come from a session of their own,
 # because extraction here would drop the router's patches from every wire that is not routed again.
 foreach corner $corners {
-  read_spef -corner $corner $out/5_route.spef
+  read_spef -corner $corner $out/$from.spef
 }
 foreach corner $corners {
   set scene [sta::find_scene $corner]
@@ -43,6 +48,8 @@ global_route -start_incremental
 set leaf_nets [reassign_far_clock_sinks $block]
 if {![info exists eco_repair] || $eco_repair} {
   repair_design_static -slew_margin 10 -cap_margin 10
+  # 320 ps is the slow libraries' max_transition, which sign-off judges at SS
+  size_up_slew_drivers $block 320 10
   repair_timing -setup -repair_tns 100 -max_passes $repair_passes
   # Hold keeps 8 ps beyond the SDC, because flat timing of the top read hold inside a block a few ps worse
   repair_timing -hold -hold_margin 8 -max_buffer_percent 5
@@ -90,7 +97,7 @@ foreach net [dict values $open_nets] {
   }
 }
 puts "eco: [dict size $open_nets] nets to route again"
-global_route -end_incremental -allow_congestion -congestion_report_file $out/5_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $out/${to}_congestion.rpt
 if {[dict size $open_nets] > 0} {
 
   # DETAILED ROUTE
@@ -98,16 +105,16 @@ if {[dict size $open_nets] > 0} {
   if {[info exists route_iterations]} {
     set iterations [list -droute_end_iter $route_iterations]
   }
-  detailed_route_eco $block $out/5_eco_droute.log {*}$iterations -output_drc $out/5_eco_drc.rpt -verbose 1
+  detailed_route_eco $block $out/${to}_droute.log {*}$iterations -output_drc $out/${to}_drc.rpt -verbose 1
 }
 # Written before extraction, which drops the router's patches
-write_db $out/5_eco.odb
+write_db $out/$to.odb
 
 # REPORTS
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/5_eco.spef
+write_spef $out/$to.spef
 foreach corner $corners {
-  read_spef -corner $corner $out/5_eco.spef
+  read_spef -corner $corner $out/$to.spef
 }
 foreach corner $corners {
   set scene [sta::find_scene $corner]
@@ -115,8 +122,8 @@ foreach corner $corners {
     [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
 }
 report_tns -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/5_eco_electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/${to}_electrical.rpt
 # Clock pins against the specification's 60 ps at TT, a report only: the flow repairs no clock net
 set_max_transition -clock_path 60 [all_clocks]
-report_check_types -scenes [sta::find_scene tt] -max_slew -violators -max_count 20 > $out/5_eco_clock_slew.rpt
+report_check_types -scenes [sta::find_scene tt] -max_slew -violators -max_count 20 > $out/${to}_clock_slew.rpt
 report_design_area

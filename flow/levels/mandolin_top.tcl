@@ -53,3 +53,7 @@ set hold_gate -10
 # In top 6's first detailed route, passes 0 to 7 took the markers from 10,972 to 66, and passes 9 to 11 took
 # 18 minutes each for 63 to 61, all in the spine at x 150 to 200 um, so the router stops after pass 8
 set route_iterations 8
+# Top 8's one repair on extracted parasitics left 3 long nets to the four lanes at 323 to 335 ps of slew at SS
+# (the rerouted wires came out longer than the estimate that repair had sized them for), so the top repairs in
+# two rounds, the second on the first round's extracted parasitics
+set eco_rounds 2
