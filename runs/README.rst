@@ -262,6 +262,16 @@ judges.
      - 0
      - 4,484
      - top closure
+   * - top 8
+     - top, 500 x 250 um L
+     - signed off (FAIL: stale pending rows for hold and levels; OPEN: slew on 3 pins)
+     - +14.2
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 4,510
+     - top closure
 
 Engine 1 ran on the RTL before the interpolators got their own weight registers. Its worst path
 then was ``g_lerp[5].u_lerp.final_sum_q[8]`` to ``u_gearbox.buffer[263]``

@@ -164,3 +164,57 @@ gave::
   SIGNOFF OPEN mandolin_top (not signed off): 26 passed; open: slack, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
 
 and its figures stand in ``runs/signoff.csv``.
+
+Top 8: repair on extracted parasitics
+=====================================
+
+Top 7's repair stage had stopped on DRT-1231 after 45 minutes of rerouting.
+The repair stage now reroutes the signal nets of every cell that abuts a
+changed cell in its row as well, and on DRT-1231 removes the wires of the nets
+at the named pins and routes again (``flow/eco_droute.tcl``). It also moves
+far clock sinks to a sibling leaf (Partition closure, Engine 8), which moved
+6 of the top's registers.
+
+Top 8 is top 7's detailed route (``5_route.odb``, the stages up to it pinned
+with ``-o``) through that stage at 10 threads, on engine 6's views. Engine 8's
+views came after, and the final stage and sign-off read them. The stage read
+on top 7's extracted parasitics::
+
+  routed, corner ss: setup 7.1 ps, hold 11.9 ps
+  routed, corner ff: setup 223.8 ps, hold -20.4 ps
+
+added 356 hold buffers, resized 18 cells and added 1 buffer for slew. It
+changed 1,152 cells and routed 2,879 nets again, and the router's eighth pass
+ended at 0 markers, about 50 minutes in. DRT-1231 did not occur, so its
+recovery has not run on a real design yet. It was tried only on a message
+raised by hand. After extraction::
+
+  corner ss: setup 12.4 ps, hold 13.1 ps
+  corner ff: setup 211.3 ps, hold 6.6 ps
+
+``signoff run --record signoff/mandolin_top.toml`` on top 8 (with engine 8 and
+lane 8) gave::
+
+  SIGNOFF FAIL mandolin_top (not signed off): 26 passed; failed: slack, levels; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+- Slack and levels failed only on their pending rows, under which nothing
+  fails any more. Hold is +6.6 ps at FF, and the lane and the engine are PASS
+  on the same GDS.
+- Setup is +14.2 ps at SS, IR drop 1.79%, DRC 0 markers judged (428,085 in
+  the 18 unjudged rules), clock pin slew 45.1 ps, port skew 40.0 ps.
+- Slew: 3 pins over at SS, where top 7 had 22. These are ``_17080_/Y``
+  (335.4 ps, an INVx3 that drives ``sp_data[4]`` to all four lanes across
+  255 um), ``_16230_/Y`` (330.9 ps, ``band_ready`` of lane 3) and
+  ``place2675/Y`` (322.7 ps, ``sp_data[14]``).
+
+Why repair left those three. At top 7's global route the repair saw them
+under its 10% margin. A scratch session on top 8's database read their slew
+from global-route estimates as 276, 289 and 278 ps, where extraction gives
+335, 331 and 323. On extracted parasitics, ``repair_design`` warns that it
+has no estimate (EST-0027). A second round on top 8's parasitics found 31
+misses and resized 1 cell, so it could not mend them either. The repair stage
+therefore now sizes buffers and inverters up, judged on the extracted
+parasitics (``flow/slew_sizing.tcl``). The net keeps its wire, so its
+parasitics still hold. A scratch run on top 8 resized 31 cells and took the
+three pins to 256, 227 and 217 ps. The top now repairs in two rounds
+(``eco_rounds``), the second from the first one's extracted parasitics.
