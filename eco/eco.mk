@@ -43,9 +43,10 @@ ECO_IGNORE_top_fullscale := scan_out*
 ECO_MACROS_top_fullscale := fakeram_256x64
 ECO_REGISTERS_top_fullscale := u_merge.frame_full*
 # The router's check, run on top 6's database, reported 75,705 shorts in the ECO's box (an M3 wire over the M2
-# rails, for one), which sign-off's routing check does not find. It can't tell a new marker there, so the top's
-# rounds follow the router's own markers alone.
-ECO_ROUTE_CHECK_top_fullscale := 0
+# rails, for one), which sign-off's routing check does not find, so the top's rounds once followed the router's
+# own markers alone. The check now subtracts the markers that it finds on the base database, and the router's
+# markers alone let through a short on top 8 (a via of the rerouted scan enable net3306 on the held wire of
+# u_merge.push_data[54], found by sign-off's LVS), so the top runs the check too.
 ECO_DESIGN_top_fullscale := build/eco/top_fullscale/design.json
 ECO_SIGNOFF_top_fullscale := signoff/mandolin_top_eco.toml
 ECO_PARTITION_DIR_mandolin_lane ?= $(ECO_OUT_lane_rounding)

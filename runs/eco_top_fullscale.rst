@@ -310,3 +310,44 @@ Not run or open
   GDS of them were streamed for the trial, so the levels check can't pass.
 - Mutants of the ECO copy were not run.
 - ``doc/integration.rst`` and ``doc/verification.rst`` are not in the patch.
+
+Trial on top 8
+==============
+
+The stage ran on top 8's ``final.odb`` with the ECO lane of lane 8 and
+engine 8 (make's base stages pinned with ``-o``):
+
+- Its first run stopped in ``repair_design`` on RSZ-3006. The flag's register
+  had taken the scan enable net of its chain neighbour, which then had 41
+  loads against the top SDC's ``set_max_fanout 40``, and the resizer may not
+  buffer the base's loads. The register now takes its scan enable from the
+  nearest flop whose enable net comes from the same buffer tree and has a load
+  to spare (``eco/eco_stage.tcl``). On top 8 that was ``net3306``, with 40
+  loads after the ECO.
+- The stage then added 53 cells, removed 1 (the tie cell ``_27514_``) and
+  moved none. The flag's register went onto ``clkbuf_leaf_0_core_clk_regs``,
+  6.1 um away, and into chain 23 ahead of ``u_merge.skid_flags[2]``. The
+  first routing round left no router marker on its 188 nets.
+
+``signoff run --only`` with every check but DRC
+(``--out build/signoff_trial/mandolin_top_eco``) gave FAIL:
+
+- Bench, gate simulation, coverage and mutants failed because the vectors
+  in the patched copy were the frozen tree's. The copy had been patched again
+  at 20:34, and ``model.done``, which writes the patched vectors, was not
+  asked for. ``make signoff`` asks for it (``ECO_SIGNOFF_INPUTS``).
+- Electrical failed on the base's 3 slew pins (Top closure, Top 8).
+- Routing and LVS failed on the ECO's own wiring: 20 router-rule markers
+  (corner spacing on M2, M3 and M5, end-of-line keep-out on M4) and one short,
+  a via of the rerouted ``net3306`` on the held M2 wire of
+  ``u_merge.push_data[54]`` at 4.1, 115.1 um. The top's rounds had followed
+  the router's own markers alone (``ECO_ROUTE_CHECK_top_fullscale := 0``).
+  The router does not see those against held wiring.
+- Frozen (8 of 8), levels, goals (53 cells added, 0 moved), equivalence,
+  slack, IR and the rest passed.
+
+The stage's own rule check (``eco/eco_check.tcl``), run afterwards by hand on
+top 8's base and on the ECO's first round, reported 27 new markers on the
+routed nets, the short among them, and 18 held nets beside them. So the top
+now runs that check after every round, as the lane does, and routes those
+held nets again.
