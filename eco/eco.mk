@@ -46,7 +46,10 @@ ECO_REGISTERS_top_fullscale := u_merge.frame_full*
 # rails, for one), which sign-off's routing check does not find, so the top's rounds once followed the router's
 # own markers alone. The check now subtracts the markers that it finds on the base database, and the router's
 # markers alone let through a short on top 8 (a via of the rerouted scan enable net3306 on the held wire of
-# u_merge.push_data[54], found by sign-off's LVS), so the top runs the check too.
+# u_merge.push_data[54], found by sign-off's LVS), so the top runs the check too. Its rounds with held wiring
+# then did not converge (19, 12 and 15 corner spacing markers on M2 and M3 against held wires, in the crowded
+# column of the output ports), so the top routes each round on the whole database (eco/eco_route_full.tcl).
+ECO_ROUTE_FULL_top_fullscale := 1
 ECO_DESIGN_top_fullscale := build/eco/top_fullscale/design.json
 ECO_SIGNOFF_top_fullscale := signoff/mandolin_top_eco.toml
 ECO_PARTITION_DIR_mandolin_lane ?= $(ECO_OUT_lane_rounding)
@@ -142,14 +145,14 @@ eco_lefs = $(ECO_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 eco_session = LEVEL=$(ECO_LEVEL_$(1)) OUT=$(ECO_OUT_$(1)) PARTITION_DIRS="$(ECO_PARTITION_DIRS_$(1))"
 
 build/eco/%/stage.done: build/eco/%/patch.tcl $$(ECO_BASE_$$*)/final.odb eco/eco_stage.tcl eco/eco_route.tcl \
-  eco/eco_route_round.tcl eco/eco_check.tcl eco/partition_views.tcl $$(ECO_PARTITION_VIEWS_$$*) \
+  eco/eco_route_round.tcl eco/eco_route_full.tcl flow/eco_droute.tcl eco/eco_check.tcl eco/partition_views.tcl $$(ECO_PARTITION_VIEWS_$$*) \
   flow/corners.tcl flow/timing_setup.tcl constraints/$$(ECO_LEVEL_$$*).func.sdc flow/levels/$$(ECO_LEVEL_$$*).tcl
 	@mkdir -p $(ECO_OUT_$*)
 	$(call eco_session,$*) BASE_ODB=$(ECO_BASE_$*)/final.odb PATCH=build/eco/$*/patch.tcl \
 	  openroad -no_init -threads $(ECO_THREADS) -exit eco/eco_stage.tcl > $(ECO_OUT_$*)/eco_stage.log 2>&1 \
 	  || { tail -20 $(ECO_OUT_$*)/eco_stage.log; exit 1; }
 	$(call eco_session,$*) BASE_ODB=$(ECO_BASE_$*)/final.odb LEFS="$(call eco_lefs,$*)" THREADS=$(ECO_THREADS) \
-	  ROUTE_CHECK=$(if $(filter 0,$(ECO_ROUTE_CHECK_$*)),0,1) \
+	  ROUTE_CHECK=$(if $(filter 0,$(ECO_ROUTE_CHECK_$*)),0,1) ROUTE_FULL=$(if $(ECO_ROUTE_FULL_$*),1,0) \
 	  openroad -no_init -threads $(ECO_THREADS) -exit eco/eco_route.tcl > $(ECO_OUT_$*)/eco_route.log 2>&1 \
 	  || { tail -20 $(ECO_OUT_$*)/eco_route.log; exit 1; }
 	! grep -E 'WARNING STA-[0-9]+\].*not found' $(ECO_OUT_$*)/eco_stage.log $(ECO_OUT_$*)/eco_route.log \

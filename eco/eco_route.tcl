@@ -13,6 +13,7 @@ source eco/partition_views.tcl
 # one run to the next in a session, in which the nets held before are still special.
 set routed [split [string trim [read [open $out/eco_touched.txt]]] "\n"]
 set ::env(IN_DEF) $out/eco_placed.def
+set ::env(IN_ODB) $out/eco_placed.odb
 if {$::env(ROUTE_CHECK)} {
   set ::env(ROUND) base
   set ::env(CHECK_ODB) $::env(BASE_ODB)
@@ -23,7 +24,10 @@ for {set round 1} {1} {incr round} {
   set listing [open $out/eco_route_$round.txt w]
   puts $listing [join $routed "\n"]
   close $listing
-  exec openroad -no_init -exit -threads $::env(THREADS) eco/eco_route_round.tcl > $out/eco_route_$round.log 2>@1
+  # A level that routes in full (ROUTE_FULL 1) has the router work on the whole database, every net as it is,
+  # with only the touched nets' wires removed, as the repair stage does: held wiring then counts for spacing
+  set script [expr {[info exists ::env(ROUTE_FULL)] && $::env(ROUTE_FULL) ? "eco/eco_route_full.tcl" : "eco/eco_route_round.tcl"}]
+  exec openroad -no_init -exit -threads $::env(THREADS) $script > $out/eco_route_$round.log 2>@1
   file copy -force $out/eco_route_drc.rpt $out/eco_route_drc_$round.rpt
 
   set markers 0
@@ -63,6 +67,7 @@ for {set round 1} {1} {incr round} {
   }
   set routed [concat $routed $partners]
   set ::env(IN_DEF) $out/eco_round_$round.def
+  set ::env(IN_ODB) $out/eco_round_$round.odb
 }
 set listing [open $out/eco_routed.txt w]
 puts $listing [join $routed "\n"]

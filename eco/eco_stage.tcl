@@ -510,6 +510,7 @@ foreach net [dict values $touched] {
   }
 }
 write_def $out/eco_placed.def
+write_db $out/eco_placed.odb
 set listing [open $out/eco_touched.txt w]
 foreach name [dict keys $touched] {
   puts $listing $name
