@@ -272,6 +272,16 @@ judges.
      - 0
      - 4,510
      - top closure
+   * - top 9
+     - top, 500 x 250 um L
+     - signed off (PASS)
+     - +11.8
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 4,511
+     - top closure
 
 Engine 1 ran on the RTL before the interpolators got their own weight registers. Its worst path
 then was ``g_lerp[5].u_lerp.final_sum_q[8]`` to ``u_gearbox.buffer[263]``

@@ -351,3 +351,27 @@ top 8's base and on the ECO's first round, reported 27 new markers on the
 routed nets, the short among them, and 18 held nets beside them. So the top
 now runs that check after every round, as the lane does, and routes those
 held nets again.
+
+Top 9
+=====
+
+The stage on top 9's ``final.odb`` (ECO lane on lane 8, engine 8) added 53
+cells, removed the tie cell ``_27514_`` and moved none. The flag's register
+again took ``net3306`` for its scan enable (40 loads) and joined chain 23 ahead
+of ``u_merge.skid_flags[2]``.
+
+Routing with held wiring and the rule check after each round did not
+converge. The rounds left 19, 12 and 15 new markers, all corner spacing on M2
+and M3 against held wires in the column of output ports at x 1 to 7 um, and
+each round added the held nets beside them (18, 12, 15). This run was stopped
+in its fourth round.
+
+The top now routes each round on the whole database
+(``eco/eco_route_full.tcl``), as the repair stage does. In that run's first
+round the router stopped on DRT-1231 at
+``u_merge.g_lane[2].u_lane.g_beat[0].g_slot[5].value[1]$_DFF_P_/SE``, a flop
+outside the ECO's box on ``net3340``, which the ECO did not touch. The
+recovery in ``flow/eco_droute.tcl`` removed that net's wire and started the
+route again. That is its first use on a real design. The second attempt had
+passed the point of the first stop without a new DRT-1231 when this record
+was written. The ECO top's database, views and sign-off are not done.

@@ -45,16 +45,16 @@ mandolin_lane_eco,timed_endpoints,10048
 mandolin_lane_eco,wire_length_um,89539.2
 mandolin_top,bench_pixel_rate_mpix,1600
 mandolin_top,bench_stall_beats,0
-mandolin_top,cell_area_um2,4509.93
+mandolin_top,cell_area_um2,4510.82
 mandolin_top,core_area_um2,123257
 mandolin_top,die_area_um2,125000
 mandolin_top,excepted_endpoints,460
 mandolin_top,exceptions,20
-mandolin_top,hold_slack_ns,0.006625
+mandolin_top,hold_slack_ns,0.00781
 mandolin_top,max_delays_ns,10.8889
 mandolin_top,period_ns,0.88889
-mandolin_top,power_mw,242.453
-mandolin_top,setup_slack_ns,0.014168
+mandolin_top,power_mw,242.452
+mandolin_top,setup_slack_ns,0.011769
 mandolin_top,synth_cells,17910
 mandolin_top,timed_endpoints,29620
-mandolin_top,wire_length_um,262758
+mandolin_top,wire_length_um,262735

@@ -218,3 +218,94 @@ parasitics (``flow/slew_sizing.tcl``). The net keeps its wire, so its
 parasitics still hold. A scratch run on top 8 resized 31 cells and took the
 three pins to 256, 227 and 217 ps. The top now repairs in two rounds
 (``eco_rounds``), the second from the first one's extracted parasitics.
+
+Top 9: second round of repair
+=============================
+
+Top 9 is top 8's repair stage (kept as ``5_eco_1``, the stage's first round)
+followed by a second round from its database and extracted parasitics, with
+the driver sizing of ``flow/slew_sizing.tcl``. The second round ran by hand
+with the command that make's recipe gives it (``ECO_FROM=5_eco_1
+ECO_TO=5_eco``, 10 threads). Make's stages up to the repair were pinned with
+``-o``, and the final stage, GDS and sign-off ran through make. The loop over
+rounds in the Makefile's recipe has not run as a whole yet. Its shell text was
+checked with ``sh -n``, and a dry run with the router replaced by ``echo``
+named the rounds ``5_route -> 5_eco_1 -> 5_eco``.
+
+The round:
+
+- ``repair_design`` found 31 slew misses on extracted parasitics and
+  resized 1 cell (EST-0027, as above). The driver sizing then took 30
+  buffers and inverters one size up.
+- Hold repair added 6 buffers.
+- 40 cells were changed and 130 nets routed again. The router's eighth pass
+  ended at 0 markers, about 50 minutes in.
+
+After extraction::
+
+  corner ss: setup 12.7 ps, hold 11.9 ps
+  corner tt: setup 139.8 ps, hold 10.0 ps
+  corner ff: setup 211.6 ps, hold 7.8 ps
+
+with no slew, capacitance or fanout miss in ``5_eco_electrical.rpt``.
+
+Flat timing (``make flat-timing``, 2 jobs) of top 9 with lane 8 and engine 8
+passes in every mode and corner. Func: setup +15.2 ps at SS, hold +8.6 ps at
+SS, +11.2 at TT and +1.6 at FF, the last inside the engine, 1.3 ps better than
+the engine alone. Shift: hold +8.4 ps at FF. The views agree with flat timing
+on setup to 0.0 ps at SS.
+
+Own checks on top 9 (``SCAN_STAGE=final``):
+
+- Scan shift passes: 27 chains, 19,130 flops.
+- Four-state, SLVT share (12 of 28,350 cells), utilization and channels
+  (65.28% final, 11.84 um) and clock-path slew pass.
+- The clock tree check fails. Skew at SS is 92.5 ps: the registers spread
+  87.2 ps (390.8 to 478.0 ps, latest in the merge's gated slots), the macros
+  54.6 ps and the partitions 42.1 ps.
+
+Sign-off of top 9
+-----------------
+
+With the pending rows for hold, slew, levels and flat timing removed (nothing
+failed under them any more), ``signoff run --record signoff/mandolin_top.toml``
+on top 9, with lane 8 and engine 8, gave::
+
+  SIGNOFF PASS mandolin_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top 7
+     - top 9
+   * - setup at SS
+     - +7.1 ps
+     - +11.8 ps
+   * - hold
+     - -20.4 ps at FF on 118 endpoints
+     - +7.8 ps at FF (+12.7 SS, +13.6 TT)
+   * - slew
+     - 22 pins, worst 368 ps
+     - pass
+   * - clock pin slew, port skew
+     - pass
+     - 45.1 ps, 40.0 ps
+   * - IR drop, VDD / VSS
+     - 1.79% / 1.72%
+     - 1.79% / 1.72% (the own IR split passes)
+   * - DRC in sampled windows
+     - 0 judged
+     - 0 judged (428,213 in the 18 unjudged rules)
+   * - router's rules, LVS
+     - pass
+     - pass
+   * - levels
+     - the engine OPEN
+     - pass: lane 8 and engine 8 PASS on the same GDS
+   * - power at TT
+     - 242.5 mW
+     - 242.5 mW
+
+Its DRC took 3,500 s of the run's hour at ``-j 8``. The top's own clock-tree
+check still fails (92.5 ps of skew at SS), as above.

@@ -16,88 +16,97 @@ lane partitions, 28 SRAM macros in all.
 The RTL is frozen at commit 2a9a453, with one later change for scan (a fifth
 `core_clk` chain at the top, design review F1), and the outline is final: an
 L of 500 x 250 um less its upper-right 250 x 125 um quarter, 93,750 um2 (the
-specification, Floorplan). The lane is signed off. The engine's sign-off is
-OPEN on one class, and the top's is OPEN on hold, slew and the engine's
-verdict. Figures
-that rest on the SRAM and register file macros are estimates, because those
-have a typical view only. Each figure names its run in `runs/README.rst`.
+specification, Floorplan). In the base revision, the lane, the engine and the
+top each give SIGNOFF PASS. In the ECO revision, the ECO lane gives SIGNOFF
+PASS, and the ECO top has no routed database that signs off yet. Release 1.0
+is not declared, because no `make signoff` from a clean checkout has run.
+Figures that rest on the SRAM and register file macros are estimates, because
+those have a typical view only. Each figure names its run in `runs/README.rst`.
+
+Base revision: lane 8, engine 8 and top 9.
 
 | target | limit | lane | engine | top |
 |---|---|---|---|---|
-| `signoff run` in full | SIGNOFF PASS | **PASS** (lane 8) | OPEN: clock pin slew on 8 pins (engine 6) | OPEN: hold at FF on 118 endpoints, slew on 22 pins, levels (top 7) |
+| `signoff run` in full | SIGNOFF PASS | **PASS** (lane 8) | **PASS** (engine 8) | **PASS** (top 9) |
 | cells at synthesis | 46,000 / 38,000 / 22,000 | 15,385 | 25,971 | 17,923 own |
 | superpixel cycles, latency (bench) | at most 63, at most 71 | 63, 70 | | |
 | matrix cycles (bench) | at most 125 | | 89 | |
 | pixel rate, stall beats (bench) | at least 1600 Mpixel/s, 0 | | | 1600, 0 |
 | coverage, lines and branches | at least 90% | 100%, 100% | 100%, 100% | 100%, 100% |
 | mutants caught, all and control | | 97%, 100% | 100%, 95% | 97%, 85% |
-| setup / hold slack, extracted | at least 0 at SS and FF | +13.8 / +8.4 ps | +27.4 / +0.6 ps | +7.1 / -20.4 ps at FF on 118 endpoints (top 7) |
-| clock pin slew at TT | at most 60 ps | 21.0 ps | 66.1 ps on 8 pins | pass (top 7) |
-| static IR drop | partitions 1.0%, top 2.0%, 3% in all | 0.74% | 0.56% | 1.79% VDD, 1.72% VSS (top 7) |
-| router's rules, DRC, LVS | clean | pass | pass | pass (top 7) |
-| clock skew, own check | at most 60 ps | 44.8 ps at SS | 144.4 ps at SS | 92.1 ps at SS (top 7) |
-| scan chains | at most 1,000 flops each | 4, pass | 4, pass | 27 ports, own chains 939 to 941 and 854 to 855 flops |
-| SLVT share, own check | at most 32% | 0% | 0.03% | 0.0% (top 7) |
-| flat timing, own check | every mode and corner | | | setup +7.1 ps at SS, hold -20.4 ps at FF, as the top alone (top 7) |
+| setup / hold slack, extracted | at least 0 at SS and FF | +13.8 / +8.4 ps | +28.1 / +0.3 ps | +11.8 / +7.8 ps |
+| clock pin slew at TT | at most 60 ps | 21.0 ps | 52.1 ps | 45.1 ps |
+| static IR drop | partitions 1.0%, top 2.0%, 3% in all | 0.74% | 0.56% | 1.79% VDD, 1.72% VSS; IR split pass |
+| router's rules, DRC, LVS | clean | pass | pass | pass |
+| clock skew, own check | at most 60 ps | 44.8 ps at SS | 144.5 ps at SS (miss) | 92.5 ps at SS (miss) |
+| scan chains | at most 1,000 flops each | 4, pass | 4, pass | 27 chains, 19,130 flops, the top's own 939 to 941 and 854 to 855 |
+| SLVT share, own check | at most 32% | 0% | 0.03% | 0.0% |
+| flat timing, own check | every mode and corner | | | pass: setup +15.2 ps at SS, hold +1.6 ps at FF |
 
-The lane's figures come from lane 8 and the engine's from engine 6, built by
-make with the flow of commit 562dd7f. Make wrote their final stage and GDS
-once more during the top's build (the fault fixed in commit 8bdc9a3), and
-each level's `signoff run` was repeated on that GDS
-(`runs/partition_closure.rst`). The
-top's figures come from top 7 (commits 8bdc9a3 to 8409bef, built on lane 8 and
-engine 6; `runs/top_closure.rst`).
+ECO revision: the ECO lane on lane 8, the base engine (engine 8, whose base
+run serves both revisions) and the ECO top on top 9.
+
+| target | limit | ECO lane | ECO top |
+|---|---|---|---|
+| `signoff run` in full | SIGNOFF PASS | **PASS** | not run on top 9: its routing stage has not finished |
+| cells added / moved | lane 200, top 100 | 2 / 0 (1 removed) | 53 / 0 (1 removed) at the stage on top 9 |
+| setup / hold slack, extracted | at least 0 | +13.4 / +6.7 ps | |
+| static IR drop | 1.0% | 0.74% | |
+| DRC, LVS, router's rules | clean | pass | |
+| superpixel cycles, latency | at most 63, at most 71 | 63, 70 | |
+| mutants of the changed logic | every one caught | 10 of 10 | |
+
+The lane's figures come from lane 8 (the flow of commit 562dd7f). The
+engine's come from engine 8: engine 6's detailed route through the repair
+stage of commit fefeff2. The top's come from top 9: top 7's detailed route
+through the repair stage of commits fefeff2 and f9685b2, in two rounds, on
+lane 8 and engine 8. Make's earlier stages were pinned with `-o` for engine 8
+and top 9 (`runs/partition_closure.rst`, `runs/top_closure.rst`). The ECO
+lane's figures come from the ECO lane on lane 8 (commit 3d9ab55,
+`runs/eco_lane_rounding.rst`).
 
 Closed:
-- The lane is signed off (lane 8, SIGNOFF PASS, with its own checks passing).
-- The top's layout rules: DRC, LVS and the router's rules pass on top 7.
-  Top 6's markers had one cause. The repair stage extracted parasitics in the
-  session that then wrote the database, which stripped all 45,319 router
-  patches (V1 enclosure, corner spacing, minimum area, and the shapes
-  missing from the GDS). Extraction now runs in a session of its own
-  (`runs/top_layout_rules.rst`). With the engine's load pins off the spine,
-  the detailed route ends with no marker.
-- The engine's timing views: they now carry an early clock-to-output arc and
-  no output load, and agree with flat timing within 1 ps on the worst hold
-  paths, where they had been 33 ps optimistic (`runs/flat_hold_views.rst`).
-- The top's IR drop: 1.79% on VDD and 1.72% on VSS against 2.0% at
-  sign-off of top 7, with the lanes at their own power, after a redesign of
-  the grid (`runs/top_power_grid.rst`). The IR split passes at every
-  partition (worst 2.40% in all against 3%).
-- The top's setup (+7.1 ps at SS), clocks and port buffers pass, and its
-  scan chains all hold 1,000 flops or fewer.
-- A buffer on every port, `test_mode`'s tree, the line buffers on the
-  registers' arrival, the engine's load pins off the spine, a fifth top scan
-  chain, and repair after routing at every level with only the changed nets
-  routed again.
-- Make no longer writes a partition's final stage and GDS again after its
-  sign-off run.
-- Both ECOs exist as patches with make rules, layout stages and sign-off
-  configurations (`eco/`), tried on earlier databases
-  (`runs/eco_lane_rounding.rst`, `runs/eco_top_fullscale.rst`).
+- SIGNOFF PASS at every level of the base revision: lane 8, engine 8 and
+  top 9, the top with the levels check on the partitions' own PASS runs of
+  the same GDS.
+- Flat timing of top 9 with lane 8 and engine 8 passes in every mode and
+  corner, and scan shift passes through all 27 chains (19,130 flops).
+- The engine's clock pin slew (66.1 ps on 8 pins in engine 6, 52.1 ps in
+  engine 8): the repair stage moves registers more than 20 um from their leaf
+  buffer to a sibling leaf on the same parent net (`flow/clock_leaves.tcl`).
+- The top's hold (-20.4 ps at FF in top 7) and slew (22 pins): the repair
+  stage on extracted parasitics now runs at the top. It routes again the
+  nets of cells that abut a changed cell, and recovers from DRT-1231
+  (`flow/eco_droute.tcl`). It sizes buffers and inverters up where their
+  extracted slew is over the limit less 10% (`flow/slew_sizing.tcl`), and
+  runs in two rounds at the top.
+- The top's layout rules, IR drop (1.79% / 1.72%), setup, clocks and port
+  buffers, as in top 7 (`runs/top_closure.rst`).
+- The ECO lane (lane rounding on lane 8) gives SIGNOFF PASS: 2 cells added,
+  1 removed, 0 moved. Its scan shift, four-state, vector and mutant checks
+  pass (10 of 10 mutants of the changed logic caught).
+- The hand-off tables in `doc/integration.rst` come from top 9
+  (`make pin-tables`, checked by `make pin-tables-check`).
 
 Open:
-- Top 7 misses hold by 20.4 ps at FF on 118 endpoints (scan paths of the
-  merge) and slew on 22 pins (worst 368 ps), because its repair on extracted
-  parasitics could not be routed: the reroute of the 1,716 changed nets
-  stopped on DRT-1231, a pin without access point on a net that no change
-  touched. Top 7 went to sign-off from its detailed route.
-- The top's clock skew is 92.1 ps at SS against the project's 60: its own
-  registers alone spread 87 ps, between the gated branches and the register
-  tree.
-- The top's levels check stays open while the engine is OPEN.
-- The engine (engine 6) is OPEN on clock pin slew, 66.1 ps at TT on 8 pins,
-  and its own clock skew is 144.4 ps at SS against the project's 60. A tree
-  without the builder's level balance (commit 79acc7b) read 29.9 ps of skew
-  and 22.0 ps of slew after global route, but the lane built with it lost
-  57 ps of setup in the repair stage and the engine's reroute stopped on a
-  pin without access, so the flow keeps the old tree for now
-  (`runs/engine_clock_tree.rst`).
+- The project's own clock skew check fails at two levels. Sign-off's own
+  clock checks pass at both.
+  - The engine reads 144.5 ps at SS against 60. The macros are clocked one
+    buffer below an ungated leaf, and the registers spread 98.2 ps.
+  - The top reads 92.5 ps at SS. Its own registers spread 87.2 ps, from the
+    merge's gated slots to the register tree.
+  - Three attempts each are listed in `signoff/pending`.
+- The ECO top has not signed off. On top 8 its trial failed on routing, LVS
+  (one short) and stale vectors (`runs/eco_top_fullscale.rst`). On top 9, its
+  routing rounds with held wiring did not converge (19, 12 and 15
+  corner-spacing markers), and its routing on the whole database had not
+  finished when these figures were written.
+- Engine 8 and top 9 were built from earlier stages with `make -o`. The
+  Makefile's loop over repair rounds has not run as a whole. No `make
+  signoff` from a clean checkout has run, so release 1.0 is not declared.
 - Five control mutants survive (one engine, four top). Each is argued in the
   verification notes: four give the same port trace in every run, and one
   moves only cycle timing that the specification leaves open.
-- The ECO revision has not been built on the current databases, and
-  release 1.0 is not declared.
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
