@@ -85,6 +85,8 @@ Closed:
 - The ECO lane (lane rounding on lane 8) gives SIGNOFF PASS: 2 cells added,
   1 removed, 0 moved. Its scan shift, four-state, vector and mutant checks
   pass (10 of 10 mutants of the changed logic caught).
+- `signoff run --release` gives SIGNOFF PASS on lane 8 and engine 8
+  (`runs/release_checks.rst`). It has not run on the top or the ECO levels.
 - The hand-off tables in `doc/integration.rst` come from top 9
   (`make pin-tables`, checked by `make pin-tables-check`).
 
