@@ -372,6 +372,26 @@ round the router stopped on DRT-1231 at
 ``u_merge.g_lane[2].u_lane.g_beat[0].g_slot[5].value[1]$_DFF_P_/SE``, a flop
 outside the ECO's box on ``net3340``, which the ECO did not touch. The
 recovery in ``flow/eco_droute.tcl`` removed that net's wire and started the
-route again. That is its first use on a real design. The second attempt had
-passed the point of the first stop without a new DRT-1231 when this record
-was written. The ECO top's database, views and sign-off are not done.
+route again. That is its first use on a real design, and the second attempt
+met no DRT-1231.
+
+That route did not converge. Its passes went 1,043, 796, 791, 286, and then
+285 markers from the fourth pass to the eighth. The round then stopped,
+because the new net ``eco_top_fullscale_d_1`` had no wire
+(``eco: eco_top_fullscale_d_1 has no wire after routing``). The stage fails,
+and the ECO top has no database from top 9.
+
+The likely cause is in the round's global route. The stage writes
+``eco_placed.odb`` with the touched nets already unrouted, in a session of
+its own. The round's ``global_route -start_incremental`` then sees no change
+on them, and removing a wire that is not there changes nothing. A scratch
+session on ``eco_placed.odb`` counted guides on 136 of the 188 touched nets,
+the same before and after the incremental global route. The 52 without any
+are the ECO's new nets. Connecting one pin of each net again after
+``-start_incremental`` did not change that count. The repair stage works
+because it makes its changes after ``-start_incremental`` in one session. The
+next attempt does the same: the stage's edits and the round's route in one
+session, or a full global route before the detailed route.
+
+Not done on top 9: the ECO top's database, GDS, views, sign-off, scan shift,
+four-state and flat timing.

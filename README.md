@@ -48,7 +48,7 @@ run serves both revisions) and the ECO top on top 9.
 
 | target | limit | ECO lane | ECO top |
 |---|---|---|---|
-| `signoff run` in full | SIGNOFF PASS | **PASS** | not run on top 9: its routing stage has not finished |
+| `signoff run` in full | SIGNOFF PASS | **PASS** | not run on top 9: its routing stage failed (285 markers, one net unrouted) |
 | cells added / moved | lane 200, top 100 | 2 / 0 (1 removed) | 53 / 0 (1 removed) at the stage on top 9 |
 | setup / hold slack, extracted | at least 0 | +13.4 / +6.7 ps | |
 | static IR drop | 1.0% | 0.74% | |
@@ -99,10 +99,11 @@ Open:
     merge's gated slots to the register tree.
   - Three attempts each are listed in `signoff/pending`.
 - The ECO top has not signed off. On top 8 its trial failed on routing, LVS
-  (one short) and stale vectors (`runs/eco_top_fullscale.rst`). On top 9, its
-  routing rounds with held wiring did not converge (19, 12 and 15
-  corner-spacing markers), and its routing on the whole database had not
-  finished when these figures were written.
+  (one short) and stale vectors (`runs/eco_top_fullscale.rst`). On top 9:
+  - its routing rounds with held wiring did not converge (19, 12 and 15
+    corner-spacing markers);
+  - its routing on the whole database stopped at 285 markers, with one new
+    net unrouted, because the ECO's new nets got no global route.
 - Engine 8 and top 9 were built from earlier stages with `make -o`. The
   Makefile's loop over repair rounds has not run as a whole. No `make
   signoff` from a clean checkout has run, so release 1.0 is not declared.
