@@ -282,6 +282,26 @@ judges.
      - 0
      - 4,511
      - top closure
+   * - ECO lane on lane 8
+     - lane, 52.70 x 123.66 um
+     - signed off (PASS)
+     - +13.4
+     - 0
+     - +6.7 (FF)
+     - not read
+     - 0
+     - not read
+     - ECO lane rounding
+   * - ECO top on top 9
+     - top, 500 x 250 um L
+     - ECO routing failed (285 markers, one new net unrouted)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read
+     - ECO top full-scale flag
 
 Engine 1 ran on the RTL before the interpolators got their own weight registers. Its worst path
 then was ``g_lerp[5].u_lerp.final_sum_q[8]`` to ``u_gearbox.buffer[263]``
