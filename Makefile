@@ -245,34 +245,55 @@ power-sources: build/mandolin_top/sources.toml
 	cmp $< signoff/mandolin_top.sources.toml || { echo "signoff/mandolin_top.sources.toml is stale"; exit 1; }
 
 # SIGN-OFF
-# Every level of the base revision is built to GDS and its views, then the command runs at every level, partitions
-# first, followed by the project's own checks. The ECO revision follows on the base databases: its lane, then its
-# top, which stands on the ECO lanes and the base engine, so the engine's base run serves both revisions. Every
-# step runs even when one before it fails, and the target fails at the end.
+# `make -k -j 3 signoff` builds both revisions and runs the command at every level, each run as soon as what it
+# judges is built: the partitions' runs and the ECO lane's beside the top's layout stages, and the ECO top's
+# layout beside the base top's run. A top's run follows its partitions' runs, whose verdicts its levels check
+# reads. The ECO top stands on the ECO lanes and the base engine, so the engine's base run serves both
+# revisions. Each log ends in the run's verdict; the project's own checks follow the runs, and the target fails
+# at the end if any verdict is not SIGNOFF PASS or any check fails. Each run has its own core count, which with
+# the layout stages beside it keeps the machine's 15 cores near full; SIGNOFF_FLAGS=--record writes the figures
+# to runs/signoff.csv.
 SIGNOFF_PARTITIONS := mandolin_lane mandolin_engine
 SIGNOFF_ECO_LEVELS := mandolin_lane_eco mandolin_top_eco
+SIGNOFF_LEVELS := $(SIGNOFF_PARTITIONS) mandolin_top $(SIGNOFF_ECO_LEVELS)
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS_mandolin_lane ?= 3
+SIGNOFF_JOBS_mandolin_engine ?= 3
+SIGNOFF_JOBS_mandolin_lane_eco ?= 3
+SIGNOFF_JOBS_mandolin_top ?= 8
+SIGNOFF_JOBS_mandolin_top_eco ?= 6
+SIGNOFF_INPUTS_mandolin_lane := build/handoff/base/mandolin_lane/files.done runs/mandolin_lane_routed.png
+SIGNOFF_INPUTS_mandolin_engine := build/handoff/base/mandolin_engine/files.done runs/mandolin_engine_routed.png
+SIGNOFF_INPUTS_mandolin_top := build/handoff/base/mandolin_top/files.done runs/mandolin_top_routed.png \
+  build/mandolin_top/sources.toml $(foreach level,$(SIGNOFF_PARTITIONS),build/signoff_logs/$(level).log)
+SIGNOFF_INPUTS_mandolin_lane_eco := build/handoff/eco/mandolin_lane/files.done
+SIGNOFF_INPUTS_mandolin_top_eco := build/handoff/eco/mandolin_top/files.done $(ECO_SIGNOFF_INPUTS) \
+  build/signoff_logs/mandolin_lane_eco.log build/signoff_logs/mandolin_engine.log
 
-signoff: handoff-base power-sources
-	@mkdir -p build/signoff_logs
+# A run that fails still writes its log, whose last line the target reads
+$(foreach level,$(SIGNOFF_LEVELS),build/signoff_logs/$(level).log): build/signoff_logs/%.log: $$(SIGNOFF_INPUTS_$$*) \
+  signoff/%.toml
+	@mkdir -p $(@D)
+	signoff run -j $(SIGNOFF_JOBS_$*) $(SIGNOFF_FLAGS) signoff/$*.toml > $@.part 2>&1 || true
+	mv $@.part $@
+	@echo "$*: $$(tail -n 1 $@)"
+
+signoff: handoff-base handoff-eco $(foreach level,$(SIGNOFF_LEVELS),build/signoff_logs/$(level).log)
+	cmp build/mandolin_top/sources.toml signoff/mandolin_top.sources.toml \
+	  || { echo "signoff/mandolin_top.sources.toml is stale"; exit 1; }
 	@status=0; \
-	for level in $(SIGNOFF_PARTITIONS); do \
-	  signoff run signoff/$$level.toml > build/signoff_logs/$$level.log 2>&1 & \
-	done; \
-	wait; \
-	signoff run signoff/mandolin_top.toml > build/signoff_logs/mandolin_top.log 2>&1; \
-	for level in $(SIGNOFF_PARTITIONS) mandolin_top; do \
+	$(MAKE) --no-print-directory -k own-checks flat-timing SCAN_STAGE=final > build/signoff_logs/own_checks.log 2>&1 & \
+	base=$$!; \
+	$(MAKE) --no-print-directory -k $(foreach eco,$(ECOS),eco-$(eco)-checks) > build/signoff_logs/eco_checks.log 2>&1 & \
+	eco=$$!; \
+	wait $$base || { echo "own checks of the base revision failed"; status=1; }; \
+	wait $$eco || { echo "the ECOs' checks failed"; status=1; }; \
+	grep -hE " (PASS|FAIL) " build/signoff_logs/own_checks.log build/signoff_logs/eco_checks.log; \
+	for level in $(SIGNOFF_LEVELS); do \
 	  echo "$$level: $$(tail -n 1 build/signoff_logs/$$level.log)"; \
 	  tail -n 1 build/signoff_logs/$$level.log | grep -q "^SIGNOFF PASS" || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -k own-checks flat-timing SCAN_STAGE=final || status=1; \
-	$(MAKE) --no-print-directory handoff-eco $(ECO_SIGNOFF_INPUTS) > build/signoff_logs/handoff_eco.log 2>&1 \
-	  || { tail -20 build/signoff_logs/handoff_eco.log; status=1; }; \
-	for level in $(SIGNOFF_ECO_LEVELS); do \
-	  signoff run signoff/$$level.toml > build/signoff_logs/$$level.log 2>&1; \
-	  echo "$$level: $$(tail -n 1 build/signoff_logs/$$level.log)"; \
-	  tail -n 1 build/signoff_logs/$$level.log | grep -q "^SIGNOFF PASS" || status=1; \
-	done; \
-	$(MAKE) --no-print-directory -k $(foreach eco,$(ECOS),eco-$(eco)-checks) || status=1; \
+	echo "own checks: build/signoff_logs/own_checks.log and eco_checks.log"; \
 	exit $$status
 
 # A partition's views all come from its hand-off recipe

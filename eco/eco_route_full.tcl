@@ -13,20 +13,61 @@ read_db $::env(IN_ODB)
 set block [ord::get_db_block]
 global_route -start_incremental
 set routed {}
+# The incremental global route only routes nets that change in its own session, and the stage made its
+# changes in a session before this one: on top 9 the ECO's 52 new nets had no guide after the round's global
+# route, and 216 pins of the touched nets lay outside every guide of their net. Each touched net is therefore
+# made again here, under its own name, type and routing rule and on the same pins, which the global route sees
+# as a new net: a trial on top 9's ECO database then left no such pin.
 set listing [open $out/eco_route_$round.txt]
 foreach name [split [string trim [read $listing]] "\n"] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "eco: no net $name in $::env(IN_ODB)"
   }
-  dict set routed $name $net
+  if {[llength [$net getBTerms]] > 0} {
+    error "eco: $name joins a port, which this round cannot make again"
+  }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  set terms [$net getITerms]
+  set type [$net getSigType]
+  set rule [$net getNonDefaultRule]
+  set untouched [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType $type
+  if {$rule ne "NULL"} {
+    $net setNonDefaultRule $rule
+  }
+  foreach term $terms {
+    $term connect $net
+  }
+  $net setDoNotTouch $untouched
+  dict set routed $name $net
 }
 close $listing
 puts "eco: round $round, whole database, [dict size $routed] nets to route"
 global_route -end_incremental -allow_congestion -congestion_report_file $out/eco_congestion_$round.rpt
+# A pin outside its net's guides is checked before the detailed route, which would otherwise leave it open
+foreach net [dict values $routed] {
+  foreach term [$net getITerms] {
+    set box [[$term getInst] getBBox]
+    set covered 0
+    foreach guide [$net getGuides] {
+      set area [$guide getBox]
+      if {[$area xMin] <= [$box xMax] && [$area xMax] >= [$box xMin] && [$area yMin] <= [$box yMax]
+          && [$area yMax] >= [$box yMin]} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      error "eco: pin [[$term getInst] getName]/[[$term getMTerm] getName] of [$net getName] lies outside its guides"
+    }
+  }
+}
 set iterations {}
 if {[info exists route_iterations]} {
   set iterations [list -droute_end_iter $route_iterations]
