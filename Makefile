@@ -245,9 +245,9 @@ power-sources: build/mandolin_top/sources.toml
 	cmp $< signoff/mandolin_top.sources.toml || { echo "signoff/mandolin_top.sources.toml is stale"; exit 1; }
 
 # SIGN-OFF
-# `make -k -j 3 signoff` builds both revisions and runs the command at every level, each run as soon as what it
+# `make -k -j 4 signoff` builds both revisions and runs the command at every level, each run as soon as what it
 # judges is built: the partitions' runs and the ECO lane's beside the top's layout stages, and the ECO top's
-# layout beside the base top's run. A top's run follows its partitions' runs, whose verdicts its levels check
+# layout beside the base top's run. Four jobs, so that the top's layout never waits behind three runs. A top's run follows its partitions' runs, whose verdicts its levels check
 # reads. The ECO top stands on the ECO lanes and the base engine, so the engine's base run serves both
 # revisions. Each log ends in the run's verdict; the project's own checks follow the runs, and the target fails
 # at the end if any verdict is not SIGNOFF PASS or any check fails. Each run has its own core count, which with
