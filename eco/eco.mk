@@ -50,6 +50,10 @@ ECO_REGISTERS_top_fullscale := u_merge.frame_full*
 # then did not converge (19, 12 and 15 corner spacing markers on M2 and M3 against held wires, in the crowded
 # column of the output ports), so the top routes each round on the whole database (eco/eco_route_full.tcl).
 ECO_ROUTE_FULL_top_fullscale := 1
+# Both routes on top 9 failed in that column: the stage had placed 44 of the 53 new cells at x 0 to 5 um, among
+# the output ports' buffers and wires, and 270 of the 287 markers of the route on the whole database lay at x 1
+# to 4 um. New cells start 6 um or more from every port pin before they are legalized.
+ECO_PORT_KEEPOUT_top_fullscale := 6
 ECO_DESIGN_top_fullscale := build/eco/top_fullscale/design.json
 ECO_SIGNOFF_top_fullscale := signoff/mandolin_top_eco.toml
 ECO_PARTITION_DIR_mandolin_lane ?= $(ECO_OUT_lane_rounding)
@@ -149,6 +153,7 @@ build/eco/%/stage.done: build/eco/%/patch.tcl $$(ECO_BASE_$$*)/final.odb eco/eco
   flow/corners.tcl flow/timing_setup.tcl constraints/$$(ECO_LEVEL_$$*).func.sdc flow/levels/$$(ECO_LEVEL_$$*).tcl
 	@mkdir -p $(ECO_OUT_$*)
 	$(call eco_session,$*) BASE_ODB=$(ECO_BASE_$*)/final.odb PATCH=build/eco/$*/patch.tcl \
+	  PORT_KEEPOUT=$(or $(ECO_PORT_KEEPOUT_$*),0) \
 	  openroad -no_init -threads $(ECO_THREADS) -exit eco/eco_stage.tcl > $(ECO_OUT_$*)/eco_stage.log 2>&1 \
 	  || { tail -20 $(ECO_OUT_$*)/eco_stage.log; exit 1; }
 	$(call eco_session,$*) BASE_ODB=$(ECO_BASE_$*)/final.odb LEFS="$(call eco_lefs,$*)" THREADS=$(ECO_THREADS) \

@@ -24,11 +24,14 @@ foreach name [split [string trim [read $listing]] "\n"] {
   if {$net eq "NULL"} {
     error "eco: no net $name in $::env(IN_ODB)"
   }
-  if {[llength [$net getBTerms]] > 0} {
-    error "eco: $name joins a port, which this round cannot make again"
-  }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+  }
+  # A port's net keeps its object, since the port would go with it, and its guides: the ECO moved none of its
+  # pins, as the guide check below confirms
+  if {[llength [$net getBTerms]] > 0} {
+    dict set routed $name $net
+    continue
   }
   set terms [$net getITerms]
   set type [$net getSigType]

@@ -178,6 +178,66 @@ while {[llength $unplaced] > 0} {
   set unplaced $waiting
 }
 
+# A level may keep new cells PORT_KEEPOUT um from every port pin. On top 9 the top's ECO put 44 of its 53 cells
+# into the column of output ports, x 0 to 5 um, and 270 of the 287 markers that its route left lay at x 1 to
+# 4 um. Before each legalization, a new cell that starts nearer a port moves in steps of 0.5 um towards the
+# die's centre until it is that far from every port; the legalizer, which failed (DPL-0036) with placement
+# blockages over the ports, then takes the free sites nearest to where it stands.
+proc keep_from_ports {insts} {
+  set keepout [expr {[info exists ::env(PORT_KEEPOUT)] ? $::env(PORT_KEEPOUT) : 0}]
+  if {$keepout <= 0} {
+    return
+  }
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set margin [expr {$keepout * $units}]
+  set die [$block getDieArea]
+  set cx [expr {([$die xMin] + [$die xMax]) / 2.0}]
+  set cy [expr {([$die yMin] + [$die yMax]) / 2.0}]
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    # The supply ports' pins are the grid's straps, which cover the die
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$bterm getBBox]
+    lappend ports [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set moved 0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set length [expr {hypot($cx - $x, $cy - $y)}]
+    set dx [expr {$length > 0 ? ($cx - $x) / $length * 0.5 * $units : 0}]
+    set dy [expr {$length > 0 ? ($cy - $y) / $length * 0.5 * $units : 0}]
+    for {set step 0} {$step < 200} {incr step} {
+      set near 0
+      foreach port $ports {
+        lassign $port x0 y0 x1 y1
+        if {$x > $x0 - $margin && $x < $x1 + $margin && $y > $y0 - $margin && $y < $y1 + $margin} {
+          set near 1
+          break
+        }
+      }
+      if {!$near} {
+        break
+      }
+      set x [expr {$x + $dx}]
+      set y [expr {$y + $dy}]
+    }
+    if {$step == 200} {
+      error "eco: [$inst getName] is still within $keepout um of a port 100 um from where it started"
+    }
+    if {$step > 0} {
+      lassign [$inst getLocation] lx ly
+      $inst setLocation [expr {int($lx + $step * $dx)}] [expr {int($ly + $step * $dy)}]
+      incr moved
+    }
+  }
+  puts "eco: $moved new cells moved to start $keepout um or more from the ports"
+}
+
 proc lock_old_cells {new_insts} {
   set status {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -195,6 +255,7 @@ proc unlock_old_cells {status} {
   }
 }
 
+keep_from_ports $new_insts
 set status [lock_old_cells $new_insts]
 detailed_placement
 unlock_old_cells $status
@@ -460,6 +521,7 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
   $net setDoNotTouch [dict exists $held_nets [$net getName]]
 }
+keep_from_ports $new_insts
 set status [lock_old_cells $new_insts]
 detailed_placement
 unlock_old_cells $status

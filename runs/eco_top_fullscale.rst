@@ -395,3 +395,39 @@ session, or a full global route before the detailed route.
 
 Not done on top 9: the ECO top's database, GDS, views, sign-off, scan shift,
 four-state and flat timing.
+
+Top 9, second attempt: guides for every touched net
+---------------------------------------------------
+
+Commit e7f742b makes each touched net again in the round's own session, under
+the same name, signal type, routing rule and pins, so that the incremental
+global route takes it as a new net. A scratch global route on the stage's
+``eco_placed.odb`` (not committed) then left no pin of the 188 nets outside
+its net's guides, against 216 pins before. A pin outside its guides now stops
+the round before the detailed route. That check was seen to fail: a scratch
+copy of the round without the nets made again stopped with ``eco: pin
+hold11553/A of eco_top_fullscale_d_1 lies outside its guides``.
+
+The stage again added 53 cells, removed ``_27514_`` and moved none
+(``ECO_THREADS=4``). The round's route on the whole database met DRT-1231 on
+``net3340`` again, removed its wire and went on. Its passes then read 1,084,
+795, 799, 288, and 287 from the fifth pass to the ninth; the round left 169
+markers on the routed nets and 57 held nets beside them. The second round
+stopped at once, because one of those 57 nets, ``m_axis_tdata[12]``, joins a
+port, which the round would not make again.
+
+Where the markers lie. Of the 287 (142 metal spacing, 66 end-of-line
+keep-out, 63 shorts, 10 end-of-line spacing, 6 cut spacing), 169 lie at x 1
+to 3 um and 260 at y 90 to 130 um, in the column of the output ports'
+buffers and wires on the left edge; 64 name VSS and 46 VDD, mostly M1 to M3
+beside the rails. A count of the placed cells in the ECO's rows (y 85 to
+137 um, a scratch script, not committed) put 44 of the 53 new cells at x 0
+to 5 um, where the ports' 128 tdata wires enter. The stage starts a new cell
+at the centre of what it joins, ports included, and the legalizer finds the
+nearest free sites in that column (61.5% used, against 74% to 86% at x 5 to
+20 um).
+
+Fix, for the next run: the stage keeps the ECO's new cells 6 um from every
+port pin, with placement blockages that stand only while the new cells are
+legalized (``ECO_PORT_KEEPOUT_top_fullscale``), and a port's net in a later
+round keeps its object and its guides, which the guide check confirms.
