@@ -302,6 +302,56 @@ judges.
      - not routed
      - not read
      - ECO top full-scale flag
+   * - ECO top on top 9, guides for every net
+     - top, 500 x 250 um L
+     - ECO routing failed (287 markers at x 1 to 4 um)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read
+     - ECO top full-scale flag
+   * - ECO top on top 9, cells out of the port column
+     - top, 500 x 250 um L
+     - held-wiring rounds: 40, 26, 24 markers; whole-database route unfinished
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read
+     - ECO top full-scale flag
+   * - lane 9 (clean build 1)
+     - lane, 52.70 x 123.66 um
+     - signed off (PASS)
+     - +30.4
+     - 0
+     - +7.1 (FF)
+     - not read
+     - 0
+     - not read
+     - clean build
+   * - engine 9 (clean build 1)
+     - engine, 213.84 x 111.78 um
+     - signed off (PASS)
+     - +28.1
+     - 0
+     - +0.3 (FF)
+     - not read
+     - 0
+     - not read
+     - clean build
+   * - ECO lane on lane 9 (clean build 1)
+     - lane, 52.70 x 123.66 um
+     - signed off (PASS)
+     - +30.4
+     - 0
+     - +7.1 (FF)
+     - not read
+     - 0
+     - not read
+     - clean build
 
 Engine 1 ran on the RTL before the interpolators got their own weight registers. Its worst path
 then was ``g_lerp[5].u_lerp.final_sum_q[8]`` to ``u_gearbox.buffer[263]``

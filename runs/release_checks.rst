@@ -20,7 +20,16 @@ databases and GDS as their recorded runs:
      - engine 8
      - ``SIGNOFF PASS mandolin_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
 
-Not run with ``--release``: the top (top 9), whose run takes about an hour,
-most of it DRC; the ECO lane; and the ECO top, which has no finished
-database. Release 1.0 is not declared, because no ``make signoff`` from a
-clean checkout has run.
+On top 9, ``signoff run --release -j 4 --out build/signoff_release/mandolin_top``
+did not finish. The kernel's out-of-memory killer ended it after 1,286 s
+(exit 137), while the machine also ran the ECO top's route and the clean
+build's lane and engine routes. Every check it had finished by then passed
+(equiv, bench, coverage, grid, placement, crossings, parasitics, electrical,
+corners, slack, rtl, power); DRC, LVS, IR and the rest had not reported. It
+was not run again, because a top's run takes about 17 GB and the clean
+build's top and the ECO top's route held about 30 GB for the rest of the
+session.
+
+Not run with ``--release``: the ECO lane, and the ECO top, which has no
+finished database. Release 1.0 is not declared, because no ``make signoff``
+from a clean checkout has finished (``runs/clean_build.rst``).

@@ -19,7 +19,9 @@ L of 500 x 250 um less its upper-right 250 x 125 um quarter, 93,750 um2 (the
 specification, Floorplan). In the base revision, the lane, the engine and the
 top each give SIGNOFF PASS. In the ECO revision, the ECO lane gives SIGNOFF
 PASS, and the ECO top has no routed database that signs off yet. Release 1.0
-is not declared, because no `make signoff` from a clean checkout has run.
+is not declared: the first `make signoff` from a clean checkout (clean build
+1, `runs/clean_build.rst`) has signed off lane 9, engine 9 and the ECO lane
+on lane 9, and had not finished the top when these figures were written.
 Figures that rest on the SRAM and register file macros are estimates, because
 those have a typical view only. Each figure names its run in `runs/README.rst`.
 
@@ -98,15 +100,19 @@ Open:
   - The top reads 92.5 ps at SS. Its own registers spread 87.2 ps, from the
     merge's gated slots to the register tree.
   - Three attempts each are listed in `signoff/pending`.
-- The ECO top has not signed off. On top 8 its trial failed on routing, LVS
-  (one short) and stale vectors (`runs/eco_top_fullscale.rst`). On top 9:
-  - its routing rounds with held wiring did not converge (19, 12 and 15
-    corner-spacing markers);
-  - its routing on the whole database stopped at 285 markers, with one new
-    net unrouted, because the ECO's new nets got no global route.
-- Engine 8 and top 9 were built from earlier stages with `make -o`. The
-  Makefile's loop over repair rounds has not run as a whole. No `make
-  signoff` from a clean checkout has run, so release 1.0 is not declared.
+- The ECO top has not signed off. Its 128 compare inputs are the QN nets of
+  the output registers, which stand in the column of output ports at x 1 to
+  4 um, among the ports' buffers and wires. The routing there has not
+  converged (`runs/eco_top_fullscale.rst`):
+  - rounds with held wiring leave corner-spacing markers against held wires
+    (19, 12, 15 on top 9; 40, 26, 24 with the new cells moved out of the
+    column);
+  - routing on the whole database stopped at 287 markers with the new cells
+    in the column. The same route with the cells moved out had not finished
+    when these figures were written.
+- Clean build 1 has not finished: its top was in the repair stage, and the
+  ECO top's stage, the top's runs and the own checks were still to come.
+  Engine 8 and top 9 were built from earlier stages with `make -o`.
 - Five control mutants survive (one engine, four top). Each is argued in the
   verification notes: four give the same port trace in every run, and one
   moves only cycle timing that the specification leaves open.
