@@ -247,13 +247,14 @@ power-sources: build/mandolin_top/sources.toml
 # SIGN-OFF
 # `make -k -j 4 signoff` builds both revisions and runs the command at every level, each run as soon as what it
 # judges is built: the partitions' runs and the ECO lane's beside the top's layout stages, and the ECO top's
-# layout beside the base top's run. Four jobs, so that the top's layout never waits behind three runs. A top's run follows its partitions' runs, whose verdicts its levels check
-# reads. The ECO top stands on the ECO lanes and the base engine, so the engine's base run serves both
-# revisions. Each log ends in the run's verdict; the project's own checks follow the runs, and the target fails
-# at the end if any verdict is not SIGNOFF PASS or any check fails. Each run has its own core count, which with
-# the layout stages beside it keeps the machine's 15 cores near full. Each run writes its figures to
-# runs/signoff.csv (--record), because its record check compares a run with the last recorded one, and a build
-# from a clean checkout is a new run: the lane of such a build was 2.8% off lane 8's wire length and failed it.
+# layout beside the base top's run. Four jobs, so that the top's layout never waits behind three runs. A top's
+# run follows its partitions' runs, whose verdicts its levels check reads. The ECO top stands on the ECO lanes
+# and the base engine, so the engine's base run serves both revisions. Each log ends in the run's verdict; the
+# project's own checks follow the runs, and the target fails at the end if any verdict is not SIGNOFF PASS or
+# any check fails. Each run has its own core count, which with the layout stages beside it keeps the machine's
+# 15 cores near full. Each run writes its figures to runs/signoff.csv (--record), because its record check
+# compares a run with the last recorded one, and a build from a clean checkout is a new run: the lane of such a
+# build was 2.8% off lane 8's wire length and failed it.
 SIGNOFF_PARTITIONS := mandolin_lane mandolin_engine
 SIGNOFF_ECO_LEVELS := mandolin_lane_eco mandolin_top_eco
 SIGNOFF_LEVELS := $(SIGNOFF_PARTITIONS) mandolin_top $(SIGNOFF_ECO_LEVELS)

@@ -431,3 +431,41 @@ Fix, for the next run: the stage keeps the ECO's new cells 6 um from every
 port pin, with placement blockages that stand only while the new cells are
 legalized (``ECO_PORT_KEEPOUT_top_fullscale``), and a port's net in a later
 round keeps its object and its guides, which the guide check confirms.
+
+Top 9, third attempt: new cells out of the port column
+------------------------------------------------------
+
+With the start points moved (commit db65416), the stage on top 9 again added
+53 cells, removed ``_27514_`` and moved none. 45 new cells moved before the
+first legalization and 18 before the second, and the new cells' origins lie
+at x 4.5 to 7.3 um, against 44 of them at x 0 to 5 um before. The flag's
+register now hangs on ``clkbuf_leaf_0_core_clk_regs`` 1.7 um away, takes its
+scan enable from ``net3352`` (35 loads) and joins chain 23. 188 nets were
+routed again.
+
+The compare's inputs stay in the column. They are the QN nets of the output
+registers ``m_axis_tdata[*]$_DFF_P_``, which the base placed at x 1.2 to
+3.5 um beside the ports' buffers; ``_01711_``, for one, joins
+``m_axis_tdata[116]``'s QN at x 1.35 um, an inverter at x 1.24 um, a hold
+buffer at x 1.89 um and the new OR4 at x 6.21 um. So every one of the 127
+tapped nets still gains a wire through the column.
+
+Two routes ran from the same ``eco_placed.odb``:
+
+- Rounds with held wiring, in a scratch folder with the committed
+  ``eco/eco_route.tcl`` and ``ROUTE_FULL=0`` (3 threads). The router left 2
+  shorts in round 1; the rule check found 38 new markers, all corner spacing,
+  on M3 and M2 at x 1.5 to 6.5 um, against held wires of the ports' nets and
+  the column's clock and scan nets. The rounds read 40, 26, 24 and 28
+  markers on the routed nets, with 31, 25, 21 and 23 held nets joining. The
+  run was stopped in its fifth round: it was not converging, and it held
+  cores that the clean build's top needed.
+- The round on the whole database (``ECO_THREADS=4``, as committed). Its
+  first pass read 1,015 violations, against 1,084 with the cells in the
+  column. It had not finished when this record was written.
+
+Open: the route of the ECO top. The router does not hold new wires to the
+corner spacing of M2 and M3 against held wiring, and on the whole database a
+round takes two hours or more at four threads while the clean build runs.
+Neither kind of round has yet routed the 127 compare inputs through the
+column without markers.
