@@ -50,7 +50,7 @@ run serves both revisions) and the ECO top on top 9.
 
 | target | limit | ECO lane | ECO top |
 |---|---|---|---|
-| `signoff run` in full | SIGNOFF PASS | **PASS** | not run on top 9: its routing stage failed (285 markers, one net unrouted) |
+| `signoff run` in full | SIGNOFF PASS | **PASS** | not run: its routing on top 9 has not converged (`runs/eco_top_fullscale.rst`) |
 | cells added / moved | lane 200, top 100 | 2 / 0 (1 removed) | 53 / 0 (1 removed) at the stage on top 9 |
 | setup / hold slack, extracted | at least 0 | +13.4 / +6.7 ps | |
 | static IR drop | 1.0% | 0.74% | |
@@ -89,6 +89,12 @@ Closed:
   pass (10 of 10 mutants of the changed logic caught).
 - `signoff run --release` gives SIGNOFF PASS on lane 8 and engine 8
   (`runs/release_checks.rst`). It has not run on the top or the ECO levels.
+- Clean build 1, `make -k -j 4 signoff` from a clean checkout at commit
+  4aedb3d (started at e7f742b; `runs/clean_build.rst`), signed off lane 9
+  (setup +30.4 ps, hold +7.1 ps, IR 0.83%), engine 9 (the same figures as
+  engine 8) and the ECO lane on lane 9 (2 added, 1 removed, 0 moved). Its top
+  routed to 0 markers and was in the repair stage when these figures were
+  written.
 - The hand-off tables in `doc/integration.rst` come from top 9
   (`make pin-tables`, checked by `make pin-tables-check`).
 
