@@ -68,3 +68,20 @@ built with the flow of commit 562dd7f, before the repair stage's slew sizing
 and far-sink moves. The ECO lane on lane 9 added 2 cells, removed 1 and moved
 none, as on lane 8. The lock check is not applicable in the clone, which has
 no copy of the locked limits beside it.
+
+Top 10 when this record was written
+===================================
+
+- Detailed route: 0 markers after its passes (``5_route.log``).
+- Before repair, on extracted parasitics: setup +21.1 ps at SS, hold -6.8 ps
+  at FF (``5_eco_1.log``).
+- Repair round 1 found 47 slew violations and resized 17 cells, then inserted
+  165 hold buffers for 225 endpoints; 950 cells were added, moved or resized
+  and 2,825 nets routed again. The router met DRT-1231 on ``net10559`` and
+  the recovery removed that net's wire. Its first pass read 7,524
+  violations, about five times top 9's second round, and its next passes
+  2,780 and 2,675 (at 06:16 UTC).
+
+The build's figures go to its own ``runs/signoff.csv``, which is committed
+once the build has finished. Until then the project's ``runs/signoff.csv``
+keeps the figures of lane 8, engine 8, top 9 and the ECO lane on lane 8.

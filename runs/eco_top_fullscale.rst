@@ -461,8 +461,10 @@ Two routes ran from the same ``eco_placed.odb``:
   run was stopped in its fifth round: it was not converging, and it held
   cores that the clean build's top needed.
 - The round on the whole database (``ECO_THREADS=4``, as committed). Its
-  first pass read 1,015 violations, against 1,084 with the cells in the
-  column. It had not finished when this record was written.
+  passes read 1,015, 750 and 753 violations, against 1,084, 795 and 799 with
+  the cells in the column. It had not finished when this record was written
+  (06:16 UTC); the earlier route fell to 288 at its fourth pass and then
+  stayed at 287.
 
 Open: the route of the ECO top. The router does not hold new wires to the
 corner spacing of M2 and M3 against held wiring, and on the whole database a

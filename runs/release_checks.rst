@@ -30,6 +30,28 @@ was not run again, because a top's run takes about 17 GB and the clean
 build's top and the ECO top's route held about 30 GB for the rest of the
 session.
 
-Not run with ``--release``: the ECO lane, and the ECO top, which has no
-finished database. Release 1.0 is not declared, because no ``make signoff``
+On clean build 1 (``runs/clean_build.rst``), in the build's own folder and
+each into ``build/signoff_release/LEVEL`` with ``-j 3``, on the databases and
+GDS that its recorded runs judged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - result
+   * - ``mandolin_lane``
+     - lane 9
+     - ``SIGNOFF PASS mandolin_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``
+   * - ``mandolin_lane_eco``
+     - ECO lane on lane 9
+     - ``SIGNOFF PASS mandolin_lane_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults``
+   * - ``mandolin_engine``
+     - engine 9
+     - ``SIGNOFF PASS mandolin_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``
+
+The lock check is not applicable in the build's folder, which has no copy of
+the specification's locked limits beside it. Not run with ``--release``: the
+ECO lane on lane 8; top 10, which had not finished; and the ECO top, which
+has no finished database. Release 1.0 is not declared, because no ``make signoff``
 from a clean checkout has finished (``runs/clean_build.rst``).

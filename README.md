@@ -87,8 +87,11 @@ Closed:
 - The ECO lane (lane rounding on lane 8) gives SIGNOFF PASS: 2 cells added,
   1 removed, 0 moved. Its scan shift, four-state, vector and mutant checks
   pass (10 of 10 mutants of the changed logic caught).
-- `signoff run --release` gives SIGNOFF PASS on lane 8 and engine 8
-  (`runs/release_checks.rst`). It has not run on the top or the ECO levels.
+- `signoff run --release` gives SIGNOFF PASS on lane 8 and engine 8, and on
+  clean build 1's lane 9, engine 9 and ECO lane (`runs/release_checks.rst`).
+  On top 9 it was ended by the out-of-memory killer after 1,286 s, with every
+  check it had finished passing. It has not run on a top that finished
+  clean build 1 or on the ECO top.
 - Clean build 1, `make -k -j 4 signoff` from a clean checkout at commit
   4aedb3d (started at e7f742b; `runs/clean_build.rst`), signed off lane 9
   (setup +30.4 ps, hold +7.1 ps, IR 0.83%), engine 9 (the same figures as
