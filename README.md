@@ -109,12 +109,12 @@ Open:
   - The top reads 92.5 ps at SS. Its own registers spread 87.2 ps, from the
     merge's gated slots to the register tree.
   - Three attempts each are listed in `signoff/pending`.
-- The ECO top has not signed off. Its 128 compare inputs are the QN nets of
-  the output registers, which stand in the column of output ports at x 1 to
-  4 um, among the ports' buffers and wires. The routing there has not
+- The ECO top has not signed off. The compare's inputs are the QN nets of
+  the 128 output registers, which stand in the column of output ports at x 1
+  to 4 um, among the ports' buffers and wires. The routing there has not
   converged (`runs/eco_top_fullscale.rst`):
   - rounds with held wiring leave corner-spacing markers against held wires
-    (19, 12, 15 on top 9; 40, 26, 24 with the new cells moved out of the
+    (19, 12, 15 on top 9; 40, 26, 24, 28 with the new cells moved out of the
     column);
   - routing on the whole database stopped at 287 markers with the new cells
     in the column. The same route with the cells moved out had not finished
@@ -126,7 +126,9 @@ Open:
   verification notes: four give the same port trace in every run, and one
   moves only cycle timing that the specification leaves open.
 
-Every miss stands in `signoff/pending` with its figure and cause.
+Every miss of a level that `signoff run` has judged stands in
+`signoff/pending` with its figure and cause. The ECO top has no database to
+judge yet.
 
 ## Layout of the repository
 
