@@ -80,7 +80,27 @@ Top 10 when this record was written
   and 2,825 nets routed again. The router met DRT-1231 on ``net10559`` and
   the recovery removed that net's wire. Its first pass read 7,524
   violations, about five times top 9's second round, and its next passes
-  2,780 and 2,675 (at 06:16 UTC).
+  2,780 and 2,675. It ended its eight passes at 1,364 (``5_eco_1_drc.rpt``):
+  1,200 metal spacing, 69 end-of-line keep-out, 43 shorts, 22 cut spacing;
+  538 on M1 and 734 on M2; 420 name VDD and 383 VSS, mostly beside the gated
+  clock nets of the merge's slots and the FIFO entries, at x 10 to 30 um and
+  y 90 to 130 um among other places. Top 8's first round, with 1,152 changed
+  cells and 2,879 nets against top 10's 950 and 2,825, went 5,502, 1,398,
+  1,307, 19, 4, 4 and 0.
+
+A likely cause, not yet tested: every route on this machine that stalled
+with hundreds of markers had met DRT-1231 and been started again by the
+recovery in ``flow/eco_droute.tcl``, in the same session (top 10's first
+round; the ECO top's rounds on top 9, 285 and 287 in the last session and
+227 in this one). Every route without that restart converged. The restart
+reads no tech and no design again (no DRT-0149 or DRT-0150 in the log), only
+pin access and guides, so the router keeps what it had built before the
+error. The fix to try first is to write the database once the named net's
+wire is gone and route again in a new session, which reads the guides back
+from the database.
+
+The build's second round (``5_eco``) starts from round 1's database in a new
+session. It had not finished when this record was written.
 
 The build's figures go to its own ``runs/signoff.csv``, which is committed
 once the build has finished. Until then the project's ``runs/signoff.csv``
