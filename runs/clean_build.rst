@@ -92,7 +92,9 @@ A likely cause, not yet tested: every route on this machine that stalled
 with hundreds of markers had met DRT-1231 and been started again by the
 recovery in ``flow/eco_droute.tcl``, in the same session (top 10's first
 round; the ECO top's rounds on top 9, 285 and 287 in the last session and
-227 in this one). Every route without that restart converged. The restart
+227 in this one). Every route of a whole database that did not restart
+ended at 0 markers: the top's detailed routes, top 8's first repair round,
+top 9's second, and the partitions' rounds. The restart
 reads no tech and no design again (no DRT-0149 or DRT-0150 in the log), only
 pin access and guides, so the router keeps what it had built before the
 error. The fix to try first is to write the database once the named net's

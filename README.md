@@ -119,8 +119,11 @@ Open:
   - routing on the whole database stopped at 287 markers with the new cells
     in the column. The same route with the cells moved out had not finished
     when these figures were written.
-- Clean build 1 has not finished: its top was in the repair stage, and the
-  ECO top's stage, the top's runs and the own checks were still to come.
+- Clean build 1 has not finished. Its top's first repair round ended at
+  1,364 router markers after the DRT-1231 recovery had started the route
+  again in the same session, which every stalled route here shares
+  (`runs/clean_build.rst`). The ECO top's stage, the top's runs and the own
+  checks were still to come.
   Engine 8 and top 9 were built from earlier stages with `make -o`.
 - Five control mutants survive (one engine, four top). Each is argued in the
   verification notes: four give the same port trace in every run, and one
