@@ -101,8 +101,13 @@ error. The fix to try first is to write the database once the named net's
 wire is gone and route again in a new session, which reads the guides back
 from the database.
 
-The build's second round (``5_eco``) starts from round 1's database in a new
-session. It had not finished when this record was written.
+The build's second round (``5_eco``) started from round 1's database in a new
+session. On round 1's parasitics it read setup +20.7 ps at SS and hold
++3.7 ps at FF, changed 39 cells and routed 140 nets again. Its route met no
+DRT-1231, and its passes read 1,036, 691, 674 and 23 violations (at 07:22
+UTC): the router cleared round 1's markers once it ran in a session of its
+own, which supports the cause above. It had not finished when this record was
+written.
 
 The build's figures go to its own ``runs/signoff.csv``, which is committed
 once the build has finished. Until then the project's ``runs/signoff.csv``
