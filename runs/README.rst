@@ -314,7 +314,7 @@ judges.
      - ECO top full-scale flag
    * - ECO top on top 9, cells out of the port column
      - top, 500 x 250 um L
-     - held-wiring rounds: 40, 26, 24 markers; whole-database route unfinished
+     - held-wiring rounds: 40, 26, 24, 28 markers; whole-database route stayed at 227
      - not read
      - not read
      - not read

@@ -462,9 +462,13 @@ Two routes ran from the same ``eco_placed.odb``:
   cores that the clean build's top needed.
 - The round on the whole database (``ECO_THREADS=4``, as committed). Its
   passes read 1,015, 750 and 753 violations, against 1,084, 795 and 799 with
-  the cells in the column. It had not finished when this record was written
-  (06:16 UTC); the earlier route fell to 288 at its fourth pass and then
-  stayed at 287.
+  the cells in the column, and it stayed at 227 from its fourth pass, where
+  the earlier route stayed at 287. The round left 109 markers on the routed
+  nets (169 before) and 55 held nets beside them. This route too had met
+  DRT-1231 on ``net3340`` and been started again in the same session, which
+  ``runs/clean_build.rst`` names as a likely cause of such stalls. Its second
+  round read 763 in its first pass and was stopped at 07:25 UTC, to leave
+  memory for the clean build's top run.
 
 Open: the route of the ECO top. The router does not hold new wires to the
 corner spacing of M2 and M3 against held wiring, and on the whole database a

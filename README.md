@@ -116,9 +116,9 @@ Open:
   - rounds with held wiring leave corner-spacing markers against held wires
     (19, 12, 15 on top 9; 40, 26, 24, 28 with the new cells moved out of the
     column);
-  - routing on the whole database stopped at 287 markers with the new cells
-    in the column. The same route with the cells moved out had not finished
-    when these figures were written.
+  - routing on the whole database stayed at 287 markers with the new cells
+    in the column, and at 227 with them moved out. Both had restarted after
+    DRT-1231 in the same session (`runs/clean_build.rst`).
 - Clean build 1 has not finished. Its top's first repair round ended at
   1,364 router markers after the DRT-1231 recovery had started the route
   again in the same session, which every stalled route here shares
