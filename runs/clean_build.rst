@@ -106,8 +106,11 @@ session. On round 1's parasitics it read setup +20.7 ps at SS and hold
 +3.7 ps at FF, changed 39 cells and routed 140 nets again. Its route met no
 DRT-1231, and its passes read 1,036, 691, 674 and 23 violations (at 07:22
 UTC): the router cleared round 1's markers once it ran in a session of its
-own, which supports the cause above. It had not finished when this record was
-written.
+own, which supports the cause above. Its fifth pass read 0, and the stage
+ended with setup +24.7 ps at SS and hold +4.5 ps at FF on its own extracted
+parasitics (``5_eco.log``). Top 10's final stage and GDS followed, and its
+views, run and the ECO top's stage (with the code of commit 4aedb3d, before
+the port keep-out) had started when this record was written, at 07:48 UTC.
 
 The build's figures go to its own ``runs/signoff.csv``, which is committed
 once the build has finished. Until then the project's ``runs/signoff.csv``

@@ -122,8 +122,9 @@ Open:
 - Clean build 1 has not finished. Its top's first repair round ended at
   1,364 router markers after the DRT-1231 recovery had started the route
   again in the same session, which every stalled route here shares
-  (`runs/clean_build.rst`). The ECO top's stage, the top's runs and the own
-  checks were still to come.
+  (`runs/clean_build.rst`). The second round, in a session of its own,
+  routed to 0 with setup +24.7 ps and hold +4.5 ps. The top's run, the ECO
+  top and the own checks were still to come.
   Engine 8 and top 9 were built from earlier stages with `make -o`.
 - Five control mutants survive (one engine, four top). Each is argued in the
   verification notes: four give the same port trace in every run, and one
