@@ -1,0 +1,234 @@
+# CLOCK PIN SLEW
+# The specification limits the slew at every clock pin to 60 ps at TT, and the flow repairs no clock net. On
+# top 10 the tree builder left the eight leaf buffers of a gated branch (u_gatherer.u_slicer.frame_clk) beside
+# their clock gate, and one of them drove 12 registers 25 to 60 um away: 69.0 ps at TT at sign-off, where the
+# repair stage's own report, set_max_transition -clock_path with report_check_types, had listed nothing.
+# This stage reads every register clock pin's slew at TT on the repaired database's extracted parasitics.
+# A leaf buffer or inverter with a sink over the limit less a margin moves to the median of its sinks, and only
+# it is legalized. Its two nets, and the signal nets of the cells that it then abuts, are routed again. A level
+# without such a pin keeps its repaired database and parasitics as they are.
+#
+# STEP=move     reads 5_eco, moves and routes, writes 5_clock.odb (or copies 5_eco's database and parasitics
+#               when nothing moves)
+# STEP=route    routes 5_clock_retry.odb again in a new session, after DRT-1231 in the session before
+# STEP=extract  extracts 5_clock.spef from a database that this stage routed, in a session that writes none
+# STEP=check    reports timing and fails on any clock pin over the limit
+# The steps that route exit with code 3 after DRT-1231 and leave 5_clock_retry.odb, with the named pins' nets
+# unrouted. A route that went on in the same session had stalled at hundreds of markers on every level where
+# it happened (top 10's first repair round: 1,364), while every route that a new session began ended at 0.
+set level $::env(LEVEL)
+set out $::env(OUT)
+set step $::env(STEP)
+set platform $::env(FLOW_HOME)/platforms/asap7
+source flow/levels/$level.tcl
+source flow/eco_droute.tcl
+
+set limit_ps 60.0
+set margin_pct 10.0
+set target_ps [expr {$limit_ps * (1.0 - $margin_pct / 100.0)}]
+
+proc load_timing {odb spef corners} {
+  read_db $odb
+  set ::corners $corners
+  uplevel #0 source flow/corners.tcl
+  set ::clock_tree_built 1
+  uplevel #0 source flow/timing_setup.tcl
+  set_propagated_clock [all_clocks]
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Clock pins of registers, macros and partitions, with their slew at TT in ps (the SDC's unit), worst first
+proc clock_pin_slews {} {
+  set scene [sta::find_scene tt]
+  set rows {}
+  foreach pin [all_registers -clock_pins] {
+    lappend rows [list [get_full_name $pin] [get_property $pin slew_max]]
+  }
+  if {[llength $rows] == 0} {
+    error "clock pins: no register clock pin found"
+  }
+  return [lsort -real -decreasing -index 1 $rows]
+}
+
+proc median {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+# Detailed route with DRT-1231 handled in a new session: the named pins' nets lose their wires, the database is
+# written as 5_clock_retry.odb, and the session exits with code 3
+proc route_or_retry {block log} {
+  global out route_iterations
+  set iterations {}
+  if {[info exists route_iterations]} {
+    set iterations [list -droute_end_iter $route_iterations]
+  }
+  utl::teeFileBegin $log
+  set failed [catch {detailed_route {*}$iterations -output_drc $out/5_clock_drc.rpt -verbose 1} err]
+  utl::teeFileEnd
+  if {!$failed} {
+    return
+  }
+  if {![string match *DRT-1231* $err]} {
+    error "clock pins: detailed route stopped: $err"
+  }
+  set f [open $log]
+  set text [read $f]
+  close $f
+  set opened 0
+  foreach {line pin} [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "clock pins: DRT-1231 names $pin, whose instance is not in the database"
+    }
+    set term [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+      error "clock pins: DRT-1231 names $pin, which has no net"
+    }
+    set net [$term getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "clock pins: DRT-1231 at $pin: the wire of [$net getName] is removed"
+    incr opened
+  }
+  if {$opened == 0} {
+    error "clock pins: DRT-1231 without a pin in $log"
+  }
+  write_db $out/5_clock_retry.odb
+  exit 3
+}
+
+if {$step eq "move"} {
+  load_timing $out/5_eco.odb $out/5_eco.spef {tt}
+  set block [ord::get_db_block]
+  set drivers {}
+  foreach row [clock_pin_slews] {
+    lassign $row name slew
+    if {$slew <= $target_ps} {
+      break
+    }
+    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)x} [[$driver getMaster] getName]]} {
+      error [format "clock pins: %s at %.1f ps is not driven by a clock buffer or inverter" $name $slew]
+    }
+    puts [format "clock pins: %s %.1f ps, from %s" $name $slew [$driver getName]]
+    dict set drivers [$driver getName] $driver
+  }
+  if {[dict size $drivers] == 0} {
+    puts "clock pins: none over [format %.0f $target_ps] ps at TT; 5_eco is kept"
+    # cp without -p, so that the copies are newer than the stage's stamp
+    exec cp $out/5_eco.odb $out/5_clock.odb
+    exec cp $out/5_eco.spef $out/5_clock.spef
+    exit 0
+  }
+
+  global_route -start_incremental
+  set touched {}
+  set moved {}
+  foreach driver [dict values $drivers] {
+    set xs {}
+    set ys {}
+    foreach term [[[$driver findITerm Y] getNet] getITerms] {
+      if {![$term isOutputSignal]} {
+        set box [[$term getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    lassign [$driver getLocation] x0 y0
+    $driver setLocation [median $xs] [median $ys]
+    lappend moved $driver
+    foreach pin {A Y} {
+      set net [[$driver findITerm $pin] getNet]
+      dict set touched [$net getName] $net
+    }
+    puts [format "clock pins: %s moved from (%.1f, %.1f) to the median of its %d sinks" [$driver getName] \
+      [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] [llength $xs]]
+  }
+  set status {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $moved} {
+      dict set status $inst [list [$inst getPlacementStatus] [$inst getLocation]]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {inst entry} $status {
+    lassign $entry placement location
+    $inst setPlacementStatus $placement
+    if {[$inst getLocation] ne $location} {
+      error "clock pins: legalization moved [$inst getName], which was locked"
+    }
+  }
+  foreach driver $moved {
+    lassign [$driver getLocation] x y
+    puts [format "clock pins: %s legal at (%.1f, %.1f)" [$driver getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  }
+  foreach net [abutting_nets $block $moved] {
+    dict set touched [$net getName] $net
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "clock pins: [dict size $touched] nets to route again"
+  global_route -end_incremental -allow_congestion -congestion_report_file $out/5_clock_congestion.rpt
+  route_or_retry $block $out/5_clock_droute.log
+  # Written before extraction, which drops the router's patches
+  write_db $out/5_clock.odb
+  exit 0
+}
+
+if {$step eq "route"} {
+  read_db $out/5_clock_retry.odb
+  route_or_retry [ord::get_db_block] $out/5_clock_droute.log
+  write_db $out/5_clock.odb
+  exit 0
+}
+
+if {$step eq "extract"} {
+  read_db $out/5_clock.odb
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename "[$net getName]_net"
+    }
+  }
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/5_clock.spef
+  exit 0
+}
+
+if {$step eq "check"} {
+  load_timing $out/5_clock.odb $out/5_clock.spef {ss tt ff}
+  foreach corner {ss tt ff} {
+    set scene [sta::find_scene $corner]
+    puts [format "corner %s: setup %.1f ps, hold %.1f ps" $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+  set rows [clock_pin_slews]
+  set misses {}
+  foreach row $rows {
+    if {[lindex $row 1] > $limit_ps} {
+      lappend misses $row
+    }
+  }
+  puts [format "clock pins: %d pins, worst %s at %.1f ps (limit %.0f ps at TT)" [llength $rows] \
+    [lindex $rows 0 0] [lindex $rows 0 1] $limit_ps]
+  if {[llength $misses] > 0} {
+    error "clock pins: [llength $misses] clock pins over $limit_ps ps at TT, the worst [lindex $misses 0]"
+  }
+  exit 0
+}
+error "clock pins: unknown step $step"
