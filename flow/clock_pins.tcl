@@ -1,21 +1,3 @@
-# CLOCK PIN SLEW
-# The specification limits the slew at every clock pin to 60 ps at TT, and the flow repairs no clock net. On
-# top 10 the tree builder left the eight leaf buffers of a gated branch (u_gatherer.u_slicer.frame_clk) beside
-# their clock gate, and one of them drove 12 registers 25 to 60 um away: 69.0 ps at TT at sign-off, where the
-# repair stage's own report, set_max_transition -clock_path with report_check_types, had listed nothing.
-# This stage reads every register clock pin's slew at TT on the repaired database's extracted parasitics.
-# A leaf buffer or inverter with a sink over the limit less a margin moves to the median of its sinks, and only
-# it is legalized. Its two nets, and the signal nets of the cells that it then abuts, are routed again. A level
-# without such a pin keeps its repaired database and parasitics as they are.
-#
-# STEP=move     reads 5_eco, moves and routes, writes 5_clock.odb (or copies 5_eco's database and parasitics
-#               when nothing moves)
-# STEP=route    routes 5_clock_retry.odb again in a new session, after DRT-1231 in the session before
-# STEP=extract  extracts 5_clock.spef from a database that this stage routed, in a session that writes none
-# STEP=check    reports timing and fails on any clock pin over the limit
-# The steps that route exit with code 3 after DRT-1231 and leave 5_clock_retry.odb, with the named pins' nets
-# unrouted. A route that went on in the same session had stalled at hundreds of markers on every level where
-# it happened (top 10's first repair round: 1,364), while every route that a new session began ended at 0.
 set level $::env(LEVEL)
 set out $::env(OUT)
 set step $::env(STEP)
@@ -23,6 +5,10 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 source flow/levels/$level.tcl
 source flow/eco_droute.tcl
 
+# CLOCK PIN SLEW
+# The repair stage leaves clock nets alone, and its report of clock pin slew listed nothing on top 10, where
+# sign-off read 69.0 ps at TT on 12 registers 25 to 60 um from their leaf buffer. That buffer, and any other
+# with a clock pin over the limit less the margin, moves to the median of its sinks.
 set limit_ps 60.0
 set margin_pct 10.0
 set target_ps [expr {$limit_ps * (1.0 - $margin_pct / 100.0)}]
@@ -39,9 +25,9 @@ proc load_timing {odb spef corners} {
   }
 }
 
-# Clock pins of registers, macros and partitions, with their slew at TT in ps (the SDC's unit), worst first
+# Clock pins of registers, macros and partitions, with their slew in ps (the SDC's unit), worst first. Only
+# the typical corner is loaded, since slew_max takes the worst of all loaded corners.
 proc clock_pin_slews {} {
-  set scene [sta::find_scene tt]
   set rows {}
   foreach pin [all_registers -clock_pins] {
     lappend rows [list [get_full_name $pin] [get_property $pin slew_max]]
@@ -57,8 +43,9 @@ proc median {values} {
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
-# Detailed route with DRT-1231 handled in a new session: the named pins' nets lose their wires, the database is
-# written as 5_clock_retry.odb, and the session exits with code 3
+# A route restarted after DRT-1231 in the same session stalled at hundreds of markers wherever it happened
+# (1,364 in top 10's first repair round), and every route begun by a new session ended at 0. So the named pins'
+# nets lose their wires, the database is written, and the session exits with code 3 for make to start the next.
 proc route_or_retry {block log} {
   global out route_iterations
   set iterations {}
@@ -185,7 +172,7 @@ if {$step eq "move"} {
   puts "clock pins: [dict size $touched] nets to route again"
   global_route -end_incremental -allow_congestion -congestion_report_file $out/5_clock_congestion.rpt
   route_or_retry $block $out/5_clock_droute.log
-  # Written before extraction, which drops the router's patches
+  # Extraction drops the router's patches, so it runs in a session of its own
   write_db $out/5_clock.odb
   exit 0
 }
@@ -211,12 +198,10 @@ if {$step eq "extract"} {
 }
 
 if {$step eq "check"} {
-  load_timing $out/5_clock.odb $out/5_clock.spef {ss tt ff}
-  foreach corner {ss tt ff} {
-    set scene [sta::find_scene $corner]
-    puts [format "corner %s: setup %.1f ps, hold %.1f ps" $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-  }
+  load_timing $out/5_clock.odb $out/5_clock.spef {tt}
+  set scene [sta::find_scene tt]
+  puts [format "corner tt: setup %.1f ps, hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
   set rows [clock_pin_slews]
   set misses {}
   foreach row $rows {
