@@ -11,6 +11,18 @@ source eco/partition_views.tcl
 # new marker pairs with one of them joins too. A marker is new if the same check on the base database does not
 # show it. Every round and check is a session of its own, because the router keeps its view of the design from
 # one run to the next in a session, in which the nets held before are still special.
+# A round's session that meets DRT-1231 exits with code 3 and is followed by a new one (eco/eco_route_full.tcl)
+proc session {script log} {
+  if {[catch {exec openroad -no_init -exit -threads $::env(THREADS) $script > $log 2>@1} message options]} {
+    set code [dict get $options -errorcode]
+    if {[lindex $code 0] eq "CHILDSTATUS"} {
+      return [lindex $code 2]
+    }
+    error $message
+  }
+  return 0
+}
+
 set routed [split [string trim [read [open $out/eco_touched.txt]]] "\n"]
 set ::env(IN_DEF) $out/eco_placed.def
 set ::env(IN_ODB) $out/eco_placed.odb
@@ -27,7 +39,15 @@ for {set round 1} {1} {incr round} {
   # A level that routes in full (ROUTE_FULL 1) has the router work on the whole database, every net as it is,
   # with only the touched nets' wires removed, as the repair stage does: held wiring then counts for spacing
   set script [expr {[info exists ::env(ROUTE_FULL)] && $::env(ROUTE_FULL) ? "eco/eco_route_full.tcl" : "eco/eco_route_round.tcl"}]
-  exec openroad -no_init -exit -threads $::env(THREADS) $script > $out/eco_route_$round.log 2>@1
+  set status [session $script $out/eco_route_$round.log]
+  for {set retry 1} {$status == 3 && $retry <= 3} {incr retry} {
+    set ::env(RETRY_ODB) $out/eco_retry_$round.odb
+    set status [session $script $out/eco_route_${round}_retry_$retry.log]
+    unset ::env(RETRY_ODB)
+  }
+  if {$status != 0} {
+    error "eco: round $round ended with exit code $status, see $out/eco_route_$round*.log"
+  }
   file copy -force $out/eco_route_drc.rpt $out/eco_route_drc_$round.rpt
 
   set markers 0
