@@ -8,6 +8,9 @@ eco_default_goal := $(.DEFAULT_GOAL)
 # An ECO named NAME works in build/eco/NAME and writes its database, GDS and views to ECO_OUT_NAME, laid out
 # as the build folder of a level
 ECO_THREADS ?= 4
+# A routing round on the whole top took over two hours at four threads
+ECO_THREADS_top_fullscale ?= 8
+eco_threads = $(or $(ECO_THREADS_$(1)),$(ECO_THREADS))
 ECO_PLATFORM = $(FLOW_HOME)/platforms/asap7
 ECO_TIMEOUT ?= 300
 
@@ -154,11 +157,11 @@ build/eco/%/stage.done: build/eco/%/patch.tcl $$(ECO_BASE_$$*)/final.odb eco/eco
 	@mkdir -p $(ECO_OUT_$*)
 	$(call eco_session,$*) BASE_ODB=$(ECO_BASE_$*)/final.odb PATCH=build/eco/$*/patch.tcl \
 	  PORT_KEEPOUT=$(or $(ECO_PORT_KEEPOUT_$*),0) \
-	  openroad -no_init -threads $(ECO_THREADS) -exit eco/eco_stage.tcl > $(ECO_OUT_$*)/eco_stage.log 2>&1 \
+	  openroad -no_init -threads $(call eco_threads,$*) -exit eco/eco_stage.tcl > $(ECO_OUT_$*)/eco_stage.log 2>&1 \
 	  || { tail -20 $(ECO_OUT_$*)/eco_stage.log; exit 1; }
-	$(call eco_session,$*) BASE_ODB=$(ECO_BASE_$*)/final.odb LEFS="$(call eco_lefs,$*)" THREADS=$(ECO_THREADS) \
+	$(call eco_session,$*) BASE_ODB=$(ECO_BASE_$*)/final.odb LEFS="$(call eco_lefs,$*)" THREADS=$(call eco_threads,$*) \
 	  ROUTE_CHECK=$(if $(filter 0,$(ECO_ROUTE_CHECK_$*)),0,1) ROUTE_FULL=$(if $(ECO_ROUTE_FULL_$*),1,0) \
-	  openroad -no_init -threads $(ECO_THREADS) -exit eco/eco_route.tcl > $(ECO_OUT_$*)/eco_route.log 2>&1 \
+	  openroad -no_init -threads $(call eco_threads,$*) -exit eco/eco_route.tcl > $(ECO_OUT_$*)/eco_route.log 2>&1 \
 	  || { tail -20 $(ECO_OUT_$*)/eco_route.log; exit 1; }
 	! grep -E 'WARNING STA-[0-9]+\].*not found' $(ECO_OUT_$*)/eco_stage.log $(ECO_OUT_$*)/eco_route.log \
 	  | grep -v 'STA-1111'
@@ -187,7 +190,7 @@ build/eco/%/views.done: build/eco/%/gds.done flow/views.tcl eco/eco_views.tcl ec
 	@mkdir -p $(ECO_OUT_$*)/handoff
 	for corner in ss tt ff; do \
 	  $(call eco_session,$*) ODB=$(ECO_OUT_$*)/final.odb SPEF=$(ECO_OUT_$*)/final.spef CORNER=$$corner \
-	    OUT=$(ECO_OUT_$*)/handoff openroad -no_init -threads $(ECO_THREADS) -exit eco/eco_views.tcl \
+	    OUT=$(ECO_OUT_$*)/handoff openroad -no_init -threads $(call eco_threads,$*) -exit eco/eco_views.tcl \
 	    > $(ECO_OUT_$*)/handoff/views_$$corner.log 2>&1 \
 	    || { tail -20 $(ECO_OUT_$*)/handoff/views_$$corner.log; exit 1; }; \
 	done
