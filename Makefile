@@ -162,25 +162,35 @@ build/%/5_eco.odb: build/%/5_eco.sha
 # CLOCK PIN SLEW
 # A leaf buffer with a clock pin over the limit moves to its sinks (flow/clock_pins.tcl). A route that meets
 # DRT-1231 goes on in a new session, from the database that the last one wrote (exit code 3), at most three times.
+# A level whose buffers moved is extracted and goes through one more round of the repair stage, since the
+# move changes the branch's latency.
 build/%/5_eco.spef: build/%/5_eco.odb ;
 
-build/%/5_clock.sha: build/%/5_eco.odb build/%/5_eco.spef flow/clock_pins.tcl flow/eco_droute.tcl flow/corners.tcl \
-  flow/timing_setup.tcl constraints/%.func.sdc flow/levels/%.tcl $$(PARTITION_VIEWS_$$*) FORCE
+build/%/5_clock.sha: build/%/5_eco.odb build/%/5_eco.spef flow/clock_pins.tcl flow/route_eco.tcl flow/clock_leaves.tcl \
+  flow/eco_droute.tcl flow/slew_sizing.tcl flow/corners.tcl flow/timing_setup.tcl constraints/%.func.sdc \
+  flow/levels/%.tcl $$(PARTITION_VIEWS_$$*) FORCE
 	$(call stamp,END)
 
 build/%/5_clock.odb: build/%/5_clock.sha
-	rm -f build/$*/5_clock.spef build/$*/5_clock_retry.odb build/$*/5_clock_route_*.log
+	rm -f build/$*/5_clock.spef build/$*/5_clock_moved.odb build/$*/5_clock_moved.spef build/$*/5_clock_retry.odb \
+	  build/$*/5_clock_route_*.log
 	STEP=move $(OPENROAD) flow/clock_pins.tcl > build/$*/5_clock.log 2>&1; status=$$?; \
 	for retry in 1 2 3; do \
 	  test $$status -eq 3 || break; \
 	  STEP=route $(OPENROAD) flow/clock_pins.tcl > build/$*/5_clock_route_$$retry.log 2>&1; status=$$?; \
 	done; \
 	test $$status -eq 0 || { tail -20 build/$*/5_clock.log build/$*/5_clock_route_*.log; exit 1; }
-	test -f build/$*/5_clock.spef || STEP=extract $(OPENROAD) flow/clock_pins.tcl > build/$*/5_clock_extract.log 2>&1 \
-	  || { tail -20 build/$*/5_clock_extract.log; exit 1; }
+	if test -f build/$*/5_clock_moved.odb; then \
+	  STEP=extract $(OPENROAD) flow/clock_pins.tcl > build/$*/5_clock_extract.log 2>&1 \
+	    || { tail -20 build/$*/5_clock_extract.log; exit 1; }; \
+	  ECO_FROM=5_clock_moved ECO_TO=5_clock $(OPENROAD) flow/route_eco.tcl > build/$*/5_clock_repair.log 2>&1 \
+	    || { tail -20 build/$*/5_clock_repair.log; exit 1; }; \
+	  ! grep -E 'WARNING STA-[0-9]+\].*not found' build/$*/5_clock_repair.log | grep -v 'STA-1111' || exit 1; \
+	fi
 	STEP=check $(OPENROAD) flow/clock_pins.tcl > build/$*/5_clock_check.log 2>&1 \
 	  || { rm -f $@; tail -20 build/$*/5_clock_check.log; exit 1; }
-	grep -hE "^clock pins|^corner" build/$*/5_clock.log build/$*/5_clock_check.log
+	grep -hE "^clock pins|^corner|^eco" build/$*/5_clock.log build/$*/5_clock_repair.log build/$*/5_clock_check.log \
+	  2>/dev/null || true
 
 # FILL, DATABASE AND EXTRACTED TIMING
 build/%/6_final.sha: build/%/5_clock.odb flow/final.tcl flow/corners.tcl flow/timing_setup.tcl \

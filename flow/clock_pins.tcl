@@ -8,7 +8,9 @@ source flow/eco_droute.tcl
 # CLOCK PIN SLEW
 # The repair stage leaves clock nets alone, and its report of clock pin slew listed nothing on top 10, where
 # sign-off read 69.0 ps at TT on 12 registers 25 to 60 um from their leaf buffer. That buffer, and any other
-# with a clock pin over the limit less the margin, moves to the median of its sinks.
+# with a clock pin over the limit less the margin, moves to the median of its sinks. The move shortens the
+# branch's latency (top 10: hold -4.8 ps at FF on a scan path from one of its registers), so the moved
+# database is extracted and repaired in one more round of the repair stage before the check.
 set limit_ps 60.0
 set margin_pct 10.0
 set target_ps [expr {$limit_ps * (1.0 - $margin_pct / 100.0)}]
@@ -173,19 +175,19 @@ if {$step eq "move"} {
   global_route -end_incremental -allow_congestion -congestion_report_file $out/5_clock_congestion.rpt
   route_or_retry $block $out/5_clock_droute.log
   # Extraction drops the router's patches, so it runs in a session of its own
-  write_db $out/5_clock.odb
+  write_db $out/5_clock_moved.odb
   exit 0
 }
 
 if {$step eq "route"} {
   read_db $out/5_clock_retry.odb
   route_or_retry [ord::get_db_block] $out/5_clock_droute.log
-  write_db $out/5_clock.odb
+  write_db $out/5_clock_moved.odb
   exit 0
 }
 
 if {$step eq "extract"} {
-  read_db $out/5_clock.odb
+  read_db $out/5_clock_moved.odb
   set block [ord::get_db_block]
   foreach net [$block getNets] {
     if {[$block findInst [$net getName]] ne "NULL"} {
@@ -193,7 +195,7 @@ if {$step eq "extract"} {
     }
   }
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out/5_clock.spef
+  write_spef $out/5_clock_moved.spef
   exit 0
 }
 
