@@ -115,3 +115,54 @@ the port keep-out) had started when this record was written, at 07:48 UTC.
 The build's figures go to its own ``runs/signoff.csv``, which is committed
 once the build has finished. Until then the project's ``runs/signoff.csv``
 keeps the figures of lane 8, engine 8, top 9 and the ECO lane on lane 8.
+
+Top 10's first run and the clock pin slew stage
+===============================================
+
+Top 10's first ``signoff run`` (commit 4aedb3d) stopped with the machine.
+Twenty checks had finished, and only ``clocks`` failed::
+
+    FAIL  clocks       14 of 16 items passed, 831 s
+            fail slew/func/TT: 69.032 ps (at most 60), u_gatherer.frame_step_x[9]$_SDFF_PN0_/CLK; 12 of 6420 pins over
+
+The 12 pins are one leaf net of the slicer's gated clock
+(``clknet_3_3_0_u_gatherer.u_slicer.frame_clk``). The tree builder left all
+eight leaf buffers of that branch beside its clock gate, at x 248 to 260 um,
+and this one, at (251.0, 95.0), drove registers at x 213 to 228 um and y 115
+to 119 um. Top 9 had the same branch as its worst at 45.1 ps. The flow's own
+timing on the repaired database read the same 69.0 ps at the pin, but the
+repair stage's report (``set_max_transition -clock_path`` with
+``report_check_types`` at TT) listed nothing, so the miss went through.
+
+A new stage after the repair stage (``flow/clock_pins.tcl``, ``5_clock``)
+reads every register, macro and partition clock pin at TT on the repaired
+database's parasitics. A leaf buffer with a pin over 54 ps (the limit less
+10%) moves to the median of its sinks and is legalized alone, and its two
+nets and the nets of the cells it abuts are routed again. The stage fails
+on any pin over 60 ps. On top 10's repaired database the check failed as it
+should, with 12 pins over and the worst at 69.0 ps. A first version read
+``slew_max`` with all three corners loaded, which gives the worst corner, and
+failed the engine at 61.7 ps (its SS value). It now loads TT alone. The lane
+(27.6 ps) and the engine (52.1 ps) moved nothing and kept their databases,
+and make then redid their final stages, views and runs with the same
+figures as before: lane 9 setup +30.4 ps and hold +7.1 ps, engine 9 +28.1 ps
+and +0.3 ps, both SIGNOFF PASS.
+
+On the top the buffer moved to (222.3, 116.9), and four nets were routed
+again in a new session: 597, 583 and 583 violations in the first three
+passes, then 0. The worst clock pin fell to 37.0 ps. But the move took the
+long wire out of the branch's latency, and the final stage read hold
+-4.8 ps at FF on a scan path from ``u_gatherer.frame_step_x[15]`` into
+``ord_row_last`` (launch clock 237.2 ps at FF). The stage now extracts the
+moved database and runs one more round of the repair stage on it. On top 10
+that round found 14 hold endpoints, inserted 11 buffers, changed 31 cells
+and routed 150 nets again.
+
+The move and its route were not run again for the new version of the
+stage: its first step is unchanged, and the database that it had written
+was renamed to the new stage's intermediate name (``5_clock_moved``). The
+repair round ran by hand with the recipe's settings, and make's stamp was
+brought up to date afterwards.
+
+Signoff's routing check alone (``--only routing``) on top 10's final
+database from before this stage passed in 591 s.

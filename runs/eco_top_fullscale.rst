@@ -475,3 +475,30 @@ corner spacing of M2 and M3 against held wiring, and on the whole database a
 round takes two hours or more at four threads while the clean build runs.
 Neither kind of round has yet routed the 127 compare inputs through the
 column without markers.
+
+ECO top on top 10, before the hold repair of the clock pin stage
+================================================================
+
+Clean build 1 ran the ECO stage on top 10's final database as it stood
+after the first version of the clock pin stage (``runs/clean_build.rst``),
+with the port keep-out, eight threads, and the new handling of DRT-1231 (a
+new session from the written database, ``eco/eco_route.tcl``). The stage
+added 53 cells, removed 1 and moved none, as on top 9, and routed 188 nets.
+Its single round on the whole database met no DRT-1231 and went to 0::
+
+    passes:  643  396  384  8  2  2  0
+    eco: round 1 routed 188 nets, 0 markers on them, 0 held nets beside them
+    corner ss: setup 18.9 ps, hold 16.2 ps
+    corner ff: setup 219.7 ps, hold -4.1 ps
+
+The route took 66 minutes at eight threads (14.3 GB peak). The router's rule
+check found no new marker, so the stage passed and make went on to the GDS
+and views. The hold miss at FF is the base's own (-4.8 ps on the same scan
+path), which the clock pin stage's repair round then cleared on the base.
+The build was stopped there, so that the ECO top runs again on the repaired
+base. The ECO top's run on this database had started and was stopped with it.
+
+This is the first route of the ECO top that ended at 0 markers. It is also
+the first whole-database round on it without a restart after DRT-1231, so
+it supports, and does not prove, the cause that ``runs/clean_build.rst``
+names: the route once stalled at 227 and 287 after such a restart.
