@@ -352,6 +352,36 @@ judges.
      - 0
      - not read
      - clean build
+   * - top 10 (clean build 1), before the clock pin stage
+     - top, L of 500 x 250 um
+     - sign-off stopped with the machine; clocks failed (69.0 ps at TT)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - clean build
+   * - top 10 (clean build 1)
+     - top, L of 500 x 250 um
+     - signed off (PASS)
+     - +27.4
+     - 0
+     - +2.9 (FF)
+     - not read
+     - 0
+     - 4,571.7
+     - clean build
+   * - ECO top on top 10, before the clock pin stage's repair round
+     - top, L of 500 x 250 um
+     - routed to 0 markers; run stopped
+     - +18.9 (flow)
+     - 0 (flow)
+     - -4.1 (FF, flow)
+     - not read
+     - not run
+     - not read
+     - ECO top
 
 Engine 1 ran on the RTL before the interpolators got their own weight registers. Its worst path
 then was ``g_lerp[5].u_lerp.final_sum_q[8]`` to ``u_gearbox.buffer[263]``

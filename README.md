@@ -16,123 +16,117 @@ lane partitions, 28 SRAM macros in all.
 The RTL is frozen at commit 2a9a453, with one later change for scan (a fifth
 `core_clk` chain at the top, design review F1), and the outline is final: an
 L of 500 x 250 um less its upper-right 250 x 125 um quarter, 93,750 um2 (the
-specification, Floorplan). In the base revision, the lane, the engine and the
-top each give SIGNOFF PASS. In the ECO revision, the ECO lane gives SIGNOFF
-PASS, and the ECO top has no routed database that signs off yet. Release 1.0
-is not declared: the first `make signoff` from a clean checkout (clean build
-1, `runs/clean_build.rst`) has signed off lane 9, engine 9 and the ECO lane
-on lane 9, and had not finished the top when these figures were written.
-Figures that rest on the SRAM and register file macros are estimates, because
-those have a typical view only. Each figure names its run in `runs/README.rst`.
+specification, Floorplan). Clean build 1 (`runs/clean_build.rst`) is the
+first `make -k -j 4 signoff` from a clean checkout. It started at commit
+e7f742b and was resumed at later commits, each time with make redoing the
+stages whose inputs had changed. Its last make ran at commit 69088a3, and
+every figure below comes from that build unless a row says otherwise. In the
+base revision, the lane, the engine and the top each give SIGNOFF PASS. In
+the ECO revision, the ECO lane gives SIGNOFF PASS and the ECO top's run is
+ECO_TOP_STATUS. Release 1.0 is not declared (see Open). Figures that rest on
+the SRAM and register file macros are estimates, because those have a
+typical view only. Each figure names its run in `runs/README.rst`.
 
-Base revision: lane 8, engine 8 and top 9.
+Base revision: lane 9, engine 9 and top 10 (clean build 1).
 
 | target | limit | lane | engine | top |
 |---|---|---|---|---|
-| `signoff run` in full | SIGNOFF PASS | **PASS** (lane 8) | **PASS** (engine 8) | **PASS** (top 9) |
-| cells at synthesis | 46,000 / 38,000 / 22,000 | 15,385 | 25,971 | 17,923 own |
+| `signoff run` in full | SIGNOFF PASS | **PASS** (lane 9) | **PASS** (engine 9) | **PASS** (top 10) |
+| cells at synthesis | 46,000 / 38,000 / 22,000 | 15,385 | 25,971 | 17,910 own |
 | superpixel cycles, latency (bench) | at most 63, at most 71 | 63, 70 | | |
 | matrix cycles (bench) | at most 125 | | 89 | |
 | pixel rate, stall beats (bench) | at least 1600 Mpixel/s, 0 | | | 1600, 0 |
 | coverage, lines and branches | at least 90% | 100%, 100% | 100%, 100% | 100%, 100% |
 | mutants caught, all and control | | 97%, 100% | 100%, 95% | 97%, 85% |
-| setup / hold slack, extracted | at least 0 at SS and FF | +13.8 / +8.4 ps | +28.1 / +0.3 ps | +11.8 / +7.8 ps |
-| clock pin slew at TT | at most 60 ps | 21.0 ps | 52.1 ps | 45.1 ps |
-| static IR drop | partitions 1.0%, top 2.0%, 3% in all | 0.74% | 0.56% | 1.79% VDD, 1.72% VSS; IR split pass |
+| setup / hold slack, extracted | at least 0 at SS and FF | +30.4 / +7.1 ps | +28.1 / +0.3 ps | +27.4 / +2.9 ps |
+| clock pin slew at TT | at most 60 ps | 22.9 ps | 52.1 ps | 37.0 ps |
+| static IR drop, VDD / VSS | partitions 1.0%, top 2.0%, 3% in all | 0.74% / 0.83% | 0.51% / 0.56% | 1.79% / 1.72%; IR split pass |
 | router's rules, DRC, LVS | clean | pass | pass | pass |
-| clock skew, own check | at most 60 ps | 44.8 ps at SS | 144.5 ps at SS (miss) | 92.5 ps at SS (miss) |
-| scan chains | at most 1,000 flops each | 4, pass | 4, pass | 27 chains, 19,130 flops, the top's own 939 to 941 and 854 to 855 |
-| SLVT share, own check | at most 32% | 0% | 0.03% | 0.0% |
-| flat timing, own check | every mode and corner | | | pass: setup +15.2 ps at SS, hold +1.6 ps at FF |
+| clock skew, own check | at most 60 ps | pass | 144.5 ps at SS (miss) | 125.2 ps at SS (miss) |
+| scan chains | at most 1,000 flops each | 4, pass | 4, pass | 27 chains, 19,130 flops, pass |
+| SLVT share, own check | at most 32% | 0.0% | 0.1% | 0.0% |
+| utilization and channels, own check | | pass | pass | pass, widest channel 11.84 um |
+| flat timing, own check | every mode and corner | | | pass: setup +26.4 ps at SS, hold +1.8 ps at FF |
 
-ECO revision: the ECO lane on lane 8, the base engine (engine 8, whose base
-run serves both revisions) and the ECO top on top 9.
+The mutant figures come from the function runs at the same RTL and benches
+(`runs/README.rst`); clean build 1's runs passed the mutants check at every
+level.
+
+ECO revision: the ECO lane on lane 9, the base engine (engine 9, whose base
+run serves both revisions) and the ECO top on top 10.
 
 | target | limit | ECO lane | ECO top |
 |---|---|---|---|
-| `signoff run` in full | SIGNOFF PASS | **PASS** | not run: its routing on top 9 has not converged (`runs/eco_top_fullscale.rst`) |
-| cells added / moved | lane 200, top 100 | 2 / 0 (1 removed) | 53 / 0 (1 removed) at the stage on top 9 |
-| setup / hold slack, extracted | at least 0 | +13.4 / +6.7 ps | |
-| static IR drop | 1.0% | 0.74% | |
-| DRC, LVS, router's rules | clean | pass | |
+| `signoff run` in full | SIGNOFF PASS | **PASS** | ECO_TOP_VERDICT |
+| cells added / moved | lane 200, top 100 | 2 / 0 (1 removed) | 53 / 0 (1 removed) |
+| setup / hold slack, extracted | at least 0 | +30.4 / +7.1 ps | ECO_TOP_SLACK |
+| static IR drop, VDD / VSS | 1.0% / 2.0% | 0.74% / 0.83% | ECO_TOP_IR |
+| DRC, LVS, router's rules | clean | pass | ECO_TOP_DRC |
 | superpixel cycles, latency | at most 63, at most 71 | 63, 70 | |
 | mutants of the changed logic | every one caught | 10 of 10 | |
-
-The lane's figures come from lane 8 (the flow of commit 562dd7f). The
-engine's come from engine 8: engine 6's detailed route through the repair
-stage of commit fefeff2. The top's come from top 9: top 7's detailed route
-through the repair stage of commits fefeff2 and f9685b2, in two rounds, on
-lane 8 and engine 8. Make's earlier stages were pinned with `-o` for engine 8
-and top 9 (`runs/partition_closure.rst`, `runs/top_closure.rst`). The ECO
-lane's figures come from the ECO lane on lane 8 (commit 3d9ab55,
-`runs/eco_lane_rounding.rst`).
+| scan shift, four-state, flat timing, own checks | pass | ECO_LANE_OWN | ECO_TOP_OWN |
 
 Closed:
-- SIGNOFF PASS at every level of the base revision: lane 8, engine 8 and
-  top 9, the top with the levels check on the partitions' own PASS runs of
-  the same GDS.
-- Flat timing of top 9 with lane 8 and engine 8 passes in every mode and
-  corner, and scan shift passes through all 27 chains (19,130 flops).
-- The engine's clock pin slew (66.1 ps on 8 pins in engine 6, 52.1 ps in
-  engine 8): the repair stage moves registers more than 20 um from their leaf
-  buffer to a sibling leaf on the same parent net (`flow/clock_leaves.tcl`).
-- The top's hold (-20.4 ps at FF in top 7) and slew (22 pins): the repair
-  stage on extracted parasitics now runs at the top. It routes again the
-  nets of cells that abut a changed cell, and recovers from DRT-1231
-  (`flow/eco_droute.tcl`). It sizes buffers and inverters up where their
-  extracted slew is over the limit less 10% (`flow/slew_sizing.tcl`), and
-  runs in two rounds at the top.
-- The top's layout rules, IR drop (1.79% / 1.72%), setup, clocks and port
-  buffers, as in top 7 (`runs/top_closure.rst`).
-- The ECO lane (lane rounding on lane 8) gives SIGNOFF PASS: 2 cells added,
-  1 removed, 0 moved. Its scan shift, four-state, vector and mutant checks
-  pass (10 of 10 mutants of the changed logic caught).
-- `signoff run --release` gives SIGNOFF PASS on lane 8 and engine 8, and on
-  clean build 1's lane 9, engine 9 and ECO lane (`runs/release_checks.rst`).
-  On top 9 it was ended by the out-of-memory killer after 1,286 s, with every
-  check it had finished passing. It has not run on a top that finished
-  clean build 1 or on the ECO top.
-- Clean build 1, `make -k -j 4 signoff` from a clean checkout at commit
-  4aedb3d (started at e7f742b; `runs/clean_build.rst`), signed off lane 9
-  (setup +30.4 ps, hold +7.1 ps, IR 0.83%), engine 9 (the same figures as
-  engine 8) and the ECO lane on lane 9 (2 added, 1 removed, 0 moved). Its top
-  routed to 0 markers and was in the repair stage when these figures were
-  written.
-- The hand-off tables in `doc/integration.rst` come from top 9
-  (`make pin-tables`, checked by `make pin-tables-check`).
+- SIGNOFF PASS at every level of the base revision in clean build 1:
+  lane 9, engine 9 and top 10, the top with the levels check on the
+  partitions' own PASS runs of the same GDS. Lane 8, engine 8 and top 9,
+  built earlier with parts of make pinned, had passed too.
+- Flat timing of top 10 with lane 9 and engine 9 passes in every mode and
+  corner, and scan shift passes through all 27 chains (19,130 flops). The
+  four-state check, SLVT share, utilization and channels and the IR split
+  pass at every level.
+- The top's clock pin slew: top 10's first run failed at 69.0 ps at TT on 12
+  registers of a gated branch whose leaf buffer stood 25 to 60 um from them.
+  A new stage after the repair stage (`flow/clock_pins.tcl`) moves such a
+  leaf to its sinks and repairs the hold that the move costs, and fails on
+  any clock pin over 60 ps. Top 10 then read 37.0 ps.
+- The engine's clock pin slew (66.1 ps in engine 6): the repair stage moves
+  registers more than 20 um from their leaf buffer to a sibling leaf on the
+  same parent net (`flow/clock_leaves.tcl`).
+- The top's hold and slew: the repair stage on extracted parasitics runs at
+  the top in two rounds, routes again the nets of cells that abut a changed
+  cell, and sizes up buffers whose extracted slew is over the limit less 10%.
+- The ECO top's routing: with the new cells 6 um or more from the ports and
+  a new session after DRT-1231, its round on the whole database routed to 0
+  markers, twice on top 10 (`runs/eco_top_fullscale.rst`).
+- `signoff run --release` gives SIGNOFF PASS on lane 8, engine 8, and clean
+  build 1's lane 9, engine 9 and ECO lane (`runs/release_checks.rst`).
+- The hand-off tables in `doc/integration.rst` come from top 10, lane 9 and
+  engine 9 (`make pin-tables`, checked by `make pin-tables-check`). The pin,
+  scan and supply tables are the same as top 9's.
 
 Open:
 - The project's own clock skew check fails at two levels. Sign-off's own
   clock checks pass at both.
   - The engine reads 144.5 ps at SS against 60. The macros are clocked one
     buffer below an ungated leaf, and the registers spread 98.2 ps.
-  - The top reads 92.5 ps at SS. Its own registers spread 87.2 ps, from the
-    merge's gated slots to the register tree.
+  - Top 10 reads 125.2 ps at SS (top 9: 92.5). Its own registers spread
+    93.1 ps, from the merge's gated slots to the register tree, and an SRAM
+    is clocked at 349.4 ps, 32 ps before the earliest register.
   - Three attempts each are listed in `signoff/pending`.
-- The ECO top has not signed off. The compare's inputs are the QN nets of
-  the 128 output registers, which stand in the column of output ports at x 1
-  to 4 um, among the ports' buffers and wires. The routing there has not
-  converged (`runs/eco_top_fullscale.rst`):
-  - rounds with held wiring leave corner-spacing markers against held wires
-    (19, 12, 15 on top 9; 40, 26, 24, 28 with the new cells moved out of the
-    column);
-  - routing on the whole database stayed at 287 markers with the new cells
-    in the column, and at 227 with them moved out. Both had restarted after
-    DRT-1231 in the same session (`runs/clean_build.rst`).
-- Clean build 1 has not finished. Its top's first repair round ended at
-  1,364 router markers after the DRT-1231 recovery had started the route
-  again in the same session, which every stalled route here shares
-  (`runs/clean_build.rst`). The second round, in a session of its own,
-  routed to 0 with setup +24.7 ps and hold +4.5 ps. The top's run, the ECO
-  top and the own checks were still to come.
-  Engine 8 and top 9 were built from earlier stages with `make -o`.
+- Release 1.0 is not declared. Clean build 1 ran from an empty build folder
+  but across seven commits, and one step of its top (the clock pin stage's
+  move and route, 45 minutes) was not run again when the stage gained its
+  repair round: its database was renamed to the new intermediate name, and
+  the round ran by hand with the recipe's commands. A `make signoff` that
+  runs in full on one commit has not been made.
+- `signoff run --release` has not run on top 10 or on the ECO top. The run
+  on top 10 was stopped to leave memory for the ECO top's run.
+- The repair stage's own report of clock pin slew
+  (`set_max_transition -clock_path` with `report_check_types`) lists
+  nothing even where a pin is over the limit. The clock pin stage's check
+  stands in. The report is left in place, because changing the repair
+  stage's script sends every level back through it.
+- The top's own Liberty views give a minimum clock insertion above the
+  maximum (314.2 against 139.0 ps at SS in top 10), and neither matches the
+  tree's arrivals of 349 to 475 ps that the own clock check reads. No level
+  here reads the top's views, and the cause has not been found.
 - Five control mutants survive (one engine, four top). Each is argued in the
   verification notes: four give the same port trace in every run, and one
   moves only cycle timing that the specification leaves open.
 
 Every miss of a level that `signoff run` has judged stands in
-`signoff/pending` with its figure and cause. The ECO top has no database to
-judge yet.
+`signoff/pending` with its figure and cause.
 
 ## Layout of the repository
 
