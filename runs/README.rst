@@ -382,6 +382,16 @@ judges.
      - not run
      - not read
      - ECO top
+   * - ECO top on top 10 (clean build 1)
+     - top, L of 500 x 250 um
+     - routed to 0 markers; run failed frozen (list of allowed changes)
+     - +19.2 (flow)
+     - 0 (flow)
+     - +2.6 (FF, flow)
+     - not read
+     - see record
+     - not read
+     - ECO top
 
 Engine 1 ran on the RTL before the interpolators got their own weight registers. Its worst path
 then was ``g_lerp[5].u_lerp.final_sum_q[8]`` to ``u_gearbox.buffer[263]``

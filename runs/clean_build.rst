@@ -166,3 +166,50 @@ brought up to date afterwards.
 
 Signoff's routing check alone (``--only routing``) on top 10's final
 database from before this stage passed in 591 s.
+
+Top 10 after the clock pin stage
+================================
+
+The repair round of the clock pin stage read hold +2.9 ps at FF and setup
++25.1 ps at SS on its own extracted parasitics, and its route went 818, 463,
+and on to 10, 3, 3 and 0 violations. The stage's check then read 37.0 ps at
+the worst clock pin (``u_gatherer.frame_step_x[8]``). Top 10's run:
+
+.. code-block:: text
+
+    PASS  slack        39 of 39 items passed, 832 s
+    PASS  clocks       16 of 16 items passed, 939 s
+    PASS  ir           2 of 2 items passed, 1326 s
+    PASS  drc          3 of 3 items passed, 3998 s
+            note: 425561 markers lie in 18 rules that stock blocks break too, and are not judged
+    PASS  levels       2 of 2 items passed, 0 s
+    SIGNOFF PASS mandolin_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top 9
+     - top 10
+   * - setup at SS, hold at FF
+     - +11.8 ps, +7.8 ps
+     - +27.4 ps, +2.9 ps
+   * - clock pin slew at TT
+     - 45.1 ps
+     - 37.0 ps
+   * - IR drop, VDD and VSS
+     - 1.79%, 1.72%
+     - 1.79%, 1.72%
+   * - cell area
+     - 4,510.8 um2
+     - 4,571.7 um2
+   * - own clock skew at SS
+     - 92.5 ps
+     - 125.2 ps
+
+The own checks on the base revision (``make own-checks flat-timing
+SCAN_STAGE=final``, run beside the ECO top's run) pass except the clock
+skew at the engine (144.5 ps, as engine 8) and the top (125.2 ps at SS). In
+top 10 the earliest of the eight SRAMs is clocked at 349.4 ps, 32 ps before
+the earliest register, and the registers spread 93.1 ps. Flat timing passes in every mode and corner: setup +26.4 ps at SS,
+hold +1.8 ps at FF, against +2.9 ps in the views at FF.

@@ -502,3 +502,35 @@ This is the first route of the ECO top that ended at 0 markers. It is also
 the first whole-database round on it without a restart after DRT-1231, so
 it supports, and does not prove, the cause that ``runs/clean_build.rst``
 names: the route once stalled at 227 and 287 after such a restart.
+
+ECO top on top 10 (clean build 1)
+=================================
+
+On the repaired top 10 the stage again added 53 cells, removed 1 and moved
+none, and routed 188 nets in one round on the whole database, which met no
+DRT-1231::
+
+    passes:  644  411  401  0
+    eco: round 1 routed 188 nets, 0 markers on them, 0 held nets beside them
+    corner ss: setup 19.2 ps, hold 16.6 ps
+    corner ff: setup 220.0 ps, hold 2.6 ps
+
+The route took 63 minutes at eight threads (13.7 GB peak). The ECO checks
+(``make eco-lane_rounding-checks eco-top_fullscale-checks``, run by hand
+beside the ECO top's run) passed: the patched vectors, 10 of 10 mutants of
+the lane's changed logic, scan shift through the ECO lane's 4 chains and the
+ECO top's 27 chains (19,131 flops), the four-state check of both, and flat
+timing of the ECO top in every mode and corner (setup +19.3 ps at SS, hold
++1.8 ps at FF).
+
+The ECO top's run failed one check::
+
+    FAIL  frozen       6 of 8 items passed, 256 s
+            fail logic: 1 changes: u_merge.g_lane[0].u_lane.read_beat[1] (its logic differs from u_merge.frame_full$_DFFE_PP_.QN on)
+            fail listed: 1 frozen.except names that match no change: u_merge.skid_flags[2]
+
+The stage joins the new register to the scan chain where it lengthens the
+chain least. On top 9 that was ahead of ``u_merge.skid_flags[2]``, which
+the configuration's ``[frozen]`` list named, and on top 10 it is ahead of
+``u_merge.g_lane[0].u_lane.read_beat[1]``. The list now names the register
+of top 10.

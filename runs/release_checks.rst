@@ -55,3 +55,13 @@ the specification's locked limits beside it. Not run with ``--release``: the
 ECO lane on lane 8; top 10, which had not finished; and the ECO top, which
 has no finished database. Release 1.0 is not declared, because no ``make signoff``
 from a clean checkout has finished (``runs/clean_build.rst``).
+
+Top 10
+======
+
+``signoff run --release -j 4 --out build/signoff_release/mandolin_top`` on
+top 10 started at 12:40 UTC beside the ECO top's run and the own checks, and
+was stopped after 16 minutes when the machine had 13 GB of memory left. It
+started again at 13:12 UTC and had passed ``grid``, ``rtl``, ``ir`` and
+``routing``, among others, when the build was stopped for this record. It
+has no verdict. It has not run on the ECO top.

@@ -23,7 +23,7 @@ stages whose inputs had changed. Its last make ran at commit 69088a3, and
 every figure below comes from that build unless a row says otherwise. In the
 base revision, the lane, the engine and the top each give SIGNOFF PASS. In
 the ECO revision, the ECO lane gives SIGNOFF PASS and the ECO top's run is
-ECO_TOP_STATUS. Release 1.0 is not declared (see Open). Figures that rest on
+open: it failed only the `[frozen]` check, whose list named the scan successor that the ECO stage had chosen on top 9. Release 1.0 is not declared (see Open). Figures that rest on
 the SRAM and register file macros are estimates, because those have a
 typical view only. Each figure names its run in `runs/README.rst`.
 
@@ -57,14 +57,14 @@ run serves both revisions) and the ECO top on top 10.
 
 | target | limit | ECO lane | ECO top |
 |---|---|---|---|
-| `signoff run` in full | SIGNOFF PASS | **PASS** | ECO_TOP_VERDICT |
+| `signoff run` in full | SIGNOFF PASS | **PASS** | not signed off: `frozen` failed on the list of allowed changes (see Open); the other finished checks passed |
 | cells added / moved | lane 200, top 100 | 2 / 0 (1 removed) | 53 / 0 (1 removed) |
-| setup / hold slack, extracted | at least 0 | +30.4 / +7.1 ps | ECO_TOP_SLACK |
-| static IR drop, VDD / VSS | 1.0% / 2.0% | 0.74% / 0.83% | ECO_TOP_IR |
-| DRC, LVS, router's rules | clean | pass | ECO_TOP_DRC |
+| setup / hold slack, extracted | at least 0 | +30.4 / +7.1 ps | +19.2 / +2.6 ps (flow, extracted) |
+| static IR drop, VDD / VSS | 1.0% / 2.0% | 0.74% / 0.83% | 1.79% / 1.72% |
+| DRC, LVS, router's rules | clean | pass | routing, LVS pass; DRC DRC_STATE |
 | superpixel cycles, latency | at most 63, at most 71 | 63, 70 | |
 | mutants of the changed logic | every one caught | 10 of 10 | |
-| scan shift, four-state, flat timing, own checks | pass | ECO_LANE_OWN | ECO_TOP_OWN |
+| scan shift, four-state, flat timing, own checks | pass | scan shift, four-state pass | scan shift (27 chains, 19,131 flops), four-state, flat timing pass |
 
 Closed:
 - SIGNOFF PASS at every level of the base revision in clean build 1:
@@ -104,6 +104,13 @@ Open:
     93.1 ps, from the merge's gated slots to the register tree, and an SRAM
     is clocked at 349.4 ps, 32 ps before the earliest register.
   - Three attempts each are listed in `signoff/pending`.
+- The ECO top is not signed off. Its run on top 10 failed one check,
+  `frozen`: the configuration's list of allowed changes named
+  `u_merge.skid_flags[2]`, the register that follows the new flop in scan
+  chain 23 on top 9, while on top 10 the ECO stage put the flop ahead of
+  `u_merge.g_lane[0].u_lane.read_beat[1]`. With the list corrected, `frozen`
+  passes when run alone (`--only frozen`). The full run with the corrected
+  configuration has not been made.
 - Release 1.0 is not declared. Clean build 1 ran from an empty build folder
   but across seven commits, and one step of its top (the clock pin stage's
   move and route, 45 minutes) was not run again when the stage gained its
