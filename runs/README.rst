@@ -384,13 +384,13 @@ judges.
      - ECO top
    * - ECO top on top 10 (clean build 1)
      - top, L of 500 x 250 um
-     - routed to 0 markers; run failed frozen (list of allowed changes)
-     - +19.2 (flow)
-     - 0 (flow)
-     - +2.6 (FF, flow)
+     - SIGNOFF FAIL on frozen alone (list of allowed changes)
+     - +23.2
+     - 0
+     - +2.6 (FF)
      - not read
-     - see record
-     - not read
+     - 0
+     - 4,577.3
      - ECO top
 
 Engine 1 ran on the RTL before the interpolators got their own weight registers. Its worst path

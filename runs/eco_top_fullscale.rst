@@ -523,7 +523,10 @@ ECO top's 27 chains (19,131 flops), the four-state check of both, and flat
 timing of the ECO top in every mode and corner (setup +19.3 ps at SS, hold
 +1.8 ps at FF).
 
-The ECO top's run failed one check::
+The ECO top's run gave SIGNOFF FAIL with 28 checks passed, among them
+``slack`` (setup +23.2 ps at SS, hold +2.6 ps at FF), ``drc`` (4,799 s),
+``lvs``, ``routing``, ``clocks`` and ``goals`` (53 cells added, 0 moved). It
+failed one check::
 
     FAIL  frozen       6 of 8 items passed, 256 s
             fail logic: 1 changes: u_merge.g_lane[0].u_lane.read_beat[1] (its logic differs from u_merge.frame_full$_DFFE_PP_.QN on)
@@ -534,3 +537,6 @@ chain least. On top 9 that was ahead of ``u_merge.skid_flags[2]``, which
 the configuration's ``[frozen]`` list named, and on top 10 it is ahead of
 ``u_merge.g_lane[0].u_lane.read_beat[1]``. The list now names the register
 of top 10.
+
+The full run with the corrected list has not been made: ``frozen`` alone
+(``--only frozen``) passed with it, 8 of 8 items.
