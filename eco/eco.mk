@@ -57,6 +57,9 @@ ECO_ROUTE_FULL_top_fullscale := 1
 # the output ports' buffers and wires, and 270 of the 287 markers of the route on the whole database lay at x 1
 # to 4 um. New cells start 6 um or more from every port pin before they are legalized.
 ECO_PORT_KEEPOUT_top_fullscale := 6
+# The flag's register goes ahead of this flop in its scan chain, the place that the stage chose on top 10 and
+# that the configuration's [frozen] list allows
+ECO_SCAN_BEFORE_top_fullscale := u_merge.g_lane[0].u_lane.read_beat[1]
 ECO_DESIGN_top_fullscale := build/eco/top_fullscale/design.json
 ECO_SIGNOFF_top_fullscale := signoff/mandolin_top_eco.toml
 ECO_PARTITION_DIR_mandolin_lane ?= $(ECO_OUT_lane_rounding)
@@ -156,7 +159,7 @@ build/eco/%/stage.done: build/eco/%/patch.tcl $$(ECO_BASE_$$*)/final.odb eco/eco
   flow/corners.tcl flow/timing_setup.tcl constraints/$$(ECO_LEVEL_$$*).func.sdc flow/levels/$$(ECO_LEVEL_$$*).tcl
 	@mkdir -p $(ECO_OUT_$*)
 	$(call eco_session,$*) BASE_ODB=$(ECO_BASE_$*)/final.odb PATCH=build/eco/$*/patch.tcl \
-	  PORT_KEEPOUT=$(or $(ECO_PORT_KEEPOUT_$*),0) \
+	  PORT_KEEPOUT=$(or $(ECO_PORT_KEEPOUT_$*),0) SCAN_BEFORE='$(ECO_SCAN_BEFORE_$*)' \
 	  openroad -no_init -threads $(call eco_threads,$*) -exit eco/eco_stage.tcl > $(ECO_OUT_$*)/eco_stage.log 2>&1 \
 	  || { tail -20 $(ECO_OUT_$*)/eco_stage.log; exit 1; }
 	$(call eco_session,$*) BASE_ODB=$(ECO_BASE_$*)/final.odb LEFS="$(call eco_lefs,$*)" THREADS=$(call eco_threads,$*) \

@@ -364,6 +364,18 @@ proc chain_step {net depth} {
   return ""
 }
 
+# A register's name as the netlist prints it, without escapes and the suffix that synthesis gives its type
+proc plain_name {inst} {
+  set name [string map {\\ {}} [$inst getName]]
+  regsub {\$_[A-Z0-9_]+_$} $name {} name
+  return $name
+}
+
+# The configuration's [frozen] list names the flop that a new register goes ahead of, so a level that names it
+# (SCAN_BEFORE) keeps that place in every build. The nearest place changes with the base's placement and hold
+# buffers, and top 10 put the flag ahead of another flop than top 9 did.
+set scan_before [expr {[info exists ::env(SCAN_BEFORE)] ? $::env(SCAN_BEFORE) : ""}]
+
 set units [$block getDbUnitsPerMicron]
 set scan_record [open $out/eco_scan.txt w]
 foreach register $eco_registers {
@@ -408,6 +420,9 @@ foreach register $eco_registers {
     if {![is_flop $next] || $next eq $inst} {
       continue
     }
+    if {$scan_before ne "" && [plain_name $next] ne $scan_before} {
+      continue
+    }
     set scan_net [[$next findITerm SI] getNet]
     if {$scan_net eq "NULL" || [llength [$scan_net getBTerms]] > 0} {
       continue
@@ -435,7 +450,7 @@ foreach register $eco_registers {
     }
   }
   if {$best eq ""} {
-    error "eco: no chain of $clock for $name"
+    error "eco: no chain of $clock for $name[expr {$scan_before ne "" ? " at $scan_before" : ""}]"
   }
   set scan_net [[$best findITerm SI] getNet]
   set own_net [[$inst findITerm QN] getNet]

@@ -65,13 +65,13 @@ output_ns = [0.0, 0.4]
 # FROZEN LAYOUT
 # The ECO is placed and routed on the base top's routed database. The tie cell that held m_axis_tuser[2] at 0
 # goes, the port takes the flag's logic, and the flag's register joins an existing clock leaf and a scan chain
-# ahead of the flop that the stage names (eco_scan.txt). The tie cell and that flop are the base's own, so
-# both names change with the base.
+# ahead of the flop that eco/eco.mk names for the stage (ECO_SCAN_BEFORE), the one that the stage chose by
+# distance on top 10. The tie cell's name comes from synthesis.
 [frozen]
 start = "$base/final.odb"
 keep = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
 except = ["_27514_", "u_merge.frame_full*", "m_axis_tuser[2]", "u_merge.g_lane[0].u_lane.read_beat[1]"]
-reason = "_27514_ is the tie cell that drove m_axis_tuser[2] in the base top, m_axis_tuser[2] returns the flag, u_merge.frame_full is the flag's new register on an existing core_clk leaf, and u_merge.g_lane[0].u_lane.read_beat[1] now shifts from it in scan chain 23, where the ECO stage put it on top 10 (on top 9 it went ahead of u_merge.skid_flags[2])"
+reason = "_27514_ is the tie cell that drove m_axis_tuser[2] in the base top, m_axis_tuser[2] returns the flag, u_merge.frame_full is the flag's new register on an existing core_clk leaf, and u_merge.g_lane[0].u_lane.read_beat[1] now shifts from it in scan chain 23, the place that the ECO stage chose on top 10 and now takes in every build"
 
 # Placement is frozen, and the top's ECO budget is 100 cells added or moved
 [[goal]]
