@@ -6,11 +6,13 @@ source flow/levels/$level.tcl
 source flow/eco_droute.tcl
 
 # CLOCK PIN SLEW
-# The repair stage leaves clock nets alone, and its report of clock pin slew listed nothing on top 10, where
-# sign-off read 69.0 ps at TT on 12 registers 25 to 60 um from their leaf buffer. That buffer, and any other
-# with a clock pin over the limit less the margin, moves to the median of its sinks. The move shortens the
-# branch's latency (top 10: hold -4.8 ps at FF on a scan path from one of its registers), so the moved
-# database is extracted and repaired in one more round of the repair stage before the check.
+# The repair stage leaves clock nets alone, and the installed OpenSTA judges no limit set with
+# set_max_transition -clock_path (at 15 ps the lane's report listed nothing, and -data_path listed pins), so
+# the slews are read here pin by pin. Sign-off read 69.0 ps at TT on top 10, on 12 registers 25 to 60 um
+# from their leaf buffer. That buffer, and any other with a clock pin over the limit less the margin, moves
+# to the median of its sinks. The move shortens the branch's latency (top 10: hold -4.8 ps at FF on a scan
+# path from one of its registers), so the moved database is extracted and repaired in one more round of the
+# repair stage before the check.
 set limit_ps 60.0
 set margin_pct 10.0
 set target_ps [expr {$limit_ps * (1.0 - $margin_pct / 100.0)}]

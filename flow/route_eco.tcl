@@ -123,7 +123,4 @@ foreach corner $corners {
 }
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/${to}_electrical.rpt
-# Clock pins against the specification's 60 ps at TT, a report only: the flow repairs no clock net
-set_max_transition -clock_path 60 [all_clocks]
-report_check_types -scenes [sta::find_scene tt] -max_slew -violators -max_count 20 > $out/${to}_clock_slew.rpt
 report_design_area

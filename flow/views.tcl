@@ -134,6 +134,64 @@ set handle [open $view w]
 puts -nonewline $handle [join $edited "\n"]
 close $handle
 
+# CLOCK INSERTION
+# At a level with hardened partitions write_timing_model gives the clock port a max_clock_tree_path of the
+# partition pin's latency alone, without the partition's own insertion, and top 10's view read 139.0 ps against
+# a shortest path of 314.2 ps. Both paths are written again from report_clock_latency with the partitions'
+# internal latency in.
+set insertion {}
+foreach clock [all_clocks] {
+  set port [get_full_name [get_property $clock sources]]
+  set report $out/${level}_${corner}_latency_[get_property $clock full_name].txt
+  report_clock_latency -clock $clock -include_internal_latency -digits 3 > $report
+  set handle [open $report]
+  set edge ""
+  foreach line [split [read $handle] "\n"] {
+    regexp {^(rise|fall) -> } $line -> edge
+    if {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+) latency$} $line -> early late]} {
+      dict set insertion $port $edge [list $early $late]
+    }
+  }
+  close $handle
+  foreach edge {rise fall} {
+    if {![dict exists $insertion $port $edge]} {
+      error "no $edge latency of [get_full_name $clock] in $report"
+    }
+  }
+}
+
+set handle [open $view]
+set lines [split [read $handle] "\n"]
+close $handle
+set edited {}
+set pin ""
+set path ""
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set path ""
+  }
+  if {[regexp {timing_type : (\w+);} $line -> type]} {
+    set path [expr {[regexp {^(min|max)_clock_tree_path$} $type -> extreme] ? $extreme : ""}]
+  }
+  if {[dict exists $insertion $pin] && $path ne "" && [regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
+    set table_edge $edge
+  }
+  if {[dict exists $insertion $pin] && $path ne "" && [info exists table_edge] \
+      && [regexp {^(\s*values\(")([-0-9.]+)("\);.*)$} $line -> head value tail]} {
+    lassign [dict get $insertion $pin $table_edge] early late
+    set measured [expr {$path eq "min" ? $early : $late}]
+    if {abs($measured - $value) > 0.01} {
+      puts [format "views: %s %s_clock_tree_path %s from %.2f to %.2f ps" $pin $path $table_edge $value $measured]
+      set line $head[format %.5f $measured]$tail
+    }
+    unset table_edge
+  }
+  lappend edited $line
+}
+set handle [open $view w]
+puts -nonewline $handle [join $edited "\n"]
+close $handle
+
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
 }

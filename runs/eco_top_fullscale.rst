@@ -540,3 +540,25 @@ of top 10.
 
 The full run with the corrected list has not been made: ``frozen`` alone
 (``--only frozen``) passed with it, 8 of 8 items.
+
+A named place in the chain
+--------------------------
+
+The place of the new register in its chain depends on the base's placement
+and hold buffers (on top 10 its scan predecessor is the hold buffer
+``hold4418``), so a list of allowed changes that names the successor holds
+only for the base it was written on. The successor is now part of the ECO
+itself: ``ECO_SCAN_BEFORE_top_fullscale`` in ``eco/eco.mk`` names
+``u_merge.g_lane[0].u_lane.read_beat[1]``, and the stage takes no other flop.
+Run by hand on top 10 (``eco/eco_stage.tcl`` alone, four threads, into a
+scratch folder), the stage wrote the same ``eco_scan.txt`` as before::
+
+    chain 23 core_clk u_merge.frame_full$_DFFE_PP_ after hold4418 before u_merge.g_lane\[0\].u_lane.read_beat\[1\]$_SDFF_PN0_
+
+With a name that no flop has (``u_merge.no_such_flop``) it stopped::
+
+    Error: eco_stage_new.tcl, 501 eco: no chain of core_clk for u_merge.frame_full$_DFFE_PP_ at u_merge.no_such_flop
+
+On a base whose placement differs from top 10's, the named flop can lie
+further from the new register than the nearest one, which lengthens the scan
+wire. The shift mode's timing and the scan shift check judge that path.
