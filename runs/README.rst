@@ -392,6 +392,16 @@ judges.
      - 0
      - 4,577.3
      - ECO top
+   * - ECO top on top 10 (clean build 1), list of allowed changes corrected
+     - top, L of 500 x 250 um
+     - signed off (PASS)
+     - +23.2
+     - 0
+     - +2.6 (FF)
+     - not read
+     - 0
+     - 4,577.3
+     - ECO top
 
 Engine 1 ran on the RTL before the interpolators got their own weight registers. Its worst path
 then was ``g_lerp[5].u_lerp.final_sum_q[8]`` to ``u_gearbox.buffer[263]``

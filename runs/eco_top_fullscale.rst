@@ -562,3 +562,21 @@ With a name that no flop has (``u_merge.no_such_flop``) it stopped::
 On a base whose placement differs from top 10's, the named flop can lie
 further from the new register than the nearest one, which lengthens the scan
 wire. The shift mode's timing and the scan shift check judge that path.
+
+The full run with the corrected list
+------------------------------------
+
+``signoff run -j 6 --record signoff/mandolin_top_eco.toml``, in clean build
+1's folder on the same database and GDS, with the corrected ``[frozen]``
+list and the recipe's flags. It ran by hand, because pulling the corrected
+list into the build's checkout would have given the committed pictures new
+dates, and make would then have run every level's sign-off again::
+
+    PASS  frozen       8 of 8 items passed, 229 s
+    PASS  slack        39 of 39 items passed, 780 s
+    PASS  drc          3 of 3 items passed, 3703 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS mandolin_top_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+Its figures are those of the failed run (setup +23.2 ps, hold +2.6 ps, 53
+cells added, 0 moved), and ``runs/signoff.csv`` took the same values.

@@ -20,12 +20,15 @@ specification, Floorplan). Clean build 1 (`runs/clean_build.rst`) is the
 first `make -k -j 4 signoff` from a clean checkout. It started at commit
 e7f742b and was resumed at later commits, each time with make redoing the
 stages whose inputs had changed. Its last make ran at commit 69088a3, and
-every figure below comes from that build unless a row says otherwise. In the
-base revision, the lane, the engine and the top each give SIGNOFF PASS. In
-the ECO revision, the ECO lane gives SIGNOFF PASS and the ECO top's run is
-open: it failed only the `[frozen]` check, whose list named the scan successor that the ECO stage had chosen on top 9. Release 1.0 is not declared (see Open). Figures that rest on
-the SRAM and register file macros are estimates, because those have a
-typical view only. Each figure names its run in `runs/README.rst`.
+every figure below comes from that build unless a row says otherwise. Each
+level of both revisions gives SIGNOFF PASS there: lane, engine and top in the
+base revision, and the ECO lane and ECO top in the ECO revision, whose engine
+is the base engine. The ECO top's passing run came after its configuration's
+list of allowed changes was corrected (see Closed). Release 1.0 is not
+declared (see Open). Clean build 2, a `make -k -j 4 signoff` from a clean
+checkout of commit 1c92a84 alone, has started and has not finished. Figures
+that rest on the SRAM and register file macros are estimates, because those
+have a typical view only. Each figure names its run in `runs/README.rst`.
 
 Base revision: lane 9, engine 9 and top 10 (clean build 1).
 
@@ -57,7 +60,7 @@ run serves both revisions) and the ECO top on top 10.
 
 | target | limit | ECO lane | ECO top |
 |---|---|---|---|
-| `signoff run` in full | SIGNOFF PASS | **PASS** | SIGNOFF FAIL: only `frozen` failed, on the list of allowed changes (see Open); 28 checks passed |
+| `signoff run` in full | SIGNOFF PASS | **PASS** | **PASS**, with the corrected list of allowed changes |
 | cells added / moved | lane 200, top 100 | 2 / 0 (1 removed) | 53 / 0 (1 removed) |
 | setup / hold slack, extracted | at least 0 | +30.4 / +7.1 ps | +23.2 / +2.6 ps |
 | static IR drop, VDD / VSS | 1.0% / 2.0% | 0.74% / 0.83% | 1.79% / 1.72% |
@@ -80,12 +83,24 @@ Closed:
   A new stage after the repair stage (`flow/clock_pins.tcl`) moves such a
   leaf to its sinks and repairs the hold that the move costs, and fails on
   any clock pin over 60 ps. Top 10 then read 37.0 ps.
+- The repair stage's report of clock pin slew listed nothing, even where a
+  pin was over the limit. The installed OpenSTA judges no limit set with
+  `set_max_transition -clock_path` (none listed at 15 ps on lane 9), so the
+  report is taken out in commit 1c92a84, and the clock pin stage's check is
+  the flow's measure (`runs/clock_views.rst`).
 - The engine's clock pin slew (66.1 ps in engine 6): the repair stage moves
   registers more than 20 um from their leaf buffer to a sibling leaf on the
   same parent net (`flow/clock_leaves.tcl`).
 - The top's hold and slew: the repair stage on extracted parasitics runs at
   the top in two rounds, routes again the nets of cells that abut a changed
   cell, and sizes up buffers whose extracted slew is over the limit less 10%.
+- The ECO top gives SIGNOFF PASS on top 10 (29 checks). Its first run
+  failed only `frozen`, because the configuration's list of allowed changes
+  named the register that follows the new flop in scan chain 23 on top 9
+  (`u_merge.skid_flags[2]`), while on top 10 the ECO stage had put the flop
+  ahead of `u_merge.g_lane[0].u_lane.read_beat[1]`. The list names that
+  register now, and the ECO stage takes that place in every build
+  (`ECO_SCAN_BEFORE_top_fullscale` in `eco/eco.mk`, commit 88e2e59).
 - The ECO top's routing: with the new cells 6 um or more from the ports and
   a new session after DRT-1231, its round on the whole database routed to 0
   markers, twice on top 10 (`runs/eco_top_fullscale.rst`).
@@ -104,30 +119,22 @@ Open:
     93.1 ps, from the merge's gated slots to the register tree, and an SRAM
     is clocked at 349.4 ps, 32 ps before the earliest register.
   - Three attempts each are listed in `signoff/pending`.
-- The ECO top is not signed off. Its run on top 10 failed one check,
-  `frozen`: the configuration's list of allowed changes named
-  `u_merge.skid_flags[2]`, the register that follows the new flop in scan
-  chain 23 on top 9, while on top 10 the ECO stage put the flop ahead of
-  `u_merge.g_lane[0].u_lane.read_beat[1]`. With the list corrected, `frozen`
-  passes when run alone (`--only frozen`). The full run with the corrected
-  configuration has not been made.
 - Release 1.0 is not declared. Clean build 1 ran from an empty build folder
   but across seven commits, and one step of its top (the clock pin stage's
   move and route, 45 minutes) was not run again when the stage gained its
   repair round: its database was renamed to the new intermediate name, and
-  the round ran by hand with the recipe's commands. A `make signoff` that
-  runs in full on one commit has not been made.
-- `signoff run --release` has not run on top 10 or on the ECO top. The run
-  on top 10 was stopped to leave memory for the ECO top's run.
-- The repair stage's own report of clock pin slew
-  (`set_max_transition -clock_path` with `report_check_types`) lists
-  nothing even where a pin is over the limit. The clock pin stage's check
-  stands in. The report is left in place, because changing the repair
-  stage's script sends every level back through it.
-- The top's own Liberty views give a minimum clock insertion above the
-  maximum (314.2 against 139.0 ps at SS in top 10), and neither matches the
-  tree's arrivals of 349 to 475 ps that the own clock check reads. No level
-  here reads the top's views, and the cause has not been found.
+  the round ran by hand with the recipe's commands. Clean build 2 runs on
+  commit 1c92a84 alone. It takes longer than one working session (about
+  eight to nine hours), and it is resumed at the same commit until it ends.
+- `signoff run --release` has not finished on top 10 or on the ECO top
+  (`runs/release_checks.rst`).
+- The hand-off views of top 10 that clean build 1 wrote give `core_clk` a
+  longest clock tree path of 139.0 ps at SS, the engine pin's latency
+  without the engine's own, against 497.8 ps measured. The views script of
+  commit 1c92a84 writes both paths from `report_clock_latency` with the
+  partitions' internal latency in (`runs/clock_views.rst`). The tables in
+  `doc/integration.rst` come from top 10's views written again with it.
+  Clean build 2's views will be the first that make writes that way.
 - Five control mutants survive (one engine, four top). Each is argued in the
   verification notes: four give the same port trace in every run, and one
   moves only cycle timing that the specification leaves open.
