@@ -213,3 +213,47 @@ skew at the engine (144.5 ps, as engine 8) and the top (125.2 ps at SS). In
 top 10 the earliest of the eight SRAMs is clocked at 349.4 ps, 32 ps before
 the earliest register, and the registers spread 93.1 ps. Flat timing passes in every mode and corner: setup +26.4 ps at SS,
 hold +1.8 ps at FF, against +2.9 ps in the views at FF.
+
+Clean build 2
+=============
+
+Clean build 2 is a ``make -k -j 4 signoff`` in a fresh clone of commit
+1c92a84, with an empty ``build/``, started at 14:49 UTC on 2026-12-27. Its
+levels are lane 10, engine 10, top 11, the ECO lane on lane 10 and the ECO
+top on top 11. A first start at commit 88e2e59 was stopped after 26 minutes,
+in the engine's detailed route, when the views script changed, and its
+folder was removed.
+
+Synthesis does not repeat exactly. Lane 10's netlist differs from lane 9's,
+although the stage's hash of its inputs is the same. Two more runs of
+``flow/synth.tcl`` on the lane, side by side in scratch folders, gave two
+more netlists. All four have 99,350 lines and the same area (2,637.9 um2),
+and differ in about 150 buffers that join aliased nets (for example
+``u_round.u_increment.propagate_bit``), which are written in another order.
+Placement and everything after it then differ. The engine's and the top's
+netlists came out the same as clean build 1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane 9 (clean build 1)
+     - lane 10 (clean build 2)
+   * - ``signoff run``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - setup, hold
+     - +30.4 ps, +7.1 ps
+     - +23.5 ps, +2.3 ps
+   * - cell area
+     - 2,541.8 um2
+     - 2,558.1 um2
+   * - wire length
+     - 86,940 um
+     - 89,921 um
+
+Lane 10's views differ from lane 9's, so top 11 is placed on other
+partition views than top 10, and its results differ from top 10's from the
+floorplan on. After global route top 11 read setup -7.1 ps at SS (top 10:
++2.0 ps), which the detailed route and the repair stage are left to recover,
+as they did on top 10 (+2.0 to +27.4 ps).

@@ -52,9 +52,9 @@ GDS that its recorded runs judged:
 
 The lock check is not applicable in the build's folder, which has no copy of
 the specification's locked limits beside it. Not run with ``--release``: the
-ECO lane on lane 8; top 10, which had not finished; and the ECO top, which
-has no finished database. Release 1.0 is not declared, because no ``make signoff``
-from a clean checkout has finished (``runs/clean_build.rst``).
+ECO lane on lane 8. Top 10 and the ECO top on top 10 follow below. Release
+1.0 is not declared, because no ``make signoff`` from a clean checkout has
+run in full on one commit (``runs/clean_build.rst``).
 
 Top 10
 ======
@@ -62,6 +62,17 @@ Top 10
 ``signoff run --release -j 4 --out build/signoff_release/mandolin_top`` on
 top 10 started at 12:40 UTC beside the ECO top's run and the own checks, and
 was stopped after 16 minutes when the machine had 13 GB of memory left. It
-started again at 13:12 UTC and had passed ``grid``, ``rtl``, ``ir`` and
-``routing``, among others, when the build was stopped for this record. It
-has no verdict. It has not run on the ECO top.
+started again at 13:12 UTC and was stopped with the session, without a
+verdict.
+
+It ran in full on the next day, with ``-j 6``, beside clean build 2's
+partitions and top layout stages, on the same database and GDS as top 10's
+recorded run::
+
+    PASS  drc          3 of 3 items passed, 3391 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS mandolin_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The record check compared the run with top 10's recorded figures, since the
+run has no ``--record``. The ECO top's run with the release bars follows it.

@@ -105,7 +105,7 @@ Closed:
   a new session after DRT-1231, its round on the whole database routed to 0
   markers, twice on top 10 (`runs/eco_top_fullscale.rst`).
 - `signoff run --release` gives SIGNOFF PASS on lane 8, engine 8, and clean
-  build 1's lane 9, engine 9 and ECO lane (`runs/release_checks.rst`).
+  build 1's lane 9, engine 9, ECO lane and top 10 (`runs/release_checks.rst`).
 - The hand-off tables in `doc/integration.rst` come from top 10, lane 9 and
   engine 9 (`make pin-tables`, checked by `make pin-tables-check`). The pin,
   scan and supply tables are the same as top 9's.
@@ -126,8 +126,16 @@ Open:
   the round ran by hand with the recipe's commands. Clean build 2 runs on
   commit 1c92a84 alone. It takes longer than one working session (about
   eight to nine hours), and it is resumed at the same commit until it ends.
-- `signoff run --release` has not finished on top 10 or on the ECO top
+- `signoff run --release` has not finished on the ECO top
   (`runs/release_checks.rst`).
+- Synthesis does not repeat exactly. Four runs of the lane's synthesis on the
+  same inputs gave four netlists with the same cells and area, which write
+  about 150 buffers between aliased nets in another order, so each build
+  places and routes the lane differently (lane 10 in clean build 2: setup
+  +23.5 ps against lane 9's +30.4). The top's and the engine's netlists
+  repeated in clean build 2. The ECO top's list of allowed changes names the
+  tie cell by its synthesized name (`_27514_`), which holds only while the
+  top's synthesis repeats (`runs/clean_build.rst`).
 - The hand-off views of top 10 that clean build 1 wrote give `core_clk` a
   longest clock tree path of 139.0 ps at SS, the engine pin's latency
   without the engine's own, against 497.8 ps measured. The views script of
