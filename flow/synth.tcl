@@ -22,7 +22,9 @@ if {[info exists partitions]} {
     lappend blackboxes --blackboxed-module $partition
   }
 }
-yosys read_slang {*}$::env(RTL) --top $level {*}$blackboxes
+# One parsing thread, because with several the order of the modules' connections changed from run to run,
+# and with it the names and order of the buffers that insbuf adds (four lane runs, four netlists)
+yosys read_slang --threads 1 {*}$::env(RTL) --top $level {*}$blackboxes
 yosys hierarchy -check -top $level
 
 # GENERIC SYNTHESIS
