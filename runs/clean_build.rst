@@ -218,27 +218,28 @@ Clean build 2
 =============
 
 Clean build 2 is a ``make -k -j 4 signoff`` in a fresh clone of commit
-1c92a84, with an empty ``build/``, started at 14:49 UTC on 2026-12-27. Its
-levels are lane 10, engine 10, top 11, the ECO lane on lane 10 and the ECO
-top on top 11. A first start at commit 88e2e59 was stopped after 26 minutes,
-in the engine's detailed route, when the views script changed, and its
-folder was removed.
+19e1bfb, with an empty ``build/``, started at 16:57 UTC on 2026-12-27. Two
+earlier starts in fresh clones were stopped and their folders removed: one
+at commit 88e2e59 after 26 minutes, when the views script changed, and one
+at commit 1c92a84 after 2 hours 7 minutes, in the top's detailed route, when
+synthesis was found not to repeat.
 
-Synthesis does not repeat exactly. Lane 10's netlist differs from lane 9's,
-although the stage's hash of its inputs is the same. Two more runs of
-``flow/synth.tcl`` on the lane, side by side in scratch folders, gave two
-more netlists. All four have 99,350 lines and the same area (2,637.9 um2),
-and differ in about 150 buffers that join aliased nets (for example
-``u_round.u_increment.propagate_bit``), which are written in another order.
-Placement and everything after it then differ. The engine's and the top's
-netlists came out the same as clean build 1's.
+Synthesis did not repeat exactly. In the start at commit 1c92a84 the lane's
+netlist differed from lane 9's, although the stage's hash of its inputs was
+the same. Two more runs of ``flow/synth.tcl`` on the lane, side by side in
+scratch folders, gave two more netlists. All four had 99,350 lines and the
+same area (2,637.9 um2), and differed in about 150 buffers that join
+aliased nets (for example ``u_round.u_increment.propagate_bit``), written in
+another order. The order of the module's connections already differed after
+elaboration, and with ``read_slang --threads 1`` four runs gave the same
+netlist. Placement and everything after it had differed with the netlist:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - lane 9 (clean build 1)
-     - lane 10 (clean build 2)
+     - lane in the start at 1c92a84
    * - ``signoff run``
      - SIGNOFF PASS
      - SIGNOFF PASS
@@ -252,8 +253,9 @@ netlists came out the same as clean build 1's.
      - 86,940 um
      - 89,921 um
 
-Lane 10's views differ from lane 9's, so top 11 is placed on other
-partition views than top 10, and its results differ from top 10's from the
-floorplan on. After global route top 11 read setup -7.1 ps at SS (top 10:
-+2.0 ps), which the detailed route and the repair stage are left to recover,
-as they did on top 10 (+2.0 to +27.4 ps).
+Synthesis now parses on one thread. Two runs of each level with the new
+script gave the same netlist, and the top's and the engine's netlists are
+those of clean build 1, so the synthesized names that the ECO
+configurations list (``_27514_``, the top's tie cell, and ``_14370_``, the
+lane's rounding gate) stand. The lane's netlist is a new one, so the lane,
+and the top placed on its views, differ from clean build 1's.

@@ -26,7 +26,7 @@ base revision, and the ECO lane and ECO top in the ECO revision, whose engine
 is the base engine. The ECO top's passing run came after its configuration's
 list of allowed changes was corrected (see Closed). Release 1.0 is not
 declared (see Open). Clean build 2, a `make -k -j 4 signoff` from a clean
-checkout of commit 1c92a84 alone, has started and has not finished. Figures
+checkout of commit 19e1bfb alone, has started and has not finished. Figures
 that rest on the SRAM and register file macros are estimates, because those
 have a typical view only. Each figure names its run in `runs/README.rst`.
 
@@ -83,6 +83,10 @@ Closed:
   A new stage after the repair stage (`flow/clock_pins.tcl`) moves such a
   leaf to its sinks and repairs the hold that the move costs, and fails on
   any clock pin over 60 ps. Top 10 then read 37.0 ps.
+- Synthesis repeats. With `read_slang`'s parallel parsing, four runs of
+  the lane's synthesis on the same inputs gave four netlists, so each build
+  placed the lane differently. It now parses on one thread (commit 19e1bfb),
+  and two runs of each level give the same netlist (`runs/clean_build.rst`).
 - The repair stage's report of clock pin slew listed nothing, even where a
   pin was over the limit. The installed OpenSTA judges no limit set with
   `set_max_transition -clock_path` (none listed at 15 ps on lane 9), so the
@@ -124,18 +128,10 @@ Open:
   move and route, 45 minutes) was not run again when the stage gained its
   repair round: its database was renamed to the new intermediate name, and
   the round ran by hand with the recipe's commands. Clean build 2 runs on
-  commit 1c92a84 alone. It takes longer than one working session (about
+  commit 19e1bfb alone. It takes longer than one working session (about
   eight to nine hours), and it is resumed at the same commit until it ends.
 - `signoff run --release` has not finished on the ECO top
   (`runs/release_checks.rst`).
-- Synthesis does not repeat exactly. Four runs of the lane's synthesis on the
-  same inputs gave four netlists with the same cells and area, which write
-  about 150 buffers between aliased nets in another order, so each build
-  places and routes the lane differently (lane 10 in clean build 2: setup
-  +23.5 ps against lane 9's +30.4). The top's and the engine's netlists
-  repeated in clean build 2. The ECO top's list of allowed changes names the
-  tie cell by its synthesized name (`_27514_`), which holds only while the
-  top's synthesis repeats (`runs/clean_build.rst`).
 - The hand-off views of top 10 that clean build 1 wrote give `core_clk` a
   longest clock tree path of 139.0 ps at SS, the engine pin's latency
   without the engine's own, against 497.8 ps measured. The views script of
