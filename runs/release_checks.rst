@@ -75,4 +75,16 @@ recorded run::
     SIGNOFF PASS mandolin_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 The record check compared the run with top 10's recorded figures, since the
-run has no ``--record``. The ECO top's run with the release bars follows it.
+run has no ``--record``.
+
+The ECO top on top 10 followed, with ``-j 6`` and ``--out
+build/signoff_release/mandolin_top_eco``, on the database and GDS of its
+passing run (``runs/eco_top_fullscale.rst``)::
+
+    PASS  frozen       8 of 8 items passed, 230 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mandolin_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+So every level of both revisions of clean build 1 passes with the release
+bars. The ECO lane on lane 8 has not run with them.

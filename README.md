@@ -109,7 +109,9 @@ Closed:
   a new session after DRT-1231, its round on the whole database routed to 0
   markers, twice on top 10 (`runs/eco_top_fullscale.rst`).
 - `signoff run --release` gives SIGNOFF PASS on lane 8, engine 8, and clean
-  build 1's lane 9, engine 9, ECO lane and top 10 (`runs/release_checks.rst`).
+  build 1's lane 9, engine 9, ECO lane, top 10 and ECO top, so every level
+  of both revisions of clean build 1 passes with the release bars
+  (`runs/release_checks.rst`).
 - The hand-off tables in `doc/integration.rst` come from top 10, lane 9 and
   engine 9 (`make pin-tables`, checked by `make pin-tables-check`). The pin,
   scan and supply tables are the same as top 9's.
@@ -130,8 +132,6 @@ Open:
   the round ran by hand with the recipe's commands. Clean build 2 runs on
   commit 19e1bfb alone. It takes longer than one working session (about
   eight to nine hours), and it is resumed at the same commit until it ends.
-- `signoff run --release` has not finished on the ECO top
-  (`runs/release_checks.rst`).
 - The hand-off views of top 10 that clean build 1 wrote give `core_clk` a
   longest clock tree path of 139.0 ps at SS, the engine pin's latency
   without the engine's own, against 497.8 ps measured. The views script of
