@@ -259,3 +259,31 @@ those of clean build 1, so the synthesized names that the ECO
 configurations list (``_27514_``, the top's tie cell, and ``_14370_``, the
 lane's rounding gate) stand. The lane's netlist is a new one, so the lane,
 and the top placed on its views, differ from clean build 1's.
+
+State of clean build 2 when the machine stopped it at 20:05 UTC on
+2026-12-27, after 3 hours 8 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - reached
+     - figures
+   * - lane 11
+     - SIGNOFF PASS
+     - setup +38.3 ps, hold +8.0 ps, cell area 2,570.8 um2
+   * - engine 10
+     - SIGNOFF PASS
+     - setup +28.1 ps, hold +0.3 ps, as engine 9
+   * - ECO lane on lane 11
+     - SIGNOFF PASS
+     - setup +40.7 ps, hold +8.0 ps, 2 cells
+   * - top 11
+     - routed, first repair round running
+     - routed: setup +18.1 ps at SS, hold -17.7 ps at FF, 1 router marker
+
+The first repair round of top 11 changed 1,182 cells and met DRT-1231 at
+``u_fifo.entry[1171]``'s scan enable, which the stage's recovery handled by
+removing that net's wire and routing again. Make is resumed in the same
+folder at the same commit. It redoes the stages whose outputs are missing,
+here the top's repair rounds onward.

@@ -26,7 +26,9 @@ base revision, and the ECO lane and ECO top in the ECO revision, whose engine
 is the base engine. The ECO top's passing run came after its configuration's
 list of allowed changes was corrected (see Closed). Release 1.0 is not
 declared (see Open). Clean build 2, a `make -k -j 4 signoff` from a clean
-checkout of commit 19e1bfb alone, has started and has not finished. Figures
+checkout of commit 19e1bfb alone, has not finished. Its lane, engine and ECO
+lane give SIGNOFF PASS, and its top was in the repair stage when the build
+stopped (`runs/clean_build.rst`). Figures
 that rest on the SRAM and register file macros are estimates, because those
 have a typical view only. Each figure names its run in `runs/README.rst`.
 
