@@ -260,8 +260,8 @@ configurations list (``_27514_``, the top's tie cell, and ``_14370_``, the
 lane's rounding gate) stand. The lane's netlist is a new one, so the lane,
 and the top placed on its views, differ from clean build 1's.
 
-State of clean build 2 when the machine stopped it at 20:05 UTC on
-2026-12-27, after 3 hours 8 minutes:
+State of clean build 2 when it was stopped at 20:11 UTC on 2026-12-27,
+after 3 hours 14 minutes:
 
 .. list-table::
    :header-rows: 1
@@ -279,11 +279,15 @@ State of clean build 2 when the machine stopped it at 20:05 UTC on
      - SIGNOFF PASS
      - setup +40.7 ps, hold +8.0 ps, 2 cells
    * - top 11
-     - routed, first repair round running
-     - routed: setup +18.1 ps at SS, hold -17.7 ps at FF, 1 router marker
+     - first of two repair rounds done
+     - routed: setup +18.1 ps at SS, hold -17.7 ps at FF, 1 router marker;
+       after the first round: setup +7.5 ps, hold +3.5 ps, 1,616 router
+       markers
 
 The first repair round of top 11 changed 1,182 cells and met DRT-1231 at
 ``u_fifo.entry[1171]``'s scan enable, which the stage's recovery handled by
-removing that net's wire and routing again. Make is resumed in the same
-folder at the same commit. It redoes the stages whose outputs are missing,
-here the top's repair rounds onward.
+removing that net's wire and routing again. Its route ended with 1,616
+markers, which the second round, routed on the whole database, has to
+clear. Make is resumed in the same folder at the same commit. It redoes the
+stages whose outputs are missing, here the repair stage from its first
+round, since the recipe runs all rounds for its one target.
