@@ -159,15 +159,16 @@ build/%/5_eco.odb: build/%/5_eco.sha
 	done
 	grep -E "^routed|^corner|^eco|^tns|^Design area" build/$*/5_eco.log
 
-# CLOCK PIN SLEW
-# A leaf buffer with a clock pin over the limit moves to its sinks (flow/clock_pins.tcl). A route that meets
-# DRT-1231 goes on in a new session, from the database that the last one wrote (exit code 3), at most three times.
-# A level whose buffers moved is extracted and goes through one more round of the repair stage, since the
-# move changes the branch's latency.
+# CLOCK PIN SLEW AND SCAN ENDS
+# A leaf buffer with a clock pin over the limit moves to its sinks (flow/clock_pins.tcl), and a scan chain end
+# whose clock arrival lies far from the mean trades places with a flop of its chain (flow/scan_ends.tcl). A
+# route that meets DRT-1231 goes on in a new session, from the database that the last one wrote (exit code 3),
+# at most three times. A level whose buffers moved or whose chains changed is extracted and goes through one
+# more round of the repair stage, since the move changes the branch's latency and the trade adds scan paths.
 build/%/5_eco.spef: build/%/5_eco.odb ;
 
-build/%/5_clock.sha: build/%/5_eco.odb build/%/5_eco.spef flow/clock_pins.tcl flow/route_eco.tcl flow/clock_leaves.tcl \
-  flow/eco_droute.tcl flow/slew_sizing.tcl flow/corners.tcl flow/timing_setup.tcl constraints/%.func.sdc \
+build/%/5_clock.sha: build/%/5_eco.odb build/%/5_eco.spef flow/clock_pins.tcl flow/scan_ends.tcl flow/route_eco.tcl \
+  flow/clock_leaves.tcl flow/eco_droute.tcl flow/slew_sizing.tcl flow/corners.tcl flow/timing_setup.tcl constraints/%.func.sdc \
   flow/levels/%.tcl $$(PARTITION_VIEWS_$$*) FORCE
 	$(call stamp,END)
 

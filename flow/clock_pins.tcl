@@ -4,6 +4,7 @@ set step $::env(STEP)
 set platform $::env(FLOW_HOME)/platforms/asap7
 source flow/levels/$level.tcl
 source flow/eco_droute.tcl
+source flow/scan_ends.tcl
 
 # CLOCK PIN SLEW
 # The repair stage leaves clock nets alone, and the installed OpenSTA judges no limit set with
@@ -115,16 +116,20 @@ if {$step eq "move"} {
     puts [format "clock pins: %s %.1f ps, from %s" $name $slew [$driver getName]]
     dict set drivers [$driver getName] $driver
   }
-  if {[dict size $drivers] == 0} {
-    puts "clock pins: none over [format %.0f $target_ps] ps at TT; 5_eco is kept"
+
+  # The scan ends are traded in the same incremental route as the moves
+  global_route -start_incremental
+  set touched {}
+  foreach net [scan_end_fix $block] {
+    dict set touched [$net getName] $net
+  }
+  if {[dict size $drivers] == 0 && [dict size $touched] == 0} {
+    puts "clock pins: none over [format %.0f $target_ps] ps at TT, and no scan end to trade; 5_eco is kept"
     # cp without -p, so that the copies are newer than the stage's stamp
     exec cp $out/5_eco.odb $out/5_clock.odb
     exec cp $out/5_eco.spef $out/5_clock.spef
     exit 0
   }
-
-  global_route -start_incremental
-  set touched {}
   set moved {}
   foreach driver [dict values $drivers] {
     set xs {}
@@ -217,6 +222,17 @@ if {$step eq "check"} {
     [lindex $rows 0 0] [lindex $rows 0 1] $limit_ps]
   if {[llength $misses] > 0} {
     error "clock pins: [llength $misses] clock pins over $limit_ps ps at TT, the worst [lindex $misses 0]"
+  }
+  set far {}
+  foreach row [scan_end_offsets [ord::get_db_block]] {
+    lassign $row chain flop offset window
+    puts [format "scan ends: chain %s, %s at %+.1f ps from the mean (window %.1f ps)" $chain $flop $offset $window]
+    if {abs($offset) > $window} {
+      lappend far $row
+    }
+  }
+  if {[llength $far] > 0} {
+    error "scan ends: [llength $far] chain ends outside the window at TT: $far"
   }
   exit 0
 }
