@@ -402,6 +402,46 @@ judges.
      - 0
      - 4,577.3
      - ECO top
+   * - lane 11 (clean build 2)
+     - lane, 52.70 x 123.66 um
+     - signed off (PASS)
+     - +38.3
+     - 0
+     - +8.0 (FF)
+     - not read
+     - 0
+     - 2,570.8
+     - clean build
+   * - engine 10 (clean build 2)
+     - engine, 213.84 x 111.78 um
+     - signed off (PASS)
+     - +28.1
+     - 0
+     - +0.3 (FF)
+     - not read
+     - 0
+     - 4,135.3
+     - clean build
+   * - ECO lane on lane 11 (clean build 2)
+     - lane, 52.70 x 123.66 um
+     - signed off (PASS)
+     - +40.7
+     - 0
+     - +8.0 (FF)
+     - not read
+     - 0
+     - 2,570.8
+     - clean build
+   * - top 11 (clean build 2), commit 19e1bfb
+     - top, L of 500 x 250 um
+     - sign-off stopped after 25 checks; clocks failed (port skew 47.0 ps at TT, 50.8 ps at FF, against 44.4)
+     - +7.5 (flow)
+     - 0 (flow)
+     - +4.1 (FF, flow)
+     - not read
+     - 0 markers (flow)
+     - not read
+     - clean build
 
 Engine 1 ran on the RTL before the interpolators got their own weight registers. Its worst path
 then was ``g_lerp[5].u_lerp.final_sum_q[8]`` to ``u_gearbox.buffer[263]``

@@ -291,3 +291,83 @@ markers, which the second round, routed on the whole database, has to
 clear. Make is resumed in the same folder at the same commit. It redoes the
 stages whose outputs are missing, here the repair stage from its first
 round, since the recipe runs all rounds for its one target.
+
+Clean build 2, resumed
+======================
+
+Make was resumed in the same folder at commit 19e1bfb at 20:27 UTC. The
+top's first repair round ran again from the routed database and repeated
+the stopped run: 244 hold endpoints, 1,182 cells changed, DRT-1231 at
+``u_fifo.entry[1171]``'s scan enable, and 1,616 markers at its end
+(21:48 UTC). The second round (``5_eco``) changed 128 cells, met DRT-1231
+at the same pin, and ended at 694 markers (23:00 UTC), 643 of them metal
+spacing on M2 beside the merge's gated slot clocks. Both rounds restart
+the router in the same session after DRT-1231, which leaves such markers.
+The clock pin stage's route, which starts a new session instead, cleared
+them: it moved the slicer's leaf buffer
+(``clkbuf_3_3_0_u_gatherer.u_slicer.frame_clk``, 57.3 ps at its worst pin),
+routed 4 nets again, and its passes read 586, 577, 577 and 0. Its repair
+round inserted 6 hold buffers for 8 endpoints and routed to 0 markers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top 11 after
+     - setup at SS
+     - hold at FF
+     - markers
+   * - first repair round
+     - +7.5 ps
+     - +3.5 ps
+     - 1,616
+   * - second repair round
+     - +7.6 ps
+     - +4.1 ps
+     - 694
+   * - clock pin stage, final stage
+     - +7.5 ps
+     - +4.1 ps
+     - 0
+
+The worst clock pin read 44.2 ps at TT. Top 11's ``signoff run`` started at
+00:27 UTC beside the ECO top's stage. Its first 25 checks had ended when it
+was stopped, and only ``clocks`` failed::
+
+    FAIL  clocks       14 of 16 items passed, 578 s
+            fail port_skew/func/TT/core_clk: 0.047019 ns (at most 0.044444), u_merge.g_lane[1].u_lane.g_beat[1].g_slot[6].value[4]$_DFF_P_/CLK at 0.3791, mean 0.3321; 2 of 146 port registers over
+            fail port_skew/func/FF/core_clk: 0.050826 ns (at most 0.044444), u_merge.g_lane[1].u_lane.g_beat[1].g_slot[6].value[4]$_DFF_P_/CLK at 0.3306, mean 0.2798; 2 of 146 port registers over
+
+Timing paths from every port at TT on top 11's final database, read by a
+scratch script that is not committed, name the two
+registers: ``g_slot[6].value[4]`` of lane 1, beat 1 (+47.0 ps), whose
+output drives ``scan_out[21]``, and ``g_slot[6].value[13]`` beside it
+(+46.8 ps), which ``scan_in[22]`` feeds. They are the end of chain 21 and
+the start of chain 22. The chains are cut along the placement snake before
+the tree exists, and here the cut fell among the merge's slot registers,
+whose gated clocks arrive late. Top 10 had passed with 40.9 ps, so the
+margin depended on where the cut fell.
+
+The clock pin stage now reads each chain end's clock arrival at TT (midway
+between early and late, as the port budgets count) against the mean from
+the flow's constraints. An end more than 80% of the window (5% of the
+period) from the mean trades places with the nearest flop of its chain
+within half of it, in the same incremental route as the buffer moves, and
+the stage's repair round then sees the new scan paths. The stage's check
+fails on any end outside the window (commit f3d335c):
+
+- On top 11's repaired database the trade put
+  ``u_merge.g_lane[2].u_lane.g_beat[0].g_slot[6].value[10]`` at the end of
+  chain 21 (-12.6 ps, 65 places from the end) and
+  ``u_merge.g_lane[3].u_lane.g_beat[0].g_slot[6].value[6]`` at the start of
+  chain 22 (+0.1 ps, 103 places), with 6 nets to route again.
+- The lane's and the engine's ends lie within 29.4 ps, so the stage kept
+  their databases, byte for byte, and make redid nothing after it there.
+- The check, run on top 11's final database, failed on the two ends at
+  +47.0 and +46.8 ps.
+
+The build was stopped by its process id, the fix committed, the clone
+brought to commit f3d335c, and make resumed at 00:55 UTC. It redid the
+three levels' clock pin stages, of which only the top's changes anything,
+and goes on from there. Clean build 2 therefore spans commits 19e1bfb and
+f3d335c, and every stage before the clock pin stage ran at 19e1bfb with the
+same inputs as at f3d335c.

@@ -26,9 +26,11 @@ base revision, and the ECO lane and ECO top in the ECO revision, whose engine
 is the base engine. The ECO top's passing run came after its configuration's
 list of allowed changes was corrected (see Closed). Release 1.0 is not
 declared (see Open). Clean build 2, a `make -k -j 4 signoff` from a clean
-checkout of commit 19e1bfb alone, has not finished. Its lane, engine and ECO
-lane give SIGNOFF PASS, and its top was in the repair stage when the build
-stopped (`runs/clean_build.rst`). Figures
+checkout of commit 19e1bfb, has not finished. Its lane 11, engine 10 and ECO
+lane give SIGNOFF PASS. Its top 11 failed sign-off's `clocks` check on
+two scan chain ends (port skew, below), the clock pin stage gained the fix
+(commit f3d335c), and the build was resumed at that commit, which changes
+only the top's stages from the clock pin stage on (`runs/clean_build.rst`). Figures
 that rest on the SRAM and register file macros are estimates, because those
 have a typical view only. Each figure names its run in `runs/README.rst`.
 
@@ -127,13 +129,21 @@ Open:
     93.1 ps, from the merge's gated slots to the register tree, and an SRAM
     is clocked at 349.4 ps, 32 ps before the earliest register.
   - Three attempts each are listed in `signoff/pending`.
+- Top 11 (clean build 2, commit 19e1bfb) fails sign-off's `clocks` check:
+  port skew 47.0 ps at TT and 50.8 ps at FF against 44.4 ps, on the merge
+  slot registers that end scan chain 21 and begin chain 22, whose gated
+  clock arrives late. The other 24 checks that had ended passed. The clock
+  pin stage now trades such chain ends for flops nearer the mean arrival
+  (commit f3d335c; on top 11's database the new ends read -12.6 and
+  +0.1 ps), and the resumed build has not yet reached the top's sign-off.
 - Release 1.0 is not declared. Clean build 1 ran from an empty build folder
   but across seven commits, and one step of its top (the clock pin stage's
   move and route, 45 minutes) was not run again when the stage gained its
   repair round: its database was renamed to the new intermediate name, and
   the round ran by hand with the recipe's commands. Clean build 2 runs on
-  commit 19e1bfb alone. It takes longer than one working session (about
-  eight to nine hours), and it is resumed at the same commit until it ends.
+  commits 19e1bfb and f3d335c, where make redid only the clock pin stages
+  and what follows them. It takes longer than one working session, and it
+  is resumed in the same folder until it ends.
 - The hand-off views of top 10 that clean build 1 wrote give `core_clk` a
   longest clock tree path of 139.0 ps at SS, the engine pin's latency
   without the engine's own, against 497.8 ps measured. The views script of
