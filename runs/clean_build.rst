@@ -368,6 +368,19 @@ fails on any end outside the window (commit f3d335c):
 The build was stopped by its process id, the fix committed, the clone
 brought to commit f3d335c, and make resumed at 00:55 UTC. It redid the
 three levels' clock pin stages, of which only the top's changes anything,
-and goes on from there. Clean build 2 therefore spans commits 19e1bfb and
+and goes on from there.
+
+At commit f3d335c the top's clock pin stage moved the same leaf buffer and
+traded the two ends as in the trial, and routed 10 nets again (4 for the
+buffer, 6 for the chains): 613, 578, 577 and 0 violations. On the moved
+database's parasitics hold read -67.1 ps at FF (-43.4 ps at SS). A timing
+report at FF on that database names the two worst endpoints, both scan
+inputs that a trade gave a new driver: -67.1 ps at
+``u_merge.g_lane[2].u_lane.g_beat[1].g_slot[6].value[10]``, which followed
+chain 21's new end and is now fed by the flop ahead of it, and -58.8 ps at
+chain 22's old first flop, now fed by the new one (+0.1 ps against +46.8 ps
+at TT). The next endpoint met hold at +3.9 ps. The stage's repair round
+found 11 hold endpoints, inserted 17 hold buffers, changed 64 cells and
+routed 227 nets again. It was still routing when the build was stopped. Clean build 2 therefore spans commits 19e1bfb and
 f3d335c, and every stage before the clock pin stage ran at 19e1bfb with the
 same inputs as at f3d335c.
