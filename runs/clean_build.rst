@@ -381,6 +381,10 @@ chain 21's new end and is now fed by the flop ahead of it, and -58.8 ps at
 chain 22's old first flop, now fed by the new one (+0.1 ps against +46.8 ps
 at TT). The next endpoint met hold at +3.9 ps. The stage's repair round
 found 11 hold endpoints, inserted 17 hold buffers, changed 64 cells and
-routed 227 nets again. It was still routing when the build was stopped. Clean build 2 therefore spans commits 19e1bfb and
+routed 227 nets again. Its route read 969 violations after the first pass, and the build was
+stopped by its process id at 02:03 UTC, before its second. On resume make
+redoes the top's clock pin stage from its start, since its stamp is newer
+than the database that the stage last wrote, and then the top's final
+stage, sign-off, the ECO top and the own checks. Clean build 2 therefore spans commits 19e1bfb and
 f3d335c, and every stage before the clock pin stage ran at 19e1bfb with the
 same inputs as at f3d335c.
