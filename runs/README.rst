@@ -442,6 +442,26 @@ judges.
      - 0 markers (flow)
      - not read
      - clean build
+   * - top 11 (clean build 2), commit f3d335c
+     - top, L of 500 x 250 um
+     - signed off (PASS)
+     - +12.0
+     - 0
+     - +4.1 (FF)
+     - not read
+     - 0
+     - 4,520.1
+     - clean build
+   * - ECO top on top 11 (clean build 2), commit f3d335c
+     - top, L of 500 x 250 um
+     - ECO stage failed its route check (3 new markers on one routed net)
+     - not read
+     - not read
+     - not read
+     - not read
+     - 3 (stage's check)
+     - not read
+     - clean build
 
 Engine 1 ran on the RTL before the interpolators got their own weight registers. Its worst path
 then was ``g_lerp[5].u_lerp.final_sum_q[8]`` to ``u_gearbox.buffer[263]``

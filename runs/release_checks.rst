@@ -88,3 +88,36 @@ passing run (``runs/eco_top_fullscale.rst``)::
 
 So every level of both revisions of clean build 1 passes with the release
 bars. The ECO lane on lane 8 has not run with them.
+
+Clean build 2
+=============
+
+On clean build 2 at commit f3d335c (``runs/clean_build.rst``), in the
+build's own folder and each into ``build/signoff_release/LEVEL``, on the
+databases and GDS that its recorded runs judged. The partitions ran with
+``-j 3`` beside the top's clock pin stage, the top with ``-j 6`` beside the
+ECO top's stage and run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - result
+   * - ``mandolin_lane``
+     - lane 11
+     - ``SIGNOFF PASS mandolin_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``
+   * - ``mandolin_lane_eco``
+     - ECO lane on lane 11
+     - ``SIGNOFF PASS mandolin_lane_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults``
+   * - ``mandolin_engine``
+     - engine 10
+     - ``SIGNOFF PASS mandolin_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``
+   * - ``mandolin_top``
+     - top 11
+     - ``SIGNOFF PASS mandolin_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults``
+
+The top's run took 4,492 s to its DRC check, against 3,609 s for the
+recorded run, since it ran beside the scratch route and the own checks. The
+ECO top of clean build 2 has not run with the release bars, because its
+stage had not passed when this was written (``runs/clean_build.rst``).

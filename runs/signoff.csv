@@ -15,49 +15,49 @@ mandolin_engine,wire_length_um,220070
 mandolin_lane,bench_latency_cycles,70
 mandolin_lane,bench_superpixel_cycles,63
 mandolin_lane,bench_superpixel_cycles_4x4,26
-mandolin_lane,cell_area_um2,2541.85
+mandolin_lane,cell_area_um2,2570.82
 mandolin_lane,core_area_um2,6141.1
 mandolin_lane,die_area_um2,6517.38
 mandolin_lane,excepted_endpoints,0
 mandolin_lane,exceptions,4
-mandolin_lane,hold_slack_ns,0.007078
+mandolin_lane,hold_slack_ns,0.008031
 mandolin_lane,period_ns,0.88889
-mandolin_lane,power_mw,29.5493
-mandolin_lane,setup_slack_ns,0.030406
+mandolin_lane,power_mw,29.6053
+mandolin_lane,setup_slack_ns,0.038335
 mandolin_lane,synth_cells,15385
 mandolin_lane,timed_endpoints,10048
-mandolin_lane,wire_length_um,86940.2
+mandolin_lane,wire_length_um,89803.2
 mandolin_lane_eco,bench_latency_cycles,70
 mandolin_lane_eco,bench_superpixel_cycles,63
 mandolin_lane_eco,bench_superpixel_cycles_4x4,26
-mandolin_lane_eco,cell_area_um2,2541.88
+mandolin_lane_eco,cell_area_um2,2570.85
 mandolin_lane_eco,core_area_um2,6141.1
 mandolin_lane_eco,die_area_um2,6517.38
 mandolin_lane_eco,eco_cells,2
 mandolin_lane_eco,excepted_endpoints,0
 mandolin_lane_eco,exceptions,4
-mandolin_lane_eco,hold_slack_ns,0.007079
+mandolin_lane_eco,hold_slack_ns,0.008031
 mandolin_lane_eco,period_ns,0.88889
-mandolin_lane_eco,power_mw,29.5505
-mandolin_lane_eco,setup_slack_ns,0.030411
+mandolin_lane_eco,power_mw,29.6065
+mandolin_lane_eco,setup_slack_ns,0.040715
 mandolin_lane_eco,synth_cells,15441
 mandolin_lane_eco,timed_endpoints,10048
-mandolin_lane_eco,wire_length_um,87056.6
+mandolin_lane_eco,wire_length_um,89889.5
 mandolin_top,bench_pixel_rate_mpix,1600
 mandolin_top,bench_stall_beats,0
-mandolin_top,cell_area_um2,4571.72
+mandolin_top,cell_area_um2,4520.11
 mandolin_top,core_area_um2,123257
 mandolin_top,die_area_um2,125000
 mandolin_top,excepted_endpoints,460
 mandolin_top,exceptions,20
-mandolin_top,hold_slack_ns,0.002939
+mandolin_top,hold_slack_ns,0.004094
 mandolin_top,max_delays_ns,10.8889
 mandolin_top,period_ns,0.88889
-mandolin_top,power_mw,242.161
-mandolin_top,setup_slack_ns,0.027353
+mandolin_top,power_mw,242.486
+mandolin_top,setup_slack_ns,0.012011
 mandolin_top,synth_cells,17910
 mandolin_top,timed_endpoints,29620
-mandolin_top,wire_length_um,264521
+mandolin_top,wire_length_um,261587
 mandolin_top_eco,bench_pixel_rate_mpix,1600
 mandolin_top_eco,bench_stall_beats,0
 mandolin_top_eco,cell_area_um2,4577.27
