@@ -498,9 +498,8 @@ report, the same run counts the three and would fail the stage::
     eco: round 1, 3 new markers on routed nets (0 as in the base, 0 of a kind that the base shows on one net alone), 0 held nets beside them
 
 The change reaches both ECO stages, so make redoes the ECO lane's stage and
-run as well as the ECO top's. The ECO lane's stage was started again at
-commit 2f0b809 at 06:52 UTC. The ECO top's stage, its views and run, and
-the own checks follow in a make of their own.
+run as well as the ECO top's. Make was resumed in the build's folder at
+commit 2f0b809 at 06:36 UTC, and started again with the ECO lane's stage.
 
 Own checks of the base revision
 ===============================

@@ -147,9 +147,9 @@ Open:
   left the same 3 markers. The base, which passes sign-off, shows the same
   kind on one net alone 3 times in the stage's box, so the check no longer
   counts such markers (commit 2f0b809), and sign-off's routing and DRC
-  checks judge them. Clean build 2 goes on at that commit: the ECO lane's
-  stage was started again, and the ECO top's stage, its sign-off and
-  release run, and make's own checks are left to run.
+  checks judge them. Make was resumed in clean build 2's folder at that
+  commit. It redoes both ECO stages, and the ECO top's sign-off and release
+  run and make's own checks are left to run.
 - The project's own clock skew check fails at two levels. Sign-off's own
   clock checks, port skew among them, pass at both.
   - The engine reads 144.5 ps at SS against 60 (engines 8 to 10). The
