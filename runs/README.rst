@@ -442,6 +442,16 @@ judges.
      - 0 markers (flow)
      - not read
      - clean build
+   * - ECO lane on lane 11 (clean build 2), commit 2f0b809
+     - lane, 52.70 x 123.66 um
+     - signed off (PASS)
+     - +40.7
+     - 0
+     - +8.0 (FF)
+     - not read
+     - 0
+     - 2,570.8
+     - clean build
    * - top 11 (clean build 2), commit f3d335c
      - top, L of 500 x 250 um
      - signed off (PASS)

@@ -500,6 +500,10 @@ report, the same run counts the three and would fail the stage::
 The change reaches both ECO stages, so make redoes the ECO lane's stage and
 run as well as the ECO top's. Make was resumed in the build's folder at
 commit 2f0b809 at 06:36 UTC, and started again with the ECO lane's stage.
+Its check counted no marker of the new kind in any of its four rounds,
+which routed 6, 7, 8 and 9 nets, and its run gave SIGNOFF PASS with the
+same figures as at f3d335c (setup +40.7 ps, hold +8.0 ps, 2 cells). The
+ECO top's stage started at 06:53 UTC.
 
 Own checks of the base revision
 ===============================

@@ -80,8 +80,9 @@ Closed:
   lane 11, engine 10 and top 11, the top with the levels check on the
   partitions' own PASS runs of the same GDS. Clean build 1 (lane 9, engine 9
   and top 10) had passed at every level of both revisions.
-- The ECO lane on lane 11 gives SIGNOFF PASS in clean build 2 (2 cells
-  added, 1 removed, 0 moved), and its own checks pass: 10 of 10 mutants of
+- The ECO lane on lane 11 gives SIGNOFF PASS in clean build 2 at commits
+  f3d335c and 2f0b809 (2 cells added, 1 removed, 0 moved), and its own
+  checks pass: 10 of 10 mutants of
   the changed logic caught, scan shift and four-state (run by hand, see
   Status). The ECO top gives SIGNOFF PASS on top 10 of clean build 1.
 - `signoff run --release` gives SIGNOFF PASS on clean build 2's lane 11,
