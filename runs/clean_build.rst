@@ -503,7 +503,10 @@ commit 2f0b809 at 06:36 UTC, and started again with the ECO lane's stage.
 Its check counted no marker of the new kind in any of its four rounds,
 which routed 6, 7, 8 and 9 nets, and its run gave SIGNOFF PASS with the
 same figures as at f3d335c (setup +40.7 ps, hold +8.0 ps, 2 cells). The
-ECO top's stage started at 06:53 UTC.
+ECO top's stage started at about 06:50 UTC. Its route repeated the failed
+run's passes (656, 411, 402 and 1 violations) and was in its fifth pass when
+make was stopped by its process id at 08:02 UTC, before the stage's check.
+On resume make redoes the ECO top's stage from its start.
 
 Own checks of the base revision
 ===============================
