@@ -394,6 +394,9 @@ Outcomes where requests meet
        The dispatcher sends ``cfg_end`` only after every lane has returned its
        last credit of the frame, so the second case arises only for a real
        prefetch.
+   * - ``cw_swap`` from a lane that has swapped to every matrix completed by
+       ``cw_done`` in that cycle or earlier
+     - The engine ignores it.
    * - transfer in the first cycle after a reset
      - ``s_axis_tready`` is low until both domains are out of reset and the
        FIFO pointers agree, so no beat is taken early. ``m_axis_tvalid`` rises

@@ -134,6 +134,13 @@ module engine_tb;
   int lane_last_swap [0:LANES-1];
   int fourth_swap_cycle;
 
+  // stray swaps
+  bit stray_run;
+  bit measure_open;
+  bit measure_stray;
+  int idle_latency;
+  int idle_frames [0:1];
+
   // broadcast matrices
   int matrix_frame [0:WORD_LIMIT/16];
   int matrix_tile [0:WORD_LIMIT/16];
@@ -164,10 +171,12 @@ module engine_tb;
   logic [15:0]  next_step_x;
   logic [15:0]  next_step_y;
   logic [LANES-1:0] next_swap;
+  logic [LANES-1:0] next_stray_swap;
   bit           next_rst_n;
 
   // RANDOM NUMBERS
   longint unsigned random_state;
+  longint unsigned stray_state;
 
   function automatic int unsigned next_random();
     random_state = random_state ^ (random_state << 13);
@@ -178,6 +187,14 @@ module engine_tb;
 
   function automatic int pick(int low, int high);
     return low + int'(next_random() % unsigned'(high - low + 1));
+  endfunction
+
+  // Stray swaps draw from a stream of their own, so that the runs' other stimulus stays as it was.
+  function automatic int unsigned next_stray();
+    stray_state = stray_state ^ (stray_state << 13);
+    stray_state = stray_state ^ (stray_state >> 7);
+    stray_state = stray_state ^ (stray_state << 17);
+    return stray_state[47:16];
   endfunction
 
   task automatic fail(string message);
@@ -443,6 +460,7 @@ module engine_tb;
       lane_last_swap[l] = -1000;
     end
     fourth_swap_cycle = -1;
+    measure_open = 1'b0;
     matrix_count = 0;
     matrix_open = 1'b0;
     matrix_words_seen = 0;
@@ -467,6 +485,7 @@ module engine_tb;
     next_step_x = 16'(next_random());
     next_step_y = 16'(next_random());
     next_swap = '0;
+    next_stray_swap = '0;
   endtask
 
   // DECODER AND GATHERER
@@ -520,6 +539,11 @@ module engine_tb;
       {next_mosaic, next_row_length, next_rows, next_step_x, next_step_y} = record[56:4];
       start_cycle = cycle + 1;
       $display("frame %0d starts in cycle %0d", frame_now, start_cycle);
+
+      // An idle engine with no matrix waiting for a swap starts every frame in the same state.
+      measure_open = last_idle && !matrix_open && !any_ready();
+      if (measure_open)
+        measure_stray = stray_run && !measure_stray;
       end_cycle = -1;
       end_at = -1;
       end_sent = 1'b0;
@@ -566,6 +590,14 @@ module engine_tb;
         return 1'b0;
     end
     return 1'b1;
+  endfunction
+
+  function automatic bit any_ready();
+    for (int l = 0; l < LANES; l++) begin
+      if (lane_ready[l])
+        return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   function automatic bit any_swapped(int frame);
@@ -631,6 +663,32 @@ module engine_tb;
     end
   endtask
 
+  // STRAY SWAPS
+  // A lane with no matrix to swap to pulses cw_swap, which the engine must ignore. Every other frame started
+  // from idle takes them in its first four cycles, and tile 0 must follow cfg_start by the same count in all.
+  task automatic stray_swaps();
+    int target;
+    bit window;
+    target = cycle + 1;
+    if (!stray_run || (measure_open && !measure_stray))
+      return;
+    // A swap in the cycle of cw_done would be one for the matrix just completed.
+    if (matrix_open && matrix_words_seen >= frame_words[matrix_frame[matrix_count - 1]])
+      return;
+
+    window = measure_open && measure_stray && target >= start_cycle && target < start_cycle + 4;
+    for (int l = 0; l < LANES; l++) begin
+      if (!lane_ready[l] && !next_swap[l])
+        next_stray_swap[l] = window ? next_stray() % 2 == 0 : next_stray() % 64 == 0;
+    end
+    // at least one in each cycle of the window
+    for (int l = 0; l < LANES; l++) begin
+      if (window && next_stray_swap == 0 && !lane_ready[l] && !next_swap[l])
+        next_stray_swap[l] = 1'b1;
+    end
+    next_swap |= next_stray_swap;
+  endtask
+
   // OBSERVING THE ENGINE
   task automatic observe();
     int frame;
@@ -690,6 +748,15 @@ module engine_tb;
           if (lane_ready[l] && matrix_half[lane_ready_matrix[l]] == cw_addr[6] && !abandoned(lane_ready_matrix[l]))
             fail($sformatf("write to half %0d, which holds a matrix that lane %0d has still to swap to", cw_addr[6], l));
         end
+        if (measure_open && due_frame == frame_now && due_tile == 0) begin
+          $display("tile 0 of frame %0d after %0d cycles from idle, stray swaps %0d", due_frame, cycle - start_cycle, measure_stray);
+          if (idle_latency >= 0 && cycle - start_cycle != idle_latency)
+            fail($sformatf("tile 0 of frame %0d came %0d cycles after cfg_start, against %0d in an earlier frame started from idle (stray swaps %0d)",
+                           due_frame, cycle - start_cycle, idle_latency, measure_stray));
+          idle_latency = cycle - start_cycle;
+          idle_frames[measure_stray]++;
+          measure_open = 1'b0;
+        end
         matrix_frame[matrix_count] = due_frame;
         matrix_tile[matrix_count] = due_tile;
         matrix_half[matrix_count] = cw_addr[6];
@@ -744,14 +811,14 @@ module engine_tb;
   task automatic apply_swaps();
     bit all_done;
     for (int l = 0; l < LANES; l++) begin
-      if (next_swap[l]) begin
+      if (next_swap[l] && !next_stray_swap[l]) begin
         lane_half[l] = matrix_half[lane_ready_matrix[l]];
         lane_ready[l] = 1'b0;
         lane_next[l]++;
         lane_last_swap[l] = cycle;
       end
     end
-    if (next_swap != 0) begin
+    if ((next_swap & ~next_stray_swap) != 0) begin
       all_done = 1'b1;
       for (int l = 1; l < LANES; l++) begin
         if (lane_next[l] != lane_next[0])
@@ -826,6 +893,7 @@ module engine_tb;
       if (!in_reset) begin
         run_lanes();
         run_gatherer();
+        stray_swaps();
       end
 
       // end of the run
@@ -852,6 +920,8 @@ module engine_tb;
     end
     $display("%0d frames, %0d matrices in %0d cycles; matrix_cycles %0d (%0d samples)",
              frame_count, matrix_count, cycle, matrix_cycles_max, matrix_samples);
+    $display("tile 0 from idle after %0d cycles in %0d frames without stray swaps and %0d with", idle_latency,
+             idle_frames[0], idle_frames[1]);
     if (!failed)
       $display("BENCH PASS");
     $finish;
@@ -872,6 +942,7 @@ module engine_tb;
     if (!$value$plusargs("case=%s", case_name))
       case_name = "grid";
     random_state = 64'hD1B5_4A32_D192_ED03 ^ longint'(seed);
+    stray_state = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed);
     workload = test_name == "workload";
     stress = !workload;
     generated = test_name == "random";
@@ -880,6 +951,7 @@ module engine_tb;
     reload_run = test_name == "reload";
     late_run = test_name == "late";
     reset_run = test_name == "reset" || reload_run;
+    stray_run = !workload;
     if (!(workload || test_name == "swaps" || late_run || back_to_back || cut_run || reset_run))
       fail({"unknown test ", test_name});
     $display("engine test %s, case %s, seed %0d, period %0.5f ns", test_name, case_name, seed, period_ns);
@@ -893,6 +965,10 @@ module engine_tb;
 
     matrix_cycles_max = 0;
     matrix_samples = 0;
+    idle_latency = -1;
+    measure_stray = next_stray() % 2 == 0;
+    idle_frames[0] = 0;
+    idle_frames[1] = 0;
     last_idle = 1'b0;
     restart_models(1'b1);
     idle_inputs();
