@@ -118,6 +118,19 @@ never writes a half that a lane still reads.
      - reset in mid-matrix, access in the first cycle after release, banks
        loaded again
 
+Every run but ``workload`` also has lanes pulse ``cw_swap`` while they have
+no matrix to swap to, which the engine must ignore (see the interface's
+outcomes). No such pulse comes in a cycle in which ``cw_done`` may rise,
+because a swap there would be one for the matrix just completed. A frame
+whose ``cfg_start`` follows a cycle with ``ld_idle`` high and no matrix
+waiting for a swap finds the engine in the same state every time, so tile 0 must follow
+``cfg_start`` by the same number of cycles in every such frame of a run
+(12 in every run). Every other one of these frames takes stray swaps in its
+first four cycles. The swap draws come from a random stream of their own, so
+the runs' other stimulus is unchanged. An engine whose ``half_free`` waited
+for a release there (``!swap_pending`` stuck at 0, the last engine survivor)
+wrote tile 0 three or four cycles late and failed eight of the twelve runs.
+
 Top testbench
 =============
 
@@ -197,21 +210,25 @@ A survivor is answered with a better test, never by a change of the design.
      - 100%
      - 100%
      - 30 of 30
-     - 19 of 20
+     - 20 of 20
    * - top
      - 100%
      - 100%
      - 29 of 30
      - 17 of 20
 
-The lane's row comes from ``signoff run --only design,bench,coverage,mutants``
-at commit 6347539, repeated at commit 72d9b88 with the sliced input, which
-came out the same. The engine and top rows come from
-``signoff run signoff/mandolin_engine.toml --only design,bench,coverage,mutants``
-and the same command on ``signoff/mandolin_top.toml``, on the working tree on
-top of commit 3ba2e60, with the top bench's cut-packet runs in. They match the
-figures at commit 6347539, and the same five mutants survive. The benches'
-runs took 0.5 s (engine) and 18.7 s (top) of simulation in that run. The top
+The lane and engine rows come from
+``signoff run signoff/mandolin_lane.toml --only design,bench,coverage,mutants -j 3``
+and the same command on ``signoff/mandolin_engine.toml``, at commit b37045a,
+with the engine bench's stray swaps in. Both drew the same mutants at the same
+places as the runs before. ``signoff/mandolin_lane_eco.toml`` on the patched
+copy gives the lane's figures, with the same survivor as its mutant 7. The
+benches' runs took 0.3 s (lane) and 0.9 s (engine) of simulation. The top row
+comes from
+``signoff run signoff/mandolin_top.toml --only design,bench,coverage,mutants``
+on the working tree on top of commit 3ba2e60, with the top bench's cut-packet
+runs in. It matches the figures at commit 6347539, and the same four mutants
+survive. The top bench's runs took 18.7 s of simulation in that run. The top
 has two coverage exclusions, each with its reason in
 ``signoff/mandolin_top.toml``.
 
@@ -220,29 +237,11 @@ Survivors
 
 We worked each survivor through the specification and the RTL. None of them
 can be caught by a test written from the specification, so each stays a listed
-miss of the check, with its reason below. As a cross-check we built the engine
+miss of the check, with its reason below. As a cross-check we built the lane
 and top benches on the mutated design that the runs above wrote, with a
 scratch copy of each bench (not committed) that hashes every port in every
 cycle, and ran all twelve runs of each with and without the survivor.
 
-- Engine, ``!swap_pending`` stuck at 0 in ``half_free`` (``engine_control.sv``
-  line 61). The unmutated engine may start a matrix whenever no completed
-  matrix waits for swaps. The mutant may start one only in the cycle in which
-  the fourth swap releases the waiting matrix, or, for a frame's tile 0, in a
-  cycle with no ``cw_swap`` bit set. With tiles left, the fourth swap starts
-  the next matrix in that same cycle in both, and so does a frame start that
-  waited for those swaps. A ``cfg_end`` in that cycle clears the tiles left,
-  and a ``cfg_start`` in that cycle starts tile 0 one cycle later in both,
-  unless a lane swaps in that cycle. The two therefore differ only when a lane
-  pulses ``cw_swap`` while no completed matrix waits, which delays tile 0 by a
-  cycle. The interface forbids that pulse: a lane swaps only with its ready
-  flag set, which ``cw_done`` sets and the swap clears, and the engine marks
-  the matrix as waiting in the cycle after its ``cw_done``, several registers
-  before a lane's swap for it can return. The twelve engine runs gave the same
-  port trace with and without the mutant. With one stray swap added a cycle
-  after each ``cfg_start``, the mutant's trace changed and the unmutated
-  engine's did not. The committed bench drives no stray swap, because the
-  interface gives no outcome for it.
 - Top, two gatherer group flags: ``group_first[0]`` set whenever the flags of
   parity 1 are written (``superpixel_gatherer.sv`` line 262), and
   ``slice_group_first`` stuck at 1 (``gatherer_slicer.sv`` line 336), which
@@ -278,5 +277,23 @@ cycle, and ran all twelve runs of each with and without the survivor.
   specification gives no cycle count for this wait, so a test that caught the
   mutant would hold the design to a number that the specification does not
   state. It stays a miss until the specification gives the wait.
-- Lane, one band buffer entry clocked on the falling edge: that entry would
-  have to be written while full, which the band reservation prevents.
+- Lane, entry 13 of the band buffer clocked on the falling edge (the clock
+  inverted at pin ``CLK`` of ``u_band_buffer.g_entry[13].u_gate.u_icg``,
+  ``clock_gate.sv`` line 9). The entry then takes its band in the middle of
+  the write cycle instead of at its end. Its gate enable, band and last flag
+  all come from rising-edge registers (``close_stage[6]``, ``last_stage[6]``,
+  the rounding flops and the write pointer), so no input reaches the entry
+  within a cycle, and the time in the cycle at which inputs change makes no
+  difference. The early value can reach ``band_data`` only if the entry is
+  read in the cycle in which it is written, which needs 32 bands in the
+  buffer and one more in the pipeline. The band reservation holds every band
+  from its superpixel's accept until it has left the port, and a superpixel
+  is accepted only with room for all of its bands, so the buffer and the
+  pipeline never hold more than 32 together. Only ``scan_en`` reaches the
+  entry's clock directly, through the gate's test enable, and it is 0 in
+  functional operation. The bench copy also applied its inputs at 0.1, 0.5
+  and 0.58 of the period after the rising edge, the last within the input
+  budget of 60%. All twelve lane runs gave the same trace with and without the
+  mutant at each of the three, while the entry took its 28 writes of the
+  ``fill`` run with seed 5 on the falling edge. The ECO lane shows the same
+  mutant, with the same reason.
