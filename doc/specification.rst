@@ -358,6 +358,9 @@ Any packet also ends an open frame, exactly as a start of frame does. A
 coefficient packet then waits, with ``s_axis_tready`` falling once the FIFO is
 full, until the gatherer holds no data of an earlier frame and the engine
 reports ``ld_idle``, because the banks have no second copy.
+While both hold, a coefficient packet right behind another one, with its
+beats already in the FIFO, delays every later input beat by exactly 9 core
+cycles plus one per data beat.
 
 Data flow
 =========

@@ -148,7 +148,12 @@ checks the stream rules on both ports.
    * - ``config``
      - back-to-back frames that change F, grid steps, row length and mosaic,
        two configuration packets in a row, and the values after reset (R3,
-       S1)
+       S1). ``top_config_default`` ends with frames of one beat behind one,
+       one and two short coefficient packets. The output of the frame ahead
+       of them is held until the input stalls, so that all of them wait in
+       the FIFO, and the third frame must start exactly 10 cycles (9 plus
+       one data beat) later, measured from the second, than the second did
+       from the first.
    * - ``lines``
      - lines 8 pixels short and long in each line position, each followed by
        a good frame (R6)

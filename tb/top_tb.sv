@@ -24,6 +24,8 @@ module top_tb;
   localparam real SWEEP_START = 0.173;
   localparam real SWEEP_STEP = 0.83;
   localparam int SWEEP_POINTS = 12;
+  localparam int PACKET_CYCLES = 9;         // decoder time of a coefficient packet past its data beats
+  localparam int WAIT_STALLS = 16;          // refused pix_clk edges before a held output is released
 
   // STIMULUS MODES
   localparam int GAP_NONE = 0;
@@ -264,6 +266,68 @@ module top_tb;
       fail($sformatf("the expected output has %0d frames, the input %0d", frame + 1, frames));
     if (held == 0)
       fail("no tile has a second superpixel to hold");
+  endtask
+
+  // SHORT PACKETS
+  // Frames of one beat behind one, one and two short coefficient packets. The output of the frame ahead
+  // of them is held until all of them wait in the FIFO, so that their spacing at the output is set by
+  // the decoder alone.
+  int     wait_frame;             // output frame held until the release, -1 for none
+  int     wait_last;              // stream position that must be on offer before the release
+  int     wait_phase;             // 0 off, 1 armed, 2 holding, 3 measuring, 4 done
+  int     wait_stalls;
+  int     frames_out;
+  longint core_cycles;
+  longint wait_starts [0:2];
+  logic   wait_release;
+
+  task automatic find_waits();
+    int   frames;
+    int   packets;
+    int   packets_before [0:FRAME_LIMIT-1];
+    int   start [0:FRAME_LIMIT-1];
+    logic one_beat [0:FRAME_LIMIT-1];
+
+    frames = 0;
+    packets = 0;
+    for (int index = 1; index <= in_count; index++) begin
+      if (in_beats[index][98:97] == 2'b11 && in_beats[index][3:0] == 4'd1)
+        packets++;
+      if (in_beats[index][98:97] == 2'b01) begin
+        if (frames == FRAME_LIMIT)
+          fail("too many frames for the packet plan");
+        packets_before[frames] = packets;
+        start[frames] = index;
+        one_beat[frames] = (index < in_count) && (in_beats[index + 1][98] || in_beats[index + 1][98:97] == 2'b01);
+        packets = 0;
+        frames++;
+      end
+    end
+
+    wait_frame = -1;
+    wait_phase = 0;
+    frames_out = 0;
+    for (int frame = 1; frame + 2 < frames && wait_frame < 0; frame++)
+      if (one_beat[frame] && one_beat[frame + 1] && one_beat[frame + 2] && packets_before[frame] == 1 &&
+          packets_before[frame + 1] == 1 && packets_before[frame + 2] == 2) begin
+        wait_frame = frame - 1;
+        wait_last = start[frame + 2] + 1;
+        wait_phase = 1;
+      end
+  endtask
+
+  task automatic check_waits();
+    longint first_gap;
+    longint second_gap;
+    if (wait_frame < 0)
+      return;
+    if (wait_phase != 4)
+      fail($sformatf("the frames behind short packets were not all measured (phase %0d)", wait_phase));
+    first_gap = wait_starts[1] - wait_starts[0];
+    second_gap = wait_starts[2] - wait_starts[1];
+    $display("frames behind short packets start %0d and %0d cycles apart", first_gap, second_gap);
+    if (second_gap - first_gap != PACKET_CYCLES + 1)
+      fail($sformatf("a second short coefficient packet took %0d cycles, not %0d", second_gap - first_gap, PACKET_CYCLES + 1));
   endtask
 
   // RESET WATCH
@@ -564,7 +628,37 @@ module top_tb;
 
   always @(posedge core_clk) begin
     #(CORE_DRIVE);
-    m_axis_tready = ready_next;
+    m_axis_tready = ready_next && wait_phase != 2;
+  end
+
+  // Hold from the last beat of the frame before the held one, release once the input is stuck
+  always @(posedge core_clk) begin
+    core_cycles = core_cycles + 1;
+    if (m_axis_tvalid && m_axis_tready && core_rst_n && wait_phase != 0) begin
+      if (m_axis_tuser[0]) begin
+        frames_out = frames_out + 1;
+        if (wait_phase == 3) begin
+          wait_starts[frames_out - wait_frame - 2] = core_cycles;
+          if (frames_out - wait_frame - 2 == 2)
+            wait_phase = 4;
+        end
+      end
+      if (m_axis_tuser[1] && wait_phase == 1 && frames_out == wait_frame)
+        wait_phase = 2;
+    end
+    if (wait_phase == 2 && wait_release) begin
+      wait_phase = 3;
+      wait_release = 1'b0;
+    end
+  end
+
+  always @(posedge pix_clk) begin
+    if (wait_phase == 2 && !wait_release) begin
+      wait_stalls = (s_axis_tvalid && !s_axis_tready) ? wait_stalls + 1 : 0;
+      wait_release = offer_index >= wait_last && wait_stalls >= WAIT_STALLS;
+    end else begin
+      wait_stalls = 0;
+    end
   end
 
   // RESETS
@@ -759,8 +853,11 @@ module top_tb;
         run_stream(GAP_NONE, READY_TILES);
         $display("tiles: %0d output beats held", holds);
       end
-      "config":
+      "config": begin
+        find_waits();
         run_stream(GAP_BLANK, READY_ALWAYS);
+        check_waits();
+      end
       "lines", "cut", "packets":
         run_stream(GAP_RANDOM, READY_RANDOM);
       "reset_core":
@@ -819,6 +916,12 @@ module top_tb;
     held_beat = '0;
     ready_next = 1'b0;
     holds = 0;
+    wait_frame = -1;
+    wait_phase = 0;
+    wait_stalls = 0;
+    wait_release = 1'b0;
+    frames_out = 0;
+    core_cycles = 0;
     last_pix_edge = -1.0;
     expect_stream(1, 0);
     a_first = 0;

@@ -297,6 +297,17 @@ def case_config_default(out_dir):
     beats += mm.config_packet(config)
     beats += mm.frame_beats(frame_lines(rng, config, 40))
 
+    # Frames of one beat behind one and then two short coefficient packets, which the testbench
+    # keeps in the FIFO until the frame ahead of them has drained
+    config = mm.Config(1, 9, 5, 1, 0x0400, 0x0400)
+    short = mm.coef_packet(mm.NODES - 1, mixed_matrix(rng, 25)[:8])
+    beats += mm.config_packet(config)
+    beats += mm.frame_beats(frame_lines(rng, config, 25))
+    for packets in (1, 1, 2, 1):
+        beats += short * packets
+        beats += [(mm.TUSER_FRAME, 0, mm.pack(random_pixels(rng, 8), mm.PIXEL_BITS))]
+    beats += mm.frame_beats(frame_lines(rng, config, 25))
+
     return write_top(out_dir, "config_default", beats)
 
 
