@@ -273,7 +273,7 @@ module top_tb;
   // of them is held until all of them wait in the FIFO, so that their spacing at the output is set by
   // the decoder alone.
   int     wait_frame;             // output frame held until the release, -1 for none
-  int     wait_last;              // stream position that must be on offer before the release
+  int     wait_last;              // stream position to be on offer before the release
   int     wait_phase;             // 0 off, 1 armed, 2 holding, 3 measuring, 4 done
   int     wait_stalls;
   int     frames_out;
@@ -637,9 +637,9 @@ module top_tb;
     if (m_axis_tvalid && m_axis_tready && core_rst_n && wait_phase != 0) begin
       if (m_axis_tuser[0]) begin
         frames_out = frames_out + 1;
-        if (wait_phase == 3) begin
+        if (wait_phase == 3 && frames_out > wait_frame + 1) begin
           wait_starts[frames_out - wait_frame - 2] = core_cycles;
-          if (frames_out - wait_frame - 2 == 2)
+          if (frames_out == wait_frame + 4)
             wait_phase = 4;
         end
       end
