@@ -149,11 +149,11 @@ checks the stream rules on both ports.
      - back-to-back frames that change F, grid steps, row length and mosaic,
        two configuration packets in a row, and the values after reset (R3,
        S1). ``top_config_default`` ends with frames of one beat behind one,
-       one and two short coefficient packets. The output of the frame ahead
-       of them is held until the input stalls, so that all of them wait in
-       the FIFO, and the third frame must start exactly 10 cycles (9 plus
-       one data beat) later, measured from the second, than the second did
-       from the first.
+       one and two short coefficient packets of one data beat each. The
+       bench holds the output of the frame ahead of them until the input
+       stalls, so that they all wait in the FIFO. The second packet of the
+       pair must then move the next frame's first beat by exactly 10
+       cycles, 9 plus one for its data beat.
    * - ``lines``
      - lines 8 pixels short and long in each line position, each followed by
        a good frame (R6)
@@ -207,17 +207,20 @@ A survivor is answered with a better test, never by a change of the design.
      - 100%
      - 100%
      - 29 of 30
-     - 17 of 20
+     - 18 of 20
 
 The lane's row comes from ``signoff run --only design,bench,coverage,mutants``
 at commit 6347539, repeated at commit 72d9b88 with the sliced input, which
-came out the same. The engine and top rows come from
+came out the same. The engine's row comes from
 ``signoff run signoff/mandolin_engine.toml --only design,bench,coverage,mutants``
-and the same command on ``signoff/mandolin_top.toml``, on the working tree on
-top of commit 3ba2e60, with the top bench's cut-packet runs in. They match the
-figures at commit 6347539, and the same five mutants survive. The benches'
-runs took 0.5 s (engine) and 18.7 s (top) of simulation in that run. The top
-has two coverage exclusions, each with its reason in
+on the working tree on top of commit 3ba2e60, and it matches the figures at
+commit 6347539. The benches' runs took 0.5 s of simulation in that run. The
+top's row comes from the same command on ``signoff/mandolin_top.toml`` at
+commit b0dfe13, which drew the same 50 mutants as the run before it. The
+decoder's idle count, a survivor until then, is now caught by the short
+packets of the ``config`` run. The top's twelve runs simulate 969 us and took
+35.6 s together on a loaded machine, against 26.5 s for 967 us in the run
+before. The top has two coverage exclusions, each with its reason in
 ``signoff/mandolin_top.toml``.
 
 Survivors
@@ -256,12 +259,16 @@ cycle, and ran all twelve runs of each with and without the survivor.
   and ``group_end`` when it has read the whole group. A write of group k+1
   waits for the read at the same index of group k, so the first slice of group
   k+1 is written only after the dispatcher has started group k, and group k+2,
-  which shares group k's parity, writes its flags before it can start. All
-  slices of a group carry the same frame flags, and a frame cut sets
-  ``group_end`` only for the group before the one being written. So neither
-  mutant changes a flag value at the time it is read. The check's proof did
-  not decide either one within its time limit. The twelve top runs gave the
-  same port trace with and without each mutant.
+  which shares group k's parity, writes its flags before it can start. This
+  holds across frames too, because a restart at stride 1 needs the line buffer
+  drained, so every earlier group has been started. All slices of a group
+  carry the same frame flags, and a frame cut sets ``group_end`` only for the
+  group before the one being written, after its last slice is written. So
+  neither mutant changes a flag value at the time it is read, whatever the
+  frames, cuts, packets, resets, output stalls or clock ratio. The check's
+  proof did not decide either one within its time limit. The twelve top runs,
+  and the same runs with every seed moved by 100 (other gaps, output holds and
+  clock phases), gave the same port trace with and without each mutant.
 - Top, lane 2's matrix read enable held on (``busy`` stuck at 1 in
   ``busy || start``, ``mandolin_lane.sv`` line 287). The macros then also read
   in idle cycles. Those words reach the multipliers, but every idle cycle
@@ -269,19 +276,7 @@ cycle, and ran all twelve runs of each with and without the survivor.
   is still read in the accept cycle. The extra reads reach no port and cost
   only power. The check's proof cuts the macros out, so it sees their read
   enable change, and its rule for unused reads did not set this mutant aside.
-  The twelve top runs gave the same port trace with and without it.
-- Top, the decoder's idle count (``packet_decoder.sv`` line 184, bit 0
-  inverted). A coefficient packet then starts to load after the second cycle
-  in which both idle flags are seen, not the fourth. Both flags rise only once
-  the gatherer holds no data and the engine's last matrix is written, and
-  neither falls again before the load, because the decoder feeds nothing while
-  it waits. The load therefore still waits for both flags, as the
-  specification requires, and only starts two core cycles sooner. FIFO reads
-  resume sooner, so ``s_axis_tready`` and later output beats can move by a
-  cycle, while every value stays the same. Nine of the twelve top runs gave a
-  different port trace with the mutant and all of them passed. The
-  specification gives no cycle count for this wait, so a test that caught the
-  mutant would hold the design to a number that the specification does not
-  state. It stays a miss until the specification gives the wait.
+  The twelve top runs and their reseeded copies gave the same port trace with
+  and without it.
 - Lane, one band buffer entry clocked on the falling edge: that entry would
   have to be written while full, which the band reservation prevents.
