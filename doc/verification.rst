@@ -234,8 +234,12 @@ commit b0dfe13, which drew the same 50 mutants as the run before it. The
 decoder's idle count, a survivor until then, is now caught by the short
 packets of the ``config`` run. The top's twelve runs simulate 969 us and took
 35.6 s together on a loaded machine, against 26.5 s for 967 us in the run
-before. The top has two coverage exclusions, each with its reason in
-``signoff/mandolin_top.toml``.
+before. The same command on ``signoff/mandolin_top_eco.toml`` at commit
+43784ef, on the patched copy, also gives 29 of 30 and 18 of 20, with 100% of
+lines and branches, and the same three survivors as the top. The gate-level
+runs (``--only gatesim``) of the engine and the top pass with the new benches,
+on the netlists of engine 10 and top 11. The top has two coverage exclusions,
+each with its reason in ``signoff/mandolin_top.toml``.
 
 Survivors
 ---------
