@@ -125,8 +125,15 @@ eco-lane_rounding-cases: build/eco/lane_rounding/src/patched
 	  tail -1 ../test_model.log; grep "^FAIL" ../test_model.log; exit $$status
 
 # RESYNTHESIS
+# The copy is made again whenever a file of it is newer, a bench or a note too, so the resynthesis, and the
+# stage after it, is redone only when the content of the patched RTL or of the synthesis settings changes.
+build/eco/%/1_synth.sha: build/eco/%/src/patched flow/synth.tcl flow/levels/$$(ECO_LEVEL_$$*).tcl FORCE
+	@{ cd build/eco/$*/src && sha256sum $(ECO_RTL_$*); } > $@.new
+	@sha256sum flow/synth.tcl flow/levels/$(ECO_LEVEL_$*).tcl >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # The same script and settings as the frozen level, on the patched copy's RTL
-build/eco/%/synth.v: build/eco/%/src/patched flow/synth.tcl flow/levels/$$(ECO_LEVEL_$$*).tcl $$(KIT_FILES)
+build/eco/%/synth.v: build/eco/%/1_synth.sha $$(KIT_FILES)
 	LEVEL=$(ECO_LEVEL_$*) OUT=build/eco/$* RTL="$(addprefix build/eco/$*/src/,$(ECO_RTL_$*))" \
 	  yosys -c flow/synth.tcl > build/eco/$*/1_synth.log 2>&1 || { tail -20 build/eco/$*/1_synth.log; exit 1; }
 	grep -A3 "Chip area" build/eco/$*/synth_stat.txt | head -2
