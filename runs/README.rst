@@ -472,6 +472,16 @@ judges.
      - 3 (stage's check)
      - not read
      - clean build
+   * - ECO top on top 11 (clean build 2), commit 2f0b809
+     - top, L of 500 x 250 um
+     - signed off (PASS); 55 cells added, 1 removed, 0 moved
+     - +5.4
+     - 0
+     - +3.9 (FF)
+     - not read
+     - 0
+     - 4,525.8
+     - clean build
 
 Engine 1 ran on the RTL before the interpolators got their own weight registers. Its worst path
 then was ``g_lerp[5].u_lerp.final_sum_q[8]`` to ``u_gearbox.buffer[263]``

@@ -530,3 +530,182 @@ top:
 Top 11's own registers spread 93.4 ps at SS (top 10: 93.1). Its skew grew
 from 125.2 ps because the earliest SRAM is now clocked at 296.3 ps (top 10:
 349.4 ps). Flat timing reads setup +12.0 ps at SS and hold +1.7 ps at FF.
+
+Clean build 2 at commit 2f0b809: the ECO top and the own checks
+===============================================================
+
+Make was resumed in the same folder at commit 2f0b809 at 08:28 UTC on
+2026-12-28 (``make -k -j 4 signoff``). Every earlier stage and run stood, so
+make redid the ECO top's stage from its start and then ran everything after
+it. It ended at 11:32 UTC with exit code 2, from the base revision's own
+clock skew check alone (below).
+
+The ECO top's stage took from 08:28 to 09:57 UTC. It repeated the earlier
+runs step for step (``build/mandolin_top_eco/eco_stage.log`` and
+``eco_route.log``)::
+
+    eco: removed _27514_ (TIELOx1_ASAP7_75t_L)
+    eco: u_merge.frame_full$_DFFE_PP_ on the leaf clkbuf_leaf_0_core_clk_regs (clknet_leaf_0_core_clk_regs), 6.2 um away
+    eco: u_merge.frame_full$_DFFE_PP_ joins chain 23 after u_merge.g_lane\[0\].u_lane.read_beat\[0\]$_SDFF_PN0_ and before u_merge.g_lane\[0\].u_lane.read_beat\[1\]$_SDFF_PN0_, 16.5 um longer
+    eco: 55 cells added, 1 removed, 0 moved
+    eco: 190 nets to route again
+    eco: round 1, 0 new markers on routed nets (0 as in the base, 3 of a kind that the base shows on one net alone), 0 held nets beside them
+    eco: round 1 routed 190 nets, 0 markers on them, 0 held nets beside them
+    corner ss: setup 1.4 ps, hold 11.7 ps
+    corner ff: setup 210.2 ps, hold 3.9 ps
+
+The router's passes read 656, 411, 402, 1, 1 and 0 violations, in 75
+minutes on eight threads. The three M3 markers of the failed run stand on
+``_01816_`` at the same place, and the check counts them as a kind that the
+base shows on one net alone. Sign-off's routing and DRC checks judged the
+result.
+
+The ECO top's ``signoff run -j 6 --record`` ran from 10:13 to 11:19 UTC::
+
+    PASS  frozen       8 of 8 items passed, 227 s
+    PASS  slack        39 of 39 items passed, 814 s
+    PASS  clocks       16 of 16 items passed, 962 s
+    PASS  ir           2 of 2 items passed, 1217 s
+    PASS  lvs          7 of 7 items passed, 1367 s
+    PASS  routing      6 of 6 items passed, 1625 s
+    PASS  mutants      2 of 2 items passed, 2570 s
+    PASS  drc          3 of 3 items passed, 4900 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS mandolin_top_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top 11
+     - ECO top on top 11
+   * - setup at SS, hold at FF (sign-off)
+     - +12.0 ps, +4.1 ps
+     - +5.4 ps, +3.9 ps
+   * - cells added, moved (sign-off's ``frozen``)
+     -
+     - 55, 0 (1 removed)
+   * - port skew, ``core_clk``, worst corner
+     - 30.5 ps (SS)
+     - 30.5 ps (SS)
+   * - clock pin slew at TT
+     - 44.2 ps
+     - 44.7 ps
+   * - IR drop, VDD and VSS
+     - 1.79%, 1.72%
+     - 1.79%, 1.72%
+   * - DRC, router's rules
+     - 0, 0
+     - 0, 0
+   * - cell area, wire length
+     - 4,520.1 um2, 261,587 um
+     - 4,525.8 um2, 262,303 um
+   * - power on the sustained workload
+     - 242.5 mW
+     - 242.5 mW
+   * - mutants, all and control
+     - 29 of 30, 17 of 20
+     - 29 of 30, 17 of 20
+
+The worst setup path at SS is the same in both, ``m_axis_tready`` to the
+merge's output clock gate (``u_merge.u_out_gate.u_icg/ENA``), a path that
+starts 400 ps after the clock at the port. The ECO's flag logic reads the
+handshake, so the port buffer ``port_buffer_m_axis_tready`` drives three
+loads instead of one (2.75 fF against 0.54 fF), and the data arrives 6.6 ps
+later (1.0629 ns against 1.0563 ns in the two ``setup.rpt`` of sign-off's
+``timing/func/SS``). The worst hold at FF is ``sp_data[33]`` to
+``u_gatherer.u_stride.state[0]`` on its scan input.
+
+The routed picture of the ECO top, ``runs/mandolin_top_eco_routed.png``,
+was made from its ``final.odb`` after the build with the two commands of
+the Makefile's rule ``runs/%_routed.png``, run by hand so that make did not
+walk the stages before it.
+
+The worst setup and hold paths of the five runs of this build are in
+Worst paths of release 1.0.
+
+The ECO top's mutants ran on the benches of commit 2f0b809. The top bench's
+short-packet check, which catches the decoder's idle count (mutant 108),
+came later (commit b0dfe13) and was run on the ECO top's patched RTL
+outside this build (the verification notes, Mutants).
+
+Own checks at commit 2f0b809
+============================
+
+Make ran the own checks of both revisions side by side after the runs
+(``build/signoff_logs/own_checks.log`` and ``eco_checks.log``). All pass
+except the clock skew check at the engine and the top, whose figures are
+those read by hand at f3d335c:
+
+.. code-block:: text
+
+    CLOCK TREE FAIL mandolin_engine ss signoff: core_clk skew 144.5 ps at ss, over 60
+    CLOCK TREE FAIL mandolin_top ss signoff: core_clk skew 179.7 ps at ss, over 60
+    SCAN SHIFT PASS mandolin_lane: 4 chains, 2407 flops
+    SCAN SHIFT PASS mandolin_engine: 4 chains, 3090 flops
+    SCAN SHIFT PASS mandolin_top: 27 chains, 19130 flops
+    FOUR STATE PASS mandolin_top (RTL): 1125 cycles checked after reset, none unknown
+    SLVT SHARE PASS mandolin_engine: 23 of 31287 cells (0.1%), at most 32%
+    UTILIZATION AND CHANNELS PASS mandolin_top: utilization 64.15% at the start and 65.29% final, widest channel 11.84 um, at most 12
+    IR SPLIT PASS mandolin_top: VDD 1.792% and VSS 1.720%, at most 2.0%
+    FLAT TIMING PASS
+
+The ECO revision's checks all pass: the lane's ten mutants of the changed
+logic, four-state on the patched RTL of the lane and the top, scan shift
+through the ECO lane's 4 chains and the ECO top's 27 chains (19,131 flops,
+the new flop among them), and flat timing of the ECO top with the ECO lanes
+and engine 10::
+
+    MUTANTS PASS: 10 of 10 caught
+    SCAN SHIFT PASS mandolin_top: 27 chains, 19131 flops
+    FLAT TIMING PASS
+
+.. list-table:: Flat timing, worst slack in ps
+   :header-rows: 1
+
+   * - mode, corner
+     - base: setup
+     - base: hold
+     - ECO: setup
+     - ECO: hold
+   * - func SS
+     - +12.0
+     - +8.6
+     - +3.6
+     - +8.6
+   * - func TT
+     - +106.2
+     - +10.1
+     - +106.9
+     - +10.2
+   * - func FF
+     - +160.1
+     - +1.7
+     - +159.7
+     - +1.7
+   * - shift SS
+     - +3,499.8
+     - +31.3
+     - +3,500.2
+     - +31.3
+   * - shift TT
+     - +3,580.5
+     - +16.4
+     - +3,580.9
+     - +16.4
+   * - shift FF
+     - +3,634.2
+     - +3.6
+     - +3,634.6
+     - +3.8
+
+So clean build 2 has run ``make signoff`` in full, and its last make ran at
+commit 2f0b809, where make recomputed every stage's hash and found every
+stage before the ECO top's up to date. Commit 2f0b809 is release 1.0. Later
+commits add bench checks and notes; their function and gate-level runs are
+recorded in the verification notes, and no full make has run at them.
+
+The ECO top's ``signoff run --release`` at the same commit gave SIGNOFF PASS
+(30 passed, the record check among them), so every level of both revisions
+passes with the release bars (``runs/release_checks.rst``).

@@ -53,8 +53,7 @@ GDS that its recorded runs judged:
 The lock check is not applicable in the build's folder, which has no copy of
 the specification's locked limits beside it. Not run with ``--release``: the
 ECO lane on lane 8. Top 10 and the ECO top on top 10 follow below. Release
-1.0 is not declared, because no ``make signoff`` from a clean checkout has
-run in full on one commit (``runs/clean_build.rst``).
+1.0 was declared later, on clean build 2 (below).
 
 Top 10
 ======
@@ -118,6 +117,23 @@ ECO top's stage and run:
      - ``SIGNOFF PASS mandolin_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults``
 
 The top's run took 4,492 s to its DRC check, against 3,609 s for the
-recorded run, since it ran beside the scratch route and the own checks. The
-ECO top of clean build 2 has not run with the release bars, because its
-stage had not passed when this was written (``runs/clean_build.rst``).
+recorded run, since it ran beside the scratch route and the own checks.
+
+The ECO top on top 11 passed its stage and its recorded run at commit
+2f0b809. ``signoff run signoff/mandolin_top_eco.toml --release -j 6 --out
+build/signoff_release/mandolin_top_eco`` then ran in the build's folder at
+that commit, from 14:40 to 15:41 UTC on 2026-12-28, alone on the machine, on
+the database and GDS of the recorded run::
+
+    PASS  frozen       8 of 8 items passed, 199 s
+    PASS  mutants      2 of 2 items passed, 2396 s
+    PASS  drc          3 of 3 items passed, 4221 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mandolin_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The record check compared the run with the recorded run's figures (setup
++5.4 ps, hold +3.9 ps, 55 ECO cells, 242.5 mW). So every level of both
+revisions of clean build 2, the build of release 1.0, passes with the
+release bars.

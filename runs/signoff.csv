@@ -60,17 +60,17 @@ mandolin_top,timed_endpoints,29620
 mandolin_top,wire_length_um,261587
 mandolin_top_eco,bench_pixel_rate_mpix,1600
 mandolin_top_eco,bench_stall_beats,0
-mandolin_top_eco,cell_area_um2,4577.27
+mandolin_top_eco,cell_area_um2,4525.81
 mandolin_top_eco,core_area_um2,123257
 mandolin_top_eco,die_area_um2,125000
-mandolin_top_eco,eco_cells,53
+mandolin_top_eco,eco_cells,55
 mandolin_top_eco,excepted_endpoints,460
 mandolin_top_eco,exceptions,20
-mandolin_top_eco,hold_slack_ns,0.002638
+mandolin_top_eco,hold_slack_ns,0.003921
 mandolin_top_eco,max_delays_ns,10.8889
 mandolin_top_eco,period_ns,0.88889
-mandolin_top_eco,power_mw,242.171
-mandolin_top_eco,setup_slack_ns,0.023239
+mandolin_top_eco,power_mw,242.496
+mandolin_top_eco,setup_slack_ns,0.00543
 mandolin_top_eco,synth_cells,17929
 mandolin_top_eco,timed_endpoints,29626
-mandolin_top_eco,wire_length_um,265312
+mandolin_top_eco,wire_length_um,262303

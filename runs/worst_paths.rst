@@ -6,7 +6,8 @@ The worst setup path at SS and the worst hold path at FF in the ``func`` mode,
 as ``signoff run`` reported them for top 9 and engine 8 (its
 ``timing/func/CORNER/setup.rpt`` and ``hold.rpt``). The paths were picked by
 their slack from the full reports with a short script, not committed.
-Lane 8's paths are in Partition closure, Lane 8.
+Lane 8's paths are in Partition closure, Lane 8. The paths of the levels of
+release 1.0 are in Worst paths of release 1.0, made by a committed script.
 
 Top 9, setup at SS
 ==================

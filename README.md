@@ -13,42 +13,51 @@ lane partitions, 28 SRAM macros in all.
 
 ## Status
 
+**Release 1.0 is commit 2f0b809.** Clean build 2 (`runs/clean_build.rst`),
+a `make -k -j 4 signoff` in a fresh clone with an empty build folder, has
+run in full: it rebuilt both revisions to GDS, ran `signoff run --record`
+at every level and ran the own checks. It started at commit 19e1bfb and was
+resumed in the same folder several times, at commit f3d335c and then at
+2f0b809. Its last make ran at
+commit 2f0b809, where make recomputed the hash of every stage's inputs,
+found every stage before the ECO top's up to date, and redid the ECO top's
+stage, its views, its sign-off and the own checks of both revisions. That
+make ended with exit code 2 from the own clock skew check alone (see Open).
+Every level of both revisions gives SIGNOFF PASS, and with the release
+bars (`runs/release_checks.rst`).
+
+The commits after 2f0b809 add bench checks that catch two more mutants, and
+notes. Their function and gate-level runs are recorded in the verification
+notes (Mutants and coverage); no full make has run at them, so the release's
+figures below are those of 2f0b809's build.
+
 The RTL is frozen at commit 2a9a453, with one later change for scan (a fifth
 `core_clk` chain at the top, design review F1), and the outline is final: an
 L of 500 x 250 um less its upper-right 250 x 125 um quarter, 93,750 um2 (the
-specification, Floorplan). Release 1.0 is not declared (see Open).
+specification, Floorplan). Each figure's run is named in `runs/README.rst`.
+Figures that rest on the SRAM and register file macros are estimates,
+because those have a typical view only.
 
-The base revision's figures below come from clean build 2
-(`runs/clean_build.rst`), a `make -k -j 4 signoff` in a fresh clone with an
-empty build folder. It started at commit 19e1bfb, was stopped twice and
-resumed in the same folder, and its last make ran at commit f3d335c. That
-make recomputed the hash of every stage's inputs. Between the two commits
-only the clock pin stage and its Makefile rule changed, so make redid the
-three clock pin stages and everything after them. Every level of the base
-revision gives SIGNOFF PASS there. The ECO top's stage then failed its own
-route check, so make did not reach the ECO top's sign-off or the own checks,
-and the own checks of the base revision were run by hand in the build's
-folder (`make own-checks flat-timing SCAN_STAGE=final`). The stage is fixed
-in commit 2f0b809, and clean build 2 goes on at that commit. Each figure's run
-is named in `runs/README.rst`. Figures that rest on the SRAM and register
-file macros are estimates, because those have a typical view only.
-
-Base revision: lane 11, engine 10 and top 11 (clean build 2, commit f3d335c).
+Base revision: lane 11, engine 10 and top 11 of clean build 2. Lane 11's
+and engine 10's runs ran at commit 19e1bfb and top 11's at f3d335c; make
+found each up to date at 2f0b809.
 
 | target | limit | lane | engine | top |
 |---|---|---|---|---|
 | `signoff run` in full | SIGNOFF PASS | **PASS** (lane 11) | **PASS** (engine 10) | **PASS** (top 11) |
+| `signoff run --release` | SIGNOFF PASS | **PASS** | **PASS** | **PASS** |
 | cells at synthesis | 46,000 / 38,000 / 22,000 | 15,385 | 25,971 | 17,910 own |
 | superpixel cycles, latency (bench) | at most 63, at most 71 | 63, 70 | | |
 | matrix cycles (bench) | at most 125 | | 89 | |
 | pixel rate, stall beats (bench) | at least 1600 Mpixel/s, 0 | | | 1600, 0 |
 | coverage, lines and branches | at least 90% | 100%, 100% | 100%, 100% | 100%, 100% |
-| mutants caught, all and control | at least 85%, 70% | 29 of 30, 20 of 20 | 30 of 30, 19 of 20 | 29 of 30, 17 of 20 |
+| mutants caught, all and control, in the build | at least 85%, 70% | 29 of 30, 20 of 20 | 30 of 30, 19 of 20 | 29 of 30, 17 of 20 |
+| the same with the later benches (function runs) | at least 85%, 70% | 29 of 30, 20 of 20 (b37045a) | 30 of 30, 20 of 20 (b37045a) | 29 of 30, 18 of 20 (b0dfe13) |
 | setup / hold slack, extracted | at least 0 at SS and FF | +38.3 / +8.0 ps | +28.1 / +0.3 ps | +12.0 / +4.1 ps |
 | clock pin slew at TT | at most 60 ps | 22.9 ps | 52.1 ps | 44.2 ps |
 | port skew of `core_clk`, worst corner | at most 44.4 ps | 11.0 ps (FF) | 37.9 ps (SS) | 30.5 ps (SS) |
 | static IR drop, VDD / VSS | partitions 1.0%, top 2.0%, 3% in all | 0.74% / 0.74% | 0.51% / 0.56% | 1.79% / 1.72% |
-| router's rules, DRC, LVS | clean | pass | pass | pass |
+| router's rules, DRC, LVS | clean | pass (0 markers) | pass (0 markers) | pass (0 markers) |
 | power on the sustained workload | | 29.6 mW | 75.3 mW | 242.5 mW in all |
 | clock skew, own check | at most 60 ps | pass | 144.5 ps at SS (miss) | 179.7 ps at SS (miss) |
 | scan chains, own check | at most 1,000 flops each | 4 chains, 2,407 flops, pass | 4 chains, 3,090 flops, pass | 27 chains, 19,130 flops, pass |
@@ -58,36 +67,48 @@ Base revision: lane 11, engine 10 and top 11 (clean build 2, commit f3d335c).
 | IR split, own check | partitions 1.0%, top 2.0% | pass | pass | pass |
 | flat timing, own check | every mode and corner | | | pass: setup +12.0 ps at SS, hold +1.7 ps at FF |
 
-ECO revision: the ECO lane on lane 11 (clean build 2), the base engine
-(engine 10, whose base run serves both revisions) and the ECO top. Clean
-build 2's ECO top on top 11 has not passed its stage (see Open), so the ECO
-top's column gives the last ECO top that passed, on top 10 of clean build 1
-(commit 69088a3), whose ECO lane was on lane 9.
+ECO revision: the ECO lane on lane 11, the base engine (engine 10, whose
+base run serves both revisions) and the ECO top on top 11 with the ECO
+lanes, all of clean build 2 at commit 2f0b809.
 
-| target | limit | ECO lane on lane 11 | ECO top on top 10 |
+| target | limit | ECO lane on lane 11 | ECO top on top 11 |
 |---|---|---|---|
 | `signoff run` in full | SIGNOFF PASS | **PASS** | **PASS** |
-| cells added / moved | lane 200, top 100 | 2 / 0 (1 removed) | 53 / 0 (1 removed) |
-| setup / hold slack, extracted | at least 0 | +40.7 / +8.0 ps | +23.2 / +2.6 ps |
+| `signoff run --release` | SIGNOFF PASS | **PASS** | **PASS** |
+| cells added / moved | lane 200, top 100 | 2 / 0 (1 removed) | 55 / 0 (1 removed) |
+| setup / hold slack, extracted | at least 0 | +40.7 / +8.0 ps | +5.4 / +3.9 ps |
+| clock pin slew at TT, port skew of `core_clk` | at most 60 ps, 44.4 ps | pass | 44.7 ps, 30.5 ps (SS) |
 | static IR drop, VDD / VSS | 1.0% / 2.0% | 0.74% / 0.74% | 1.79% / 1.72% |
-| DRC, LVS, router's rules | clean | pass | pass |
+| DRC, LVS, router's rules | clean | pass (0 markers) | pass (0 markers) |
+| power on the sustained workload | | 29.6 mW | 242.5 mW in all |
 | superpixel cycles, latency | at most 63, at most 71 | 63, 70 | |
-| mutants of the changed logic | every one caught | 10 of 10 | |
-| scan shift, four-state, flat timing, own checks | pass | scan shift (4 chains, 2,407 flops), four-state pass, by hand | scan shift (27 chains, 19,131 flops), four-state, flat timing pass |
+| mutants | the level's bars; every mutant of the changed logic caught | 10 of 10 of the changed logic | 29 of 30, 17 of 20 (18 of 20 with the later bench, 43784ef) |
+| scan shift, four-state, flat timing, own checks | pass | scan shift (4 chains, 2,407 flops), four-state pass | scan shift (27 chains, 19,131 flops), four-state, flat timing pass (setup +3.6 ps at SS, hold +1.7 ps at FF) |
 
 Closed:
-- SIGNOFF PASS at every level of the base revision in clean build 2:
-  lane 11, engine 10 and top 11, the top with the levels check on the
-  partitions' own PASS runs of the same GDS. Clean build 1 (lane 9, engine 9
-  and top 10) had passed at every level of both revisions.
-- The ECO lane on lane 11 gives SIGNOFF PASS in clean build 2 at commits
-  f3d335c and 2f0b809 (2 cells added, 1 removed, 0 moved), and its own
-  checks pass: 10 of 10 mutants of
-  the changed logic caught, scan shift and four-state (run by hand, see
-  Status). The ECO top gives SIGNOFF PASS on top 10 of clean build 1.
+- Release 1.0 at commit 2f0b809: one `make signoff` from a clean checkout
+  has run in full, and every level of both revisions gives SIGNOFF PASS,
+  the top with the levels check on the partitions' own PASS runs of the
+  same GDS. The own checks pass except clock skew (see Open). Clean build 1
+  (lane 9, engine 9 and top 10) had passed at every level of both
+  revisions too.
+- The ECO top on top 11: its stage added 55 cells, removed the tie cell of
+  `m_axis_tuser[2]` and moved none, routed its 190 nets in one round to 0
+  router violations, and its route check counted no new marker. An earlier
+  run of the stage had failed that check on three end-of-line markers on M3
+  on one routed net, a kind that the base shows on one net alone in the
+  same box; the check now leaves that kind to sign-off's routing and DRC
+  checks (commit 2f0b809).
 - `signoff run --release` gives SIGNOFF PASS on clean build 2's lane 11,
-  engine 10, top 11 and the ECO lane on lane 11, and gave it on every level
-  of both revisions of clean build 1 (`runs/release_checks.rst`).
+  engine 10, top 11, the ECO lane on lane 11 and the ECO top on top 11,
+  and gave it on every
+  level of both revisions of clean build 1 (`runs/release_checks.rst`).
+- Two control mutants that survived the benches are now caught, with no
+  change to the design or the draw: the engine's stray swap request from a
+  lane that has swapped already (the engine bench, commit b37045a) and the
+  decoder's idle count two cycles early, caught by the short-packet timing
+  of the top bench's `config` run (commit b0dfe13). Both came after the
+  release commit.
 - Top 11's port skew. At commit 19e1bfb top 11 failed sign-off's `clocks`
   check at 47.0 ps at TT and 50.8 ps at FF against 44.4 ps, on the merge
   slot registers that ended scan chain 21 and began chain 22. The chains are
@@ -96,11 +117,6 @@ Closed:
   trades a chain end that lies far from the mean clock arrival for a flop of
   its chain near it, and fails on any end outside the window (commit
   f3d335c). Top 11 then read 30.5 ps at its worst corner.
-- The own checks of the base revision in clean build 2 pass except clock
-  skew (see Open): scan shift through every chain at every level, the
-  four-state check, SLVT share, utilization and channels, the IR split, and
-  flat timing of top 11 with lane 11 and engine 10 in every mode and corner
-  (setup +12.0 ps at SS, hold +1.7 ps at FF).
 - The top's clock pin slew: top 10's first run failed at 69.0 ps at TT on 12
   registers of a gated branch whose leaf buffer stood 25 to 60 um from them.
   The clock pin stage (`flow/clock_pins.tcl`) moves such a leaf to its sinks
@@ -124,33 +140,27 @@ Closed:
 - The ECO top's list of allowed changes names the register that follows the
   new flop in scan chain 23, and the ECO stage takes that place in every
   build (`ECO_SCAN_BEFORE_top_fullscale` in `eco/eco.mk`, commit 88e2e59).
-  On top 9 the list had named another register, and the ECO top's first run
-  on top 10 failed `frozen` alone.
 - The ECO top's routing: the new cells start 6 um or more from the ports,
   and a route that meets DRT-1231 goes on in a new session
   (`runs/eco_top_fullscale.rst`).
-- The hand-off views of clean build 2 are the first that make writes with
-  both clock tree paths from `report_clock_latency` (commit 1c92a84): the
-  top's `core_clk` insertion reads 260.4 to 499.6 ps at SS with the
-  partitions' internal latency in. Clean build 1's views had given 139.0 ps
-  for the longest path (`runs/clock_views.rst`).
+- The hand-off views of clean build 2 are written with both clock tree
+  paths from `report_clock_latency` (commit 1c92a84): the top's `core_clk`
+  insertion reads 260.4 to 499.6 ps at SS with the partitions' internal
+  latency in (`runs/clock_views.rst`).
+- After the release: the ECO stages were redone by file date over the
+  whole patched copy, so a change to any bench or note made the next make
+  redo both ECO stages (about two hours for the top's). The resynthesis of
+  the patched copy now has a stamp of the patched RTL's and the synthesis
+  settings' content, like the base stages. In a scratch clone, touching
+  every bench, a note and an RTL file left the ECO lane's netlist as it
+  was, and one added comment line in the lane's RTL made it again. A build
+  made before this change has no such stamp, so its next make redoes both
+  ECO stages once.
 - The hand-off tables in `doc/integration.rst` come from top 11, lane 11 and
-  engine 10 (`make pin-tables`, checked by `make pin-tables-check`). The pin,
-  scan and supply tables are the same as top 10's.
+  engine 10 (`make pin-tables`, checked by `make pin-tables-check`). The ECO
+  top has the same pins.
 
 Open:
-- Release 1.0. Clean build 2's ECO top stage stopped on its own route check:
-  the round on the whole database ended with the router at 0 violations,
-  and the check that follows in a new session found 3 end-of-line markers
-  on M3 on a short jog of one routed net (`_01816_`, which the ECO's new OR
-  tree reads), beside no held net, so the stage had no net to add and
-  failed. A route of that database in a new session, on a scratch copy,
-  left the same 3 markers. The base, which passes sign-off, shows the same
-  kind on one net alone 3 times in the stage's box, so the check no longer
-  counts such markers (commit 2f0b809), and sign-off's routing and DRC
-  checks judge them. Make was resumed in clean build 2's folder at that
-  commit. It redoes both ECO stages, and the ECO top's sign-off and release
-  run and make's own checks are left to run.
 - The project's own clock skew check fails at two levels. Sign-off's own
   clock checks, port skew among them, pass at both.
   - The engine reads 144.5 ps at SS against 60 (engines 8 to 10). The
@@ -161,12 +171,17 @@ Open:
     tree, and an SRAM is clocked at 296.3 ps, 86 ps before the earliest
     register.
   - Three attempts each are listed in `signoff/pending`.
-- Six mutants survive the benches: one of the lane's, one control mutant of
-  the engine's, and four of the top's, three of them control mutants. Each
-  is argued in the verification notes. Four give the same port trace in
-  every run, one moves only cycle timing that the specification leaves
-  open, and the lane's (a band buffer entry clocked on the falling edge)
-  would need a write to a full entry, which the band reservation prevents.
+- Four mutants survive the benches: one of the lane's (also the ECO
+  lane's) and three of the top's (also the ECO top's), two of them control
+  mutants. Each is argued in the verification notes (Survivors): the two
+  gatherer group flags and lane 2's read enable give the same port trace in
+  every run, reseeded runs too, and the lane's (a band buffer entry clocked
+  on the falling edge) would need a write to a full entry, which the band
+  reservation prevents. The release's own runs used the benches of
+  2f0b809, so they count six survivors.
+- The ECO top's worst setup path at SS, `m_axis_tready` to the merge's
+  output clock gate, has 5.4 ps of slack, 6.6 ps less than the base, since
+  the flag logic adds two loads to the port buffer (`runs/clean_build.rst`).
 
 Every miss of a level that `signoff run` has judged stands in
 `signoff/pending` with its figure and cause.
