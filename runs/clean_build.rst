@@ -617,8 +617,9 @@ later (1.0629 ns against 1.0563 ns in the two ``setup.rpt`` of sign-off's
 ``timing/func/SS``). The worst hold at FF is ``sp_data[33]`` to
 ``u_gatherer.u_stride.state[0]`` on its scan input.
 
-The routed picture of the ECO top, ``runs/mandolin_top_eco_routed.png``,
-was made from its ``final.odb`` after the build with the two commands of
+The routed pictures of the ECO top and the ECO lane,
+``runs/mandolin_top_eco_routed.png`` and ``runs/mandolin_lane_eco_routed.png``,
+were made from their ``final.odb`` after the build with the two commands of
 the Makefile's rule ``runs/%_routed.png``, run by hand so that make did not
 walk the stages before it.
 
