@@ -704,7 +704,8 @@ and engine 10::
 So clean build 2 has run ``make signoff`` in full, and its last make ran at
 commit 2f0b809, where make recomputed every stage's hash and found every
 stage before the ECO top's up to date. Commit 2f0b809 is release 1.0. Later
-commits add bench checks and notes; their function and gate-level runs are
+commits add bench checks, notes, a content stamp for the ECO resynthesis
+and the worst paths' script; the benches' function and gate-level runs are
 recorded in the verification notes, and no full make has run at them.
 
 The ECO top's ``signoff run --release`` at the same commit gave SIGNOFF PASS

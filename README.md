@@ -26,8 +26,9 @@ make ended with exit code 2 from the own clock skew check alone (see Open).
 Every level of both revisions gives SIGNOFF PASS, and with the release
 bars (`runs/release_checks.rst`).
 
-The commits after 2f0b809 add bench checks that catch two more mutants, and
-notes. Their function and gate-level runs are recorded in the verification
+The commits after 2f0b809 add bench checks that catch two more mutants,
+notes, a content stamp for the ECO resynthesis (see Closed) and the script
+that writes the worst paths' excerpts. Their function and gate-level runs are recorded in the verification
 notes (Mutants and coverage); no full make has run at them, so the release's
 figures below are those of 2f0b809's build.
 
