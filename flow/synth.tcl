@@ -35,6 +35,11 @@ yosys opt_clean -purge
 yosys splitnets
 yosys rename -wire t:\$_*DFF*
 
+# splitnets makes its new wires in the order of a map keyed by address, so the lane's netlist differed from run
+# to run (247 of 99,350 lines in two runs on one machine, from the buffers that insbuf adds to aliased nets).
+# Sorting the module by name takes that order out of every later pass.
+yosys sort
+
 # MAPPING
 set seq_lib [glob $lib_dir/asap7sc7p5t_SEQ_${flop_vt}_SS_*.lib]
 set dont_use_flags {}
