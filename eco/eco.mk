@@ -87,11 +87,11 @@ $(addprefix $(ECO_OUT_lane_rounding)/handoff/mandolin_lane,.lef .gds _ss.lib _tt
 
 .PHONY: $(addprefix eco-,$(ECOS)) $(foreach eco,$(ECOS),eco-$(eco)-checks eco-$(eco)-scan eco-$(eco)-four-state)
 .PHONY: $(foreach eco,$(ECOS),eco-$(eco)-signoff) eco-lane_rounding-cases eco-lane_rounding-mutants
-.PHONY: eco-lane_rounding-mutants-fault eco-top_fullscale-flat-timing
+.PHONY: eco-lane_rounding-mutants-fault eco-top_fullscale-flat-timing eco-layer-check-fault
 
 $(addprefix eco-,$(ECOS)): eco-%: build/eco/%/views.done
 eco-lane_rounding-checks: eco-lane_rounding-cases eco-lane_rounding-mutants eco-lane_rounding-scan \
-  eco-lane_rounding-four-state
+  eco-lane_rounding-four-state eco-layer-check-fault
 eco-top_fullscale-checks: eco-top-fullscale-model eco-top_fullscale-scan eco-top_fullscale-four-state \
   eco-top_fullscale-flat-timing
 
@@ -162,7 +162,8 @@ eco_lefs = $(ECO_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 eco_session = LEVEL=$(ECO_LEVEL_$(1)) OUT=$(ECO_OUT_$(1)) PARTITION_DIRS="$(ECO_PARTITION_DIRS_$(1))"
 
 build/eco/%/stage.done: build/eco/%/patch.tcl $$(ECO_BASE_$$*)/final.odb eco/eco_stage.tcl eco/eco_route.tcl \
-  eco/eco_route_round.tcl eco/eco_route_full.tcl flow/eco_droute.tcl eco/eco_check.tcl eco/partition_views.tcl $$(ECO_PARTITION_VIEWS_$$*) \
+  eco/eco_route_round.tcl eco/eco_route_full.tcl flow/eco_droute.tcl eco/eco_check.tcl eco/layer_check.tcl \
+  eco/partition_views.tcl $$(ECO_PARTITION_VIEWS_$$*) \
   flow/corners.tcl flow/timing_setup.tcl constraints/$$(ECO_LEVEL_$$*).func.sdc flow/levels/$$(ECO_LEVEL_$$*).tcl
 	@mkdir -p $(ECO_OUT_$*)
 	$(call eco_session,$*) BASE_ODB=$(ECO_BASE_$*)/final.odb PATCH=build/eco/$*/patch.tcl \
@@ -176,8 +177,19 @@ build/eco/%/stage.done: build/eco/%/patch.tcl $$(ECO_BASE_$$*)/final.odb eco/eco
 	! grep -E 'WARNING STA-[0-9]+\].*not found' $(ECO_OUT_$*)/eco_stage.log $(ECO_OUT_$*)/eco_route.log \
 	  | grep -v 'STA-1111'
 	test ! -s $(ECO_OUT_$*)/eco_route_drc.rpt
-	grep -hE "^eco:|^corner" $(ECO_OUT_$*)/eco_stage.log $(ECO_OUT_$*)/eco_route.log
+	LEVEL=$(ECO_LEVEL_$*) ODB=$(ECO_OUT_$*)/final.odb openroad -no_init -threads 1 -exit eco/layer_check.tcl \
+	  > $(ECO_OUT_$*)/eco_layers.log 2>&1 || { tail -20 $(ECO_OUT_$*)/eco_layers.log; exit 1; }
+	grep -hE "^eco:|^corner|^PASS" $(ECO_OUT_$*)/eco_stage.log $(ECO_OUT_$*)/eco_route.log $(ECO_OUT_$*)/eco_layers.log
 	touch $@
+
+# The layer check must fail on a copy of the ECO lane's database with one wire segment on M7
+eco-layer-check-fault: build/eco/lane_rounding/stage.done eco/layer_check.tcl
+	LEVEL=mandolin_lane ODB=$(ECO_OUT_lane_rounding)/final.odb FAULT_NET=band_data[0] \
+	  openroad -no_init -threads 1 -exit eco/layer_check.tcl > $(ECO_OUT_lane_rounding)/eco_layers_fault.log 2>&1; \
+	status=$$?; tail -3 $(ECO_OUT_lane_rounding)/eco_layers_fault.log; \
+	test $$status -eq 1 && grep -q "^FAIL layer check" $(ECO_OUT_lane_rounding)/eco_layers_fault.log \
+	  || { echo "FAULT NOT FOUND: the layer check ended with $$status"; exit 1; }
+	@echo "layer check fault found"
 
 # GDS
 # KLayout finds the LEFs named in its technology file relative to the DEF, so the file is written beside it

@@ -15,9 +15,9 @@ source flow/levels/$level.tcl
 # the database is written as eco_retry_ROUND.odb, and the session exits with code 3. eco/eco_route.tcl then
 # starts a session with RETRY_ODB set, which reads that database and only routes (at most three times).
 proc route_or_retry {block log args} {
-  global out round
+  global out round max_layer
   utl::teeFileBegin $log
-  set failed [catch {detailed_route {*}$args} err]
+  set failed [catch {detailed_route {*}$args -bottom_routing_layer M2 -top_routing_layer $max_layer} err]
   utl::teeFileEnd
   if {!$failed} {
     return
@@ -60,6 +60,7 @@ if {[info exists route_iterations]} {
 if {[info exists ::env(RETRY_ODB)]} {
   read_db $::env(RETRY_ODB)
   set block [ord::get_db_block]
+  set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
   set routed {}
   set listing [open $out/eco_route_$round.txt]
   foreach name [split [string trim [read $listing]] "\n"] {
@@ -75,6 +76,7 @@ if {[info exists ::env(RETRY_ODB)]} {
 } else {
   read_db $::env(IN_ODB)
   set block [ord::get_db_block]
+  set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
   global_route -start_incremental
   set routed {}
   # The incremental global route only routes nets that change in its own session, and the stage made its

@@ -87,12 +87,15 @@ foreach net [$block getNets] {
 puts "eco: round $round, [llength $held] nets held, [dict size $routed] to route"
 
 # ROUTING
+# A database read from LEF and DEF carries no routing layers, and without them a round once put a lane's net on M7
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 global_route -congestion_report_file $out/eco_congestion_$round.rpt -verbose
 set iterations {}
 if {[info exists route_iterations]} {
   set iterations [list -droute_end_iter $route_iterations]
 }
-detailed_route {*}$iterations -output_drc $out/eco_route_drc.rpt -verbose 1
+detailed_route {*}$iterations -bottom_routing_layer M2 -top_routing_layer $max_layer \
+  -output_drc $out/eco_route_drc.rpt -verbose 1
 check_antennas -report_file $out/eco_antenna.rpt
 
 foreach item $held {

@@ -50,8 +50,10 @@ foreach inst [$block getInsts] {
 puts "scan flops: $swapped"
 
 # OUTLINE
-# A partition's height is set by the top's floorplan, and its width follows from the cell and macro area at the
-# planned utilization. The top gives its outline as a polygon.
+# A partition's outline was frozen with the RTL and stands in its level settings. Its width was derived from the
+# cell and macro area at the planned utilization, which is computed again here: a netlist that would need the
+# utilization more than half a point away from the plan stops the floorplan, since the outline never changes.
+# The top gives its outline as a polygon.
 set dbu [$block getDbUnitsPerMicron]
 if {![info exists die_outline]} {
   set cell_area 0.0
@@ -60,10 +62,15 @@ if {![info exists die_outline]} {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
   set core_height [expr {floor(($die_height - 2 * $core_margin) / 0.27 + 1e-6) * 0.27}]
-  set core_width [expr {ceil($cell_area / $utilization / $core_height / 0.054 - 1e-6) * 0.054}]
-  set die_width [expr {$core_width + 2 * $core_margin}]
-  puts [format "cell area %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $core_width $core_height $die_width $die_height]
+  set core_width [expr {$die_width - 2 * $core_margin}]
+  set planned_width [expr {ceil($cell_area / $utilization / $core_height / 0.054 - 1e-6) * 0.054 + 2 * $core_margin}]
+  set frozen_utilization [expr {$cell_area / $core_width / $core_height}]
+  puts [format "cell area %.1f um2, die %.3f x %.2f um, utilization %.2f%% (planned %.0f%%, which gives a die %.3f um wide)" \
+    $cell_area $die_width $die_height [expr {100 * $frozen_utilization}] [expr {100 * $utilization}] $planned_width]
+  if {abs($frozen_utilization - $utilization) > 0.005} {
+    error "floorplan: the netlist needs a die [format %.3f $planned_width] um wide at the planned utilization, and\
+      the frozen outline is [format %.3f $die_width] um wide"
+  }
   set die_outline [list 0 0 $die_width $die_height]
   set core_outline [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 }

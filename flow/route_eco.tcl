@@ -53,6 +53,20 @@ if {![info exists eco_repair] || $eco_repair} {
   repair_timing -setup -repair_tns 100 -max_passes $repair_passes
   # Hold keeps 8 ps beyond the SDC, because flat timing of the top read hold inside a block a few ps worse
   repair_timing -hold -hold_margin 8 -max_buffer_percent 5
+
+  # A level may legalize the new and resized cells with free sites beside them (repair_padding), so that no
+  # routed cell gets a new neighbour whose pins can take its pins' access points
+  if {[info exists repair_padding]} {
+    set padded 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+        dpl::set_padding_inst $inst $repair_padding $repair_padding
+        incr padded
+      }
+    }
+    puts "eco: $padded new or resized cells legalized with $repair_padding free sites on each side"
+  }
   detailed_placement
 }
 

@@ -7,6 +7,8 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DH
 
 # FLOORPLAN
 # The engine fills the lower-left quarter of a 500 x 250 um outline under the 12 um spine
+# Outline frozen with the RTL (the specification derives it)
+set die_width 213.84
 set die_height 111.78
 set core_margin 1.08
 set utilization 0.52

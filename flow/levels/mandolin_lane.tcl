@@ -7,6 +7,8 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DH
 
 # FLOORPLAN
 # Four lanes fill the upper-left quarter of a 500 x 250 um outline
+# Outline frozen with the RTL (the specification derives it)
+set die_width 52.704
 set die_height 123.66
 set core_margin 1.08
 set macro_gap 8.1

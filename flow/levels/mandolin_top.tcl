@@ -57,3 +57,7 @@ set route_iterations 8
 # (the rerouted wires came out longer than the estimate that repair had sized them for), so the top repairs in
 # two rounds, the second on the first round's extracted parasitics
 set eco_rounds 2
+# The repair rounds' routes met DRT-1231 on scan pins of FIFO and merge flops (u_fifo.entry[1171] SE, entry[123]
+# SI, a merge slot's SE), and each time the recovery routed the whole top again. The suspected cause is a new
+# cell legalized against a routed flop, so the round's new and resized cells keep one free site on each side.
+set repair_padding 1
