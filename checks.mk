@@ -187,7 +187,10 @@ utilization-channels-faults:
 # CLOCK TREE
 # One session for each corner, because several corners in one session mix their latencies. A partition
 # also compares its hand-off view with its layout, timed as the view was written.
-SKEW_LIMIT := 60
+# Skew limits per corner, in ps, from the specification (Clocking, Clock skew budget)
+SKEW_LIMIT_ss := 44.4
+SKEW_LIMIT_tt := 25.4
+SKEW_LIMIT_ff := 17.4
 VIEW_LIMIT := 10
 CLOCK_CORNERS := ss tt ff
 CLOCKS_lane := core_clk
@@ -208,7 +211,7 @@ VIEW_DIR_mandolin_engine ?= build/mandolin_engine/handoff
 clock_tree = LEVEL=mandolin_$(1) CORNER=$(2) MODE=$(3) NETLIST=$(CLOCK_NETLIST_mandolin_$(1)) \
   SPEF=$(CLOCK_SPEF_mandolin_$(1)) SDC=constraints/mandolin_$(1).func.sdc VIEW=$(4) CLOCKS="$(CLOCKS_$(1))" \
   PARTITION_VIEWS="$(foreach partition,$(CHECK_PARTITIONS_$(1)),$(partition)=$(VIEW_DIR_$(partition))/$(partition)_$(2).lib)" \
-  SKEW_LIMIT=$(SKEW_LIMIT) VIEW_LIMIT=$(VIEW_LIMIT) REPORT=$(CHECKS)/clock_tree/$(5).txt \
+  SKEW_LIMIT=$(SKEW_LIMIT_$(2)) VIEW_LIMIT=$(VIEW_LIMIT) REPORT=$(CHECKS)/clock_tree/$(5).txt \
   timeout $(CHECK_TIMEOUT) sta -no_init -no_splash -threads 2 -exit scripts/clock_tree.tcl > $(CHECKS)/clock_tree/$(5).log 2>&1; \
   status=$$?; \
   $(call judge,CLOCK TREE,$(CHECKS)/clock_tree/$(5).txt,$(CHECKS)/clock_tree/$(5).log)

@@ -733,6 +733,40 @@ of their own.
 FIFO's write side, right under its pin. Clock gates sit in the RTL, one per
 register bank that loads rarely, and their test enable is ``scan_en``.
 
+Clock skew budget
+-----------------
+
+The tree's skew is paid for in hold buffers. The shortest register-to-register
+path in the design is a scan connection from one flop's ``QN`` straight to the
+next flop's ``SI``. With no skew and 1 fF of load, it meets hold by the
+margins below (the kit's LVT Liberty, the worst of ``SDFHx1`` to ``SDFHx4``).
+Less the 8 ps hold uncertainty, that margin is the spread of clock arrivals
+that such a path absorbs without a buffer, and it is the skew limit that our
+clock tree check applies to every clock at every level. A sink's arrival is the
+midpoint of its early and late arrival, and the sinks are the register clock
+pins, the macros' clock pins and the partitions' clock pins with the tree that
+each partition's view states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - hold margin with no skew
+     - skew limit
+   * - SS
+     - 52.4 ps
+     - 44.4 ps
+   * - TT
+     - 33.4 ps
+     - 25.4 ps
+   * - FF
+     - 25.4 ps
+     - 17.4 ps
+
+At SS the limit equals the 5% of the period (44.4 ps) that sign-off allows
+between a port register and the mean arrival, so a tree within it also keeps
+every port register within the port budget.
+
 Scan
 ====
 

@@ -309,11 +309,11 @@ the top). At the top, a partition's clock pin counts as a sink with the tree
 that its hand-off view states added to it. A clock net without parasitics
 stops the check.
 
-The skew of every clock, the latest sink less the earliest, must be at most
-60 ps at every corner and level. This is our own budget. The tree's skew must
-be paid for in hold buffers, and the registers on port paths must stay within
-5% of the period (44 ps) of the mean arrival, so we leave the tree little more
-than that.
+The skew of every clock, the latest sink less the earliest, was held to 60 ps
+at every corner and level in the runs below. From release 1.0.1 on, the
+flow changes the limit is the specification's clock skew budget (section
+Clocking), derived from the hold margin of the shortest register-to-register
+path: 44.4 ps at SS, 25.4 ps at TT and 17.4 ps at FF.
 
 A partition's hand-off view (``build/<level>/handoff/<level>_<corner>.lib``)
 states ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``core_clk``.
