@@ -311,7 +311,7 @@ stops the check.
 
 The skew of every clock, the latest sink less the earliest, was held to 60 ps
 at every corner and level in the runs below. From release 1.0.1 on, the
-flow changes the limit is the specification's clock skew budget (section
+limit is the specification's clock skew budget (section
 Clocking), derived from the hold margin of the shortest register-to-register
 path: 44.4 ps at SS, 25.4 ps at TT and 17.4 ps at FF.
 

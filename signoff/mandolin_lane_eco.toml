@@ -57,7 +57,7 @@ reason = "test_mode reaches every level for a uniform scan interface, and only t
 start = "$base/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
 except = [
-  "_14370_", "band_data[0]", "u_band_buffer.entry[0]", "u_band_buffer.entry[17]", "u_band_buffer.entry[34]",
+  "_20661_", "band_data[0]", "u_band_buffer.entry[0]", "u_band_buffer.entry[17]", "u_band_buffer.entry[34]",
   "u_band_buffer.entry[51]", "u_band_buffer.entry[68]", "u_band_buffer.entry[85]",
   "u_band_buffer.entry[102]", "u_band_buffer.entry[119]", "u_band_buffer.entry[136]",
   "u_band_buffer.entry[153]", "u_band_buffer.entry[170]", "u_band_buffer.entry[187]",
