@@ -550,6 +550,37 @@ A 32-band buffer holds a superpixel's bands while the merge serves the lanes
 ahead of it. The lane accepts a superpixel only when the buffer can take all
 of its bands, so the pipeline never stalls once a superpixel has started.
 
+Both matrix macros are read in the same cycles, at the same address, and only
+for superpixels. Word ``t`` of a superpixel is read in cycle ``t`` after its
+accept, where cycle 0 is the accept cycle and ``sp_taken`` is 1 in cycle 1.
+The reads of one superpixel therefore take consecutive cycles and never
+pause, whatever ``band_ready`` does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - token
+     - cycles with a read
+     - reads of each macro
+   * - 5x5 superpixel
+     - 0 to 62
+     - 63
+   * - 4x4 superpixel
+     - 0 to 25
+     - 26
+   * - empty token
+     - none
+     - 0
+
+The macros are read in no other cycle. An idle lane reads nothing, and
+neither does a token that waits in the slot for its matrix or for room in the
+band buffer. A reset cuts the reads of a superpixel in progress. The macros
+may still be read in the first cycle in which the lane's ``core_rst_n`` is
+low, because the edge that ends that cycle is the one that clears the word
+sequencer, and they are read in no later cycle of the reset. A read reaches
+no port and costs only power, so the testbenches count reads through the
+macro model.
+
 Latency is counted from the cycle in which ``sp_load`` offers a superpixel to
 an idle lane whose matrix is ready, to the cycle in which its last band is
 valid at ``band_data``. It must be at most 71 cycles for 5x5.

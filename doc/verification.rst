@@ -190,6 +190,53 @@ checks the stream rules on both ports.
        change the next frame (C5). A decoder altered that way passed the
        previous bench and fails both ``reset_pix`` runs.
 
+Matrix reads
+============
+
+A read of a lane's matrix macros reaches no port, so the macro model
+(``models/fakeregfile_128x64.v``) adds every read of every instance to
+``regfile_activity_pkg::reads``. The package sits in the model's own file, so
+every build that takes the model has it, on RTL and on netlists alike, since
+the macro instances of a netlist keep that model. The benches only read the
+count and never reach into the design. Each bench compares it with the reads
+that the specification's table of matrix reads gives for the superpixels that
+were processed, with both macros of the lane read for each, and a difference
+fails the run.
+
+- The lane bench starts its count when a reset ends and adds a superpixel's
+  reads when its ``sp_taken`` comes. Empty tokens add nothing. It compares
+  at the end of every run, the ``reset`` runs included, because the bench
+  sends its whole token list again after the reset.
+- The top bench starts its count with every stream that it sends from the
+  first beat, while the lanes are idle, and compares after the 800 quiet
+  cycles that end the stream. That covers every case of every run, and the
+  first clean pass of each reset run. The superpixels are those of the
+  expected output, four beats for each 5x5 superpixel and two for each 4x4
+  one, with each frame's mosaic taken from the configuration pending at its
+  start of frame. The passes with a reset in them are not counted, because a
+  reset cuts a superpixel's reads.
+
+We applied the mutant that survived at the top by hand to a scratch copy of
+the RTL, outside the repository: ``read_enable = 1'b1 || start`` in
+``mandolin_lane.sv``, used for ``u_lane2`` alone in the top and for the lane
+itself in the lane bench. All twelve runs of each bench then failed on the
+read count, with every band correct up to that point. The top's runs failed
+at the end of their first stream and the lane's at the end of the run. The
+``workload5`` and ``workload`` runs ended with::
+
+  BENCH FAIL workload5: top_workload5: 351936 matrix macro reads, 309204 expected for 2454 5x5 and 0 4x4 superpixels (at 53332.444 ns)
+  BENCH FAIL cycle 3540: 7036 matrix macro reads since the last reset, 6704 expected for the superpixels taken
+
+Without the mutant every run passes.
+``signoff run signoff/mandolin_lane.toml --only design,bench -j 2`` and the
+same command on ``signoff/mandolin_top.toml`` passed all twelve runs of each
+bench (design and bench PASS, SIGNOFF PARTIAL), with 0.38 s of simulation for
+the lane and 38.5 s for the top on a loaded machine. Our own Verilator builds
+of both benches also passed every run from random start states
+(``+verilator+rand+reset+2``) and from all ones. The gate-level runs
+(``--only gatesim``) were not repeated with the count, because this checkout
+held no netlist.
+
 Mutants and coverage
 ====================
 
@@ -241,6 +288,12 @@ runs (``--only gatesim``) of the engine and the top pass with the new benches,
 on the netlists of engine 10 and top 11. The top has two coverage exclusions,
 each with its reason in ``signoff/mandolin_top.toml``.
 
+Lane 2's matrix read enable held on (``busy`` stuck at 1 in ``busy ||
+start``, ``mandolin_lane.sv`` line 287) survived the top's run at b0dfe13.
+The macros then also read in idle cycles, which reach no port and cost only
+power. It is now caught by the read count (see Matrix reads), which fails
+every top run on it.
+
 Survivors
 ---------
 
@@ -269,15 +322,6 @@ cycle, and ran all twelve runs of each with and without the survivor.
   proof did not decide either one within its time limit. The twelve top runs,
   and the same runs with every seed moved by 100 (other gaps, output holds and
   clock phases), gave the same port trace with and without each mutant.
-- Top, lane 2's matrix read enable held on (``busy`` stuck at 1 in
-  ``busy || start``, ``mandolin_lane.sv`` line 287). The macros then also read
-  in idle cycles. Those words reach the multipliers, but every idle cycle
-  opens a new band sum and no band closes until a superpixel runs, and word 0
-  is still read in the accept cycle. The extra reads reach no port and cost
-  only power. The check's proof cuts the macros out, so it sees their read
-  enable change, and its rule for unused reads did not set this mutant aside.
-  The twelve top runs and their reseeded copies gave the same port trace with
-  and without it.
 - Lane, entry 13 of the band buffer clocked on the falling edge (the clock
   inverted at pin ``CLK`` of ``u_band_buffer.g_entry[13].u_gate.u_icg``,
   ``clock_gate.sv`` line 9). The entry then takes its band in the middle of

@@ -14,6 +14,9 @@ module lane_tb;
   localparam int BUFFER_BANDS = 32;
   localparam int SLICES = 5;
   localparam int SLICE_BITS = 60;
+  localparam int READS_5X5 = 63;      // reads of each matrix macro per superpixel
+  localparam int READS_4X4 = 26;
+  localparam int MATRIX_MACROS = 2;
 
   // DUT PORTS
   logic         core_clk = 1'b0;
@@ -167,6 +170,10 @@ module lane_tb;
   int interval_small_samples;
   int previous_accept;
   int previous_accept_token;
+
+  // matrix reads
+  int unsigned reads_start;
+  int reads_expected;
 
   // APPLIED INPUTS
   bit           next_shift;
@@ -341,6 +348,8 @@ module lane_tb;
     hold_level = 1'b1;
     fill_started = 1'b0;
     fill_target = 7;
+    reads_start = regfile_activity_pkg::reads;
+    reads_expected = 0;
   endtask
 
   // IDLE INPUTS
@@ -625,6 +634,10 @@ module lane_tb;
       end
       previous_accept = cycle;
       previous_accept_token = token;
+      if (token_size[token] == 25)
+        reads_expected += MATRIX_MACROS * READS_5X5;
+      else if (token_size[token] == 16)
+        reads_expected += MATRIX_MACROS * READS_4X4;
       if (fill && token_size[token] > 0) begin
         int following;
         following = token + 1;
@@ -757,8 +770,17 @@ module lane_tb;
   end
 
   task automatic finish_run();
+    int reads;
     if (swaps != tile_count)
       fail($sformatf("%0d swaps for %0d tiles", swaps, tile_count));
+
+    // Reads in idle or stalled cycles reach no port, so the macro model counts them
+    reads = int'(regfile_activity_pkg::reads - reads_start);
+    if (reads != reads_expected)
+      fail($sformatf("%0d matrix macro reads since the last reset, %0d expected for the superpixels taken", reads, reads_expected));
+    else
+      $display("%0d matrix macro reads, as the superpixels taken give", reads);
+
     if (latency_max > LATENCY_LIMIT)
       fail($sformatf("latency %0d cycles, above %0d", latency_max, LATENCY_LIMIT));
     if (interval_max > SUPERPIXEL_LIMIT)

@@ -26,6 +26,9 @@ module top_tb;
   localparam int SWEEP_POINTS = 12;
   localparam int PACKET_CYCLES = 9;         // decoder time of a coefficient packet past its data beats
   localparam int WAIT_STALLS = 16;          // refused pix_clk edges before a held output is released
+  localparam int READS_5X5 = 63;            // reads of each matrix macro per superpixel
+  localparam int READS_4X4 = 26;
+  localparam int MATRIX_MACROS = 2;         // per lane
 
   // STIMULUS MODES
   localparam int GAP_NONE = 0;
@@ -87,6 +90,8 @@ module top_tb;
   int out_count;
   int cut_count;
   int cut_beat_count;
+  logic frame_mosaic [0:FRAME_LIMIT-1];   // 1 for 5x5, from the configuration pending at each start of frame
+  int frame_total;
 
   // FRAME LAYOUT OF THE RESET CASES
   int a_first;          // first input beat of frame A
@@ -138,6 +143,7 @@ module top_tb;
 
   // VECTOR FILES
   task automatic load_inputs(input string path);
+    logic pending_mosaic;
     for (int index = 0; index <= IN_LIMIT; index++)
       in_beats[index] = '1;
     $readmemh(path, in_beats);
@@ -149,6 +155,20 @@ module top_tb;
         fail($sformatf("%s ends at record %0d of %0d", path, index - 1, in_count));
     if (in_beats[in_count + 1][102:99] != 4'hf)
       fail($sformatf("%s holds more than %0d records", path, in_count));
+
+    // mosaic of each frame
+    pending_mosaic = 1'b1;
+    frame_total = 0;
+    for (int index = 1; index <= in_count; index++) begin
+      if (in_beats[index][98:97] == 2'b11 && in_beats[index][3:0] == 4'd0)
+        pending_mosaic = in_beats[index][4];
+      if (in_beats[index][98:97] == 2'b01) begin
+        if (frame_total == FRAME_LIMIT)
+          fail($sformatf("%s holds more than %0d frames", path, FRAME_LIMIT));
+        frame_mosaic[frame_total] = pending_mosaic;
+        frame_total++;
+      end
+    end
   endtask
 
   task automatic load_outputs(input string path);
@@ -226,26 +246,10 @@ module top_tb;
 
   // Output beats of a tile's second superpixel, from the mosaic that each frame gets
   task automatic find_tiles();
-    logic frame_mosaic [0:FRAME_LIMIT-1];
-    logic pending_mosaic;
-    int frames;
     int frame;
     int row_beat;
     int superpixel;
     int held;
-
-    pending_mosaic = 1'b1;
-    frames = 0;
-    for (int index = 1; index <= in_count; index++) begin
-      if (in_beats[index][98:97] == 2'b11 && in_beats[index][3:0] == 4'd0)
-        pending_mosaic = in_beats[index][4];
-      if (in_beats[index][98:97] == 2'b01) begin
-        if (frames == FRAME_LIMIT)
-          fail("too many frames for the tile plan");
-        frame_mosaic[frames] = pending_mosaic;
-        frames++;
-      end
-    end
 
     frame = -1;
     row_beat = 0;
@@ -255,15 +259,15 @@ module top_tb;
         frame++;
         row_beat = 0;
       end
-      if (frame < 0 || frame >= frames)
-        fail($sformatf("output beat %0d lies outside the %0d input frames", index, frames));
+      if (frame < 0 || frame >= frame_total)
+        fail($sformatf("output beat %0d lies outside the %0d input frames", index, frame_total));
       superpixel = row_beat / (frame_mosaic[frame] ? 4 : 2);
       hold_flag[index] = (superpixel % TILE_SUPERPIXELS == 1);
       held += int'(hold_flag[index]);
       row_beat = out_beats[index][128] ? 0 : row_beat + 1;
     end
-    if (frame + 1 != frames)
-      fail($sformatf("the expected output has %0d frames, the input %0d", frame + 1, frames));
+    if (frame + 1 != frame_total)
+      fail($sformatf("the expected output has %0d frames, the input %0d", frame + 1, frame_total));
     if (held == 0)
       fail("no tile has a second superpixel to hold");
   endtask
@@ -706,11 +710,49 @@ module top_tb;
       fail("the output ended between cuts");
   endtask
 
+  // MATRIX READS
+  // No port shows a read of a lane's matrix macros, so their model counts them. A stream starts with
+  // the lanes idle and ends quiet, so every read between the two belongs to one of its superpixels.
+  int unsigned reads_start;
+
+  task automatic check_reads();
+    int frame;
+    int beats_5x5;
+    int beats_4x4;
+    int expected;
+    int reads;
+
+    frame = -1;
+    beats_5x5 = 0;
+    beats_4x4 = 0;
+    for (int index = 1; index <= out_count; index++) begin
+      if (out_beats[index][129])
+        frame++;
+      if (frame < 0 || frame >= frame_total)
+        fail($sformatf("output beat %0d lies outside the %0d input frames", index, frame_total));
+      if (frame_mosaic[frame])
+        beats_5x5++;
+      else
+        beats_4x4++;
+    end
+    if (beats_5x5 % 4 != 0 || beats_4x4 % 2 != 0)
+      fail($sformatf("%0d 5x5 and %0d 4x4 output beats are not whole superpixels", beats_5x5, beats_4x4));
+
+    expected = MATRIX_MACROS * (READS_5X5 * beats_5x5 / 4 + READS_4X4 * beats_4x4 / 2);
+    reads = int'(regfile_activity_pkg::reads - reads_start);
+    if (reads != expected)
+      fail($sformatf("%s: %0d matrix macro reads, %0d expected for %0d 5x5 and %0d 4x4 superpixels",
+                     case_name, reads, expected, beats_5x5 / 4, beats_4x4 / 2));
+    $display("%s: %0d matrix macro reads for %0d 5x5 and %0d 4x4 superpixels", case_name, reads, beats_5x5 / 4, beats_4x4 / 2);
+  endtask
+
   task automatic run_stream(input int gap_mode, input int ready);
     ready_mode = ready;
     expect_stream(1, out_count);
+    reads_start = regfile_activity_pkg::reads;
     send(1, in_count, gap_mode);
     wait_done();
+    check_reads();
   endtask
 
   // Every other reset falls inside the frames, where the output is busy too. For a pix_clk reset
