@@ -267,7 +267,7 @@ A survivor is answered with a better test, never by a change of the design.
      - 100%
      - 100%
      - 29 of 30
-     - 18 of 20
+     - 19 of 20
 
 The lane and engine rows come from
 ``signoff run signoff/mandolin_lane.toml --only design,bench,coverage,mutants -j 3``
@@ -292,7 +292,13 @@ Lane 2's matrix read enable held on (``busy`` stuck at 1 in ``busy ||
 start``, ``mandolin_lane.sv`` line 287) survived the top's run at b0dfe13.
 The macros then also read in idle cycles, which reach no port and cost only
 power. It is now caught by the read count (see Matrix reads), which fails
-every top run on it.
+every top run on it. ``signoff run signoff/mandolin_top.toml --only
+bench,mutants -j 2`` on the tree of commit 875fde3 drew it again (control
+mutant 97) and marked it caught, by the ``reset_pix`` run with seed 12. That
+run gave 29 of 30 and 19 of 20 (SIGNOFF PARTIAL, bench and mutants PASS, 937
+s for the mutants), which the top's mutant columns above now show. Its two
+survivors are the gatherer flags below. The top's coverage columns still come
+from the run at b0dfe13.
 
 Survivors
 ---------
