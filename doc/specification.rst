@@ -738,7 +738,42 @@ the top's own ``core_clk`` flops is such a change (design review F1). The outlin
 
 The height follows from the derivation above (236 um needed, 250 um taken),
 the width is twice the height, and the spine is the widest channel that the
-specification's 12 um allows. The top's own cells and the eight line buffers
+specification's 12 um allows.
+
+The partitions' outlines are fixed figures in their level settings
+(``die_width`` and ``die_height``). Each height comes from the top's floorplan
+(four lanes over the spine, the engine under it), and each core keeps 1.08 um
+to the die edge, so the lane's core is 450 rows of 0.27 um (121.50 um) and
+the engine's 406 rows (109.62 um). Each width was computed once, at RTL
+freeze, as the netlist's cell and macro area after scan replacement divided
+by the planned utilization and the core height, rounded up to the 0.054 um
+site and widened by the two margins. The floorplan computes that width again
+from the current netlist and stops if the frozen outline puts the
+utilization more than half a point away from the plan, because the outline
+never changes and a larger netlist must be answered in the design, not in the
+floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - die (um)
+     - core (um)
+     - planned utilization
+     - cell and macro area at release 1.0.1
+     - utilization at the frozen outline
+   * - lane
+     - 52.704 x 123.66
+     - 50.544 x 121.50 (936 sites)
+     - 46%
+     - 2,834.0 um2
+     - 46.15%
+   * - engine
+     - 213.84 x 111.78
+     - 211.68 x 109.62 (3,920 sites)
+     - 52%
+     - 12,048.4 um2
+     - 51.92% The top's own cells and the eight line buffers
 fill the lower-right quarter and the merge column at 49% after the clock
 tree.
 

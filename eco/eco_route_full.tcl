@@ -15,9 +15,9 @@ source flow/levels/$level.tcl
 # the database is written as eco_retry_ROUND.odb, and the session exits with code 3. eco/eco_route.tcl then
 # starts a session with RETRY_ODB set, which reads that database and only routes (at most three times).
 proc route_or_retry {block log args} {
-  global out round max_layer
+  global out round
   utl::teeFileBegin $log
-  set failed [catch {detailed_route {*}$args -bottom_routing_layer M2 -top_routing_layer $max_layer} err]
+  set failed [catch {detailed_route {*}$args} err]
   utl::teeFileEnd
   if {!$failed} {
     return

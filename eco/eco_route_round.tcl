@@ -94,8 +94,7 @@ set iterations {}
 if {[info exists route_iterations]} {
   set iterations [list -droute_end_iter $route_iterations]
 }
-detailed_route {*}$iterations -bottom_routing_layer M2 -top_routing_layer $max_layer \
-  -output_drc $out/eco_route_drc.rpt -verbose 1
+detailed_route {*}$iterations -output_drc $out/eco_route_drc.rpt -verbose 1
 check_antennas -report_file $out/eco_antenna.rpt
 
 foreach item $held {

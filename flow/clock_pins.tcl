@@ -52,14 +52,13 @@ proc median {values} {
 # (1,364 in top 10's first repair round), and every route begun by a new session ended at 0. So the named pins'
 # nets lose their wires, the database is written, and the session exits with code 3 for make to start the next.
 proc route_or_retry {block log} {
-  global out route_iterations max_layer
+  global out route_iterations
   set iterations {}
   if {[info exists route_iterations]} {
     set iterations [list -droute_end_iter $route_iterations]
   }
   utl::teeFileBegin $log
-  set failed [catch {detailed_route {*}$iterations -bottom_routing_layer M2 -top_routing_layer $max_layer \
-    -output_drc $out/5_clock_drc.rpt -verbose 1} err]
+  set failed [catch {detailed_route {*}$iterations -output_drc $out/5_clock_drc.rpt -verbose 1} err]
   utl::teeFileEnd
   if {!$failed} {
     return
@@ -189,6 +188,7 @@ if {$step eq "move"} {
 
 if {$step eq "route"} {
   read_db $out/5_clock_retry.odb
+  set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
   route_or_retry [ord::get_db_block] $out/5_clock_droute.log
   write_db $out/5_clock_moved.odb
   exit 0

@@ -65,10 +65,9 @@ proc abutting_nets {block changed {gap 0.3}} {
 }
 
 proc detailed_route_eco {block log args} {
-  global max_layer
   for {set round 1} {$round <= 4} {incr round} {
     utl::teeFileBegin $log
-    set failed [catch {detailed_route {*}$args -bottom_routing_layer M2 -top_routing_layer $max_layer} err]
+    set failed [catch {detailed_route {*}$args} err]
     utl::teeFileEnd
     if {!$failed} {
       return

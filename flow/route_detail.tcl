@@ -28,7 +28,7 @@ set iterations {}
 if {[info exists route_iterations]} {
   set iterations [list -droute_end_iter $route_iterations]
 }
-detailed_route {*}$iterations -bottom_routing_layer M2 -top_routing_layer $max_layer \
+detailed_route {*}$iterations \
   -output_drc $out/5_route_drc.rpt -output_maze $out/5_route_maze.log -drc_report_iter_step 5 -verbose 1
 
 # The kit's technology LEF has no antenna rules, so this only confirms that nothing is found
