@@ -860,3 +860,27 @@ Lane ``l`` takes top chains ``4l`` to ``4l+3`` and the engine chains 16 to
 19. No chain crosses a partition's edge, so none needs a lockup latch. The
 top's own ``core_clk`` flops (4,702 in top 6) fill five chains of about 940,
 because four chains held up to 1,176 each, over the limit.
+
+Build repeatability
+===================
+
+Every stage of the flow is redone only when the content of its inputs
+changes, and a stage given the same inputs must give the same outputs, so
+that a clean build on any machine of this kind rebuilds the released
+databases. We hold the flow to three rules:
+
+- Synthesis parses on one thread and sorts the design by name after
+  ``splitnets``, whose wire order otherwise follows object addresses.
+- Each level runs OpenROAD at a fixed thread count (lane and engine 5, top
+  12), because the placer's and router's results depend on it.
+- A partition's outline is a fixed figure, so a changed netlist changes the
+  placement but never the outline.
+
+Under these rules the netlists repeat exactly, and on one machine so does
+every database and parasitic file (only the SPEF's date line differs).
+Across machines, a netlist that repeated gave the same sign-off figures
+(the engine of release 1.0). A figure that rests on placement or routing can
+still move if the tools' results differ between machines. The largest move
+seen, from a changed lane netlist, was 7.3 ps of setup, 0.9 ps of hold, 0.04
+points of IR drop and 0.3% of cell area, which is the margin that each
+level's sign-off figures should keep.

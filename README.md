@@ -7,200 +7,115 @@ a correction matrix that is interpolated bilinearly per tile of eight
 superpixels from a 6 x 4 grid, and returns 16 or 25 unsigned 16-bit bands per
 superpixel on a 128-bit AXI4-Stream at `core_clk` (1.125 GHz). It is built in
 ASAP7 as a top level with one coefficient engine partition and four unmixing
-lane partitions, 28 SRAM macros in all.
+lane partitions, 28 SRAM macros in all, in an L-shaped outline of 500 x 250
+um less its upper-right quarter. Both revisions ship: the base design and the
+ECO revision (round half to even in the lane, a full-scale flag in
+`m_axis_tuser[2]` at the top).
 
 ![routed top level](runs/mandolin_top_routed.png)
 
 ## Status
 
-**Release 1.0 is commit 2f0b809.** Clean build 2 (`runs/clean_build.rst`),
-a `make -k -j 4 signoff` in a fresh clone with an empty build folder, has
-run in full: it rebuilt both revisions to GDS, ran `signoff run --record`
-at every level and ran the own checks. It started at commit 19e1bfb and was
-resumed in the same folder several times, at commit f3d335c and then at
-2f0b809. Its last make ran at
-commit 2f0b809, where make recomputed the hash of every stage's inputs,
-found every stage before the ECO top's up to date, and redid the ECO top's
-stage, its views, its sign-off and the own checks of both revisions. That
-make ended with exit code 2 from the own clock skew check alone (see Open).
-Every level of both revisions gives SIGNOFF PASS, and with the release
-bars (`runs/release_checks.rst`).
+Release 1.0 (commit 2f0b809) is the signed-off release: one clean build
+gave SIGNOFF PASS at every level of both revisions, with the release bars,
+and its figures are in the table below. Release 1.0.1 is in progress at the
+head of `main`. It changes the flow, not the RTL, so that the hand-off
+rebuilds and signs off on any machine: synthesis repeats exactly, the
+partitions' outlines are fixed figures, every routing session keeps to the
+level's layers, and the top's repair rounds keep a free site beside their
+new cells. Its netlists differ from release 1.0's, so none of release 1.0's
+layout figures stands for the head of `main` until its clean build has
+signed off. Its clean build (clean build 3 in `runs/releases.rst`),
+started at commit c92f9b2 and resumed at 6d03277, had reached the lane's and
+the engine's repair stage on extracted parasitics at 05:35 UTC on
+2026-12-29; the top, the ECO revision and every sign-off run were still to
+come.
 
-The commits after 2f0b809 add bench checks that catch two more mutants,
-notes, a content stamp for the ECO resynthesis (see Closed) and the script
-that writes the worst paths' excerpts. Their function and gate-level runs are recorded in the verification
-notes (Mutants and coverage); no full make has run at them, so the release's
-figures below are those of 2f0b809's build.
+## Targets
 
-The RTL is frozen at commit 2a9a453, with one later change for scan (a fifth
-`core_clk` chain at the top, design review F1), and the outline is final: an
-L of 500 x 250 um less its upper-right 250 x 125 um quarter, 93,750 um2 (the
-specification, Floorplan). Each figure's run is named in `runs/README.rst`.
+Release 1.0, clean build 2 at commit 2f0b809 (lane 11, engine 10, top 11, and
+the ECO lane and ECO top on them; the engine's base run serves both
+revisions).
+
+| target | limit | lane | engine | top | ECO lane | ECO top |
+|---|---|---|---|---|---|---|
+| `signoff run`, `--release` | SIGNOFF PASS | **PASS**, **PASS** | **PASS**, **PASS** | **PASS**, **PASS** | **PASS**, **PASS** | **PASS**, **PASS** |
+| setup at SS / hold at FF, extracted | at least 0 | +38.3 / +8.0 ps | +28.1 / +0.3 ps | +12.0 / +4.1 ps | +40.7 / +8.0 ps | +5.4 / +3.9 ps |
+| static IR drop, VDD / VSS | 1.0% in a partition, 2.0% at the top, 3% in all | 0.74% / 0.74% | 0.51% / 0.56% | 1.79% / 1.72% | 0.74% / 0.74% | 1.79% / 1.72% |
+| port skew of `core_clk`, clock pin slew at TT | at most 44.4 ps, 60 ps | 11.0 ps, 22.9 ps | 37.9 ps, 52.1 ps | 30.5 ps, 44.2 ps | pass | 30.5 ps, 44.7 ps |
+| router's rules, DRC, LVS | clean | pass | pass | pass | pass | pass |
+| cells at synthesis, cells changed by the ECO | 46,000 / 38,000 / 22,000; ECO lane 200, ECO top 100 | 15,385 | 25,971 | 17,910 own | 2 added, 1 removed | 55 added, 1 removed |
+| bench: superpixel cycles, latency; matrix cycles; pixel rate, stall beats | 63, 71; 125; 1,600 Mpixel/s, 0 | 63, 70 | 89 | 1,600, 0 | 63, 70 | |
+| coverage, lines and branches | at least 90% | 100%, 100% | 100%, 100% | 100%, 100% | | |
+| mutants caught, all and control | at least 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 30 of 30, 19 of 20 | 29 of 30, 17 of 20 | 10 of 10 of the changed logic | 29 of 30, 17 of 20 |
+| power on the sustained workload | | 29.6 mW | 75.3 mW | 242.5 mW in all | 29.6 mW | 242.5 mW in all |
+| own checks: scan shift, four-state, SLVT share, utilization and channels, IR split, clock-path slew, flat timing | pass | pass | pass | pass (flat: +12.0 / +1.7 ps) | pass | pass (flat: +3.6 / +1.7 ps) |
+| own check: clock skew at SS | 44.4 ps (60 ps when judged) | 25.7 ps | 144.5 ps, miss | 179.7 ps, miss | | |
+
+Later bench work, run on the RTL at the head of `main` but not in a full
+build: the engine's and the top's benches catch 30 of 30 and 20 of 20
+(engine) and 29 of 30 and 19 of 20 (top) in `signoff run --only
+bench,mutants`, and both the lane and the top bench count the matrix macros'
+reads against the specification (verification notes, Mutants and coverage).
+
 Figures that rest on the SRAM and register file macros are estimates,
-because those have a typical view only.
+because those have a typical view only. Each run is named in the run table
+(`runs/README.rst`), and the history of each release is in `runs/releases.rst`.
 
-Base revision: lane 11, engine 10 and top 11 of clean build 2. Lane 11's
-and engine 10's runs ran at commit 19e1bfb and top 11's at f3d335c; make
-found each up to date at 2f0b809.
+## Closed and open
 
-| target | limit | lane | engine | top |
-|---|---|---|---|---|
-| `signoff run` in full | SIGNOFF PASS | **PASS** (lane 11) | **PASS** (engine 10) | **PASS** (top 11) |
-| `signoff run --release` | SIGNOFF PASS | **PASS** | **PASS** | **PASS** |
-| cells at synthesis | 46,000 / 38,000 / 22,000 | 15,385 | 25,971 | 17,910 own |
-| superpixel cycles, latency (bench) | at most 63, at most 71 | 63, 70 | | |
-| matrix cycles (bench) | at most 125 | | 89 | |
-| pixel rate, stall beats (bench) | at least 1600 Mpixel/s, 0 | | | 1600, 0 |
-| coverage, lines and branches | at least 90% | 100%, 100% | 100%, 100% | 100%, 100% |
-| mutants caught, all and control, in the build | at least 85%, 70% | 29 of 30, 20 of 20 | 30 of 30, 19 of 20 | 29 of 30, 17 of 20 |
-| the same with the later benches (function runs) | at least 85%, 70% | 29 of 30, 20 of 20 (b37045a) | 30 of 30, 20 of 20 (b37045a) | 29 of 30, 18 of 20 (b0dfe13) |
-| setup / hold slack, extracted | at least 0 at SS and FF | +38.3 / +8.0 ps | +28.1 / +0.3 ps | +12.0 / +4.1 ps |
-| clock pin slew at TT | at most 60 ps | 22.9 ps | 52.1 ps | 44.2 ps |
-| port skew of `core_clk`, worst corner | at most 44.4 ps | 11.0 ps (FF) | 37.9 ps (SS) | 30.5 ps (SS) |
-| static IR drop, VDD / VSS | partitions 1.0%, top 2.0%, 3% in all | 0.74% / 0.74% | 0.51% / 0.56% | 1.79% / 1.72% |
-| router's rules, DRC, LVS | clean | pass (0 markers) | pass (0 markers) | pass (0 markers) |
-| power on the sustained workload | | 29.6 mW | 75.3 mW | 242.5 mW in all |
-| clock skew, own check | at most 60 ps | pass | 144.5 ps at SS (miss) | 179.7 ps at SS (miss) |
-| scan chains, own check | at most 1,000 flops each | 4 chains, 2,407 flops, pass | 4 chains, 3,090 flops, pass | 27 chains, 19,130 flops, pass |
-| four-state after reset, own check | no unknown control output | pass | pass | pass |
-| SLVT share, own check | at most 32% | 0.0% | 0.1% | 0.0% |
-| utilization at the start, channels, own check | lane 46%, engine 52%, channels at most 12 um | 46.00% | 51.99% | widest channel 11.84 um |
-| IR split, own check | partitions 1.0%, top 2.0% | pass | pass | pass |
-| flat timing, own check | every mode and corner | | | pass: setup +12.0 ps at SS, hold +1.7 ps at FF |
-
-ECO revision: the ECO lane on lane 11, the base engine (engine 10, whose
-base run serves both revisions) and the ECO top on top 11 with the ECO
-lanes, all of clean build 2 at commit 2f0b809.
-
-| target | limit | ECO lane on lane 11 | ECO top on top 11 |
-|---|---|---|---|
-| `signoff run` in full | SIGNOFF PASS | **PASS** | **PASS** |
-| `signoff run --release` | SIGNOFF PASS | **PASS** | **PASS** |
-| cells added / moved | lane 200, top 100 | 2 / 0 (1 removed) | 55 / 0 (1 removed) |
-| setup / hold slack, extracted | at least 0 | +40.7 / +8.0 ps | +5.4 / +3.9 ps |
-| clock pin slew at TT, port skew of `core_clk` | at most 60 ps, 44.4 ps | pass | 44.7 ps, 30.5 ps (SS) |
-| static IR drop, VDD / VSS | 1.0% / 2.0% | 0.74% / 0.74% | 1.79% / 1.72% |
-| DRC, LVS, router's rules | clean | pass (0 markers) | pass (0 markers) |
-| power on the sustained workload | | 29.6 mW | 242.5 mW in all |
-| superpixel cycles, latency | at most 63, at most 71 | 63, 70 | |
-| mutants | the level's bars; every mutant of the changed logic caught | 10 of 10 of the changed logic | 29 of 30, 17 of 20 (18 of 20 with the later bench, 43784ef) |
-| scan shift, four-state, flat timing, own checks | pass | scan shift (4 chains, 2,407 flops), four-state pass | scan shift (27 chains, 19,131 flops), four-state, flat timing pass (setup +3.6 ps at SS, hold +1.7 ps at FF) |
-
-Closed:
-- Release 1.0 at commit 2f0b809: one `make signoff` from a clean checkout
-  has run in full, and every level of both revisions gives SIGNOFF PASS,
-  the top with the levels check on the partitions' own PASS runs of the
-  same GDS. The own checks pass except clock skew (see Open). Clean build 1
-  (lane 9, engine 9 and top 10) had passed at every level of both
-  revisions too.
-- The ECO top on top 11: its stage added 55 cells, removed the tie cell of
-  `m_axis_tuser[2]` and moved none, routed its 190 nets in one round to 0
-  router violations, and its route check counted no new marker. An earlier
-  run of the stage had failed that check on three end-of-line markers on M3
-  on one routed net, a kind that the base shows on one net alone in the
-  same box; the check now leaves that kind to sign-off's routing and DRC
-  checks (commit 2f0b809).
-- `signoff run --release` gives SIGNOFF PASS on clean build 2's lane 11,
-  engine 10, top 11, the ECO lane on lane 11 and the ECO top on top 11,
-  and gave it on every
-  level of both revisions of clean build 1 (`runs/release_checks.rst`).
-- Two control mutants that survived the benches are now caught, with no
-  change to the design or the draw: the engine's stray swap request from a
-  lane that has swapped already (the engine bench, commit b37045a) and the
-  decoder's idle count two cycles early, caught by the short-packet timing
-  of the top bench's `config` run (commit b0dfe13). Both came after the
-  release commit.
-- Top 11's port skew. At commit 19e1bfb top 11 failed sign-off's `clocks`
-  check at 47.0 ps at TT and 50.8 ps at FF against 44.4 ps, on the merge
-  slot registers that ended scan chain 21 and began chain 22. The chains are
-  cut along the placement snake before the tree exists, and the cut had
-  fallen among slot registers on a late gated clock. The clock pin stage now
-  trades a chain end that lies far from the mean clock arrival for a flop of
-  its chain near it, and fails on any end outside the window (commit
-  f3d335c). Top 11 then read 30.5 ps at its worst corner.
-- The top's clock pin slew: top 10's first run failed at 69.0 ps at TT on 12
-  registers of a gated branch whose leaf buffer stood 25 to 60 um from them.
-  The clock pin stage (`flow/clock_pins.tcl`) moves such a leaf to its sinks
-  and repairs the hold that the move costs, and fails on any clock pin over
-  60 ps. Top 11 reads 44.2 ps.
-- Synthesis repeats. With `read_slang`'s parallel parsing, four runs of
-  the lane's synthesis on the same inputs gave four netlists, so each build
-  placed the lane differently. It parses on one thread since commit 19e1bfb,
-  and two runs of each level give the same netlist (`runs/clean_build.rst`).
-- The repair stage's report of clock pin slew listed nothing, even where a
-  pin was over the limit. The installed OpenSTA judges no limit set with
-  `set_max_transition -clock_path` (none listed at 15 ps on lane 9), so the
-  report is taken out in commit 1c92a84, and the clock pin stage's check is
-  the flow's measure (`runs/clock_views.rst`).
-- The engine's clock pin slew (66.1 ps in engine 6): the repair stage moves
-  registers more than 20 um from their leaf buffer to a sibling leaf on the
-  same parent net (`flow/clock_leaves.tcl`).
-- The top's hold and slew: the repair stage on extracted parasitics runs at
-  the top in two rounds, routes again the nets of cells that abut a changed
-  cell, and sizes up buffers whose extracted slew is over the limit less 10%.
-- The ECO top's list of allowed changes names the register that follows the
-  new flop in scan chain 23, and the ECO stage takes that place in every
-  build (`ECO_SCAN_BEFORE_top_fullscale` in `eco/eco.mk`, commit 88e2e59).
-- The ECO top's routing: the new cells start 6 um or more from the ports,
-  and a route that meets DRT-1231 goes on in a new session
-  (`runs/eco_top_fullscale.rst`).
-- The hand-off views of clean build 2 are written with both clock tree
-  paths from `report_clock_latency` (commit 1c92a84): the top's `core_clk`
-  insertion reads 260.4 to 499.6 ps at SS with the partitions' internal
-  latency in (`runs/clock_views.rst`).
-- After the release: the ECO stages were redone by file date over the
-  whole patched copy, so a change to any bench or note made the next make
-  redo both ECO stages (about two hours for the top's). The resynthesis of
-  the patched copy now has a stamp of the patched RTL's and the synthesis
-  settings' content, like the base stages. In a scratch clone, touching
-  every bench, a note and an RTL file left the ECO lane's netlist as it
-  was, and one added comment line in the lane's RTL made it again. A build
-  made before this change has no such stamp, so its next make redoes both
-  ECO stages once.
-- The hand-off tables in `doc/integration.rst` come from top 11, lane 11 and
-  engine 10 (`make pin-tables`, checked by `make pin-tables-check`). The ECO
-  top has the same pins.
+Closed in release 1.0.1 (flow changes at the head of `main`, record in
+`runs/releases.rst`):
+- Synthesis repeats exactly. `splitnets` made its wires in address order, so
+  the lane's netlist changed from run to run (the engine's happened not to);
+  synthesis now sorts the design after it. Four runs of the lane in four
+  fresh clones gave one netlist.
+- The partitions' outlines are fixed figures (lane 52.704 x 123.66 um,
+  engine 213.84 x 111.78 um), derived in the specification (RTL freeze), and
+  the floorplan stops if a netlist would need the utilization more than half
+  a point from the plan.
+- Every routing session sets the level's routing layers (M2 to M6 in a
+  partition, M2 to M7 at the top), the ECO rounds too, which had none and
+  once put a lane net on M7. The ECO stage ends with a check that fails on
+  any signal wire above the level's top layer.
+- The clock skew limit is derived in the specification (Clocking) from the
+  hold margin of the shortest register-to-register path: 44.4 ps at SS, 25.4
+  ps at TT, 17.4 ps at FF, in place of a flat 60 ps.
+- The specification states when the matrix macros are read, and the lane and
+  top benches count the reads, which catches lane 2's held-on read enable,
+  a survivor of release 1.0.
 
 Open:
-- The project's own clock skew check fails at two levels. Sign-off's own
-  clock checks, port skew among them, pass at both.
-  - The engine reads 144.5 ps at SS against 60 (engines 8 to 10). The
-    macros are clocked one buffer below an ungated leaf, and the registers
-    spread 98.2 ps.
-  - Top 11 reads 179.7 ps at SS (top 10: 125.2, top 9: 92.5). Its own
-    registers spread 93.4 ps, from the merge's gated slots to the register
-    tree, and an SRAM is clocked at 296.3 ps, 86 ps before the earliest
-    register.
-  - Three attempts each are listed in `signoff/pending`.
-- Four mutants survive the benches: one of the lane's (also the ECO
-  lane's) and three of the top's (also the ECO top's), two of them control
-  mutants. Each is argued in the verification notes (Survivors): the two
-  gatherer group flags and lane 2's read enable give the same port trace in
-  every run, reseeded runs too, and the lane's (a band buffer entry clocked
-  on the falling edge) would need a write to a full entry, which the band
-  reservation prevents. The release's own runs used the benches of
-  2f0b809, so they count six survivors.
-- The ECO top's worst setup path at SS, `m_axis_tready` to the merge's
-  output clock gate, has 5.4 ps of slack, 6.6 ps less than the base, since
-  the flag logic adds two loads to the port buffer (`runs/clean_build.rst`).
+- Release 1.0.1 has not signed off: its clean build is running (see Status).
+  The layer check has not yet been seen to fail on a database with a wire
+  above its layer, and whether the top's repair padding ends DRT-1231 is not
+  yet known.
+- The own clock skew check fails at the engine and the top (release 1.0:
+  144.5 ps and 179.7 ps at SS). Sign-off's own clock checks pass.
+- Two mutants survive the top bench (the gatherer's group flags) and one the
+  lane bench (a band buffer entry clocked on the falling edge), each argued
+  in the verification notes (Survivors).
+- The ECO top's worst setup path in release 1.0, `m_axis_tready` to the
+  merge's output clock gate, has 5.4 ps of slack.
 
-Every miss of a level that `signoff run` has judged stands in
-`signoff/pending` with its figure and cause.
+Every miss stands in `signoff/pending` with its figure and cause.
 
-## Layout of the repository
+## Repeatability
 
-| folder | contents |
-|---|---|
-| `doc/` | specification (the plan, with floorplan and clocking), interface, design review table, verification plan |
-| `rtl/` | SystemVerilog: `common/` (package, wrappers), `lane/`, `engine/`, `top/` |
-| `models/` | behavioural models of the two macros |
-| `model/` | bit-accurate reference model (Python) |
-| `tests/` | vector generators, the model's own checks, generated vectors in `tests/cases/` |
-| `tb/` | self-checking testbenches of the lane, the engine and the top |
-| `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, and per-level settings |
-| `signoff/` | sign-off configurations and the specification's locked limits |
-| `runs/` | run table, run records and layout pictures |
+On one machine at a fixed thread count the flow repeats exactly. Two
+builds of the lane at the head of `main`, in two fresh clones with empty
+build folders, gave byte-identical databases at every stage from the
+netlist to detailed routing, and SPEF that differ only in the date line
+(clean build 3 and its second clone, `runs/releases.rst`). Across machines of this kind, the engine, whose netlist did
+not change between builds, repeated release 1.0's figures exactly on
+another machine. Nothing in the flow depends on the machine beyond the
+thread counts, which the Makefile fixes per level (lane and engine 5, top
+12), so with the netlists now repeating we expect every figure to repeat
+across machines too. That has not been measured, and until it is, the
+figures that rest on placement and routing (slack, wire length, power, IR
+drop) can move by as much as release 1.0's lane moved between two
+netlists: 7.3 ps of setup, 0.9 ps of hold, 0.04 points of IR drop and 0.3%
+of cell area.
 
 ## Tools
 
@@ -215,14 +130,14 @@ and the `signoff` command, which is the project's sign-off. Only a
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model checks, vectors, `signoff` function checks at every level with coverage and mutants, the lane's flow through global placement with its own checks, and `signoff --early` at every level |
-| `make cases` | regenerates the vectors from the reference model |
-| `make lane-place`, `make engine-place`, `make top-place` | each level through placement, one checkpoint per stage under `build/LEVEL/` |
-| `make lane-final`, `make engine-final`, `make top-final` | a level on through clock tree, global route, detailed route, the repair stage on extracted parasitics and the clock pin slew stage to `final.odb` and `final.gds` |
-| `make handoff` | every level's hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) under `build/LEVEL/handoff/` |
-| `make -k -j 4 signoff` | both revisions from a clean checkout to GDS, `signoff run --record` at every level as soon as that level is built (logs in `build/signoff_logs/`), and the own checks below; it takes many hours |
-| `make own-checks` | scan shift through every chain, the four-state check after reset, SLVT share, utilization and channels, clock skew and insertion, IR drop split, clock-path slew limits |
-| `make flat-timing` | flat timing of the top with every partition's netlist and parasitics, every mode and corner |
+| `make lane-final`, `make engine-final`, `make top-final` | one level from synthesis to `final.odb` and `final.gds`, one checkpoint per stage under `build/LEVEL/` |
+| `make handoff` | both revisions' hand-off folders (database, GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) under `build/handoff/` |
+| `make -k -j 4 signoff` | both revisions from a clean checkout to GDS, `signoff run --record` at every level (logs in `build/signoff_logs/`) and the own checks; it takes hours |
+| `make own-checks`, `make flat-timing` | scan shift, four-state, SLVT share, utilization and channels, clock skew, IR split, clock-path slew; flat timing of the top in every mode and corner |
 | `signoff run signoff/LEVEL.toml` | the sign-off of one level, from the project's root |
 
 `build/` may be a link to a cache folder. Every result rebuilds from the
-committed files.
+committed files. The folders are `doc/` (specification, interface,
+integration notes, design review, verification), `rtl/`, `models/`,
+`model/` (the reference model), `tests/`, `tb/`, `constraints/`, `flow/`,
+`eco/`, `signoff/` and `runs/`.
