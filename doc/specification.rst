@@ -738,7 +738,9 @@ the top's own ``core_clk`` flops is such a change (design review F1). The outlin
 
 The height follows from the derivation above (236 um needed, 250 um taken),
 the width is twice the height, and the spine is the widest channel that the
-specification's 12 um allows.
+specification's 12 um allows. The top's own cells and the eight line buffers
+fill the lower-right quarter and the merge column at 49% after the clock
+tree.
 
 The partitions' outlines are fixed figures in their level settings
 (``die_width`` and ``die_height``). Each height comes from the top's floorplan
@@ -773,9 +775,7 @@ floorplan.
      - 211.68 x 109.62 (3,920 sites)
      - 52%
      - 12,048.4 um2
-     - 51.92% The top's own cells and the eight line buffers
-fill the lower-right quarter and the merge column at 49% after the clock
-tree.
+     - 51.92%
 
 Partitions route signals and supplies up to M6. The top routes up to M7,
 which runs vertically and is the only layer over a partition, so the top's

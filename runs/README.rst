@@ -482,6 +482,16 @@ judges.
      - 0
      - 4,525.8
      - clean build
+   * - lane 12 (clean build 3, and again in a second clone), commit 6d03277
+     - lane, 52.704 x 123.66 um
+     - signed off (PASS)
+     - +42.8
+     - 0
+     - +6.8 (FF)
+     - not read
+     - 0
+     - 2,569.0
+     - releases (release 1.0.1)
 
 Engine 1 ran on the RTL before the interpolators got their own weight registers. Its worst path
 then was ``g_lerp[5].u_lerp.final_sum_q[8]`` to ``u_gearbox.buffer[263]``

@@ -298,6 +298,7 @@ Open
 
 - The project's own clock skew check fails at two levels. Sign-off's own
   clock checks, port skew among them, pass at both.
+
   - The engine reads 144.5 ps at SS against 60 (engines 8 to 10). The
     macros are clocked one buffer below an ungated leaf, and the registers
     spread 98.2 ps.
@@ -449,6 +450,66 @@ The two lane builds agree stage by stage:
      - repair stage: setup +39.1 ps, hold +6.7 ps at FF before repair, 51
        cells changed, 269 nets routed again
 
-At 05:35 UTC the lane and the engine were in the repair stage. The engine
-read setup -9.7 ps and hold -3.6 ps at SS after detailed routing (engine 10:
-+28.1 ps and +0.3 ps signed off), and its repair changed 531 cells.
+The repair stage, the clock pin stage and the final stage of the two lane
+builds also agree: ``5_eco.odb`` (6b93ca1e), ``final.odb`` (2a8fcdb9) and
+``final.v`` (c938b6a5) are byte-identical, and the GDS and SPEF files differ
+only in their dates. The repair stage changed 51 cells, routed 269 nets
+again (router passes 952, 239, 239, 3, 2, 2, 0), and ended at setup +43.3 ps
+at SS and hold +7.5 ps at FF; the clock pin stage found no pin over 54 ps at
+TT (worst 22.0 ps) and no scan end to trade.
+
+Both lanes' ``signoff run -j 3 --record`` gave SIGNOFF PASS (27 passed), with
+the same fifteen figures in ``runs/signoff.csv`` to the last digit, the same
+IR drop and the same via count. We name this lane 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane 11 (release 1.0)
+     - lane on another machine at ca0f0d9
+     - lane 12, both clones
+   * - netlist SHA-256
+     - not recorded
+     - 660fc2150f34192c
+     - 0c3d922b6b6bc9df
+   * - cells at synthesis
+     - 15,385
+     - not known
+     - 15,708
+   * - setup at SS, hold at FF
+     - +38.3 ps, +8.0 ps
+     - +31.0 ps, +7.1 ps
+     - +42.8 ps, +6.8 ps
+   * - IR drop
+     - 0.74%
+     - 0.78%
+     - 0.74%
+   * - cell area
+     - 2,570.8 um2
+     - 2,563.4 um2
+     - 2,569.0 um2
+   * - wire length
+     - 89,803 um
+     - not known
+     - 90,312 um
+   * - power
+     - 29.6 mW
+     - 29.6 mW
+     - 29.58 mW
+
+The ECO lane's stage on lane 12 removed ``_20661_`` as the ``[frozen]``
+table now names it, added 2 cells, moved none, and routed in two rounds (6
+nets with 1 marker, then 7 with none). Its layer check printed ``PASS layer
+check: no wire above M6``. Its sign-off was running when this was written.
+
+The engine's repair stage read setup -9.7 ps and hold -3.6 ps at SS on the
+routed database (engine 10 was signed off at +28.1 ps and +0.3 ps), changed
+531 cells, routed 1,931 nets again (passes 2,326, 241, 184, 0) and ended at
+setup +9.8 ps at SS and hold -2.0 ps at FF. Its clock pin stage then moved
+four leaf buffers to their sinks and runs one more repair round. The top
+floorplan waits for the engine's views.
+
+Not yet run at 06:25 UTC: the engine's sign-off, every stage of the top and
+the ECO top, the ECO lane's sign-off, the own checks of both revisions, the
+release runs, and a build of this commit on a second machine.

@@ -15,18 +15,18 @@ mandolin_engine,wire_length_um,220070
 mandolin_lane,bench_latency_cycles,70
 mandolin_lane,bench_superpixel_cycles,63
 mandolin_lane,bench_superpixel_cycles_4x4,26
-mandolin_lane,cell_area_um2,2570.82
+mandolin_lane,cell_area_um2,2569.03
 mandolin_lane,core_area_um2,6141.1
 mandolin_lane,die_area_um2,6517.38
 mandolin_lane,excepted_endpoints,0
 mandolin_lane,exceptions,4
-mandolin_lane,hold_slack_ns,0.008031
+mandolin_lane,hold_slack_ns,0.006761
 mandolin_lane,period_ns,0.88889
-mandolin_lane,power_mw,29.6053
-mandolin_lane,setup_slack_ns,0.038335
-mandolin_lane,synth_cells,15385
+mandolin_lane,power_mw,29.5764
+mandolin_lane,setup_slack_ns,0.042787
+mandolin_lane,synth_cells,15708
 mandolin_lane,timed_endpoints,10048
-mandolin_lane,wire_length_um,89803.2
+mandolin_lane,wire_length_um,90311.9
 mandolin_lane_eco,bench_latency_cycles,70
 mandolin_lane_eco,bench_superpixel_cycles,63
 mandolin_lane_eco,bench_superpixel_cycles_4x4,26

@@ -26,10 +26,15 @@ level's layers, and the top's repair rounds keep a free site beside their
 new cells. Its netlists differ from release 1.0's, so none of release 1.0's
 layout figures stands for the head of `main` until its clean build has
 signed off. Its clean build (clean build 3 in `runs/releases.rst`),
-started at commit c92f9b2 and resumed at 6d03277, had reached the lane's and
-the engine's repair stage on extracted parasitics at 05:35 UTC on
-2026-12-29; the top, the ECO revision and every sign-off run were still to
-come.
+started at commit c92f9b2 and resumed at 6d03277, had signed off the lane
+at 06:19 UTC on 2026-12-29 (lane 12, SIGNOFF PASS, setup +42.8 ps at SS,
+hold +6.8 ps at FF, IR drop 0.74%), and a second build of the lane in
+another fresh clone gave the same netlist, the same databases and the same
+sign-off figures. The ECO lane's stage on lane 12 had added 2 cells and
+removed 1 (`_20661_`) with no wire above M6, and its sign-off was running.
+The engine was in its clock pin stage after repair (setup +9.8 ps at SS,
+hold -2.0 ps at FF in the flow's own timing), and the top, the ECO top and
+the own checks were still to come.
 
 ## Targets
 
@@ -87,9 +92,9 @@ Closed in release 1.0.1 (flow changes at the head of `main`, record in
 
 Open:
 - Release 1.0.1 has not signed off: its clean build is running (see Status).
-  The layer check has not yet been seen to fail on a database with a wire
-  above its layer, and whether the top's repair padding ends DRT-1231 is not
-  yet known.
+  Whether the top's repair padding ends DRT-1231 is not yet known, and the
+  engine's hold after repair (-2.0 ps at FF in the flow) awaits its clock
+  pin stage and sign-off.
 - The own clock skew check fails at the engine and the top (release 1.0:
   144.5 ps and 179.7 ps at SS). Sign-off's own clock checks pass.
 - Two mutants survive the top bench (the gatherer's group flags) and one the
@@ -105,8 +110,9 @@ Every miss stands in `signoff/pending` with its figure and cause.
 On one machine at a fixed thread count the flow repeats exactly. Two
 builds of the lane at the head of `main`, in two fresh clones with empty
 build folders, gave byte-identical databases at every stage from the
-netlist to detailed routing, and SPEF that differ only in the date line
-(clean build 3 and its second clone, `runs/releases.rst`). Across machines of this kind, the engine, whose netlist did
+netlist to the final database, SPEF that differ only in the date line, and
+the same sign-off figures to the last digit (clean build 3 and its second
+clone, `runs/releases.rst`). Across machines of this kind, the engine, whose netlist did
 not change between builds, repeated release 1.0's figures exactly on
 another machine. Nothing in the flow depends on the machine beyond the
 thread counts, which the Makefile fixes per level (lane and engine 5, top
