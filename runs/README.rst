@@ -492,6 +492,16 @@ judges.
      - 0
      - 2,569.0
      - releases (release 1.0.1)
+   * - ECO lane on lane 12 (clean build 3), commit 6d03277
+     - lane, 52.704 x 123.66 um
+     - signed off (PASS); 2 cells added, 1 removed, 0 moved
+     - +41.1
+     - 0
+     - +5.9 (FF)
+     - not read
+     - 0
+     - 2,569.1
+     - releases (release 1.0.1)
 
 Engine 1 ran on the RTL before the interpolators got their own weight registers. Its worst path
 then was ``g_lerp[5].u_lerp.final_sum_q[8]`` to ``u_gearbox.buffer[263]``

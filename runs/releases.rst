@@ -501,7 +501,10 @@ IR drop and the same via count. We name this lane 12.
 The ECO lane's stage on lane 12 removed ``_20661_`` as the ``[frozen]``
 table now names it, added 2 cells, moved none, and routed in two rounds (6
 nets with 1 marker, then 7 with none). Its layer check printed ``PASS layer
-check: no wire above M6``. Its sign-off was running when this was written.
+check: no wire above M6``. Its ``signoff run -j 3 --record`` gave SIGNOFF PASS
+(28 passed, frozen among them: 2 cells added, 1 removed, 0 moved, 7 nets
+routed again), setup +41.1 ps at SS, hold +5.9 ps at FF, IR drop 0.74%,
+29.58 mW.
 
 The engine's repair stage read setup -9.7 ps and hold -3.6 ps at SS on the
 routed database (engine 10 was signed off at +28.1 ps and +0.3 ps), changed
@@ -510,6 +513,12 @@ setup +9.8 ps at SS and hold -2.0 ps at FF. Its clock pin stage then moved
 four leaf buffers to their sinks and runs one more repair round. The top
 floorplan waits for the engine's views.
 
-Not yet run at 06:25 UTC: the engine's sign-off, every stage of the top and
-the ECO top, the ECO lane's sign-off, the own checks of both revisions, the
+The ECO top's ``[frozen]`` table still names ``_27514_``, the tie cell that
+drove ``m_axis_tuser[2]`` in release 1.0. In the sorted netlist a tie cell
+(``_27353_``) drives that port through a buffer (``_27361_``), so the table
+must name the cells that the ECO top's stage removes once it has run on the
+new top.
+
+Not yet run at 06:40 UTC: the engine's sign-off, every stage of the top and
+the ECO top, the own checks of both revisions, the
 release runs, and a build of this commit on a second machine.

@@ -30,19 +30,19 @@ mandolin_lane,wire_length_um,90311.9
 mandolin_lane_eco,bench_latency_cycles,70
 mandolin_lane_eco,bench_superpixel_cycles,63
 mandolin_lane_eco,bench_superpixel_cycles_4x4,26
-mandolin_lane_eco,cell_area_um2,2570.85
+mandolin_lane_eco,cell_area_um2,2569.05
 mandolin_lane_eco,core_area_um2,6141.1
 mandolin_lane_eco,die_area_um2,6517.38
 mandolin_lane_eco,eco_cells,2
 mandolin_lane_eco,excepted_endpoints,0
 mandolin_lane_eco,exceptions,4
-mandolin_lane_eco,hold_slack_ns,0.008031
+mandolin_lane_eco,hold_slack_ns,0.005891
 mandolin_lane_eco,period_ns,0.88889
-mandolin_lane_eco,power_mw,29.6065
-mandolin_lane_eco,setup_slack_ns,0.040715
-mandolin_lane_eco,synth_cells,15441
+mandolin_lane_eco,power_mw,29.577
+mandolin_lane_eco,setup_slack_ns,0.04108
+mandolin_lane_eco,synth_cells,15578
 mandolin_lane_eco,timed_endpoints,10048
-mandolin_lane_eco,wire_length_um,89889.5
+mandolin_lane_eco,wire_length_um,90361.8
 mandolin_top,bench_pixel_rate_mpix,1600
 mandolin_top,bench_stall_beats,0
 mandolin_top,cell_area_um2,4520.11

@@ -30,8 +30,9 @@ started at commit c92f9b2 and resumed at 6d03277, had signed off the lane
 at 06:19 UTC on 2026-12-29 (lane 12, SIGNOFF PASS, setup +42.8 ps at SS,
 hold +6.8 ps at FF, IR drop 0.74%), and a second build of the lane in
 another fresh clone gave the same netlist, the same databases and the same
-sign-off figures. The ECO lane's stage on lane 12 had added 2 cells and
-removed 1 (`_20661_`) with no wire above M6, and its sign-off was running.
+sign-off figures. The ECO lane on lane 12 gave SIGNOFF PASS at 06:36 UTC (setup +41.1 ps,
+hold +5.9 ps, IR drop 0.74%, 2 cells added, 1 removed, 0 moved, no wire
+above M6).
 The engine was in its clock pin stage after repair (setup +9.8 ps at SS,
 hold -2.0 ps at FF in the flow's own timing), and the top, the ECO top and
 the own checks were still to come.
@@ -56,6 +57,17 @@ revisions).
 | power on the sustained workload | | 29.6 mW | 75.3 mW | 242.5 mW in all | 29.6 mW | 242.5 mW in all |
 | own checks: scan shift, four-state, SLVT share, utilization and channels, IR split, clock-path slew, flat timing | pass | pass | pass | pass (flat: +12.0 / +1.7 ps) | pass | pass (flat: +3.6 / +1.7 ps) |
 | own check: clock skew at SS | 44.4 ps (60 ps when judged) | 25.7 ps | 144.5 ps, miss | 179.7 ps, miss | | |
+
+Release 1.0.1 so far, clean build 3 at commit 6d03277 (lane 12 and the ECO
+lane on it; the other levels have not been built yet):
+
+| target | limit | lane 12 | ECO lane on lane 12 |
+|---|---|---|---|
+| `signoff run` in full | SIGNOFF PASS | **PASS** (27 passed) | **PASS** (28 passed) |
+| setup at SS / hold at FF, extracted | at least 0 | +42.8 / +6.8 ps | +41.1 / +5.9 ps |
+| static IR drop | 1.0% | 0.74% | 0.74% |
+| cells at synthesis, cells changed by the ECO | 46,000; 200 | 15,708 | 2 added, 1 removed, 0 moved |
+| cell area, wire length, power | | 2,569.0 um2, 90,312 um, 29.58 mW | 2,569.1 um2, 90,362 um, 29.58 mW |
 
 Later bench work, run on the RTL at the head of `main` but not in a full
 build: the engine's and the top's benches catch 30 of 30 and 20 of 20
