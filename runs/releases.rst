@@ -399,7 +399,12 @@ DRT-1231 in the top's repair rounds. The recorded cases are the scan enable
 or scan input of flops beside the round's new cells. The top's repair rounds
 now legalize new and resized cells with one free site on each side
 (``repair_padding`` in the top's settings). Whether this removes the cause is
-decided by the top's repair round in the clean build below.
+decided by the top's repair round in the clean build below. A separate
+trial of the cause itself, with an ASAP7 scan flop placed alone and beside
+each of a set of cells at zero and one site of gap in a small database, and
+with hold buffers placed against scan flops of a copy of lane 12's routed
+database, had not finished when this was written, so the cause is not
+shown.
 
 Clean build 3
 -------------
