@@ -29,6 +29,8 @@ set max_layer M6
 # CLOCK TREE
 
 # ROUTING
-# Hold at global route misses by up to 20 ps on scan paths between gated branches, which the repair on
-# extracted parasitics takes up after detailed routing
-set hold_gate -20
+# The gated branches' leaf nets span up to 80 um, and hold on scan paths between them misses by up to 30 ps at
+# global route. Hold repair there buffers the flops' shared outputs, which costs the data paths behind them up
+# to 30 ps of setup. The repair on extracted parasitics after detailed routing takes both up.
+set hold_gate -30
+set setup_gate -30
