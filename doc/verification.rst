@@ -188,7 +188,13 @@ checks the stream rules on both ports.
        packet. Each of its data beats would also read as a configuration
        header, so a decoder that took one as a header after the reset would
        change the next frame (C5). A decoder altered that way passed the
-       previous bench and fails both ``reset_pix`` runs.
+       previous bench and fails both ``reset_pix`` runs. ``reset_core`` and
+       ``reset_pix`` first assert their reset alone at 10 points spread over
+       the ``pix_clk`` period while the sensor offers beats at full rate, and
+       fail if ``s_axis`` takes any beat between the assertion and the
+       release. In every run ``s_axis_tready`` must be low 0.05 ns after a
+       reset is asserted and at every ``pix_clk`` edge of it (from the fourth
+       edge in ``test_mode``), and the beat on offer waits for the release.
 
 Matrix reads
 ============

@@ -15,7 +15,9 @@ module top_tb;
   localparam real PIX_DRIVE = 0.3;
   localparam real CORE_DRIVE = 0.1;
   localparam real RESET_NS = 20.0;          // minimum reset length, 4 pix_clk cycles
-  localparam int PIX_RESET_EDGES = 4;       // s_axis_tready low from this pix_clk edge of a reset
+  localparam int PIX_RESET_EDGES = 1;       // s_axis_tready low from this pix_clk edge of a reset
+  localparam int TEST_RESET_EDGES = 4;      // the same in test mode
+  localparam real ASSERT_SAMPLE = 0.05;     // s_axis_tready must be low this long after a reset is asserted
   localparam int CORE_RESET_EDGES = 6;      // m_axis_tvalid low from this core_clk edge of a reset
   localparam int SETTLE_EDGES = 2;          // edges after a release that still count as reset
   localparam int QUIET_CYCLES = 800;
@@ -24,6 +26,10 @@ module top_tb;
   localparam real SWEEP_START = 0.173;
   localparam real SWEEP_STEP = 0.83;
   localparam int SWEEP_POINTS = 12;
+  localparam int HOLD_PHASES = 10;          // assertion points over one pix_clk period
+  localparam int HOLD_FIRST = 4;            // beat past which the first of them falls
+  localparam int HOLD_STEP = 7;
+  localparam int HOLD_TAIL = 12;            // beats sent past the one taken before the assertion
   localparam int PACKET_CYCLES = 9;         // decoder time of a coefficient packet past its data beats
   localparam int WAIT_STALLS = 16;          // refused pix_clk edges before a held output is released
   localparam int READS_5X5 = 63;            // reads of each matrix macro per superpixel
@@ -340,12 +346,16 @@ module top_tb;
   int core_reset_edges;
   int core_release_edges;
   logic source_ready_expected;
+  logic reset_sweep;        // the handshake sweep counts the faults below instead of failing at once
+  int reset_handshakes;     // s_axis transfers from the assertion of the last reset to its release
+  int reset_ready_edges;    // pix_clk edges of that reset with s_axis_tready high
+  logic reset_ready_late;   // s_axis_tready still high ASSERT_SAMPLE after the assertion
+  int release_take_edge;    // pix_clk edge after the release that took the first beat, 0 for none yet
 
   // SOURCE
   int offer_index;          // beat on offer, counted from the first of the current stream
   logic source_idle;
-  logic source_abort;       // a pix_clk reset: the sensor drops its beat
-  logic source_finish;      // a core reset: the sensor ends the stream after the beat on offer
+  logic source_finish;      // the sensor ends the stream once the beat on offer is taken
 
   // Inputs change a fixed time after the sampling edge, since Verilator can show a value
   // written at an edge to the design's flops at that same edge
@@ -387,23 +397,19 @@ module top_tb;
       repeat (gap) begin
         @(posedge pix_clk);
         #(PIX_DRIVE);
-        if (source_abort)
-          break;
       end
-      if (source_abort)
-        break;
 
+      // A beat on offer at a reset stays on offer until the block takes it after the release
       drive_beat(beat);
       offer_index = position;
       do
         @(posedge pix_clk);
-      while (!s_axis_tready && !source_abort);
+      while (!s_axis_tready);
       #(PIX_DRIVE);
-      if (source_abort || source_finish)
+      if (source_finish)
         break;
     end
-    if (!source_abort)
-      drive_idle();
+    drive_idle();
     source_idle = 1'b1;
   endtask
 
@@ -440,12 +446,20 @@ module top_tb;
     if (!pix_rst_n || !core_rst_n) begin
       pix_reset_edges = pix_reset_edges + 1;
       pix_release_edges = 0;
-      if (pix_reset_edges >= PIX_RESET_EDGES && s_axis_tready)
-        fail($sformatf("s_axis_tready high at pix_clk edge %0d of a reset", pix_reset_edges));
+      if (pix_reset_edges >= (test_mode ? TEST_RESET_EDGES : PIX_RESET_EDGES) && s_axis_tready) begin
+        reset_ready_edges = reset_ready_edges + 1;
+        if (s_axis_tvalid)
+          reset_handshakes = reset_handshakes + 1;
+        if (!reset_sweep)
+          fail($sformatf("s_axis_tready high at pix_clk edge %0d of a reset%s", pix_reset_edges,
+                         s_axis_tvalid ? ", a beat taken" : ""));
+      end
     end else begin
       pix_reset_edges = 0;
       if (pix_release_edges < 1000)
         pix_release_edges = pix_release_edges + 1;
+      if (s_axis_tvalid && s_axis_tready && release_take_edge == 0)
+        release_take_edge = pix_release_edges;
       if (pix_release_edges <= SETTLE_EDGES && s_axis_tready)
         fail($sformatf("s_axis_tready high at pix_clk edge %0d after a reset", pix_release_edges));
       if (source_ready_expected && !s_axis_tready)
@@ -673,18 +687,24 @@ module top_tb;
   int resumed;              // pix_clk resets whose cut packet went on after release
 
   task automatic reset_pulse(input logic pix, input logic core);
-    if (pix) begin
+    reset_handshakes = 0;
+    reset_ready_edges = 0;
+    release_take_edge = 0;
+    if (pix)
       pix_rst_n = 1'b0;
-      source_abort = 1'b1;
-      drive_idle();
-    end
     if (core) begin
       core_rst_n = 1'b0;
-      source_finish = 1'b1;
       prefix_low = (taken < prefix_low) ? taken : prefix_low;
       prefix_high = (taken > prefix_high) ? taken : prefix_high;
     end
-    #(RESET_NS);
+
+    // The port closes with the reset itself, before any pix_clk edge. Test mode bypasses the synchronizers'
+    // asynchronous clear, so there the reset reaches the port only through the write side's flops.
+    #(ASSERT_SAMPLE);
+    reset_ready_late = s_axis_tready && !test_mode;
+    if (reset_ready_late && !reset_sweep)
+      fail($sformatf("s_axis_tready still high %0.2f ns after a reset was asserted", ASSERT_SAMPLE));
+    #(RESET_NS - ASSERT_SAMPLE);
     pix_rst_n = 1'b1;
     core_rst_n = 1'b1;
     if (core) begin
@@ -770,8 +790,8 @@ module top_tb;
       start = lowest + below(control_random, in_count + 20 - lowest);
       clear = 1'b1;
 
-      // A core reset alone lets the beat on offer go, so it must not be a start of frame
-      for (int index = start; index <= start + 5 && index < in_count && !pix; index++)
+      // The beat on offer goes in after the release, so it must not be a start of frame
+      for (int index = start; index <= start + 5 && index < in_count; index++)
         clear &= (in_beats[1 + index][98:97] != 2'b01);
       if (clear)
         return;
@@ -781,7 +801,6 @@ module top_tb;
 
   task automatic reset_iteration(input logic pix, input logic core, input int start, input real offset, input logic resume);
     int resume_from;
-    source_abort = 1'b0;
     source_finish = 1'b0;
     source_idle = 1'b0;
     offer_index = -1;
@@ -792,10 +811,11 @@ module top_tb;
         send(a_first, a_count, GAP_NONE);
         begin
           reset_trigger(start, offset);
+          source_finish = 1'b1;
           reset_pulse(1'b1, 1'b0);
         end
       join
-      source_abort = 1'b0;
+      source_finish = 1'b0;
 
       // The sensor goes on with the rest of frame A. Its beats carry no header or start of frame,
       // so the decoder must drop them all, and each data beat would read as a configuration header.
@@ -814,14 +834,78 @@ module top_tb;
         send(1, in_count, GAP_NONE);
         begin
           reset_trigger(start, offset);
+          source_finish = 1'b1;
           reset_pulse(pix, core);
         end
       join
-      source_abort = 1'b0;
       source_finish = 1'b0;
       send(1, in_count, GAP_NONE);
       wait_done();
     end
+  endtask
+
+  // Each reset alone comes at HOLD_PHASES points spread over the pix_clk period, each that long after an
+  // edge that took a beat, while the sensor goes on offering beats at full rate. The resets fall in the
+  // coefficient packets ahead of the first frame, so that the stream starts again from its first beat
+  // with nothing yet at the output. The clean pass that follows checks the output.
+  task automatic run_holds(input logic pix, input logic core);
+    string name;
+    string counts;
+    int handshakes;
+    int ready_edges;
+    int ready_late;
+    int take_low;
+    int take_high;
+    int trigger_beat;
+    real phase;
+
+    for (int index = 1; index <= HOLD_FIRST + HOLD_STEP * HOLD_PHASES + HOLD_TAIL; index++)
+      if (in_beats[index][98:97] == 2'b01)
+        fail($sformatf("%s has a start of frame at beat %0d, inside the handshake sweep", case_name, index));
+
+    name = pix ? "pix_rst_n" : "core_rst_n";
+    counts = "";
+    handshakes = 0;
+    ready_edges = 0;
+    ready_late = 0;
+    take_low = 1000;
+    take_high = 0;
+    expect_stream(1, out_count);
+    reset_sweep = 1'b1;
+    for (int point = 0; point < HOLD_PHASES; point++) begin
+      phase = (point + 0.5) * PIX_PERIOD / HOLD_PHASES;
+      trigger_beat = HOLD_FIRST + HOLD_STEP * point;
+      source_idle = 1'b0;
+      offer_index = -1;
+      fork
+        send(1, trigger_beat + HOLD_TAIL, GAP_NONE);
+        begin
+          wait (offer_index >= trigger_beat);
+          do
+            @(posedge pix_clk);
+          while (!(s_axis_tvalid && s_axis_tready));
+          #(phase);
+          reset_pulse(pix, core);
+        end
+      join
+
+      handshakes += reset_handshakes;
+      ready_edges += reset_ready_edges;
+      ready_late += int'(reset_ready_late);
+      counts = {counts, $sformatf(" %0d", reset_handshakes)};
+      if (release_take_edge > 0) begin
+        take_low = (release_take_edge < take_low) ? release_take_edge : take_low;
+        take_high = (release_take_edge > take_high) ? release_take_edge : take_high;
+      end
+    end
+    reset_sweep = 1'b0;
+
+    $display("%s alone at %0d points from %0.2f to %0.2f ns after a pix_clk edge: beats taken in reset%s",
+             name, HOLD_PHASES, 0.5 * PIX_PERIOD / HOLD_PHASES, (HOLD_PHASES - 0.5) * PIX_PERIOD / HOLD_PHASES, counts);
+    if (handshakes > 0 || ready_edges > 0 || ready_late > 0)
+      fail($sformatf("%0d beats taken on s_axis while %s alone was asserted (%s at the %0d points), s_axis_tready high at %0d pix_clk edges of a reset and %0d times right after the assertion",
+                     handshakes, name, counts.substr(1, counts.len() - 1), HOLD_PHASES, ready_edges, ready_late));
+    $display("held beats taken %0d to %0d pix_clk edges after the release", take_low, take_high);
   endtask
 
   task automatic run_resets(input logic pix, input logic core);
@@ -902,10 +986,14 @@ module top_tb;
       end
       "lines", "cut", "packets":
         run_stream(GAP_RANDOM, READY_RANDOM);
-      "reset_core":
+      "reset_core": begin
+        run_holds(1'b0, 1'b1);
         run_resets(1'b0, 1'b1);
-      "reset_pix":
+      end
+      "reset_pix": begin
+        run_holds(1'b1, 1'b0);
         run_resets(1'b1, 1'b0);
+      end
       "reset_both":
         run_resets(1'b1, 1'b1);
       default:
@@ -938,9 +1026,13 @@ module top_tb;
     core_reset_edges = -4;
     core_release_edges = 1000;
     source_ready_expected = 1'b0;
+    reset_sweep = 1'b0;
+    reset_handshakes = 0;
+    reset_ready_edges = 0;
+    reset_ready_late = 1'b0;
+    release_take_edge = 0;
     offer_index = -1;
     source_idle = 1'b1;
-    source_abort = 1'b0;
     source_finish = 1'b0;
     frame_open = 1'b0;
     frame_first_ps = 0;
@@ -1015,11 +1107,8 @@ module top_tb;
         comma++;
       case_name = case_list.substr(0, comma - 1);
       case_list = (comma < case_list.len()) ? case_list.substr(comma + 1, case_list.len() - 1) : "";
-      if (cases_run > 0) begin
+      if (cases_run > 0)
         reset_pulse(1'b1, 1'b1);
-        source_abort = 1'b0;
-        source_finish = 1'b0;
-      end
       run_case();
       cases_run++;
     end

@@ -1,9 +1,12 @@
 // Reset synchronizer: asynchronous assert, synchronous release, then two plain flops.
+// rst_n_early is the synchronizer's second stage: low from the assertion, without a clock edge, and high again
+// two edges after the release.
 module reset_sync (
   input  logic clk,
   input  logic rst_n_async,
   input  logic test_mode,
-  output logic rst_n_sync
+  output logic rst_n_sync,
+  output logic rst_n_early
 );
 
   logic catch_n;
@@ -23,6 +26,8 @@ module reset_sync (
       release_n <= catch_n;
     end
   end
+
+  assign rst_n_early = release_n;
 
   // Plain flops so that the assertion reaches the logic on a clock edge too
   always_ff @(posedge clk) begin

@@ -32,6 +32,7 @@ module mandolin_top
 
   // RESETS
   logic       pix_write_rst_n;
+  logic       pix_accept;
   logic       read_rst_n;
   logic       decoder_rst_n;
   logic       gatherer_rst_n;
@@ -47,6 +48,7 @@ module mandolin_top
     .core_rst_n      (core_rst_n),
     .test_mode       (test_mode),
     .pix_write_rst_n (pix_write_rst_n),
+    .pix_accept      (pix_accept),
     .read_rst_n      (read_rst_n),
     .decoder_rst_n   (decoder_rst_n),
     .gatherer_rst_n  (gatherer_rst_n),
@@ -67,6 +69,7 @@ module mandolin_top
   pixel_ingress u_ingress (
     .pix_clk       (pix_clk),
     .rst_n         (pix_write_rst_n),
+    .accept        (pix_accept),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tuser  (s_axis_tuser),
     .s_axis_tlast  (s_axis_tlast),
