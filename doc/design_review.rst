@@ -323,8 +323,8 @@ below the first row.
 Closure round
 =============
 
-Faults found by the reports of the routed design. Each changes the frozen
-RTL only where no change of the flow can fix it.
+Faults found after RTL freeze. Each changes the frozen RTL only where no
+change of the flow can fix it.
 
 .. list-table::
    :header-rows: 1
@@ -345,3 +345,18 @@ RTL only where no change of the flow can fix it.
        ``pix_clk`` chains move to ports 25 and 26.
      - The floorplan check's scan chain items and the scan shift run
        through every chain of the top's final netlist.
+   * - F2
+     - With ``s_axis_tvalid`` held high and ``pix_rst_n`` low for 20 ns from
+       3.2 ns before a ``pix_clk`` edge, beats were handed over at the first
+       three ``pix_clk`` edges after the assertion, and all three were lost.
+       ``core_rst_n`` alone did the same at 4.9, 9.9 and 14.9 ns.
+       ``s_axis_tready`` was the FIFO's ``wr_ready``, which only the write
+       side's synchronous reset clears, at the third ``pix_clk`` edge.
+     - serious
+     - ``s_axis_tready`` is gated by the second stage of both pixel-side
+       reset synchronizers, which the raw reset clears asynchronously. A beat
+       offered during the reset waits and is taken after it.
+     - Top runs ``reset_pix`` and ``reset_core`` assert each reset alone at
+       10 points over the ``pix_clk`` period with beats offered at full rate,
+       and fail on any beat taken in reset. The RTL without the fix fails
+       them with three beats at each point.

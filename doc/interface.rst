@@ -347,12 +347,14 @@ Outcomes where requests meet
    * - two configuration packets before a frame
      - The later one applies. Neither waits.
    * - coefficient packet during or right after a frame
-     - It ends an open frame, then waits (``s_axis_tready`` falls once the
-       FIFO is full) until every superpixel of earlier frames has been
-       dispatched and the engine has written its last matrix. Then its words
-       are written, and the next frame uses them.
+     - It ends an open frame. If its node is below 24 and its header has no
+       ``tlast``, it then waits (``s_axis_tready`` falls once the FIFO is
+       full) until every superpixel of earlier frames has been dispatched
+       and the engine has written its last matrix. Then its words are
+       written, and the next frame uses them. A header-only packet does not
+       wait.
    * - packet of an unknown type, node 24 or above
-     - Dropped whole, after it has ended an open frame.
+     - Dropped whole without waiting, after it has ended an open frame.
    * - more than 80 data beats in a coefficient packet
      - The first 80 are stored, the rest dropped.
    * - extra beats in a configuration packet
@@ -365,7 +367,8 @@ Outcomes where requests meet
      - Padded with zero pixels to S superpixels.
    * - long line
      - Pixels beyond ``R * S`` are dropped.
-   * - lines beyond the frame's row count
+   * - lines beyond the frame's row count, or after a packet or reset ended
+       the frame
      - Dropped until the next start of frame.
    * - cut frame, inside a group
      - The group is closed with zero lines and is the frame's last superpixel
@@ -381,8 +384,9 @@ Outcomes where requests meet
        cut frame. A coefficient packet cut by the reset leaves its node
        partly written.
    * - ``core_rst_n`` in mid-transfer
-     - Every core unit and the partitions return to reset. Beats in flight
-       and bands not yet sent are lost, ``m_axis_tvalid`` falls at once, and
+     - Every core unit and the partitions return to reset. Beats handed over
+       until ``m_axis_tvalid`` falls (specification, Minimum reset length)
+       are correct. Then beats in flight and bands not yet sent are lost, and
        the configuration returns to its defaults. The coefficient banks keep
        their contents, but the user must load them again before relying on
        them.
@@ -398,6 +402,7 @@ Outcomes where requests meet
        ``cw_done`` in that cycle or earlier
      - The engine ignores it.
    * - transfer in the first cycle after a reset
-     - ``s_axis_tready`` is low until both domains are out of reset and the
-       FIFO pointers agree, so no beat is taken early. ``m_axis_tvalid`` rises
+     - ``s_axis_tready`` is low from the assertion of either reset until both
+       domains are out of reset and the FIFO pointers agree. A beat offered
+       meanwhile waits and is taken after the reset. ``m_axis_tvalid`` rises
        only with a new beat.

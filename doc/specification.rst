@@ -126,9 +126,10 @@ Resets
 asynchronous clear, so all logic uses a synchronous reset. Each raw reset is
 caught by a ``reset_sync`` in its own domain and in the other domain. The
 first two flops of a ``reset_sync`` clear asynchronously and release through
-the two-flop chain. Their output then passes two plain flops before any use,
-so the reset reaches the logic synchronously on both edges. ``test_mode``
-bypasses the asynchronous part so that scan controls the reset from its port.
+the two-flop chain. Their output then passes two plain flops before it resets
+any logic, so the reset reaches the logic synchronously on both edges.
+``test_mode`` bypasses the asynchronous part so that scan controls the reset
+from its port.
 
 .. list-table::
    :header-rows: 1
@@ -148,14 +149,13 @@ bypasses the asynchronous part so that scan controls the reset from its port.
      - the union of the above
      - SRAM contents
 
-``s_axis_tready`` stays low while either domain is in reset and until the
-write and read pointers agree again. ``m_axis_tvalid`` is low while the core
-is in reset. After a reset of either domain the decoder drops beats until a
-packet header (``s_axis_tuser`` = 2'b11) or a start of frame
-(``s_axis_tuser`` = 2'b01). A reset of ``pix_clk`` alone therefore acts on the
-core like a frame cut: the frame in progress ends at the next header or start
-of frame. A coefficient packet cut by a reset leaves the words it had already
-written in its node, so that node must be loaded again.
+``s_axis_tready`` stays low until both domains are out of reset and the
+write and read pointers agree, and a beat offered during a reset waits until
+then. After a reset of either domain the decoder drops beats until a packet
+header (``s_axis_tuser`` = 2'b11) or a start of frame (``s_axis_tuser`` =
+2'b01). A reset of ``pix_clk`` alone ends the frame in progress at the reset,
+as a start of frame does. A coefficient packet cut by a reset leaves the words
+it had already written in its node, so that node must be loaded again.
 
 Minimum reset length
 --------------------
@@ -179,10 +179,13 @@ leaves 7.7 ns of margin, and the testbench applies exactly that length. In
 simulation 300 resets at 12 ns and longer passed, and resets of 10 ns let
 stale beats through.
 
-``s_axis_tready`` is low from the fourth ``pix_clk`` edge of a reset, and
-``m_axis_tvalid`` from the sixth ``core_clk`` edge of a core reset, because
-both resets reach the logic synchronously. Beats taken in the first edges of a
-reset are discarded.
+``s_axis_tready`` is low from the assertion of either reset, because the
+second stage of both pixel-side synchronizers gates it and the raw reset
+clears that stage at once. With ``test_mode`` set, which bypasses that stage,
+it is low from the fourth ``pix_clk`` edge. ``m_axis_tvalid`` is low from the
+sixth ``core_clk`` edge of a core reset, because that reset reaches the merge
+synchronously. Beats handed over before that edge are correct beats of the
+frame in progress.
 
 Data formats
 ============
@@ -260,12 +263,14 @@ Configuration
 Configuration arrives in-band. A beat with ``s_axis_tuser[1]`` set belongs to
 a packet. ``s_axis_tuser[0]`` marks the packet's first beat (its header), and
 ``s_axis_tlast`` its last. Bits ``[3:0]`` of the header give the packet type.
-A packet of another type is dropped whole.
+A packet of another type is dropped whole. Header bits not listed for a
+packet's type are ignored.
 
 Configuration packet (type 0)
 -----------------------------
 
-One beat. Extra beats up to ``tlast`` are dropped.
+One beat. It becomes the pending configuration at its header beat, even when
+the packet ends before its ``tlast``. Extra beats up to ``tlast`` are dropped.
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +310,7 @@ One beat. Extra beats up to ``tlast`` are dropped.
 
 A row length or row count of 0 is taken as 1, and a row length above the
 mosaic's maximum is taken as that maximum. The limit follows the mosaic bit of
-the same packet, and header bits not listed are ignored.
+the same packet.
 
 Packet boundaries
 -----------------
@@ -355,12 +360,13 @@ superpixel in its order queue. The previous frame's last superpixel row
 therefore finishes with its own settings.
 
 Any packet also ends an open frame, exactly as a start of frame does. A
-coefficient packet then waits, with ``s_axis_tready`` falling once the FIFO is
-full, until the gatherer holds no data of an earlier frame and the engine
-reports ``ld_idle``, because the banks have no second copy.
-While both hold, a coefficient packet right behind another one, with its
+coefficient packet with a node below 24 and no ``tlast`` on its header then
+waits, with ``s_axis_tready`` falling once the FIFO is full, until the
+gatherer holds no data of an earlier frame and the engine reports
+``ld_idle``, because the banks have no second copy. Other packets wait for
+neither. While both hold, such a packet right behind another packet, with its
 beats already in the FIFO, delays every later input beat by exactly 9 core
-cycles plus one per data beat.
+cycles plus one per data beat, and a header-only packet by 4.
 
 Data flow
 =========
@@ -417,8 +423,8 @@ Line and frame rules:
 
 - A line ends at ``tlast``. A short line is padded with zero pixels to S
   slices, and pixels beyond ``R * S`` are dropped.
-- After ``rows`` superpixel rows the frame is complete, and further lines are
-  dropped until the next start of frame.
+- After ``rows`` superpixel rows, or once a packet or reset has ended the
+  frame, further lines are dropped until the next start of frame.
 - A line in progress when a start of frame or a packet header arrives ends
   there as a short line.
 - A start of frame, a packet or a reset of ``pix_clk`` that arrives inside a

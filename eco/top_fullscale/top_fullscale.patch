@@ -10,9 +10,9 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - ``m_axis_tlast``
       - out
       - 1
-@@ -367,25 +367,33 @@
-      - Pixels beyond ``R * S`` are dropped.
-    * - lines beyond the frame's row count
+@@ -370,26 +370,35 @@
+    * - lines beyond the frame's row count, or after a packet or reset ended
+        the frame
       - Dropped until the next start of frame.
 +   * - full-scale band
 +     - ``m_axis_tuser[2]`` is 1 on the frame's last beat if any band of the
@@ -39,22 +39,25 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +       for its full-scale flag. A coefficient packet cut by the reset leaves
 +       its node partly written.
     * - ``core_rst_n`` in mid-transfer
-      - Every core unit and the partitions return to reset. Beats in flight
-        and bands not yet sent are lost, ``m_axis_tvalid`` falls at once, and
+      - Every core unit and the partitions return to reset. Beats handed over
+        until ``m_axis_tvalid`` falls (specification, Minimum reset length)
+-       are correct. Then beats in flight and bands not yet sent are lost, and
 -       the configuration returns to its defaults. The coefficient banks keep
 -       their contents, but the user must load them again before relying on
 -       them.
-+       the configuration returns to its defaults. The frame in progress never
-+       returns its full-scale flag, and the next frame's flag counts its own
-+       bands only. The coefficient banks keep their contents, but the user
-+       must load them again before relying on them.
++       are correct, and a frame's last beat among them carries its full-scale
++       flag. Then beats in flight and bands not yet sent are lost, and the
++       configuration returns to its defaults. The frame in progress returns
++       no flag after that, and the next frame's flag counts its own bands
++       only. The coefficient banks keep their contents, but the user must
++       load them again before relying on them.
     * - ``cfg_start`` before every lane has swapped to the frame's last
         matrix
       - If at least one lane has swapped, the engine waits for the others and
 diff -ruN a/doc/specification.rst b/doc/specification.rst
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -565,7 +565,48 @@
+@@ -605,7 +605,49 @@
  one holding band 24 and seven zero bands, and a 4x4 superpixel two.
  ``m_axis_tlast`` marks the last beat of each superpixel row,
  ``m_axis_tuser[0]`` a frame's first beat and ``m_axis_tuser[1]`` its last
@@ -88,9 +91,10 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 +     - The core acts as on a cut frame, as above. Bands of the frame that
 +       left before the reset still count, because the merge is not reset.
 +   * - ``core_rst_n`` alone, or both resets
-+     - The frame in progress is lost with its flag. Bands sent before the
-+       reset never reach a later flag, because the next beat to leave is a
-+       frame's first.
++     - The frame in progress is lost with its flag, unless its last beat
++       leaves before ``m_axis_tvalid`` falls (Minimum reset length), when it
++       carries the flag as usual. Bands sent before the reset never reach a
++       later flag, because the next beat to leave is a frame's first.
 +
 +The merge takes the flag from its output register rather than from the beat
 +on its way in, because the band path into ``m_axis_tdata`` has no time left
@@ -182,7 +186,7 @@ diff -ruN a/rtl/top/output_merge.sv b/rtl/top/output_merge.sv
 diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
 --- a/tb/top_tb.sv
 +++ b/tb/top_tb.sv
-@@ -99,6 +99,7 @@
+@@ -112,6 +112,7 @@
    // RUN SETTINGS
    string test_name;
    string case_name;
@@ -190,7 +194,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
    int seed;
    int iterations;
    int test_mode_level;
-@@ -490,6 +491,47 @@
+@@ -572,6 +573,47 @@
      expect_done = complete;
    endtask
  
@@ -238,7 +242,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
    // CORE_CLK MONITOR AND SINK
    always @(posedge core_clk) begin
      logic in_reset;
-@@ -504,6 +546,10 @@
+@@ -586,6 +628,10 @@
          core_release_edges = core_release_edges + 1;
      end
      in_reset = (!core_rst_n && core_reset_edges >= CORE_RESET_EDGES) || (core_rst_n && core_release_edges <= SETTLE_EDGES);
@@ -249,7 +253,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
  
      // Stream rules
      if (in_reset && m_axis_tvalid)
-@@ -525,6 +571,7 @@
+@@ -607,6 +653,7 @@
          take_cut({m_axis_tuser, m_axis_tlast, m_axis_tdata});
        else
          take_plain({m_axis_tuser, m_axis_tlast, m_axis_tdata});
@@ -257,7 +261,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      end
  
      // Ready for the next cycle
-@@ -731,12 +778,12 @@
+@@ -951,12 +998,12 @@
    task automatic run_case();
      int frames_before;
  
@@ -273,7 +277,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
        find_frames();
      end
  
-@@ -773,6 +820,8 @@
+@@ -1000,6 +1047,8 @@
          fail($sformatf("unknown test '%s'", test_name));
      endcase
      $display("%s: %0d input beats, %0d output beats checked", case_name, in_count, out_count);
@@ -282,7 +286,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
    endtask
  
    // MAIN
-@@ -830,6 +879,12 @@
+@@ -1067,6 +1116,12 @@
      cut_count = 0;
      cut_beat_count = 0;
      cut_taken = 0;
@@ -295,7 +299,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
  
      // Settings
      if (!$value$plusargs("test=%s", test_name))
-@@ -844,6 +899,8 @@
+@@ -1081,6 +1136,8 @@
        case_list = {"top_", test_name};
      if (!$value$plusargs("test_mode=%d", test_mode_level))
        test_mode_level = 0;
@@ -307,7 +311,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
 diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
-@@ -415,6 +415,87 @@
+@@ -426,6 +426,87 @@
      return write_top(out_dir, "packets_open", beats)
  
  
@@ -395,7 +399,7 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
  # LANE CASES
  
  def edge_matrix(pixels, round_pos):
-@@ -626,6 +707,7 @@
+@@ -637,6 +718,7 @@
      "packets": case_packets,
      "packets_edge": case_packets_edge,
      "packets_open": case_packets_open,

@@ -219,8 +219,9 @@ module packet_decoder (
     end
   end
 
-  // A reset of pix_clk alone leaves the gatherer running, so it is sent one
-  // frame break to close the frame that the reset cut.
+  // A reset of pix_clk alone leaves the gatherer running, so it is sent frame
+  // breaks through the parser's reset and one after it. The gatherer drops a
+  // break when no frame is open.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       break_pending <= 1'b0;
