@@ -160,14 +160,17 @@ build/%/5_eco.odb: build/%/5_eco.sha
 	grep -E "^routed|^corner|^eco|^tns|^Design area" build/$*/5_eco.log
 
 # CLOCK PIN SLEW AND SCAN ENDS
-# A leaf buffer with a clock pin over the limit moves to its sinks (flow/clock_pins.tcl), and a scan chain end
+# A leaf buffer with a clock pin over the limit moves to its sinks, and a register over it on an upper net of
+# the tree goes to the nearest leaf buffer on that net (flow/clock_pins.tcl); a scan chain end
 # whose clock arrival lies far from the mean trades places with a flop of its chain (flow/scan_ends.tcl). A
 # route that meets DRT-1231 goes on in a new session, from the database that the last one wrote (exit code 3),
 # at most three times. A level whose buffers moved or whose chains changed is extracted and goes through one
-# more round of the repair stage, since the move changes the branch's latency and the trade adds scan paths.
+# more round of the repair stage (flow/clock_repair.tcl), since the move changes the branch's latency and the
+# trade adds scan paths.
 build/%/5_eco.spef: build/%/5_eco.odb ;
 
 build/%/5_clock.sha: build/%/5_eco.odb build/%/5_eco.spef flow/clock_pins.tcl flow/scan_ends.tcl flow/route_eco.tcl \
+  flow/clock_repair.tcl \
   flow/clock_leaves.tcl flow/eco_droute.tcl flow/slew_sizing.tcl flow/corners.tcl flow/timing_setup.tcl constraints/%.func.sdc \
   flow/levels/%.tcl $$(PARTITION_VIEWS_$$*) FORCE
 	$(call stamp,END)
@@ -184,7 +187,7 @@ build/%/5_clock.odb: build/%/5_clock.sha
 	if test -f build/$*/5_clock_moved.odb; then \
 	  STEP=extract $(OPENROAD) flow/clock_pins.tcl > build/$*/5_clock_extract.log 2>&1 \
 	    || { tail -20 build/$*/5_clock_extract.log; exit 1; }; \
-	  ECO_FROM=5_clock_moved ECO_TO=5_clock $(OPENROAD) flow/route_eco.tcl > build/$*/5_clock_repair.log 2>&1 \
+	  ECO_FROM=5_clock_moved ECO_TO=5_clock $(OPENROAD) flow/clock_repair.tcl > build/$*/5_clock_repair.log 2>&1 \
 	    || { tail -20 build/$*/5_clock_repair.log; exit 1; }; \
 	  ! grep -E 'WARNING STA-[0-9]+\].*not found' build/$*/5_clock_repair.log | grep -v 'STA-1111' || exit 1; \
 	fi

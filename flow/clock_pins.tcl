@@ -10,8 +10,9 @@ source flow/scan_ends.tcl
 # The repair stage leaves clock nets alone, and the installed OpenSTA judges no limit set with
 # set_max_transition -clock_path (at 15 ps the lane's report listed nothing, and -data_path listed pins), so
 # the slews are read here pin by pin. Sign-off read 69.0 ps at TT on top 10, on 12 registers 25 to 60 um
-# from their leaf buffer. That buffer, and any other with a clock pin over the limit less the margin, moves
-# to the median of its sinks. The move shortens the branch's latency (top 10: hold -4.8 ps at FF on a scan
+# from their leaf buffer. That buffer, and any other leaf buffer with a clock pin over the limit less the
+# margin, moves to the median of its sinks; a register over it on an upper net of the tree goes to a leaf
+# buffer instead (nearest_child_leaf). The move shortens the branch's latency (top 10: hold -4.8 ps at FF on a scan
 # path from one of its registers), so the moved database is extracted and repaired in one more round of the
 # repair stage before the check.
 set limit_ps 60.0
@@ -94,10 +95,41 @@ proc route_or_retry {block log} {
   exit 3
 }
 
+# A register that the tree builder hung on an upper net of the tree, among the leaf buffers that it drives,
+# takes that net's slew: the net spans the whole branch (engine, clean build 4: 67.2 ps at TT on a clock gate's
+# enable register, on the level-1 net of core_clk_regs, about 75 um wide). Moving the net's driver to the
+# median of its sinks moves every leaf below it: there, the stage2 buffer of the lerp units moved 56 um and
+# setup at SS fell from -3.3 to -48.0 ps. So such a register goes to the nearest leaf buffer on its net
+# instead. It is then clocked at the depth of the other registers of its branch, through the same clock gate,
+# one buffer later than before, and the repair round that follows the stage sees its new paths. Returns that
+# leaf, or "" when the driver drives no leaf buffer.
+proc nearest_child_leaf {block driver term} {
+  if {[string match clkbuf_leaf_* [$driver getName]]} {
+    return ""
+  }
+  lassign [[$term getInst] getLocation] sx sy
+  set best ""
+  set best_d 0
+  foreach t [[[$driver findITerm Y] getNet] getITerms] {
+    set inst [$t getInst]
+    if {[$t isOutputSignal] || ![string match clkbuf_leaf_* [$inst getName]] || [[$t getMTerm] getName] ne "A"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set d [expr {abs($x - $sx) + abs($y - $sy)}]
+    if {$best eq "" || $d < $best_d} {
+      set best $inst
+      set best_d $d
+    }
+  }
+  return $best
+}
+
 if {$step eq "move"} {
   load_timing $out/5_eco.odb $out/5_eco.spef {tt}
   set block [ord::get_db_block]
   set drivers {}
+  set to_leaves {}
   foreach row [clock_pin_slews] {
     lassign $row name slew
     if {$slew <= $target_ps} {
@@ -114,7 +146,12 @@ if {$step eq "move"} {
       error [format "clock pins: %s at %.1f ps is not driven by a clock buffer or inverter" $name $slew]
     }
     puts [format "clock pins: %s %.1f ps, from %s" $name $slew [$driver getName]]
-    dict set drivers [$driver getName] $driver
+    set leaf [nearest_child_leaf $block $driver [sta::sta_to_db_pin [get_pins $name]]]
+    if {$leaf ne ""} {
+      lappend to_leaves [list [sta::sta_to_db_pin [get_pins $name]] $leaf]
+    } else {
+      dict set drivers [$driver getName] $driver
+    }
   }
 
   # The scan ends are traded in the same incremental route as the moves
@@ -122,6 +159,20 @@ if {$step eq "move"} {
   set touched {}
   foreach net [scan_end_fix $block] {
     dict set touched [$net getName] $net
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  foreach entry $to_leaves {
+    lassign $entry term leaf
+    set old [$term getNet]
+    set new [[$leaf findITerm Y] getNet]
+    $term disconnect
+    $term connect $new
+    dict set touched [$old getName] $old
+    dict set touched [$new getName] $new
+    lassign [[$term getInst] getLocation] sx sy
+    lassign [$leaf getLocation] lx ly
+    puts [format "clock pins: %s to leaf %s, %.1f um away" [[$term getInst] getName] [$leaf getName] \
+      [expr {double(abs($sx - $lx) + abs($sy - $ly)) / $dbu}]]
   }
   if {[dict size $drivers] == 0 && [dict size $touched] == 0} {
     puts "clock pins: none over [format %.0f $target_ps] ps at TT, and no scan end to trade; 5_eco is kept"
