@@ -196,8 +196,32 @@ build/%/5_clock.odb: build/%/5_clock.sha
 	grep -hE "^clock pins|^corner|^eco" build/$*/5_clock.log build/$*/5_clock_repair.log build/$*/5_clock_check.log \
 	  2>/dev/null || true
 
+# LAST VIOLATIONS
+# A level that still misses on extracted parasitics after the clock pin stage gets one more repair round, with
+# a setup margin (flow/last_repair.tcl); one that meets timing keeps the clock pin stage's database.
+build/%/5_clock.spef: build/%/5_clock.odb ;
+
+build/%/5_last.sha: build/%/5_clock.odb build/%/5_clock.spef flow/last_repair.tcl flow/route_eco.tcl \
+  flow/clock_leaves.tcl flow/eco_droute.tcl flow/slew_sizing.tcl flow/corners.tcl flow/timing_setup.tcl constraints/%.func.sdc \
+  flow/levels/%.tcl $$(PARTITION_VIEWS_$$*) FORCE
+	$(call stamp,END)
+
+build/%/5_last.odb: build/%/5_last.sha
+	rm -f build/$*/5_last.spef build/$*/5_last.log
+	STEP=check $(OPENROAD) flow/last_repair.tcl > build/$*/5_last_check.log 2>&1; status=$$?; \
+	if test $$status -eq 0; then \
+	  cp build/$*/5_clock.odb $@ && cp build/$*/5_clock.spef build/$*/5_last.spef; \
+	elif test $$status -eq 5; then \
+	  ECO_FROM=5_clock ECO_TO=5_last $(OPENROAD) flow/last_repair.tcl > build/$*/5_last.log 2>&1 \
+	    || { rm -f $@; tail -20 build/$*/5_last.log; exit 1; }; \
+	  ! grep -E 'WARNING STA-[0-9]+\].*not found' build/$*/5_last.log | grep -v 'STA-1111' || { rm -f $@; exit 1; }; \
+	else \
+	  tail -20 build/$*/5_last_check.log; exit 1; \
+	fi
+	grep -hE "^last violations|^corner|^eco" build/$*/5_last_check.log build/$*/5_last.log 2>/dev/null || true
+
 # FILL, DATABASE AND EXTRACTED TIMING
-build/%/6_final.sha: build/%/5_clock.odb flow/final.tcl flow/corners.tcl flow/timing_setup.tcl \
+build/%/6_final.sha: build/%/5_last.odb flow/final.tcl flow/corners.tcl flow/timing_setup.tcl \
   constraints/%.func.sdc flow/levels/%.tcl $$(PARTITION_VIEWS_$$*) FORCE
 	$(call stamp,END)
 

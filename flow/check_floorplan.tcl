@@ -267,8 +267,10 @@ foreach inst [$block getInsts] {
 }
 verdict "scan flops" [expr {[llength $plain] == 0 && [llength $scan_flops] > 0}] \
   "[llength $scan_flops] scan flops, [llength $plain] plain flops [lrange $plain 0 4]"
+# A synchronizer's second stage that also drives the top's early reset is named after that net
 set strays [lsearch -all -inline -not $asynchronous *.u_*.catch_n* ]
 set strays [lsearch -all -inline -not $strays *.u_*.release_n*]
+set strays [lsearch -all -inline -not $strays u_reset.*_early_n*]
 verdict "reset synchronizers" [expr {[llength $strays] == 0}] \
   "[llength $asynchronous] flops with an asynchronous clear, [llength $strays] outside the reset synchronizers $strays"
 verdict "scan enable" [expr {$loose_enable == 0}] "$loose_enable scan flops or clock gates off scan_en"

@@ -3,7 +3,7 @@ set out $::env(OUT)
 set platform $::env(FLOW_HOME)/platforms/asap7
 source flow/levels/$level.tcl
 
-read_db $out/5_clock.odb
+read_db $out/5_last.odb
 
 # ROUTER'S PATCHES
 # An extraction earlier in a session rewrites its wires and drops the router's patches, which hold minimum
@@ -24,7 +24,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "router's patches: $patches"
 if {$patches == 0} {
-  error "$out/5_clock.odb holds none of the router's patches, so its wires were rewritten by an extraction"
+  error "$out/5_last.odb holds none of the router's patches, so its wires were rewritten by an extraction"
 }
 
 source flow/corners.tcl

@@ -69,14 +69,14 @@ reason = "each pointer bit enters a two-flop synchronizer of the other domain, a
 [[crossing]]
 scheme = "reset"
 from = ["pix_rst_n"]
-to = ["u_reset.u_pix_in_core.catch_n", "u_reset.u_pix_in_core.release_n", "u_reset.u_pix_in_pix.catch_n", "u_reset.u_pix_in_pix.release_n"]
+to = ["u_reset.u_pix_in_core.catch_n", "u_reset.u_pix_in_core.release_n", "u_reset.u_pix_in_pix.catch_n", "u_reset.pix_in_pix_early_n"]
 modes = ["func"]
 reason = "the raw pixel reset clears its synchronizers in both domains and is released through them (specification, Resets)"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_reset.u_core_in_core.catch_n", "u_reset.u_core_in_core.release_n", "u_reset.u_core_in_pix.catch_n", "u_reset.u_core_in_pix.release_n"]
+to = ["u_reset.u_core_in_core.catch_n", "u_reset.u_core_in_core.release_n", "u_reset.u_core_in_pix.catch_n", "u_reset.core_in_pix_early_n"]
 modes = ["func"]
 reason = "the raw core reset clears its synchronizers in both domains and is released through them (specification, Resets)"
 
