@@ -182,7 +182,10 @@ stale beats through.
 ``s_axis_tready`` is low from the assertion of either reset, because the
 second stage of both pixel-side synchronizers gates it and the raw reset
 clears that stage at once. With ``test_mode`` set, which bypasses that stage,
-it is low from the fourth ``pix_clk`` edge. ``m_axis_tvalid`` is low from the
+it is low from the fourth ``pix_clk`` edge. A reset asserted just before a
+``pix_clk`` edge can leave the ingress's write enable undecided at that edge;
+whatever it writes then lies in an entry that the cleared FIFO pointers
+discard, and no beat was handed over for it. ``m_axis_tvalid`` is low from the
 sixth ``core_clk`` edge of a core reset, because that reset reaches the merge
 synchronously. Beats handed over before that edge are correct beats of the
 frame in progress.

@@ -502,6 +502,46 @@ judges.
      - 0
      - 2,569.1
      - releases (release 1.0.1)
+   * - lane 12 again (clean build 4, another machine), commit 2e925ad
+     - lane, 52.704 x 123.66 um
+     - signed off (PASS), databases byte-identical to clean build 3's
+     - +42.8
+     - 0
+     - +6.8 (FF)
+     - not read
+     - 0
+     - 2,569.0
+     - releases (release 1.0.1)
+   * - ECO lane on lane 12 (clean build 4), commit 2e925ad
+     - lane, 52.704 x 123.66 um
+     - signed off (PASS); 2 cells added, 1 removed, 0 moved
+     - +41.1
+     - 0
+     - +5.9 (FF)
+     - not read
+     - 0
+     - 2,569.1
+     - releases (release 1.0.1)
+   * - engine 11 (clean build 4), commit f1a7a4c
+     - engine, 213.84 x 111.78 um
+     - sign-off failed on slack alone, after the clock pin stage
+     - -2.6
+     - not read
+     - +6.1 (FF)
+     - not read
+     - 0
+     - 4,257
+     - releases (release 1.0.1)
+   * - engine 11 (clean build 4), commit 2e925ad
+     - engine, 213.84 x 111.78 um
+     - signed off (PASS), after the last repair round
+     - +10.9
+     - 0
+     - +8.1 (FF)
+     - not read
+     - 0
+     - 4,257.7
+     - releases (release 1.0.1)
 
 Engine 1 ran on the RTL before the interpolators got their own weight registers. Its worst path
 then was ``g_lerp[5].u_lerp.final_sum_q[8]`` to ``u_gearbox.buffer[263]``

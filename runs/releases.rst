@@ -326,7 +326,7 @@ Release 1.0.1
 =============
 
 Release 1.0.1 makes the hand-off rebuild and sign off from a clean checkout
-on any machine of this kind. The RTL stays frozen. A clean ``make -k -j 4
+on any machine of this kind, and mends one fault of the RTL (below). A clean ``make -k -j 4
 signoff`` of commit ca0f0d9 (the RTL, flow and ECO scripts of release 1.0),
 run in a fresh clone on another machine of the same kind, did not repeat
 release 1.0:
@@ -394,6 +394,21 @@ frozen 52.704 um. The widths are now fixed figures in the level settings
 freeze), and the floorplan stops if the frozen outline puts the utilization
 more than half a point from the plan. The lane reads 46.15% and the engine
 51.92%.
+
+``s_axis_tready`` took beats after a reset was asserted. It was the FIFO's
+write-side ready, which the synchronous write-side reset clears only at the
+third ``pix_clk`` edge after the assertion, so up to three beats were taken in
+a reset and then discarded with the FIFO's contents, although the
+requirements let no port accept a transfer while the logic behind it is in
+reset. The port's ready, and the ingress's write enable with it, is now also
+gated by the second stage of both pixel-side reset synchronizers, which the
+raw reset clears at once (commit eb69f67, in both revisions, since the ECO
+patches do not touch the ingress). The top bench asserts each reset alone at
+ten phases of ``pix_clk`` with beats offered at the full rate and fails on
+any handshake from the assertion on. The RTL of release 1.0 fails it, with three
+beats taken at each of the ten points for each reset, and the mended RTL
+passes (bench 16 of 16, coverage 100% and 100%, mutants 29 of 30 and 19 of
+20). The top's netlist changes, so the top and the ECO top need a new run.
 
 DRT-1231 in the top's repair rounds. The recorded cases are the scan enable
 or scan input of flops beside the round's new cells. The top's repair rounds
@@ -526,4 +541,129 @@ new top.
 
 Not yet run at 06:40 UTC: the engine's sign-off, every stage of the top and
 the ECO top, the own checks of both revisions, the
-release runs, and a build of this commit on a second machine.
+release runs, and a build of this commit on a second machine. The machine was
+replaced before the engine's clock pin stage ended, and clean build 3 ended
+there.
+
+Clean build 4
+-------------
+
+Clean build 4 is the same make in a fresh clone of commit 96fffdf on another
+machine of this kind, started at 20:12 UTC on 2026-12-29, with an empty build
+folder. It was resumed in its folder at the later commits named below.
+
+The lane repeated clean build 3 across the two machines. Every stage's
+database has the SHA-256 that clean build 3 recorded (``synth.v`` 0c3d922b,
+``2_floorplan.odb`` de4c20c3, ``3_place_global.odb`` e86cc686,
+``3_place_detail.odb`` 7c356f4c, ``4_cts.odb`` e193fe48, ``5_global.odb``
+c0c03e4a, ``5_route.odb`` ee62ca02, ``5_eco.odb`` 6b93ca1e, ``final.odb``
+2a8fcdb9, ``final.v`` c938b6a5). Its ``signoff run --record`` gave SIGNOFF
+PASS (27 passed) with the fifteen figures of lane 12, and the ECO lane's gave
+SIGNOFF PASS (28 passed) with the sixteen figures of the ECO lane on lane 12,
+so ``runs/signoff.csv`` did not change.
+
+The engine did not repeat. Its netlist is the one that clean build 3 made
+(SHA-256 6d8291db), but its routed database is not: the repair stage here
+read setup +5.3 ps at SS and hold -25.4 ps at FF on the routed database, where
+clean build 3 read -9.7 ps and -3.6 ps at SS. Clean build 3 recorded no hash
+of the engine's stages, so the first stage that differs is not known. On this
+machine the engine repeats: a second clone built it to the same databases
+through global routing (``2_floorplan.odb`` ff456b1b, ``3_place_global.odb``
+be5016c1, ``3_place_detail.odb`` 07eba7b4, ``4_cts.odb`` 079b8478,
+``5_global.odb`` 57bc8b8d).
+
+Three faults stopped the engine here:
+
+- The gate before detailed routing stopped it at setup -27.3 ps at SS and hold
+  -28.0 ps at FF, beyond its limits of -25 ps and -20 ps. Hold repair at global routing
+  buffers the flops' shared outputs between gated branches, whose leaf nets
+  span up to 80 um, and setup pays for it. The repair after detailed routing
+  takes both up, so the engine's gate is now -30 ps for setup and hold
+  (commit 1282078). Resumed, the routed database read setup +5.3 ps at SS and
+  hold -25.4 ps at FF, and the repair stage ended at setup -3.3 ps at SS and
+  hold +5.0 ps at FF (1,228 cells changed, 3,759 nets routed again).
+- The clock pin stage found three register clock pins over 54 ps at TT
+  (67.2, 62.5 and 57.9 ps), each on an upper net of the tree among the leaf
+  buffers that it drives, and moved those nets' drivers to the median of
+  their sinks. The stage2 buffer of the lerp units moved 56 um, every leaf
+  below it moved in latency, and setup at SS fell to -48.0 ps. Such a
+  register now goes to the nearest leaf buffer on its net instead (commit
+  f1a7a4c), 10.9 to 19.5 um away. The three registers had 172 to 667 ps of
+  setup slack and 11.5 ps or more of hold slack.
+- The repair round after the clock pin stage stopped in setup repair::
+
+      [ERROR RSZ-0074] Failed to build tree from global routes for pin 'hold7817/Y' and net 'net7815' at grid (166725, 57855): found route to 1 pins, expected 3
+
+  ``hold7817`` is a hold buffer of the repair stage, whose net has four pins
+  within two routing cells, and the error came from weighing its removal. On
+  that database a trial with a full global route before the repair stopped
+  the same way, and a trial without buffer removal ran to setup +2.2 ps at SS
+  in the repair's estimate. The round now repairs without buffer removal
+  (``flow/clock_repair.tcl``, commit f1a7a4c).
+
+The make was resumed at f1a7a4c at 02:31 UTC on 2026-12-30. The clock pin
+stage moved the three registers (``g_stage_gate[1].u_gate.enable`` to
+``clkbuf_leaf_6_core_clk_regs``, 19.5 um away, and two lerp registers to
+leaves 10.9 and 12.8 um away) and routed 9 nets again. The routed trunk nets
+came out shorter than before (the stage2 trunk's load fell from 55.7 to 44.4
+fF), the leaf that clocks ``g_lerp[6].u_lerp.delta_x[12]`` arrived 28 ps
+earlier, and setup read -32.8 ps at SS and hold -21.5 ps at FF. The round
+repaired 6 setup and 183 hold endpoints (14 cells resized, 294 hold buffers)
+and ended at setup -2.6 ps at SS and hold +6.1 ps at FF, with the worst clock
+pin at 44.7 ps at TT and every scan end within 30.0 ps of the mean.
+
+The engine's ``signoff run --record`` then failed on slack alone (26 passed):
+setup -2.6 ps at SS, hold +6.1 ps at FF. The clock pin stage's repair had
+estimated +1.3 ps. The same make stopped the top at its floorplan check::
+
+    FAIL reset synchronizers: 8 flops with an asynchronous clear, 2 outside the reset synchronizers {u_reset.core_in_pix_early_n$_DFF_PN0_} {u_reset.pix_in_pix_early_n$_DFF_PN0_}
+
+Those are the second stages of the pixel-side reset synchronizers, which now
+also gate ``s_axis_tready``, and synthesis names them after the top's nets.
+The check and the top's reset crossings in both revisions' sign-off
+configurations now take those names (commit 2e925ad). The same commit adds a
+stage after the clock pin stage for the last violations
+(``flow/last_repair.tcl``). It reads the extracted timing, keeps the database
+of a level that meets it, and gives one that misses one more repair round
+with 10 ps of setup margin. The lane read setup +43.3 ps at SS and hold +7.5
+ps at FF there, kept its database, and its final database came out
+byte-identical (2a8fcdb9). The engine's round resized 28 cells and added 10
+hold buffers, with 65 cells changed in all, routed 348 nets again (router
+passes 471, 80, 66, 6, 0) and ended at setup +11.1 ps at SS and hold +8.1 ps
+at FF. We name this engine 11. Its ``signoff run --record`` at 2e925ad gave
+SIGNOFF PASS (27 passed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - engine 10 (release 1.0)
+     - engine 11, first sign-off (f1a7a4c)
+     - engine 11 (2e925ad)
+   * - setup at SS, hold at FF
+     - +28.1 ps, +0.3 ps
+     - -2.6 ps, +6.1 ps
+     - +10.9 ps, +8.1 ps
+   * - IR drop, VDD and VSS
+     - 0.51%, 0.56%
+     - not read
+     - 0.49%, 0.50%
+   * - port skew, clock pin slew
+     - 37.9 ps, 52.1 ps
+     - not read
+     - 36.7 ps, 43.3 ps
+   * - cells at synthesis
+     - 25,971
+     - 25,942
+     - 25,942
+   * - cell area, wire length, power
+     - 4,135.3 um2, 220,070 um, 75.30 mW
+     - 4,257 um2, not read, not read
+     - 4,257.7 um2, 232,858 um, 75.59 mW
+
+The lane's sign-off and the ECO lane's stage and sign-off ran again at
+2e925ad, because the lane's final stage reads the new stage's database, and
+gave SIGNOFF PASS with the same figures. The top's floorplan check then
+passed, and the top was in detailed routing at 07:05 UTC. Not yet run: the
+rest of the top, the ECO top, the own checks of both revisions and the
+release runs.

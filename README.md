@@ -19,23 +19,25 @@ ECO revision (round half to even in the lane, a full-scale flag in
 Release 1.0 (commit 2f0b809) is the signed-off release: one clean build
 gave SIGNOFF PASS at every level of both revisions, with the release bars,
 and its figures are in the table below. Release 1.0.1 is in progress at the
-head of `main`. It changes the flow, not the RTL, so that the hand-off
-rebuilds and signs off on any machine: synthesis repeats exactly, the
-partitions' outlines are fixed figures, every routing session keeps to the
-level's layers, and the top's repair rounds keep a free site beside their
-new cells. Its netlists differ from release 1.0's, so none of release 1.0's
-layout figures stands for the head of `main` until its clean build has
-signed off. Its clean build (clean build 3 in `runs/releases.rst`),
-started at commit c92f9b2 and resumed at 6d03277, had signed off the lane
-at 06:19 UTC on 2026-12-29 (lane 12, SIGNOFF PASS, setup +42.8 ps at SS,
-hold +6.8 ps at FF, IR drop 0.74%), and a second build of the lane in
-another fresh clone gave the same netlist, the same databases and the same
-sign-off figures. The ECO lane on lane 12 gave SIGNOFF PASS at 06:36 UTC (setup +41.1 ps,
-hold +5.9 ps, IR drop 0.74%, 2 cells added, 1 removed, 0 moved, no wire
-above M6).
-The engine was in its clock pin stage after repair (setup +9.8 ps at SS,
-hold -2.0 ps at FF in the flow's own timing), and the top, the ECO top and
-the own checks were still to come.
+head of `main`. It changes the flow so that the hand-off rebuilds and signs
+off on any machine (synthesis repeats exactly, the partitions' outlines are
+fixed figures, every routing session keeps to the level's layers, the top's
+repair rounds keep a free site beside their new cells, and a last repair
+round follows the clock pin stage where timing still misses). It also mends
+one RTL fault in both revisions: `s_axis_tready` took up to three beats
+after either reset was asserted, and now falls at the assertion (design
+review, Faults found after RTL freeze). Its netlists differ from release
+1.0's, so none of release 1.0's layout figures stands for the head of
+`main` until its clean build has signed off.
+
+Its clean build (clean build 4 in `runs/releases.rst`) started at commit
+96fffdf and was resumed in its folder at 1282078, f1a7a4c and 2e925ad. The
+lane and the ECO lane repeated clean build 3 of another machine to the byte
+and give SIGNOFF PASS with the figures below. The engine failed its first
+sign-off by 2.6 ps of setup at SS, and after the new last repair round it
+gives SIGNOFF PASS (engine 11). The top was in detailed routing when this
+was written, and the ECO top, the own checks and the release runs were
+still to come.
 
 ## Targets
 
@@ -58,16 +60,19 @@ revisions).
 | own checks: scan shift, four-state, SLVT share, utilization and channels, IR split, clock-path slew, flat timing | pass | pass | pass | pass (flat: +12.0 / +1.7 ps) | pass | pass (flat: +3.6 / +1.7 ps) |
 | own check: clock skew at SS | 44.4 ps (60 ps when judged) | 25.7 ps | 144.5 ps, miss | 179.7 ps, miss | | |
 
-Release 1.0.1 so far, clean build 3 at commit 6d03277 (lane 12 and the ECO
-lane on it; the other levels have not been built yet):
+Release 1.0.1 so far: lane 12 and the ECO lane on it, built in clean build 3
+at commit 6d03277 and again, byte-identical, in clean build 4 at commit
+2e925ad on another machine, and engine 11 of clean build 4 at 2e925ad (the
+top and the ECO top have not signed off yet):
 
-| target | limit | lane 12 | ECO lane on lane 12 |
-|---|---|---|---|
-| `signoff run` in full | SIGNOFF PASS | **PASS** (27 passed) | **PASS** (28 passed) |
-| setup at SS / hold at FF, extracted | at least 0 | +42.8 / +6.8 ps | +41.1 / +5.9 ps |
-| static IR drop | 1.0% | 0.74% | 0.74% |
-| cells at synthesis, cells changed by the ECO | 46,000; 200 | 15,708 | 2 added, 1 removed, 0 moved |
-| cell area, wire length, power | | 2,569.0 um2, 90,312 um, 29.58 mW | 2,569.1 um2, 90,362 um, 29.58 mW |
+| target | limit | lane 12 | ECO lane on lane 12 | engine 11 |
+|---|---|---|---|---|
+| `signoff run` in full | SIGNOFF PASS | **PASS** (27 passed) | **PASS** (28 passed) | **PASS** (27 passed) |
+| setup at SS / hold at FF, extracted | at least 0 | +42.8 / +6.8 ps | +41.1 / +5.9 ps | +10.9 / +8.1 ps |
+| static IR drop, VDD / VSS | 1.0% | 0.74% | 0.74% | 0.49% / 0.50% |
+| port skew of `core_clk`, clock pin slew at TT | at most 44.4 ps, 60 ps | | | 36.7 ps, 43.3 ps |
+| cells at synthesis, cells changed by the ECO | 46,000 / 38,000; 200 | 15,708 | 2 added, 1 removed, 0 moved | 25,942 |
+| cell area, wire length, power | | 2,569.0 um2, 90,312 um, 29.58 mW | 2,569.1 um2, 90,362 um, 29.58 mW | 4,257.7 um2, 232,858 um, 75.59 mW |
 
 Later bench work, run on the RTL at the head of `main` but not in a full
 build: the engine's and the top's benches catch 30 of 30 and 20 of 20
@@ -81,7 +86,7 @@ because those have a typical view only. Each run is named in the run table
 
 ## Closed and open
 
-Closed in release 1.0.1 (flow changes at the head of `main`, record in
+Closed in release 1.0.1 (changes at the head of `main`, record in
 `runs/releases.rst`):
 - Synthesis repeats exactly. `splitnets` made its wires in address order, so
   the lane's netlist changed from run to run (the engine's happened not to);
@@ -98,15 +103,29 @@ Closed in release 1.0.1 (flow changes at the head of `main`, record in
 - The clock skew limit is derived in the specification (Clocking) from the
   hold margin of the shortest register-to-register path: 44.4 ps at SS, 25.4
   ps at TT, 17.4 ps at FF, in place of a flat 60 ps.
+- `s_axis_tready` is low from the assertion of either reset (it was the
+  FIFO's ready, which cleared three `pix_clk` edges later). The top bench
+  asserts each reset alone at ten phases of `pix_clk` under full-rate
+  offers and fails on any handshake; release 1.0's RTL fails it. The
+  top's layout with the mend has not signed off yet (see Open).
+- The clock pin stage puts a register that hangs on an upper net of the
+  tree onto a leaf buffer of that net, where it had moved that net's
+  driver, and a stage after it repairs the last violations with a setup
+  margin.
 - The specification states when the matrix macros are read, and the lane and
   top benches count the reads, which catches lane 2's held-on read enable,
   a survivor of release 1.0.
 
 Open:
-- Release 1.0.1 has not signed off: its clean build is running (see Status).
-  Whether the top's repair padding ends DRT-1231 is not yet known, and the
-  engine's hold after repair (-2.0 ps at FF in the flow) awaits its clock
-  pin stage and sign-off.
+- Release 1.0.1 has not signed off: its clean build is running (see
+  Status). The top and the ECO top with the mended `s_axis_tready`,
+  whether the top's repair padding ends DRT-1231, the own checks and the
+  release runs are still to come. The ECO top's
+  `[frozen]` table still names release 1.0's tie cell (`_27514_`), to be
+  replaced by the cells that its stage removes from the new top.
+- The engine's layout does not repeat across machines: the same netlist
+  routed to other databases here than in clean build 3, and the first stage
+  that differs is not known.
 - The own clock skew check fails at the engine and the top (release 1.0:
   144.5 ps and 179.7 ps at SS). Sign-off's own clock checks pass.
 - Two mutants survive the top bench (the gatherer's group flags) and one the
@@ -120,20 +139,21 @@ Every miss stands in `signoff/pending` with its figure and cause.
 ## Repeatability
 
 On one machine at a fixed thread count the flow repeats exactly. Two
-builds of the lane at the head of `main`, in two fresh clones with empty
-build folders, gave byte-identical databases at every stage from the
-netlist to the final database, SPEF that differ only in the date line, and
-the same sign-off figures to the last digit (clean build 3 and its second
-clone, `runs/releases.rst`). Across machines of this kind, the engine, whose netlist did
-not change between builds, repeated release 1.0's figures exactly on
-another machine. Nothing in the flow depends on the machine beyond the
-thread counts, which the Makefile fixes per level (lane and engine 5, top
-12), so with the netlists now repeating we expect every figure to repeat
-across machines too. That has not been measured, and until it is, the
-figures that rest on placement and routing (slack, wire length, power, IR
-drop) can move by as much as release 1.0's lane moved between two
-netlists: 7.3 ps of setup, 0.9 ps of hold, 0.04 points of IR drop and 0.3%
-of cell area.
+builds of the lane, in two fresh clones with empty build folders, gave
+byte-identical databases at every stage from the netlist to the final
+database and the same sign-off figures to the last digit, and two builds of
+the engine on another machine agreed through global routing (clean builds 3
+and 4, `runs/releases.rst`). Across two machines of this kind the netlists
+of every level repeat, and the lane's layout repeats to the byte through
+its final database, with the same sign-off figures. The engine's layout did
+not: from the same netlist, clean build 3 read setup -9.7 ps and hold -3.6
+ps at SS on its routed database and clean build 4 read +5.3 ps and -2.3 ps.
+The thread counts are fixed per level in the Makefile (lane and engine 5,
+top 12), and the cause is not yet found. Until it is, the figures that
+rest on placement and routing (slack, wire length, power, IR drop) can move
+between machines: by 15 ps of setup on the engine's routed database, and
+by as much as release 1.0's lane moved between two netlists (7.3 ps of
+setup, 0.9 ps of hold, 0.04 points of IR drop and 0.3% of cell area).
 
 ## Tools
 
