@@ -885,11 +885,13 @@ databases. We hold the flow to three rules:
 - A partition's outline is a fixed figure, so a changed netlist changes the
   placement but never the outline.
 
-Under these rules the netlists repeat exactly, and on one machine so does
-every database and parasitic file (only the SPEF's date line differs).
-Across machines, a netlist that repeated gave the same sign-off figures
-(the engine of release 1.0). A figure that rests on placement or routing can
-still move if the tools' results differ between machines. The largest move
-seen, from a changed lane netlist, was 7.3 ps of setup, 0.9 ps of hold, 0.04
-points of IR drop and 0.3% of cell area, which is the margin that each
-level's sign-off figures should keep.
+Under these rules the netlists repeat exactly. The lane's databases and
+parasitic files repeat too (only the SPEF's date line differs), on one
+machine and across machines. The engine's need not, even on one machine:
+the mirroring step of its clock tree stage can orient a few cells otherwise,
+and every later stage then differs. A figure that rests on placement or
+routing can therefore move from build to build. The largest moves seen were
+7.3 ps of setup, 0.9 ps of hold, 0.04 points of IR drop and 0.3% of cell
+area in the lane (from a changed netlist), and 15 ps of routed setup slack
+in the engine (from the same netlist), which is the margin that each level's
+sign-off figures should keep.

@@ -542,6 +542,36 @@ judges.
      - 0
      - 4,257.7
      - releases (release 1.0.1)
+   * - lane 12 again (clean build 5, a third machine), commit 92c9118
+     - lane, 52.704 x 123.66 um
+     - signed off (PASS), databases byte-identical to clean builds 3 and 4
+     - +42.8
+     - 0
+     - +6.8 (FF)
+     - not read
+     - 0
+     - 2,569.0
+     - releases (release 1.0.1)
+   * - ECO lane on lane 12 (clean build 5), commit 92c9118
+     - lane, 52.704 x 123.66 um
+     - signed off (PASS); 2 cells added, 1 removed, 0 moved
+     - +41.1
+     - 0
+     - +5.9 (FF)
+     - not read
+     - 0
+     - 2,569.1
+     - releases (release 1.0.1)
+   * - engine 12 (clean build 5), commit 92c9118
+     - engine, 213.84 x 111.78 um
+     - signed off (PASS); the last repair round found nothing to repair
+     - +8.8
+     - 0
+     - +6.6 (FF)
+     - not read
+     - 0
+     - 4,180.0
+     - releases (release 1.0.1)
 
 Engine 1 ran on the RTL before the interpolators got their own weight registers. Its worst path
 then was ``g_lerp[5].u_lerp.final_sum_q[8]`` to ``u_gearbox.buffer[263]``

@@ -667,3 +667,70 @@ gave SIGNOFF PASS with the same figures. The top's floorplan check then
 passed, and the top was in detailed routing at 07:05 UTC. Not yet run: the
 rest of the top, the ECO top, the own checks of both revisions and the
 release runs.
+
+Clean build 5
+-------------
+
+Clean build 5 is the same make in a fresh clone of commit 92c9118 on a third
+machine of this kind, started at 12:53 UTC on 2026-12-30, with an empty build
+folder and nothing carried over from clean build 4.
+
+The lane repeated clean builds 3 and 4 to the byte at every stage (``synth.v``
+0c3d922b through ``5_route.odb`` ee62ca02, ``5_eco.odb`` 6b93ca1e,
+``final.odb`` 2a8fcdb9 and ``final.v`` c938b6a5). Its ``signoff run
+--record`` gave SIGNOFF PASS (27 passed) with lane 12's figures (setup +42.8
+ps at SS, hold +6.8 ps at FF), and the ECO lane's stage again added 2 cells,
+removed ``_20661_`` and moved none, and its sign-off gave SIGNOFF PASS (28
+passed, setup +41.1 ps, hold +5.9 ps, no wire above M6).
+
+The engine repeated clean build 4 through detailed placement (netlist
+6d8291db, ``2_floorplan.odb`` ff456b1b, ``3_place_global.odb`` be5016c1,
+``3_place_detail.odb`` 07eba7b4), and its clock tree stage did not
+(``4_cts.odb`` 36b0e8db here, 079b8478 in clean build 4). To find out
+whether the stage repeats on one machine, it ran a second time on this
+machine, in a scratch folder, from the same ``3_place_detail.odb`` at the
+same thread count (5). The second run gave 7c41c055. Its log is the same as
+the first up to ``optimize_mirroring``, whose HPWL after mirroring read
+194,785.9 um against 194,786.2 um. The two databases have the same cells,
+locations and connections, and differ only in the orientation of two hold
+buffers of that stage (``hold6266`` R0 against MY, ``hold6936`` R180
+against MX). So the clock tree stage of the engine does not repeat even on
+one machine, and the difference starts at the mirroring of the tree stage's
+hold buffers. Why the mirroring differs was not looked into. The lane's tree
+stage has repeated in every build so far.
+
+On its routed database this engine read setup -9.7 ps and hold -3.6 ps at
+SS, and +9.8 ps at SS and -2.0 ps at FF after the repair stage, the figures
+that clean build 3 recorded on the other machine. The clock pin stage moved
+the same three registers to leaf buffers as in clean build 4 and one tree
+buffer to the median of its eight register sinks, and its repair round added
+89 hold buffers and ended at setup +10.2 ps at SS and hold +6.6 ps at FF.
+The last repair stage found nothing to repair and kept that database. We
+name this engine 12. Its ``signoff run --record`` gave SIGNOFF PASS (27
+passed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - engine 11 (clean build 4)
+     - engine 12 (clean build 5)
+   * - setup at SS, hold at FF
+     - +10.9 ps, +8.1 ps
+     - +8.8 ps, +6.6 ps
+   * - IR drop, VDD and VSS
+     - 0.49%, 0.50%
+     - 0.49%, 0.50%
+   * - port skew at SS, clock pin slew at TT
+     - 36.7 ps, 43.3 ps
+     - 32.1 ps, 42.8 ps
+   * - cell area, wire length, power
+     - 4,257.7 um2, 232,858 um, 75.59 mW
+     - 4,180.0 um2, 228,165 um, 75.36 mW
+
+``runs/signoff.csv`` and ``runs/mandolin_engine_routed.png`` now come from
+engine 12. The top's floorplan check passed on engine 12's views, and its
+global route ended at setup -3.6 ps at SS and hold +0.2 ps at FF, within
+its gate (clean build 4, on engine 11: +0.1 ps and +0.4 ps). The top was in
+detailed routing at 18:05 UTC. Not yet run: the rest of the top, the ECO
+top, the own checks of both revisions and the release runs.

@@ -30,14 +30,13 @@ review, Faults found after RTL freeze). Its netlists differ from release
 1.0's, so none of release 1.0's layout figures stands for the head of
 `main` until its clean build has signed off.
 
-Its clean build (clean build 4 in `runs/releases.rst`) started at commit
-96fffdf and was resumed in its folder at 1282078, f1a7a4c and 2e925ad. The
-lane and the ECO lane repeated clean build 3 of another machine to the byte
-and give SIGNOFF PASS with the figures below. The engine failed its first
-sign-off by 2.6 ps of setup at SS, and after the new last repair round it
-gives SIGNOFF PASS (engine 11). The top was in detailed routing when this
-was written, and the ECO top, the own checks and the release runs were
-still to come.
+Its clean build is clean build 5 in `runs/releases.rst`: a fresh clone of
+commit 92c9118 on a new machine, with an empty build folder (clean build 4,
+on the machine before, did not reach the top's sign-off). The lane and the
+ECO lane repeated clean builds 3 and 4 to the byte and give SIGNOFF PASS
+with the figures below, and the engine gives SIGNOFF PASS (engine 12). The
+top was in detailed routing when this was written, and the ECO top, the own
+checks and the release runs were still to come.
 
 ## Targets
 
@@ -61,18 +60,18 @@ revisions).
 | own check: clock skew at SS | 44.4 ps (60 ps when judged) | 25.7 ps | 144.5 ps, miss | 179.7 ps, miss | | |
 
 Release 1.0.1 so far: lane 12 and the ECO lane on it, built in clean build 3
-at commit 6d03277 and again, byte-identical, in clean build 4 at commit
-2e925ad on another machine, and engine 11 of clean build 4 at 2e925ad (the
-top and the ECO top have not signed off yet):
+at commit 6d03277 and again, byte-identical, in clean builds 4 (commit
+2e925ad) and 5 (commit 92c9118) on two other machines, and engine 12 of clean
+build 5 at 92c9118 (the top and the ECO top have not signed off yet):
 
-| target | limit | lane 12 | ECO lane on lane 12 | engine 11 |
+| target | limit | lane 12 | ECO lane on lane 12 | engine 12 |
 |---|---|---|---|---|
 | `signoff run` in full | SIGNOFF PASS | **PASS** (27 passed) | **PASS** (28 passed) | **PASS** (27 passed) |
-| setup at SS / hold at FF, extracted | at least 0 | +42.8 / +6.8 ps | +41.1 / +5.9 ps | +10.9 / +8.1 ps |
+| setup at SS / hold at FF, extracted | at least 0 | +42.8 / +6.8 ps | +41.1 / +5.9 ps | +8.8 / +6.6 ps |
 | static IR drop, VDD / VSS | 1.0% | 0.74% | 0.74% | 0.49% / 0.50% |
-| port skew of `core_clk`, clock pin slew at TT | at most 44.4 ps, 60 ps | | | 36.7 ps, 43.3 ps |
+| port skew of `core_clk`, clock pin slew at TT | at most 44.4 ps, 60 ps | | | 32.1 ps, 42.8 ps |
 | cells at synthesis, cells changed by the ECO | 46,000 / 38,000; 200 | 15,708 | 2 added, 1 removed, 0 moved | 25,942 |
-| cell area, wire length, power | | 2,569.0 um2, 90,312 um, 29.58 mW | 2,569.1 um2, 90,362 um, 29.58 mW | 4,257.7 um2, 232,858 um, 75.59 mW |
+| cell area, wire length, power | | 2,569.0 um2, 90,312 um, 29.58 mW | 2,569.1 um2, 90,362 um, 29.58 mW | 4,180.0 um2, 228,165 um, 75.36 mW |
 
 Later bench work, run on the RTL at the head of `main` but not in a full
 build: the engine's and the top's benches catch 30 of 30 and 20 of 20
@@ -123,9 +122,11 @@ Open:
   release runs are still to come. The ECO top's
   `[frozen]` table still names release 1.0's tie cell (`_27514_`), to be
   replaced by the cells that its stage removes from the new top.
-- The engine's layout does not repeat across machines: the same netlist
-  routed to other databases here than in clean build 3, and the first stage
-  that differs is not known.
+- The engine's layout does not repeat, even on one machine: two runs of its
+  clock tree stage from the same placed database differed in the
+  orientation of two hold buffers after `optimize_mirroring`, and every
+  later stage differs from there (clean build 5). Why the mirroring
+  differs is not known.
 - The own clock skew check fails at the engine and the top (release 1.0:
   144.5 ps and 179.7 ps at SS). Sign-off's own clock checks pass.
 - Two mutants survive the top bench (the gatherer's group flags) and one the
@@ -138,22 +139,21 @@ Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Repeatability
 
-On one machine at a fixed thread count the flow repeats exactly. Two
-builds of the lane, in two fresh clones with empty build folders, gave
-byte-identical databases at every stage from the netlist to the final
-database and the same sign-off figures to the last digit, and two builds of
-the engine on another machine agreed through global routing (clean builds 3
-and 4, `runs/releases.rst`). Across two machines of this kind the netlists
-of every level repeat, and the lane's layout repeats to the byte through
-its final database, with the same sign-off figures. The engine's layout did
-not: from the same netlist, clean build 3 read setup -9.7 ps and hold -3.6
-ps at SS on its routed database and clean build 4 read +5.3 ps and -2.3 ps.
-The thread counts are fixed per level in the Makefile (lane and engine 5,
-top 12), and the cause is not yet found. Until it is, the figures that
-rest on placement and routing (slack, wire length, power, IR drop) can move
-between machines: by 15 ps of setup on the engine's routed database, and
-by as much as release 1.0's lane moved between two netlists (7.3 ps of
-setup, 0.9 ps of hold, 0.04 points of IR drop and 0.3% of cell area).
+Synthesis repeats exactly: every level's netlist has come out the same in
+every clone on three machines. The lane's layout has repeated to the byte
+through its final database in clean builds 3, 4 and 5, on three machines,
+with the same sign-off figures. The engine's has not: two runs of its clock
+tree stage on one machine, from the same placed database at the same thread
+count (5), differed in the orientation of two hold buffers after
+`optimize_mirroring`, and the routed databases differ from there (clean
+build 5, `runs/releases.rst`). Clean build 5's engine read the same routed
+slack as clean build 3's (setup -9.7 ps, hold -3.6 ps at SS), and clean
+build 4's read +5.3 ps and -2.3 ps. The thread counts are fixed per level in
+the Makefile (lane and engine 5, top 12). Until the cause is found, the
+figures that rest on the engine's and the top's placement and routing
+(slack, wire length, power, IR drop) can move from build to build: the
+engine's signed-off setup slack was +10.9 ps in clean build 4 and +8.8 ps in
+clean build 5.
 
 ## Tools
 
