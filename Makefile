@@ -147,11 +147,17 @@ build/%/5_eco.sha: build/%/5_route.odb build/%/5_route.spef flow/route_eco.tcl f
 	$(call stamp,END)
 
 # A level that sets eco_rounds repairs in that many sessions, each from the last one's database and parasitics
-# (5_eco_1, 5_eco_2, ..., then 5_eco)
+# (5_eco_1, 5_eco_2, ..., then 5_eco). An earlier round that ended after the stage's inputs last changed is
+# kept, so that a stopped make resumes at the round it stopped in (a round of the top takes over an hour).
 build/%/5_eco.odb: build/%/5_eco.sha
 	rounds=$$(sed -n 's/^set eco_rounds \([0-9]*\).*/\1/p' flow/levels/$*.tcl); from=5_route; \
 	for round in $$(seq 1 $${rounds:-1}); do \
 	  to=5_eco; test $$round -lt $${rounds:-1} && to=5_eco_$$round; \
+	  if test $$to != 5_eco && test build/$*/$$to.odb -nt $< && test build/$*/$$to.spef -nt build/$*/$$to.odb \
+	    && grep -q '^Design area' build/$*/$$to.log \
+	    && ! grep -E 'WARNING STA-[0-9]+\].*not found' build/$*/$$to.log | grep -qv 'STA-1111'; then \
+	    echo "$$to kept: it ended after the stage's inputs last changed"; from=$$to; continue; \
+	  fi; \
 	  ECO_FROM=$$from ECO_TO=$$to $(OPENROAD) flow/route_eco.tcl > build/$*/$$to.log 2>&1 \
 	    || { tail -20 build/$*/$$to.log; exit 1; }; \
 	  ! grep -E 'WARNING STA-[0-9]+\].*not found' build/$*/$$to.log | grep -v 'STA-1111' || exit 1; \

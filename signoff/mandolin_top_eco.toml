@@ -70,8 +70,8 @@ output_ns = [0.0, 0.4]
 [frozen]
 start = "$base/final.odb"
 keep = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["_27514_", "u_merge.frame_full*", "m_axis_tuser[2]", "u_merge.g_lane[0].u_lane.read_beat[1]"]
-reason = "_27514_ is the tie cell that drove m_axis_tuser[2] in the base top, m_axis_tuser[2] returns the flag, u_merge.frame_full is the flag's new register on an existing core_clk leaf, and u_merge.g_lane[0].u_lane.read_beat[1] now shifts from it in scan chain 23, the place that the ECO stage chose on top 10 and now takes in every build"
+except = ["_27301_", "u_merge.frame_full*", "m_axis_tuser[2]", "u_merge.g_lane[0].u_lane.read_beat[1]"]
+reason = "_27301_ is the tie cell that drove m_axis_tuser[2] through a buffer in the base top, m_axis_tuser[2] returns the flag, u_merge.frame_full is the flag's new register on an existing core_clk leaf, and u_merge.g_lane[0].u_lane.read_beat[1] now shifts from it in its scan chain, the place that the ECO stage chose on top 10 and now takes in every build"
 
 # Placement is frozen, and the top's ECO budget is 100 cells added or moved
 [[goal]]
