@@ -572,6 +572,36 @@ judges.
      - 0
      - 4,180.0
      - releases (release 1.0.1)
+   * - lane 12 again (clean build 6, a fourth machine), commit 66d84f3
+     - lane, 52.704 x 123.66 um
+     - signed off (PASS), databases byte-identical to clean builds 3 to 5
+     - +42.8
+     - 0
+     - +6.8 (FF)
+     - not read
+     - 0
+     - 2,569.0
+     - releases (release 1.0.1)
+   * - ECO lane on lane 12 (clean build 6), commit 66d84f3
+     - lane, 52.704 x 123.66 um
+     - signed off (PASS); 2 cells added, 1 removed, 0 moved
+     - +41.1
+     - 0
+     - +5.9 (FF)
+     - not read
+     - 0
+     - 2,569.1
+     - releases (release 1.0.1)
+   * - engine 11 again (clean build 6), commit 66d84f3
+     - engine, 213.84 x 111.78 um
+     - signed off (PASS), with clean build 4's clock tree and figures
+     - +10.9
+     - 0
+     - +8.1 (FF)
+     - not read
+     - 0
+     - 4,257.7
+     - releases (release 1.0.1)
 
 Engine 1 ran on the RTL before the interpolators got their own weight registers. Its worst path
 then was ``g_lerp[5].u_lerp.final_sum_q[8]`` to ``u_gearbox.buffer[263]``

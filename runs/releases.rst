@@ -734,3 +734,44 @@ global route ended at setup -3.6 ps at SS and hold +0.2 ps at FF, within
 its gate (clean build 4, on engine 11: +0.1 ps and +0.4 ps). The top was in
 detailed routing at 18:05 UTC. Not yet run: the rest of the top, the ECO
 top, the own checks of both revisions and the release runs.
+
+Clean build 6
+-------------
+
+Clean build 6 is the same make in a fresh clone of commit 66d84f3 on a
+fourth machine of this kind, started at 22:30 UTC on 2026-12-30, with an
+empty build folder and nothing carried over from clean build 5. The flow
+and the RTL are those of clean build 5.
+
+The lane repeated clean builds 3, 4 and 5 to the byte (``synth.v`` 0c3d922b
+through ``5_route.odb`` ee62ca02 and ``final.odb`` 2a8fcdb9), and its
+``signoff run --record`` gave SIGNOFF PASS (27 passed) with lane 12's
+figures at 23:35 UTC. The ECO lane's stage again removed ``_20661_``, added
+2 cells and moved none, and its sign-off gave SIGNOFF PASS (28 passed, setup
++41.1 ps at SS, hold +5.9 ps at FF).
+
+The engine repeated clean build 4, not clean build 5: its clock tree stage
+gave ``4_cts.odb`` 079b8478 and its global route ``5_global.odb`` 57bc8b8d,
+the databases that clean build 4 recorded on another machine. Every later
+stage then went as in clean build 4. Its global route read setup -27.3 ps
+at SS and hold -28.0 ps at FF at the gate, the routed database setup +5.3
+ps at SS and hold -25.4 ps at FF, the repair stage changed 1,228
+cells and routed 3,759 nets again (setup -3.3 ps at SS, hold +5.0 ps at FF),
+the clock pin stage moved the same three registers to leaf buffers and its
+round ended at setup -2.6 ps at SS, and the last repair round ended at
+setup +11.1 ps at SS and hold +8.1 ps at FF. Its ``signoff run --record``
+gave SIGNOFF PASS (27 passed) with every figure of engine 11 (setup +10.9
+ps at SS, hold +8.1 ps at FF, 4,257.7 um2, 232,858 um, 75.59 mW), so this
+is engine 11 again, and ``runs/signoff.csv`` and
+``runs/mandolin_engine_routed.png`` now come from it. The engine's clock
+tree stage has so far given 079b8478 in two builds on two machines and two
+other databases in clean build 5.
+
+The top's floorplan check passed on engine 11's views at 01:02 UTC, and its
+global route ended at setup +0.1 ps at SS and hold +0.4 ps at FF, the
+figures of clean build 4's top on engine 11. Detailed routing took 69
+minutes on 12 threads (16.3 GB peak) and ended with no violation at 02:22
+UTC. On its own extraction the routed top read setup +12.8 ps at SS and hold
+-11.1 ps at FF. The first repair round inserted 344 hold buffers, changed
+1,054 cells in all (420 of them legalized with a free site on each side)
+and routed 3,225 nets again.

@@ -1,17 +1,17 @@
 name,figure,value
 mandolin_engine,bench_matrix_cycles,89
-mandolin_engine,cell_area_um2,4180.04
+mandolin_engine,cell_area_um2,4257.7
 mandolin_engine,core_area_um2,23204.4
 mandolin_engine,die_area_um2,23903
 mandolin_engine,excepted_endpoints,0
 mandolin_engine,exceptions,4
-mandolin_engine,hold_slack_ns,0.006567
+mandolin_engine,hold_slack_ns,0.008129
 mandolin_engine,period_ns,0.88889
-mandolin_engine,power_mw,75.361
-mandolin_engine,setup_slack_ns,0.008829
+mandolin_engine,power_mw,75.5913
+mandolin_engine,setup_slack_ns,0.010863
 mandolin_engine,synth_cells,25942
 mandolin_engine,timed_endpoints,14442
-mandolin_engine,wire_length_um,228165
+mandolin_engine,wire_length_um,232858
 mandolin_lane,bench_latency_cycles,70
 mandolin_lane,bench_superpixel_cycles,63
 mandolin_lane,bench_superpixel_cycles_4x4,26

@@ -16,27 +16,32 @@ ECO revision (round half to even in the lane, a full-scale flag in
 
 ## Status
 
-Release 1.0 (commit 2f0b809) is the signed-off release: one clean build
-gave SIGNOFF PASS at every level of both revisions, with the release bars,
-and its figures are in the table below. Release 1.0.1 is in progress at the
-head of `main`. It changes the flow so that the hand-off rebuilds and signs
-off on any machine (synthesis repeats exactly, the partitions' outlines are
-fixed figures, every routing session keeps to the level's layers, the top's
-repair rounds keep a free site beside their new cells, and a last repair
-round follows the clock pin stage where timing still misses). It also mends
-one RTL fault in both revisions: `s_axis_tready` took up to three beats
-after either reset was asserted, and now falls at the assertion (design
-review, Faults found after RTL freeze). Its netlists differ from release
-1.0's, so none of release 1.0's layout figures stands for the head of
-`main` until its clean build has signed off.
+Release 1.0 (commit 2f0b809) is the signed-off release and the last layout
+that has finished: one clean build gave SIGNOFF PASS at every level of both
+revisions, with the release bars, and its figures are in the table below.
+Its top still has one RTL fault: `s_axis_tready` stays high for up to three
+`pix_clk` edges after either reset is asserted, so up to three beats are
+taken and discarded (design review, Faults found after RTL freeze).
 
-Its clean build is clean build 5 in `runs/releases.rst`: a fresh clone of
-commit 92c9118 on a new machine, with an empty build folder (clean build 4,
-on the machine before, did not reach the top's sign-off). The lane and the
-ECO lane repeated clean builds 3 and 4 to the byte and give SIGNOFF PASS
-with the figures below, and the engine gives SIGNOFF PASS (engine 12). The
-top was in detailed routing when this was written, and the ECO top, the own
-checks and the release runs were still to come.
+Release 1.0.1 is in progress at the head of `main`. It mends that fault in
+both revisions, so that `s_axis_tready` falls at the assertion, and changes
+the flow so that the hand-off rebuilds and signs off on any machine
+(synthesis repeats exactly, the partitions' outlines are fixed figures,
+every routing session keeps to the level's layers, the top's repair rounds
+keep a free site beside their new cells, and a last repair round follows the
+clock pin stage where timing still misses). Its netlists differ from release
+1.0's, so none of release 1.0's layout figures stands for the head of `main`
+until its clean build has signed off.
+
+Its clean build is clean build 6 in `runs/releases.rst`: a fresh clone of
+commit 66d84f3 on a new machine, with an empty build folder (clean builds 3
+to 5, each on a machine that was replaced before the top finished, did not
+reach the top's sign-off). The lane and the ECO lane repeated clean builds
+3 to 5 to the byte and give SIGNOFF PASS, and the engine repeated clean
+build 4's engine 11 and gives SIGNOFF PASS with its figures (below). The
+top with the mend routed with no violation and was in its repair rounds
+when this was written. Its sign-off, the ECO top, the own checks and the
+release runs are still to come.
 
 ## Targets
 
@@ -60,18 +65,19 @@ revisions).
 | own check: clock skew at SS | 44.4 ps (60 ps when judged) | 25.7 ps | 144.5 ps, miss | 179.7 ps, miss | | |
 
 Release 1.0.1 so far: lane 12 and the ECO lane on it, built in clean build 3
-at commit 6d03277 and again, byte-identical, in clean builds 4 (commit
-2e925ad) and 5 (commit 92c9118) on two other machines, and engine 12 of clean
-build 5 at 92c9118 (the top and the ECO top have not signed off yet):
+at commit 6d03277 and again, byte-identical, in clean builds 4, 5 and 6 on
+three other machines, and engine 11, built in clean build 4 at commit
+2e925ad and again in clean build 6 at commit 66d84f3 with the same figures
+(the top and the ECO top have not signed off yet):
 
-| target | limit | lane 12 | ECO lane on lane 12 | engine 12 |
+| target | limit | lane 12 | ECO lane on lane 12 | engine 11 |
 |---|---|---|---|---|
 | `signoff run` in full | SIGNOFF PASS | **PASS** (27 passed) | **PASS** (28 passed) | **PASS** (27 passed) |
-| setup at SS / hold at FF, extracted | at least 0 | +42.8 / +6.8 ps | +41.1 / +5.9 ps | +8.8 / +6.6 ps |
+| setup at SS / hold at FF, extracted | at least 0 | +42.8 / +6.8 ps | +41.1 / +5.9 ps | +10.9 / +8.1 ps |
 | static IR drop, VDD / VSS | 1.0% | 0.74% | 0.74% | 0.49% / 0.50% |
-| port skew of `core_clk`, clock pin slew at TT | at most 44.4 ps, 60 ps | | | 32.1 ps, 42.8 ps |
+| port skew of `core_clk`, clock pin slew at TT | at most 44.4 ps, 60 ps | | | 36.7 ps, 43.3 ps |
 | cells at synthesis, cells changed by the ECO | 46,000 / 38,000; 200 | 15,708 | 2 added, 1 removed, 0 moved | 25,942 |
-| cell area, wire length, power | | 2,569.0 um2, 90,312 um, 29.58 mW | 2,569.1 um2, 90,362 um, 29.58 mW | 4,180.0 um2, 228,165 um, 75.36 mW |
+| cell area, wire length, power | | 2,569.0 um2, 90,312 um, 29.58 mW | 2,569.1 um2, 90,362 um, 29.58 mW | 4,257.7 um2, 232,858 um, 75.59 mW |
 
 Later bench work, run on the RTL at the head of `main` but not in a full
 build: the engine's and the top's benches catch 30 of 30 and 20 of 20
@@ -117,16 +123,20 @@ Closed in release 1.0.1 (changes at the head of `main`, record in
 
 Open:
 - Release 1.0.1 has not signed off: its clean build is running (see
-  Status). The top and the ECO top with the mended `s_axis_tready`,
-  whether the top's repair padding ends DRT-1231, the own checks and the
-  release runs are still to come. The ECO top's
-  `[frozen]` table still names release 1.0's tie cell (`_27514_`), to be
-  replaced by the cells that its stage removes from the new top.
-- The engine's layout does not repeat, even on one machine: two runs of its
-  clock tree stage from the same placed database differed in the
-  orientation of two hold buffers after `optimize_mirroring`, and every
-  later stage differs from there (clean build 5). Why the mirroring
-  differs is not known.
+  Status). The top and the ECO top with the mended `s_axis_tready`, the own
+  checks and the release runs are still to come. Until they pass, release
+  1.0 is the last finished layout, and it takes and discards beats after a
+  reset.
+- The ECO top's `[frozen]` table names `_27301_`, the tie cell that the
+  netlist patch disconnects when it is derived on the new top's global route
+  netlist. The ECO top's stage has not yet run on the new top, so the cells
+  that it removes there are not yet seen.
+- The engine's layout does not always repeat, even on one machine: two
+  runs of its clock tree stage from the same placed database differed in
+  the orientation of two hold buffers after `optimize_mirroring`, and every
+  later stage differs from there (clean build 5). Clean builds 4 and 6, on
+  two machines, gave the same database. Why the mirroring differs is not
+  known.
 - The own clock skew check fails at the engine and the top (release 1.0:
   144.5 ps and 179.7 ps at SS). Sign-off's own clock checks pass.
 - Two mutants survive the top bench (the gatherer's group flags) and one the
@@ -140,20 +150,19 @@ Every miss stands in `signoff/pending` with its figure and cause.
 ## Repeatability
 
 Synthesis repeats exactly: every level's netlist has come out the same in
-every clone on three machines. The lane's layout has repeated to the byte
-through its final database in clean builds 3, 4 and 5, on three machines,
-with the same sign-off figures. The engine's has not: two runs of its clock
-tree stage on one machine, from the same placed database at the same thread
-count (5), differed in the orientation of two hold buffers after
-`optimize_mirroring`, and the routed databases differ from there (clean
-build 5, `runs/releases.rst`). Clean build 5's engine read the same routed
-slack as clean build 3's (setup -9.7 ps, hold -3.6 ps at SS), and clean
-build 4's read +5.3 ps and -2.3 ps. The thread counts are fixed per level in
-the Makefile (lane and engine 5, top 12). Until the cause is found, the
-figures that rest on the engine's and the top's placement and routing
-(slack, wire length, power, IR drop) can move from build to build: the
-engine's signed-off setup slack was +10.9 ps in clean build 4 and +8.8 ps in
-clean build 5.
+every clone on four machines. The lane's layout has repeated to the byte
+through its final database in clean builds 3 to 6, on four machines, with
+the same sign-off figures. The engine's has not always: its clock tree
+stage gave the same database in clean builds 4 and 6 on two machines, and
+every later stage and the sign-off figures repeated with it (engine 11),
+while two runs in clean build 5 on one machine, from the same placed
+database at the same thread count (5), differed in the orientation of two
+hold buffers after `optimize_mirroring` (`runs/releases.rst`). The thread
+counts are fixed per level in the Makefile (lane and engine 5, top 12).
+Until the cause is found, the figures that rest on the engine's and the
+top's placement and routing (slack, wire length, power, IR drop) can move
+from build to build: the engine's signed-off setup slack was +10.9 ps in
+clean builds 4 and 6 and +8.8 ps in clean build 5.
 
 ## Tools
 
