@@ -602,6 +602,16 @@ judges.
      - 0
      - 4,257.7
      - releases (release 1.0.1)
+   * - top with the s_axis_tready mend (clean build 6), commit 66d84f3
+     - top, 500 x 250 um less a quarter
+     - routed (0 violations); first repair round stopped in its route after two DRT-1231 restarts
+     - +12.8 (own extraction)
+     - not read
+     - -11.1 (FF)
+     - 0
+     - 0 after detailed route
+     - 60,287 (design area at global route)
+     - releases (release 1.0.1)
 
 Engine 1 ran on the RTL before the interpolators got their own weight registers. Its worst path
 then was ``g_lerp[5].u_lerp.final_sum_q[8]`` to ``u_gearbox.buffer[263]``

@@ -774,4 +774,30 @@ minutes on 12 threads (16.3 GB peak) and ended with no violation at 02:22
 UTC. On its own extraction the routed top read setup +12.8 ps at SS and hold
 -11.1 ps at FF. The first repair round inserted 344 hold buffers, changed
 1,054 cells in all (420 of them legalized with a free site on each side)
-and routed 3,225 nets again.
+and routed 3,225 nets again. The free site beside each new cell did not
+keep its route clear of DRT-1231::
+
+    [ERROR DRT-1231] Pin u_merge.g_lane\[2\].u_lane.g_beat\[3\].g_slot\[5\].value\[5\]$_DFF_P_/SE does not have access point
+    eco: DRT-1231 at u_merge.g_lane\[2\].u_lane.g_beat\[3\].g_slot\[5\].value\[5\]$_DFF_P_/SE, round 1: the wire of net885 is removed
+
+The pin is a merge slot flop's scan enable, a kind that earlier builds met
+too (the top's settings list them beside ``repair_padding``).
+The stage's recovery removed that net's wire and started the route again in
+the same session at 02:58 UTC. That route read 9,000 violations after its
+first pass and 2,976 after its second, and stopped in its third on two more
+pins::
+
+    [ERROR DRT-1231] Pin u_decoder.skid_data\[87\]$_DFF_P_/SI does not have access point
+    [ERROR DRT-1231] Pin u_fifo.entry\[168\]$_DFF_P_/SI does not have access point
+
+Both wires were removed and the route started again before 03:48 UTC,
+from its first pass: 10,456 violations after it, 4,432 after the second,
+and 4,370 at 60% of the third at 04:03 UTC. Each restart routes every one
+of the round's nets again, so the round had taken over 100 minutes by then.
+Clean build 6 was stopped there, with the top in its first repair round
+(the recovery allows one more restart before the stage fails). Not yet run:
+the rest of the top's repair rounds, its clock pin and last repair stages,
+its final database and sign-off, the ECO top, the own checks of both
+revisions and the release runs. The top's detailed route and everything
+before it stand in the build folder, and from commit 622db03 a stopped make
+resumes the repair stage at the round in which it stopped.

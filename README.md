@@ -39,9 +39,10 @@ to 5, each on a machine that was replaced before the top finished, did not
 reach the top's sign-off). The lane and the ECO lane repeated clean builds
 3 to 5 to the byte and give SIGNOFF PASS, and the engine repeated clean
 build 4's engine 11 and gives SIGNOFF PASS with its figures (below). The
-top with the mend routed with no violation and was in its repair rounds
-when this was written. Its sign-off, the ECO top, the own checks and the
-release runs are still to come.
+top with the mend routed with no violation, and its first repair round
+met DRT-1231 twice and was still routing when the build was stopped. Its
+sign-off, the ECO top, the own checks and the release runs are still to
+come.
 
 ## Targets
 
@@ -131,6 +132,12 @@ Open:
   netlist patch disconnects when it is derived on the new top's global route
   netlist. The ECO top's stage has not yet run on the new top, so the cells
   that it removes there are not yet seen.
+- The top's repair rounds still meet DRT-1231 with a free site beside each
+  new cell. The first round of clean build 6 met it at a merge slot flop's
+  scan enable and, after the recovery's restart, at the scan inputs of a
+  decoder and a FIFO flop. Each restart routes all 3,225 of the round's nets
+  again from the first pass, and the round had not ended after 100 minutes.
+  This is the cause to mend before the top can finish.
 - The engine's layout does not always repeat, even on one machine: two
   runs of its clock tree stage from the same placed database differed in
   the orientation of two hold buffers after `optimize_mirroring`, and every
